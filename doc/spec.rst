@@ -1,0 +1,484 @@
+Cribyn-EID specification
+========================
+
+Cribyn-EID picks out electron candidates in one quadrant of the calorimeter.
+For every seed it sums the energies of a 7x7 window in five sampling layers
+over four concentric square rings, normalizes the 20 ring sums by the total
+energy, and runs a 20-8-1 perceptron that returns a 16-bit discriminant and an
+accept bit. The chip carries four blocks, one per quadrant. A block receives
+one event every 672 cycles of its 1.122 GHz compute clock (24 bunch crossings
+of 28 cycles) and must process 56 seeds per event.
+
+The block is built as two levels in ASAP7. The top, ``eid_top``, holds the ten
+256x128 SRAMs, the stream feeder, the seed FIFO and dispatcher, eight window
+readers, two weight servers, the result collector, the APB register file and
+the link bus edge stages. Eight identical copies of ``eid_tile`` do the
+arithmetic. A tile holds no memory macro.
+
+Ports, registers and the outcome of every conflict are given in the interface
+description (doc/interface.rst). This document gives the arithmetic, the data
+flow, the resets, the clocking and the floorplan.
+
+Event data
+----------
+
+Each sampling layer of the quadrant is 12 eta rows by 72 phi columns. A window
+SRAM word holds eight consecutive phi cells of one row and layer as 16-bit
+unsigned energies, cell 0 in bits 15:0, so a row is nine words.
+
+The cell stream sends an event as 270 beats of two words each, in layer, row
+and word order. Stream word ``n`` of an event is word ``n mod 9`` of row
+``(n / 9) mod 12`` of layer ``n / 108``. Beat ``b`` carries words ``2b`` (in
+``cs_data[127:0]``) and ``2b+1`` (in ``cs_data[255:128]``), so a beat can
+straddle two rows. The first beat of an event has ``cs_sof`` set and carries
+the event number on ``cs_event[3:0]``.
+
+Tile ``k`` covers phi columns ``8k`` to ``8k+15``, which are words ``k`` and
+``k+1`` of each row. Stream word ``j`` of a row is written to the window SRAM of
+tile ``j`` as its word 0 and to that of tile ``j-1`` as its word 1, where such a
+tile exists. A tile's SRAM holds 120 words of an event at address
+``half*128 + layer*24 + row*2 + word``. Addresses 120 to 127 of each half are
+never written.
+
+Halves
+~~~~~~
+
+Every window SRAM is split into two halves, and the halves of all eight SRAMs
+are managed together. The feeder writes event N+1 into one half while the tiles
+still read event N from the other. Each half has this state:
+
+========== =====================================================================
+Field      Meaning
+========== =====================================================================
+held       the half holds an event (from its first beat until release)
+event      the event number taken from ``cs_event`` with ``cs_sof``
+complete   all 270 beats were written
+closed     the event's seeds are over (see below)
+in use     a seed of this half waits in a tile queue or is being read
+========== =====================================================================
+
+A half is released (``held`` cleared) in the cycle after it is complete,
+closed and not in use. The feeder writes events into the halves in turn. It
+keeps a write pointer that moves to the other half when an event completes, and
+it waits with ``cs_ready`` low until the half under the pointer is free.
+
+Stream rules
+~~~~~~~~~~~~
+
+An event is complete after exactly 270 beats with no ``cs_sof`` among beats 2
+to 270. The feeder handles the other cases as follows.
+
+* A beat with ``cs_sof`` while an event is being written ends that event. The
+  unfinished event is discarded and counted in ``CNT_DISCARDED``, and the new
+  event starts in the same half.
+* Beats without ``cs_sof`` while no event is being written (after a completed
+  event, or after reset) are dropped. Each unbroken run of such beats counts
+  once in ``CNT_DISCARDED``. So an event of more than 270 beats keeps its first
+  270 beats and is counted as complete, and its extra beats count as one
+  discarded event.
+* A discarded event is not held, so its seeds are dropped.
+
+Seeds
+~~~~~
+
+A seed record (``seed_data[24:0]``) names its eta row (3 to 8) and phi column
+(3 to 68), its eta bin, a 6-bit seed identifier and its event number. Records
+arrive in event order (modulo 16). The last record of an event has ``last`` set,
+and an event without seeds sends one record with both ``empty`` and ``last``
+set.
+
+A seed belongs to tile ``k = (phi - 4) / 8`` (integer division), limited to 0
+to 7, at local column ``c = phi - 8k``, which lies between 3 and 12. Its window
+is both words of rows ``eta-3`` to ``eta+3`` in each of the five layers, read in
+layer, row and word order: 70 words.
+
+The dispatcher looks at the record at the head of the seed FIFO. Let ``L`` be
+the number of the event that most recently started (its first beat was
+accepted), and let ``e`` be the record's event. The record is handled by the
+first rule that applies:
+
+1. ``e`` is held in a half that is complete: the record leaves the FIFO. A seed
+   in range goes to its tile's queue (and waits while that queue is full). A
+   seed out of range is dropped and counted. An empty record does nothing more.
+2. ``e`` is held in a half that is being written: the record waits.
+3. No event has started since reset, or ``(e - L) mod 16`` lies between 1 and
+   7: the event has not arrived yet and the record waits.
+4. Otherwise the event was discarded or is older than those held. The record
+   leaves the FIFO and a seed is dropped and counted (empty records are not
+   counted).
+
+A half is closed when a record of its event that has ``last`` set leaves the
+FIFO, whatever happened to the record. It is also closed when a record of a
+later event (``(e - event) mod 16`` between 1 and 7) reaches the FIFO head while
+the half is complete, because records arrive in event order. The second rule
+keeps a lost ``last`` from holding the half for good.
+
+Capacity
+~~~~~~~~
+
+A window SRAM has one port. Per event it takes 120 feeder writes and 70 reads
+per window. A feeder write takes the port first, and the read waits a cycle.
+While an event streams in, each SRAM is written in 2 of every 9 cycles, so a
+window read during the stream takes about 90 cycles.
+
+The dispatcher starts windows for the four tiles of one weight server at least
+18 cycles apart, so that their weight requests rarely meet. Any ready tile can
+take the next start of its server. With all four tiles busy a tile then starts
+at most once every 72 cycles.
+
+The 56 seeds per event assume that seeds spread over the tiles at 7 per tile on
+average and at most 9 per tile in one event. A tile can run on into the next
+event's time, because its half is needed again only for event N+2. A tile with
+more seeds holds the stream, and later events slip. The top testbench draws its
+workload from this spread and reports the seeds per event it reaches, and a
+second run with seeds at random phi reports its own figure.
+
+Arithmetic
+----------
+
+All values are integers. ``>>`` is an arithmetic shift (floor division by a
+power of two). The reference model (model/eid_model.py) follows these formulas
+bit for bit.
+
+Ring sums
+~~~~~~~~~
+
+Window word ``n`` (0 to 69) is word ``w = n mod 2`` of window row
+``r = (n / 2) mod 7`` of layer ``l = n / 14``. Its cell ``i`` (0 to 7) lies in
+local column ``8w + i``. With ``dr = r - 3`` and ``dc = 8w + i - c``, a cell
+with ``|dc| <= 3`` belongs to ring ``max(|dr|, |dc|)`` of layer ``l``, and the
+other cells belong to no ring. The ring sums are
+
+``s[4l + q] = sum of the energies of ring q of layer l``, for ``q`` 0 to 3,
+
+at most 21 bits, and the total energy ``E`` is the sum of the 20 ring sums, at
+most 24 bits.
+
+Reciprocal
+~~~~~~~~~~
+
+For ``E > 0`` let ``m`` be the position of the leading one of ``E`` (0 to 23).
+The reciprocal is
+
+``R = min(65535, floor(2^(m+16) / E))``,
+
+which lies between 32769 and 65535. The tile left-aligns ``E`` to
+``E' = E << (23 - m)`` and forms ``floor(2^39 / E')`` by a restoring
+digit recurrence at two quotient bits a cycle, which gives the same value.
+
+Normalization
+~~~~~~~~~~~~~
+
+Each ring sum becomes an unsigned 8-bit input
+
+``x[i] = min(255, (s[i] * R + 2^(m+7)) >> (m+8))``,
+
+rounded half up. ``E = 0`` gives ``x[i] = 0`` for every ring. The tile left
+aligns ``s[i]`` by the same ``23 - m`` and takes
+``((s[i] << (23 - m)) * R + 2^30) >> 31``, saturated to 255, which is the same
+value.
+
+Weight bin
+~~~~~~~~~~
+
+``Eh = E >> 8`` (16 bits) is compared with the three 16-bit bounds ``B0``,
+``B1`` and ``B2`` of the register file. ``et_bin`` is the number of bounds with
+``Eh >= Bk`` (0 to 3), so ascending bounds give the usual bins. The weight bin
+is ``bin = eta_bin * 4 + et_bin``.
+
+Perceptron
+~~~~~~~~~~
+
+The weights of a bin are 12 words at weight address ``bin * 16``:
+
+=========== ====================================================================
+Word        Contents (bit ranges)
+=========== ====================================================================
+0           hidden bias ``b[j]``, INT16, bits ``16j+15:16j`` for neuron j 0 to 7
+1 + q       hidden weights for inputs ``2q`` and ``2q+1``, q 0 to 9: ``w[j][2q]``
+            INT8 in bits ``8j+7:8j``, ``w[j][2q+1]`` INT8 in bits ``8j+71:8j+64``
+11          output weights ``v[j]`` INT8 in bits ``8j+7:8j``, output bias
+            ``b_o`` INT16 in 79:64, hidden shift ``s_h`` in 83:80, output shift
+            ``s_o`` in 87:84, threshold ``T`` INT16 in 103:88, bits 127:104
+            unused
+=========== ====================================================================
+
+Words 12 to 15 of each bin are unused. With ``rnd(s) = 2^(s-1)`` for ``s > 0``
+and ``rnd(0) = 0``, the hidden layer is
+
+``h[j] = clamp(0, 255, (b[j] + sum over i of w[j][i] * x[i] + rnd(s_h)) >> s_h)``
+
+and the output layer is
+
+``d = clamp(-32768, 32767, (b_o + sum over j of v[j] * h[j] + rnd(s_o)) >> s_o)``,
+
+``accept = (d >= T)``, both signed. The hidden sum needs 22 bits and the output
+sum 21 bits, so no intermediate overflows.
+
+Result
+~~~~~~
+
+A result word carries the seed's tag (seed identifier, event and tile), the
+``et_bin``, ``accept`` and ``d`` (see doc/interface.rst).
+
+Tile
+----
+
+A tile accumulates one window while its back end finishes the previous seed.
+
+Front end
+~~~~~~~~~
+
+The window words enter on ``win_valid``/``win_data`` with gaps allowed; the
+first word of a window also carries ``seed_valid`` and ``seed_param``. The ring
+accumulator classifies the word's eight cells, adds them into four partial
+ring sums, and adds those into the four ring accumulators of the current layer
+and into ``E``. ``tile_ready`` is high when the accumulator holds no window and
+no unfinished sums, so a window is never stalled once started. When the
+seventieth word has been added, the 20 sums, ``E`` and the seed's tag, eta bin
+and local column pass to the back end as soon as it is free.
+
+Back end
+~~~~~~~~
+
+The back end handles one seed at a time.
+
+================================================ ========
+Step                                              Cycles
+================================================ ========
+Input register and ring adder tree                3
+Last accumulate, total E, leading one, bin        2
+Reciprocal at two bits a cycle                    9
+Ring normalization (four multipliers)             6
+Hidden layer at 16 lanes                          10
+Hidden requantization and ReLU                    2
+Output layer, shift and threshold                 3
+Result queue and chain stage                      2
+Total, last window word in to result out          37
+================================================ ========
+
+The tile sends ``wgt_req`` with its bin as soon as ``et_bin`` is known and keeps
+the 12 words that return in a 12-word weight buffer. The MAC reads ``LANES``
+weights a cycle from the buffer (``LANES/8`` inputs for all eight neurons), so
+the hidden layer takes ``ceil(160/LANES)`` cycles. ``LANES`` is 8, 16 or 24. A
+request that waits at the server delays the result but loses nothing.
+
+The result goes into a two-entry result queue. The result chain stage at the
+tile's west edge passes a result arriving from the east first, and otherwise
+sends the oldest entry of its own queue. The back end stalls while the queue is
+full.
+
+Latency
+~~~~~~~
+
+The tile latency is counted from the cycle in which the last window word is at
+the tile's ``win_valid`` port to the cycle in which its result is at
+``res_out_valid``, with no other result on the chain and a weight server that
+answers without contention. Without contention the server's first word is at
+the tile's ``wgt_valid`` port 6 cycles after ``wgt_req`` is at the tile's port,
+and the 12 words follow on consecutive cycles. The latency must be at most 51
+cycles, and a tile must take a new window every 70 cycles.
+
+Link bus
+~~~~~~~~
+
+The link bus passes ten flop stages: one at the west edge of the top, one in
+each tile at its east edge, and one at the east edge of the top. Its latency
+is exactly 10 cycles and the block never changes its data. The bus flops have
+no reset, because the link keeps running while this block is reset.
+
+Top
+---
+
+================= ==============================================================
+Unit              Function
+================= ==============================================================
+eid_feeder        input register under the stream pins, one stream word a cycle
+                  into one or two window SRAMs (a beat at most every second
+                  cycle), half state, discard rules
+eid_seed_fifo     16-entry FIFO behind ``seed_valid`` and ``seed_ready``
+eid_dispatch      the rules above, eight per-tile queues of eight entries,
+                  window starts at least 18 cycles apart per server
+eid_window_reader one per tile: reads the 70 window words of a seed and sends
+                  them to its tile, owns its SRAM port, the feeder's writes first
+eid_weight_server one per four tiles: round-robin grants, 12-word bursts, APB
+                  accesses between bursts, waiting-cycle counter
+eid_collector     registers the chain from tile 0, drives the results, counts
+eid_apb_regs      APB registers and the crossings to and from ``clk``
+eid_bus_stage     one link bus flop stage (two at the top, one in each tile)
+================= ==============================================================
+
+A weight request is answered without contention as follows. The tile's request
+flop drives ``wgt_req`` in cycle t. The server's input register holds it in
+t+1, where the round-robin arbiter grants it. The burst counter drives the SRAM
+address from t+2 on, the SRAM's output is registered in the server in t+4, and
+a per-tile output register drives the tile's ``wgt_valid`` port from t+6. Each
+grant is a burst of 12 words. A burst for another tile of the same server adds
+12 cycles. The server counts every cycle in which a registered request waits
+for its grant.
+
+Both weight SRAMs hold the same image. An APB weight write goes to both SRAMs
+and an APB read comes from SRAM 0. Each server takes the access only between
+bursts, and the access ends when both servers have taken it.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each passes a three
+flop ``eid_reset_sync`` in its own domain, which ``test_mode`` bypasses. All
+other flops have a synchronous reset, because the ASAP7 scan flop has no reset
+pin, and the compute reset reaches each tile through two more pipeline flops.
+
+=========== ============ ======================================================
+Reset       Minimum      What it clears alone
+=========== ============ ======================================================
+``rst_n``   96 ``clk``   the whole ``clk`` domain: halves, FIFO, queues, tiles,
+            cycles       counters and shadows. The link bus keeps running and
+                         the APB registers keep their values.
+``presetn`` 4 ``pclk``   the APB registers and the ``pclk`` side of each
+            cycles       crossing. The compute domain keeps working.
+=========== ============ ======================================================
+
+The 96-cycle minimum of ``rst_n`` covers 8 ``pclk`` periods (90 ``clk``
+cycles), so that the ``pclk`` side sees every compute reset and can end a
+weight access with an error, and it fills the 10-stage bus pipeline and the
+two tile reset flops. The 4-cycle minimum of ``presetn`` covers its own
+three-flop synchronizer and the two ``clk`` cycles in which the compute side
+sees it.
+
+After ``rst_n`` the compute side requests a full reload of the configuration
+shadows, and ``cs_ready`` and ``seed_ready`` stay low until that reload has
+landed. After ``presetn`` the APB side sends its reset values (the block is
+disabled) as a full reload too. Either reload waits while the other side is in
+reset, and is answered when it leaves. So a reset of one domain alone never
+leaves the shadows different from the registers.
+
+A weight access that is in flight when ``rst_n`` asserts, or that starts while
+the compute domain is in reset, ends with ``apb_pslverr``. After ``rst_n`` the
+compute side takes no weight request until it has seen the APB side withdraw
+the old one, so a stale request is never carried out. While ``presetn`` is
+asserted the compute side takes no request, so an APB reset alone never replays
+an access.
+
+While ``CTRL.ENABLE`` is 0 (the reset value), ``cs_ready`` and ``seed_ready``
+are low. Seeds already in the FIFO and queues are still dispatched, read and
+computed, and their results appear. A partly written event stays as it is until
+the block is enabled again.
+
+Clocks and test
+---------------
+
+=========== ======== ========================================================
+Clock       Period   Domain
+=========== ======== ========================================================
+``clk``     0.891 ns compute logic, SRAMs, tiles (mode ``func``); 10 ns in
+                     mode ``shift``
+``pclk``    10 ns    APB register file, asynchronous to ``clk``
+=========== ======== ========================================================
+
+Register values cross to ``clk`` by a toggle handshake that loads a shadow
+copy, status comes back the same way, and weight accesses use a four-phase
+request and acknowledge. Every synchronizer is an ``eid_sync`` of two flops and
+every clock gate an ``eid_clock_gate`` around an ICG cell, whose test enable is
+``scan_en | test_mode``.
+
+Scan is full at both levels, with SDFH scan flops swapped in after synthesis.
+The reset synchronizers are left out of the chains, and no chain ends on a
+synchronizer's first stage. A tile has four chains. The top has nine: chain k
+(0 to 7) is the top's own ``clk`` segment k followed by tile k's four chains,
+and chain 8 is the ``pclk`` domain. A lockup latch (DLLx1) sits wherever a chain
+passes between the top's clock tree and a tile's. In mode ``shift``
+``scan_en`` and ``test_mode`` are 1, and in mode ``func`` both are 0.
+
+The ``clk`` port sits at the centre of the south edge. The top's tree is an
+H-tree to the eight tile clock pins, one at each tile's south edge centre. The
+strip registers and the SRAM that serve tile k hang on tile k's branch, delayed
+to match the tile's own insertion delay, so that they share most of their clock
+path with the tile they talk to. We aim at 20 ps between adjacent tiles' clock
+pins, at most 595 ps from the port to any register, and at most 100 ps of skew
+over all registers of both levels.
+
+Floorplan
+---------
+
+At about 0.13 um2 a cell, 27,000 placed cells are 3,500 um2, so the tile core is
+about 6,050 um2 at 58% utilization. The tiles sit in one row along the north
+edge at a 72 um pitch with 8 um channels, so the row is 568 um long and the die
+is about 600 by 200 um.
+
+The south strip holds the ten SRAMs upright (16.72 by 84 um) with their M4 pins
+on one long edge. They are not rotated, because their pins are reachable only
+along M4. Window SRAM k sits under tile k, mirrored so that its pins face east
+to its window reader. Weight SRAM 0 sits under the boundary of tiles 1 and 2
+and weight SRAM 1 under tiles 5 and 6. The seed FIFO and dispatcher sit at the
+west end of the strip, the collector at the west edge beside tile 0, the feeder's
+input register under the stream pins at the centre of the south edge, and the
+APB file at the south edge. The bus stages sit between the die edges and tiles
+0 and 7.
+
+The bus and result pins use M4 and M6 at the same y on a tile's west and east
+edges, so identical tiles face their neighbours exactly and the channels carry
+only straight wires and power. The south pins use M5 and face the strip.
+
+========= ================================ ====================================
+Layers    Tile                             Top
+========= ================================ ====================================
+Signals   M1 to M6                         M1 to M7
+Power     M1 rails, M5 and M6 straps,      M5 and M6 straps in the strip and
+          pins on M6                       over the SRAMs, M8 and M9 mesh over
+                                           the die, pins on M9
+========= ================================ ====================================
+
+The static drop of 3% per rail is shared as 1% inside a tile, fed at its M6
+pins, and 2% at the top, fed at M9, with 4 mW per SRAM. Flops and clock buffers
+are LVT, and SLVT is used only where timing repair needs it, on at most 32% of
+the cells of each level.
+
+Boundary budgets
+----------------
+
+The bus and the result chain cross each channel in one cycle. A tile's bus
+stage sits at its east edge and its result stage at its west edge, so each
+crossing runs from a flop at the sending tile's edge, across the channel, and
+across the whole receiving tile to its flop. Of the 891 ps period the sending
+side gets 10% (89 ps), the channel 5% (45 ps) and the receiving side 50%
+(446 ps). The remaining 35% covers uncertainty, derates and skew.
+
+For hold, the two clock paths to adjacent tiles part at the H-tree (at its root
+for tiles 3 and 4), and each tile's own tree is a separate copy, so about
+500 ps of each path is not shared at SS. With 5% early and late derates that
+adds about 50 ps to the 20 ps aimed at between tile clock pins. The tile's
+constraints therefore assume a neighbour's clock up to 70 ps early at SS and
+50 ps early at FF. The wire across the receiving tile gives part of that delay
+and hold buffers inside the tile the rest, so the channels need no cells.
+
+Every south-edge signal is registered on both sides. The strip flop and the
+tile flop split the cycle 40% each (356 ps), and the remaining 20% covers
+uncertainty, derates and the small skew that is left once the strip flop is
+clocked from the tile's branch.
+
+============================ ============ ==========================
+Tile port group              Input delay  Output delay
+============================ ============ ==========================
+south edge (from the strip)  535 ps       535 ps
+``bus_in``, ``res_in``       134 ps       (10% + 5% before the pin)
+``bus_out``, ``res_out``                  802 ps (all but 10%)
+============================ ============ ==========================
+
+A tile input delay is the part of the cycle spent outside the tile, so the
+south inputs get 891 - 356 = 535 ps, and the channel inputs get the sending
+side and the channel, 134 ps. A tile output delay is the part left to the
+outside, so the channel outputs get 891 - 89 = 802 ps.
+
+Verification
+------------
+
+The reference model (model/eid_model.py) is bit-exact and writes the test
+vectors into tests/cases/. The tile testbench ``eid_tile_tb`` prints
+``FIGURE tile_latency_cycles`` (the largest latency without contention) and
+``FIGURE seed_interval_cycles`` from a run of back-to-back windows. The top
+testbench ``eid_top_tb`` prints ``FIGURE seeds_per_event`` from the workload
+run, whose seeds and events are offered faster than the block takes them,
+``FIGURE bus_latency_cycles`` once in every run that checks the bus (the
+latency of every beat when all agree, else the one farthest from 10), and
+``FIGURE random_phi_seeds_per_event`` from the run at random phi.
