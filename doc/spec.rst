@@ -162,9 +162,10 @@ The reciprocal is
 
 ``R = min(65535, floor(2^(m+16) / E))``,
 
-which lies between 32769 and 65535. The tile left-aligns ``E`` to
-``E' = E << (23 - m)`` and forms ``floor(2^39 / E')`` by a restoring
-digit recurrence at two quotient bits a cycle, which gives the same value.
+which lies between 32768 and 65535. The tile left-aligns ``E`` to
+``E' = E << (23 - m)`` and forms ``min(65535, floor(2^39 / E'))`` by a
+restoring digit recurrence at two quotient bits a cycle, which gives the same
+value. The cap matters only where ``E`` is a power of two.
 
 Normalization
 ~~~~~~~~~~~~~
@@ -310,12 +311,12 @@ eid_bus_stage     one link bus flop stage (two at the top, one in each tile)
 
 A weight request is answered without contention as follows. The tile's request
 flop drives ``wgt_req`` in cycle t. The server's input register holds it in
-t+1, where the round-robin arbiter grants it. The burst counter drives the SRAM
-address from t+2 on, the SRAM's output is registered in the server in t+4, and
-a per-tile output register drives the tile's ``wgt_valid`` port from t+6. Each
-grant is a burst of 12 words. A burst for another tile of the same server adds
-12 cycles. The server counts every cycle in which a registered request waits
-for its grant.
+t+1, where the round-robin arbiter grants it. The burst counter is registered
+in t+2 and the SRAM address register in t+3, the SRAM's output is registered in
+the server at the end of t+4, and a per-tile output register drives the tile's
+``wgt_valid`` port from t+6. Each grant is a burst of 12 words. A burst for
+another tile of the same server adds 12 cycles. The server counts every cycle
+in which a registered request waits for its grant.
 
 Both weight SRAMs hold the same image. An APB weight write goes to both SRAMs
 and an APB read comes from SRAM 0. Each server takes the access only between
@@ -457,18 +458,22 @@ tile flop split the cycle 40% each (356 ps), and the remaining 20% covers
 uncertainty, derates and the small skew that is left once the strip flop is
 clocked from the tile's branch.
 
-============================ ============ ==========================
-Tile port group              Input delay  Output delay
-============================ ============ ==========================
-south edge (from the strip)  535 ps       535 ps
-``bus_in``, ``res_in``       134 ps       (10% + 5% before the pin)
-``bus_out``, ``res_out``                  802 ps (all but 10%)
-============================ ============ ==========================
+The tile's port delays turn these shares into constraints. The tool takes the
+27 ps setup uncertainty off every path, so a side that is given a share ``p``
+of the period sees a port delay of ``891 - 27 - p``. The sending flop of a
+channel crossing thus keeps its 89 ps for clock-to-output and the output
+buffer, which it could not do if the uncertainty came out of its own share.
 
-A tile input delay is the part of the cycle spent outside the tile, so the
-south inputs get 891 - 356 = 535 ps, and the channel inputs get the sending
-side and the channel, 134 ps. A tile output delay is the part left to the
-outside, so the channel outputs get 891 - 89 = 802 ps.
+============================ ================= ================= ==================
+Tile port group              Share in the tile Input delay (max) Output delay (max)
+============================ ================= ================= ==================
+south edge (to the strip)    40%, 356 ps       508 ps            508 ps
+``bus_in``, ``res_in``       50%, 446 ps       418 ps
+``bus_out``, ``res_out``     10%, 89 ps                          775 ps
+============================ ================= ================= ==================
+
+The minimum input delay of the channel inputs is -70 ps at SS and -50 ps at FF,
+the neighbour's clock lead. Every other minimum delay is 0.
 
 Verification
 ------------

@@ -72,7 +72,7 @@ these units.
 ================== ===================================================================
 Module             Ports
 ================== ===================================================================
-eid_feeder         ``accept_on`` (enabled, loaded and out of reset); ``cs_valid``,
+eid_feeder         ``accept_enable`` (enabled, loaded and out of reset); ``cs_valid``,
                    ``cs_sof``, ``cs_event[3:0]``, ``cs_data[255:0]``, ``cs_ready``;
                    ``wr_valid[7:0]``, ``wr_addr[63:0]`` (8 bits per tile),
                    ``wr_data[127:0]``; ``half_held[1:0]``, ``half_complete[1:0]``,
@@ -80,7 +80,7 @@ eid_feeder         ``accept_on`` (enabled, loaded and out of reset); ``cs_valid`
                    ``any_started``; ``half_close[1:0]`` (one-cycle pulses),
                    ``half_in_use[1:0]``; ``cnt_events[31:0]``,
                    ``cnt_discarded[31:0]``.
-eid_seed_fifo      ``accept_on``; ``seed_valid``, ``seed_data[24:0]``,
+eid_seed_fifo      ``accept_enable``; ``seed_valid``, ``seed_data[24:0]``,
                    ``seed_ready``; ``head_valid``, ``head_data[24:0]``, ``pop``.
 eid_dispatch       ``head_valid``, ``head_data[24:0]``, ``pop``; ``half_held``,
                    ``half_complete``, ``half_event``, ``last_event``,
@@ -115,6 +115,8 @@ eid_apb_regs       ``pclk``, ``presetn_sync`` (from its reset synchronizer), ``c
 ================== ===================================================================
 
 The weight access is a level handshake inside the ``clk`` domain. ``acc_req``
-stays high until ``acc_done`` is high, and each server holds its ``acc_done``
-high from the cycle after it has done the access until ``acc_req`` falls. The
-access is done at most once per rise of ``acc_req``.
+stays high until ``acc_done`` is high, and ``acc_write``, ``acc_addr`` and
+``acc_wdata`` hold while it is high, because the servers drive the SRAM pins
+from them directly. Each server holds its ``acc_done`` high from the cycle
+after it has done the access until ``acc_req`` falls. The access is done at
+most once per rise of ``acc_req``.

@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it by hand and ran nothing. Each row below is a fault that held
+for the plan, with the fix that the specification now carries and the test or
+run that covers it. Test names are runs of the testbenches (``eid_top_tb`` and
+``eid_tile_tb`` with ``+test=NAME``) or project scripts.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 29
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 1
+     - Critical
+     - Seeds were tied to events only by a number the stream never carried. After ``rst_n`` alone seeds read the wrong event, an early ``cs_sof`` blocked the seed FIFO for good, and a late seed read a newer event's cells.
+     - ``cs_event`` comes with ``cs_sof``; seeds carry ``last`` and ``empty``; each half keeps its event number with complete and closed flags; a seed of an event not held is dropped and counted; a malformed event is discarded and counted
+     - ``eid_top_tb`` runs ``stream_rules`` (late seed, short, long and empty events, numbers that wrap past 15) and ``reset_compute`` (numbers that do not restart at 0)
+   * - 2
+     - High
+     - The platform's SRAM model ORs each write into the old word and starts unknown, so results went unknown or mixed two events.
+     - The project's own model of the macro replaces the word on a write; the RTL uses read data only in the cycle after a read
+     - ``eid_top_tb`` run ``halves_weights`` (both halves rewritten over three events, weights reprogrammed mid-run)
+   * - 3
+     - High
+     - After an even number of register writes a ``rst_n`` pulse left the shadows at reset values; ``presetn`` alone replayed a weight access; one in flight at ``rst_n`` hung ``apb_pready``.
+     - Edge detectors reset to the synchronized toggle; every end of ``rst_n`` requests a full reload before the ports open; an access in flight at ``rst_n`` ends with an error; no request is taken during ``presetn``
+     - ``eid_top_tb`` runs ``reset_compute`` (even and odd writes, during a weight access) and ``reset_apb``, each with an access in the first cycle after reset
+   * - 4
+     - High
+     - One window SRAM port per tile gives under eight windows per event, so seeds at random phi reach only about 49 per event.
+     - No fix within single-port 256x128 SRAMs. The specification states that the 56        ( assume 7 seeds per tile on average and at most 9 in one event; per-tile queues keep one busy tile from blocking the others
+     - ``eid_top_tb`` runs ``workload`` ``FIGURE seeds_per_event``) and ``random_phi``
+   * - 5
+     - High
+     - The link bus took the synchronous reset, so beats were dropped during a ``rst_n`` pulse and the 10-cycle latency failed after it.
+     - The bus stages have no reset, and ``rst_n`` lasts long enough to fill the valid pipeline
+     - Every ``eid_top_tb`` run checks the bus each cycle, through ``reset_compute`` and ``reset_both``; the four-state simulation shows ``bus_out_valid`` known
+   * - 6
+     - High
+     - A 45/45 split of the south-edge cycle left 5 ps for real skew between strip and tile flops, so flat timing would fail.
+     - The split is 40/40, and the strip flops of tile k hang on tile k's branch of the tree
+     - Flat timing of strip-to-tile paths in both directions at SS and FF
+   * - 7
+     - High
+     - Tiles allowed 30 ps between neighbours' clocks, but tiles 3 and 4 part at the tree root and need about 70 ps.
+     - Tile constraints allow 70 ps at SS and 50 ps at FF; the bus flop sits at the east edge and the result flop at the west edge
+     - Flat timing of hold on every tile-to-tile and edge-stage path at SS and FF, and the script that measures adjacent tiles' clock pin spread
+   * - 8
+     - High
+     - All tiles asked one weight server at once, so half the seeds missed the 51-cycle bound.
+     - Window starts of one server's tiles are at least 18 cycles apart; the tile requests as soon as the bin is known into a 12-word buffer; the server counts waiting cycles
+     - ``eid_top_tb`` run ``workload`` reads ``WAIT0`` and ``WAIT1``; ``eid_tile_tb`` run ``latency`` includes the server's round trip
+   * - 9
+     - Medium
+     - The weight bus brings 16 weights a cycle, so 8 lanes overran and 24 lanes gained nothing.
+     - The 12-word weight buffer feeds ``LANES`` weights a cycle, so the hidden layer takes ``ceil(160/LANES)`` cycles
+     - Trial synthesis at 8, 16 and 24 lanes (run record); ``eid_tile_tb`` run ``latency``
+   * - 10
+     - Low
+     - Seeds at phi 3 and 68 were dropped because the local column had 3 bits.
+     - The local column has 4 bits and phi 3 to 68 is accepted
+     - ``eid_top_tb`` run ``edges`` (phi 3, 4, 67, 68 at eta 3 and 8)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 29
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 11
+     - High
+     - A seed that reached the FIFO head before its event's first beat was dropped, and with ``last`` its half never closed, so the stream stopped two events later.
+     - A seed waits while its event has not        ` started (modulo-16 order against the last started event); it is dropped only if its event was discarded or is older
+     - `eid_top_tb`` run ``stream_rules`` (seeds sent ahead of their event)
+   * - 12
+     - High
+     - An out-of-range seed carrying ``last`` was dropped without closing its half, which then blocked the stream until ``rst_n``.
+     - A half closes when its ``last`` record leaves the FIFO, whatever happens to it, and when a record of a later event reaches the head
+     - ``eid_top_tb`` run ``stream_rules`` (out-of-range seed with ``last``)
+   * - 13
+     - High
+     - Fixed 18-cycle slots gave each tile one start per 72 cycles and missed slots while the stream slowed reads, about 40 seeds per event.
+     - Any ready tile takes the next start of its server, at least 18 cycles after the last
+     - ``eid_top_tb`` runs ``workload`` and ``random_phi``
+   * - 14
+     - High
+     - A 32-cycle ``rst_n`` was shorter than the APB side's view of it, so a weight access reported as failed could still be done and its late acknowledge ended the next access.
+     - ``rst_n`` lasts at least 96 cycles (8 ``pclk`` periods); the weight access is a four-phase handshake, and after reset the compute side waits to see the old request withdrawn
+     - ``eid_top_tb`` runs ``reset_compute`` and ``reset_sweep`` at the minimum length
+   * - 15
+     - Medium
+     - After ``presetn`` alone the shadows kept the old enable and bounds; a reload requested while ``presetn`` was low could be lost.
+     - Either reset's end sends a full reload, which waits while the other side is in reset
+     - ``eid_top_tb`` runs ``reset_apb`` and ``reset_both``

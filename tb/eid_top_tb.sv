@@ -1,0 +1,1013 @@
+// Top-level testbench of eid_top, driven by the scripts in tests/cases/top_*.hex
+`timescale 1ns/1ps
+
+module eid_top_tb;
+
+  localparam int SCRIPT_LINES = 8192;
+  localparam int EVENT_BEATS = 270;
+  localparam int EVENT_WORDS = 2 * EVENT_BEATS;
+  localparam int POOL_WORDS = 16 * EVENT_WORDS;
+  localparam int IMAGE_WORDS = 256;
+  localparam int MAX_ITEMS = 256;
+  localparam int MAX_RECORDS = 2048;
+  localparam int MAX_EXPECTED = 2048;
+  localparam int BUS_LATENCY = 10;
+  localparam int BUS_HISTORY = 32;
+  localparam int RESET_CYCLES = 96;
+  localparam int SETTLE_CYCLES = 8;
+  localparam int APB_TIMEOUT = 2000;
+  localparam int WAIT_TIMEOUT = 40000;
+  localparam real PCLK_PERIOD = 10.0;
+  localparam real WATCHDOG_NS = 400000.0;
+  localparam int SWEEP_LEAD = 3;
+  localparam logic [23:0] NONE = 24'hFFFFFF;
+
+  // Script operations, as written by tests/gen_top_cases.py
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_APB_WRITE = 8'h01;
+  localparam logic [7:0] OP_APB_READ = 8'h02;
+  localparam logic [7:0] OP_PROGRAM = 8'h03;
+  localparam logic [7:0] OP_CHECK_WORD = 8'h04;
+  localparam logic [7:0] OP_STREAM = 8'h05;
+  localparam logic [7:0] OP_SEED = 8'h06;
+  localparam logic [7:0] OP_EXPECT = 8'h07;
+  localparam logic [7:0] OP_WAIT_BEATS = 8'h08;
+  localparam logic [7:0] OP_WAIT_SEEDS = 8'h09;
+  localparam logic [7:0] OP_WAIT_RESULTS = 8'h0A;
+  localparam logic [7:0] OP_WAIT_CYCLES = 8'h0B;
+  localparam logic [7:0] OP_RESET_COMPUTE = 8'h0C;
+  localparam logic [7:0] OP_RESET_APB = 8'h0D;
+  localparam logic [7:0] OP_RESET_BOTH = 8'h0E;
+  localparam logic [7:0] OP_RESET_WMEM = 8'h0F;
+  localparam logic [7:0] OP_SWEEP = 8'h10;
+  localparam logic [7:0] OP_COUNTERS = 8'h11;
+  localparam logic [7:0] OP_WAIT_IDLE = 8'h12;
+  localparam logic [7:0] OP_FIGURE = 8'h13;
+  localparam logic [7:0] OP_SERVER_WAITS = 8'h14;
+  localparam logic [7:0] OP_READY_LOW = 8'h15;
+  localparam logic [7:0] OP_WAIT_READY = 8'h16;
+  localparam logic [7:0] OP_CHECK_WORD_EITHER = 8'h17;
+
+  // Actions in the first pclk cycle after a compute reset
+  localparam int FIRST_CTRL_WRITE = 1;
+  localparam int FIRST_WEIGHT_READ = 2;
+
+  // Registers
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] ET_BOUND0 = 12'h004;
+  localparam logic [11:0] ET_BOUND1 = 12'h008;
+  localparam logic [11:0] ET_BOUND2 = 12'h00C;
+  localparam logic [11:0] STATUS = 12'h010;
+  localparam logic [11:0] WMEM_ADDR = 12'h020;
+  localparam logic [11:0] WMEM_WDATA0 = 12'h024;
+  localparam logic [11:0] WMEM_CMD = 12'h034;
+  localparam logic [11:0] WMEM_RDATA0 = 12'h040;
+  localparam logic [11:0] CNT_EVENTS = 12'h080;
+  localparam logic [11:0] WAIT0 = 12'h098;
+  localparam logic [11:0] WAIT1 = 12'h09C;
+
+  // Ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic pclk = 1'b0;
+  logic presetn = 1'b0;
+  logic cs_valid = 1'b0;
+  logic cs_sof = 1'b0;
+  logic [3:0] cs_event = '0;
+  logic [255:0] cs_data = '0;
+  logic cs_ready;
+  logic seed_valid = 1'b0;
+  logic [24:0] seed_data = '0;
+  logic seed_ready;
+  logic res_valid;
+  logic [31:0] res_data;
+  logic bus_in_valid = 1'b0;
+  logic [255:0] bus_in_data = '0;
+  logic bus_out_valid;
+  logic [255:0] bus_out_data;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+
+  eid_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cs_valid(cs_valid),
+    .cs_sof(cs_sof),
+    .cs_event(cs_event),
+    .cs_data(cs_data),
+    .cs_ready(cs_ready),
+    .seed_valid(seed_valid),
+    .seed_data(seed_data),
+    .seed_ready(seed_ready),
+    .res_valid(res_valid),
+    .res_data(res_data),
+    .bus_in_valid(bus_in_valid),
+    .bus_in_data(bus_in_data),
+    .bus_out_valid(bus_out_valid),
+    .bus_out_data(bus_out_data),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Vectors
+  logic [127:0] script [SCRIPT_LINES];
+  logic [127:0] pool [POOL_WORDS];
+  logic [127:0] images [2 * IMAGE_WORDS];
+  string test_name = "";
+  real clk_period = 0.891;
+  int errors = 0;
+  bit finished = 1'b0;
+  int cycle = 0;
+
+  // Stream items
+  int item_pool [MAX_ITEMS];
+  logic [3:0] item_event [MAX_ITEMS];
+  int item_beats [MAX_ITEMS];
+  bit item_sof [MAX_ITEMS];
+  bit item_gaps [MAX_ITEMS];
+  int item_taken [MAX_ITEMS];
+  int item_count = 0;
+  int item_head = 0;
+
+  // Seed records
+  logic [24:0] record_data [MAX_RECORDS];
+  logic [23:0] record_gate [MAX_RECORDS];
+  int record_group [MAX_RECORDS];
+  bit record_flushed [MAX_RECORDS];
+  int record_count = 0;
+  int record_head = 0;
+
+  // Scoreboard: 0 required, 1 optional, 2 seen
+  logic [31:0] expected_data [MAX_EXPECTED];
+  logic [31:0] expected_alternate [MAX_EXPECTED];
+  bit expected_has_alternate [MAX_EXPECTED];
+  int expected_group [MAX_EXPECTED];
+  int expected_state [MAX_EXPECTED];
+  int expected_count = 0;
+  int group_last_cycle [MAX_ITEMS];
+  real group_last_ns [MAX_ITEMS];
+  int alternates_used = 0;
+  int group_seen [MAX_ITEMS];
+  int results_since_reset = 0;
+  int accepts_since_reset = 0;
+
+  // Link bus history
+  logic bus_valid_history [BUS_HISTORY];
+  logic [255:0] bus_data_history [BUS_HISTORY];
+  int bus_checked = 0;
+  int bus_worst = BUS_LATENCY;
+
+  // Reset watch
+  int reset_low_cycles = 0;
+  int reset_high_cycles = 0;
+
+  // Clocks
+  initial begin
+    if ($value$plusargs("period_ns=%f", clk_period)) begin
+      $display("clk period %0.3f ns", clk_period);
+    end
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever begin
+      #(PCLK_PERIOD / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail("watchdog expired");
+  end
+
+  // Common checks
+
+  task automatic error(input string message);
+    if (finished) begin
+      return;
+    end
+    $display("ERROR at %t (cycle %0d): %s", $realtime, cycle, message);
+    errors++;
+  endtask
+
+  task automatic fail(input string message);
+    error(message);
+    finish_run();
+  endtask
+
+  // $finish lets the calling process run on to its next wait, so print the verdict once
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d checks failed in run %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  function automatic logic [255:0] random_word();
+    logic [255:0] word;
+    for (int i = 0; i < 8; i++) begin
+      word[32*i +: 32] = $urandom;
+    end
+    return word;
+  endfunction
+
+  // Cycle loop: drive on the falling edge, sample a quarter period later
+  always @(negedge clk) begin
+    cycle = cycle + 1;
+    drive_bus();
+    drive_stream();
+    drive_seed();
+    #(clk_period / 4.0);
+    sample_stream();
+    sample_seed();
+    sample_results();
+    check_bus();
+    check_reset_ports();
+  end
+
+  task automatic drive_bus();
+    int slot;
+    slot = cycle % BUS_HISTORY;
+    bus_in_valid = ($urandom % 16) != 0;
+    bus_in_data = random_word();
+    bus_valid_history[slot] = bus_in_valid;
+    bus_data_history[slot] = bus_in_data;
+  endtask
+
+  task automatic check_bus();
+    int latency;
+    int slot;
+    if (cycle < BUS_LATENCY) begin
+      return;
+    end
+    slot = (cycle - BUS_LATENCY) % BUS_HISTORY;
+    latency = 0;
+    if (bus_out_valid === bus_valid_history[slot] && bus_out_data === bus_data_history[slot]) begin
+      latency = BUS_LATENCY;
+    end else begin
+      for (int back = 1; back < BUS_HISTORY && back <= cycle; back++) begin
+        slot = (cycle - back) % BUS_HISTORY;
+        if (latency == 0 && bus_out_valid === bus_valid_history[slot]
+            && bus_out_data === bus_data_history[slot]) begin
+          latency = back;
+        end
+      end
+      error($sformatf("bus_out does not equal bus_in of %0d cycles before (matches %0d)",
+                      BUS_LATENCY, latency));
+    end
+    bus_checked++;
+    if ((latency > BUS_LATENCY ? latency - BUS_LATENCY : BUS_LATENCY - latency)
+        > (bus_worst > BUS_LATENCY ? bus_worst - BUS_LATENCY : BUS_LATENCY - bus_worst)) begin
+      bus_worst = latency;
+    end
+  endtask
+
+  task automatic drive_stream();
+    int beat;
+    int word;
+    if (item_head >= item_count) begin
+      cs_valid = 1'b0;
+      return;
+    end
+    beat = item_taken[item_head];
+    word = item_pool[item_head] * EVENT_WORDS + 2 * (beat % EVENT_BEATS);
+    cs_valid = !(item_gaps[item_head] && ($urandom % 6) == 0);
+    cs_sof = item_sof[item_head] && beat == 0;
+    cs_event = item_event[item_head];
+    cs_data = {pool[word + 1], pool[word]};
+  endtask
+
+  task automatic sample_stream();
+    if (!(cs_valid && cs_ready)) begin
+      return;
+    end
+    item_taken[item_head]++;
+    if (item_taken[item_head] == item_beats[item_head]) begin
+      item_head++;
+    end
+  endtask
+
+  task automatic drive_seed();
+    while (record_head < record_count && record_flushed[record_head]) begin
+      record_head++;
+    end
+    seed_valid = 1'b0;
+    if (record_head >= record_count) begin
+      return;
+    end
+    if (record_gate[record_head] != NONE && item_taken[int'(record_gate[record_head])] == 0) begin
+      return;
+    end
+    seed_valid = 1'b1;
+    seed_data = record_data[record_head];
+  endtask
+
+  task automatic sample_seed();
+    if (seed_valid && seed_ready) begin
+      record_head++;
+    end
+  endtask
+
+  // Outputs are judged only once the power-on reset has reached every register
+  task automatic sample_results();
+    int found;
+    if (cycle < SETTLE_CYCLES || res_valid !== 1'b1) begin
+      return;
+    end
+    found = -1;
+    for (int i = 0; i < expected_count; i++) begin
+      if (found < 0 && expected_state[i] < 2 && (res_data === expected_data[i]
+          || (expected_has_alternate[i] && res_data === expected_alternate[i]))) begin
+        found = i;
+      end
+    end
+    if (rst_n) begin
+      results_since_reset++;
+      accepts_since_reset += int'(res_data[15]);
+    end
+    if (found >= 0) begin
+      expected_state[found] = 2;
+      group_seen[expected_group[found]]++;
+      group_last_cycle[expected_group[found]] = cycle;
+      group_last_ns[expected_group[found]] = $realtime;
+      if (res_data !== expected_data[found]) begin
+        alternates_used++;
+      end
+      return;
+    end
+    for (int i = 0; i < expected_count; i++) begin
+      if (found < 0 && expected_state[i] < 2 && res_data[12:0] == expected_data[i][12:0]) begin
+        found = i;
+      end
+    end
+    if (found >= 0) begin
+      error($sformatf("result %h for tag %h, expected %h%s", res_data, res_data[12:0],
+                      expected_data[found], expected_has_alternate[found]
+                      ? $sformatf(" or %h", expected_alternate[found]) : ""));
+      expected_state[found] = 2;
+    end else begin
+      error($sformatf("unexpected result %h (tag %h)", res_data, res_data[12:0]));
+    end
+  endtask
+
+  // Neither port takes a transfer while the compute domain is in reset or reloading
+  task automatic check_reset_ports();
+    if (!rst_n) begin
+      reset_low_cycles++;
+      reset_high_cycles = 0;
+    end else begin
+      reset_high_cycles++;
+      reset_low_cycles = 0;
+    end
+    if (cycle >= SETTLE_CYCLES && (reset_low_cycles >= 2 || (rst_n && reset_high_cycles <= 8))
+        && (cs_ready || seed_ready)) begin
+      error($sformatf("cs_ready %b seed_ready %b %s", cs_ready, seed_ready,
+                      rst_n ? "in the first cycles after rst_n" : "during rst_n"));
+    end
+  endtask
+
+  // APB
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input bit start_now, output logic [31:0] read_data, output bit slave_error);
+    int waited;
+    if (!start_now) begin
+      @(negedge pclk);
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waited = 0;
+    #1;
+    while (apb_pready !== 1'b1) begin
+      if (waited == APB_TIMEOUT) begin
+        fail($sformatf("APB access to %h never ended", address));
+      end
+      @(negedge pclk);
+      #1;
+      waited++;
+    end
+    read_data = apb_prdata;
+    slave_error = apb_pslverr;
+    @(posedge pclk);
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data,
+                           input bit expect_error = 1'b0);
+    logic [31:0] ignored;
+    bit slave_error;
+    apb_transfer(1'b1, address, data, 1'b0, ignored, slave_error);
+    if (slave_error != expect_error) begin
+      error($sformatf("APB write of %h to %h: pslverr %b, expected %b", data, address,
+                      slave_error, expect_error));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data,
+                          input bit expect_error = 1'b0);
+    bit slave_error;
+    apb_transfer(1'b0, address, 32'h0, 1'b0, data, slave_error);
+    if (slave_error != expect_error) begin
+      error($sformatf("APB read of %h: pslverr %b, expected %b", address, slave_error,
+                      expect_error));
+    end
+  endtask
+
+  task automatic apb_check(input logic [11:0] address, input logic [31:0] expected,
+                           input logic [31:0] mask = 32'hFFFFFFFF, input bit expect_error = 1'b0);
+    logic [31:0] data;
+    apb_read(address, data, expect_error);
+    if ((data & mask) !== (expected & mask)) begin
+      error($sformatf("APB read of %h gave %h, expected %h (mask %h)", address, data, expected,
+                      mask));
+    end
+  endtask
+
+  // Weight memory
+
+  task automatic weight_write(input int image, input int address);
+    logic [127:0] word;
+    word = images[image * IMAGE_WORDS + address];
+    apb_write(WMEM_ADDR, address);
+    for (int i = 0; i < 4; i++) begin
+      apb_write(WMEM_WDATA0 + 12'(4 * i), word[32*i +: 32]);
+    end
+    apb_write(WMEM_CMD, 1);
+  endtask
+
+  task automatic weight_read(input int address, output logic [127:0] word);
+    logic [31:0] data;
+    apb_write(WMEM_ADDR, address);
+    apb_write(WMEM_CMD, 0);
+    for (int i = 0; i < 4; i++) begin
+      apb_read(WMEM_RDATA0 + 12'(4 * i), data);
+      word[32*i +: 32] = data;
+    end
+  endtask
+
+  task automatic check_weight(input int address, input int image, input int other_image);
+    logic [127:0] word;
+    weight_read(address, word);
+    if (word !== images[image * IMAGE_WORDS + address]
+        && word !== images[other_image * IMAGE_WORDS + address]) begin
+      error($sformatf("weight word %h reads %h, expected %h", address, word,
+                      images[image * IMAGE_WORDS + address]));
+    end else if (image != other_image) begin
+      $display("%t: weight word %h holds its image %0d value", $realtime, address,
+               word === images[image * IMAGE_WORDS + address] ? image : other_image);
+    end
+  endtask
+
+  // Waits
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_beats(input int item, input int beats);
+    int waited;
+    waited = 0;
+    while (item_taken[item] < (beats < 0 ? item_beats[item] : beats)) begin
+      if (waited == WAIT_TIMEOUT) begin
+        fail($sformatf("stream item %d stalled at beat %0d of %0d", item, item_taken[item],
+                       item_beats[item]));
+      end
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_seeds();
+    int waited;
+    waited = 0;
+    while (record_head < record_count) begin
+      if (waited == WAIT_TIMEOUT) begin
+        fail($sformatf("seed record %0d (%h) never taken", record_head, record_data[record_head]));
+      end
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  function automatic int missing_results(input int group);
+    int missing;
+    missing = 0;
+    for (int i = 0; i < expected_count; i++) begin
+      if (expected_state[i] == 0 && expected_group[i] <= group) begin
+        missing++;
+      end
+    end
+    return missing;
+  endfunction
+
+  task automatic wait_results(input int group);
+    int waited;
+    waited = 0;
+    while (missing_results(group) > 0) begin
+      if (waited == WAIT_TIMEOUT) begin
+        for (int i = 0; i < expected_count; i++) begin
+          if (expected_state[i] == 0 && expected_group[i] <= group) begin
+            error($sformatf("result %h of stream item %0d never arrived", expected_data[i],
+                            expected_group[i]));
+          end
+        end
+        finish_run();
+      end
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    apb_read(STATUS, status);
+    while (status[2:0] != 3'b110) begin
+      if (polls == 200) begin
+        fail($sformatf("STATUS stays %h, expected IDLE and LOADED", status));
+      end
+      repeat (4) @(negedge pclk);
+      apb_read(STATUS, status);
+      polls++;
+    end
+  endtask
+
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    while (cs_ready !== 1'b1) begin
+      if (waited == WAIT_TIMEOUT) begin
+        fail("cs_ready never rose");
+      end
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic ready_low(input int count);
+    repeat (count) begin
+      @(negedge clk);
+      #(clk_period / 4.0);
+      if (cs_ready || seed_ready) begin
+        error($sformatf("cs_ready %b seed_ready %b while the block is disabled", cs_ready,
+                        seed_ready));
+      end
+    end
+  endtask
+
+  // Resets
+
+  task automatic cut_traffic(input logic [23:0] group, input string reset_name);
+    int cut;
+    cut = 0;
+    for (int i = 0; i < expected_count; i++) begin
+      if (expected_state[i] == 0) begin
+        expected_state[i] = 1;
+        cut++;
+      end
+    end
+    if (item_head < item_count) begin
+      $display("%t: %s with stream item %0d at beat %0d and %0d results outstanding", $realtime,
+               reset_name, item_head, item_taken[item_head], cut);
+    end else begin
+      $display("%t: %s with the stream idle and %0d results outstanding", $realtime, reset_name,
+               cut);
+    end
+    if (group == NONE) begin
+      return;
+    end
+    for (int i = record_head; i < record_count; i++) begin
+      if (record_group[i] <= int'(group)) begin
+        record_flushed[i] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic compute_reset_pulse();
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(RESET_CYCLES);
+    rst_n = 1'b1;
+    results_since_reset = 0;
+    accepts_since_reset = 0;
+  endtask
+
+  // The first APB access after a reset may end with an error; if it does not, it must work
+  task automatic first_weight_read(input int address, input int image);
+    logic [31:0] ignored;
+    logic [127:0] word;
+    bit slave_error;
+    logic [31:0] data;
+    apb_transfer(1'b1, WMEM_CMD, 32'h0, 1'b0, ignored, slave_error);
+    if (slave_error) begin
+      $display("%t: weight read right after rst_n ended with pslverr", $realtime);
+      return;
+    end
+    for (int i = 0; i < 4; i++) begin
+      apb_read(WMEM_RDATA0 + 12'(4 * i), data);
+      word[32*i +: 32] = data;
+    end
+    if (word !== images[image * IMAGE_WORDS + address]) begin
+      error($sformatf("weight read right after rst_n gave %h, expected %h", word,
+                      images[image * IMAGE_WORDS + address]));
+    end
+  endtask
+
+  task automatic first_control_read(input bit start_now);
+    logic [31:0] data;
+    bit slave_error;
+    apb_transfer(1'b0, CTRL, 32'h0, start_now, data, slave_error);
+    if (!slave_error && data != 32'h0) begin
+      error($sformatf("CTRL reads %h right after presetn", data));
+    end
+  endtask
+
+  task automatic reset_compute(input logic [23:0] group, input int action, input int value,
+                               input int image);
+    if (action == FIRST_WEIGHT_READ) begin
+      apb_write(WMEM_ADDR, value);
+    end
+    cut_traffic(group, "rst_n");
+    compute_reset_pulse();
+    if (action == FIRST_CTRL_WRITE) begin
+      apb_write(CTRL, value);
+    end
+    if (action == FIRST_WEIGHT_READ) begin
+      first_weight_read(value, image);
+    end
+  endtask
+
+  // A weight write is cut by presetn one pclk cycle into its access phase
+  task automatic reset_apb();
+    $display("%t: presetn in a weight write with stream item %0d at beat %0d", $realtime,
+             item_head, item_taken[item_head]);
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = WMEM_CMD;
+    apb_pwdata = 32'h1;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    @(negedge pclk);
+    presetn = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    repeat (4) @(negedge pclk);
+    presetn = 1'b1;
+    first_control_read(1'b1);
+  endtask
+
+  task automatic reset_both(input logic [23:0] group, input int apb_cycles, input int clk_cycles);
+    cut_traffic(group, $sformatf("rst_n and presetn (%0d pclk cycles)", apb_cycles));
+    @(negedge clk);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    fork
+      begin
+        wait_cycles(clk_cycles);
+        rst_n = 1'b1;
+        results_since_reset = 0;
+        accepts_since_reset = 0;
+      end
+      begin
+        repeat (apb_cycles) @(negedge pclk);
+        presetn = 1'b1;
+        first_control_read(1'b1);
+      end
+    join
+  endtask
+
+  // rst_n asserts as the access phase of a weight write begins
+  task automatic reset_weight_write(input int address, input int new_image);
+    logic [127:0] word;
+    int waited;
+    logic [31:0] status;
+    word = images[new_image * IMAGE_WORDS + address];
+    apb_write(WMEM_ADDR, address);
+    for (int i = 0; i < 4; i++) begin
+      apb_write(WMEM_WDATA0 + 12'(4 * i), word[32*i +: 32]);
+    end
+    cut_traffic(NONE, "rst_n in a weight write");
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = WMEM_CMD;
+    apb_pwdata = 32'h1;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    rst_n = 1'b0;
+    fork
+      begin
+        wait_cycles(RESET_CYCLES);
+        @(negedge clk);
+        rst_n = 1'b1;
+        results_since_reset = 0;
+        accepts_since_reset = 0;
+      end
+      begin
+        waited = 0;
+        #1;
+        while (apb_pready !== 1'b1) begin
+          if (waited == APB_TIMEOUT) begin
+            fail("weight write cut by rst_n never ended");
+          end
+          @(negedge pclk);
+          #1;
+          waited++;
+        end
+        if (apb_pslverr !== 1'b1) begin
+          error("weight write cut by rst_n ended without pslverr");
+        end
+        @(posedge pclk);
+        #1;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+
+        // if the write ended early, STATUS must show the compute reset before it ends
+        if (rst_n === 1'b0) begin
+          status = '0;
+          while (rst_n === 1'b0 && status[0] !== 1'b1) begin
+            apb_read(STATUS, status);
+          end
+          if (status[0] !== 1'b1) begin
+            error("STATUS.COMPUTE_RESET never set during rst_n");
+          end
+        end
+      end
+    join
+
+    // the compute side is back once STATUS shows the reload
+    waited = 0;
+    apb_read(STATUS, status);
+    while (status[1:0] != 2'b10) begin
+      if (waited == 200) begin
+        fail($sformatf("STATUS stays %h after rst_n", status));
+      end
+      apb_read(STATUS, status);
+      waited++;
+    end
+  endtask
+
+  // rst_n starts offset clk cycles from the setup phase of the enabling CTRL write
+  event sweep_reference;
+
+  task automatic sweep(input int offset, input logic [31:0] bound0, input logic [31:0] bound1,
+                       input logic [31:0] bound2);
+    fork
+      begin
+        apb_write(ET_BOUND0, bound0);
+        apb_write(ET_BOUND1, bound1);
+        apb_write(ET_BOUND2, bound2);
+        @(negedge pclk);
+        ->sweep_reference;
+        repeat (SWEEP_LEAD - 1) @(negedge pclk);
+        apb_write(CTRL, 1);
+      end
+      begin
+        @(sweep_reference);
+        #(SWEEP_LEAD * PCLK_PERIOD + offset * clk_period);
+        cut_traffic(NONE, $sformatf("rst_n %0d clk cycles from the CTRL write", offset));
+        compute_reset_pulse();
+      end
+    join
+  endtask
+
+  // Results
+
+  task automatic check_counters(input int events, input int discarded, input int seeds,
+                                input int dropped);
+    int expected [6];
+    string names [6];
+    logic [31:0] data;
+    expected = '{events, discarded, seeds, dropped, results_since_reset, accepts_since_reset};
+    names = '{"CNT_EVENTS", "CNT_DISCARDED", "CNT_SEEDS", "CNT_DROPPED", "CNT_RESULTS",
+              "CNT_ACCEPTS"};
+
+    // the counters are copies renewed every few pclk cycles
+    repeat (20) @(negedge pclk);
+    for (int i = 0; i < 6; i++) begin
+      apb_read(CNT_EVENTS + 12'(4 * i), data);
+      $display("%s = %0d", names[i], data);
+      if (data != expected[i]) begin
+        error($sformatf("%s reads %0d, expected %0d", names[i], data, expected[i]));
+      end
+    end
+  endtask
+
+  task automatic server_waits(input bit must_be_zero);
+    logic [31:0] first;
+    logic [31:0] second;
+    apb_read(WAIT0, first);
+    apb_read(WAIT1, second);
+    $display("WAIT0 = %0d, WAIT1 = %0d", first, second);
+    if (must_be_zero && (first != 0 || second != 0)) begin
+      error($sformatf("weight requests waited: WAIT0 %0d, WAIT1 %0d", first, second));
+    end
+  endtask
+
+  // Seeds per 672 cycles between the last results of two stream items
+  task automatic throughput(input int first, input int last, input int kind);
+    int seeds;
+    real rate;
+    seeds = 0;
+    for (int group = first + 1; group <= last; group++) begin
+      seeds += group_seen[group];
+    end
+    rate = 672.0 * seeds / real'(group_last_cycle[last] - group_last_cycle[first]);
+    $display("%0d results of stream items %0d to %0d in %0d cycles", seeds, first + 1, last,
+             group_last_cycle[last] - group_last_cycle[first]);
+    if (kind == 0) begin
+      $display("FIGURE seeds_per_event %0.1f", rate);
+      $display("FIGURE steady_start_ns %0.0f", group_last_ns[first]);
+      $display("FIGURE steady_end_ns %0.0f", group_last_ns[last]);
+    end else begin
+      $display("FIGURE random_phi_seeds_per_event %0.1f", rate);
+    end
+  endtask
+
+  // Script
+
+  task automatic run_script();
+    logic [127:0] line;
+    logic [7:0] op;
+    logic [23:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    logic [31:0] d;
+    for (int pc = 0; pc < SCRIPT_LINES; pc++) begin
+      line = script[pc];
+      op = line[127:120];
+      a = line[119:96];
+      b = line[95:64];
+      c = line[63:32];
+      d = line[31:0];
+      case (op)
+        OP_END: return;
+        OP_APB_WRITE: apb_write(12'(a), b, c[0]);
+        OP_APB_READ: apb_check(12'(a), b, c, d[0]);
+        OP_PROGRAM: begin
+          for (int word = 0; word < 12; word++) begin
+            weight_write(int'(a), 16 * int'(b) + word);
+          end
+        end
+        OP_CHECK_WORD: check_weight(int'(b), int'(a), int'(a));
+        OP_CHECK_WORD_EITHER: check_weight(int'(a), int'(b), int'(c));
+        OP_STREAM: begin
+          if (item_count == MAX_ITEMS) begin
+            fail("too many stream items");
+          end
+          item_pool[item_count] = int'(a);
+          item_event[item_count] = b[3:0];
+          item_beats[item_count] = int'(c);
+          item_sof[item_count] = d[0];
+          item_gaps[item_count] = d[1];
+          item_taken[item_count] = 0;
+          item_count++;
+        end
+        OP_SEED: begin
+          if (record_count == MAX_RECORDS) begin
+            fail("too many seed records");
+          end
+          record_gate[record_count] = a;
+          record_data[record_count] = b[24:0];
+          record_group[record_count] = int'(c);
+          record_flushed[record_count] = 1'b0;
+          record_count++;
+        end
+        OP_EXPECT: begin
+          if (expected_count == MAX_EXPECTED) begin
+            fail("too many expected results");
+          end
+          expected_group[expected_count] = int'(a);
+          expected_data[expected_count] = b;
+          expected_alternate[expected_count] = c;
+          expected_has_alternate[expected_count] = d[0];
+          expected_state[expected_count] = 0;
+          expected_count++;
+        end
+        OP_WAIT_BEATS: wait_beats(int'(a), b == 32'hFFFFFFFF ? -1 : int'(b));
+        OP_WAIT_SEEDS: wait_seeds();
+        OP_WAIT_RESULTS: wait_results(a == NONE ? MAX_ITEMS - 1 : int'(a));
+        OP_WAIT_CYCLES: wait_cycles(int'(a));
+        OP_RESET_COMPUTE: reset_compute(a, int'(b), int'(c), int'(d));
+        OP_RESET_APB: reset_apb();
+        OP_RESET_BOTH: reset_both(a, int'(b), int'(c));
+        OP_RESET_WMEM: reset_weight_write(int'(a), int'(b));
+        OP_SWEEP: sweep(int'(signed'(a)), b, c, d);
+        OP_COUNTERS: check_counters(int'(a), int'(b), int'(c), int'(d));
+        OP_WAIT_IDLE: wait_idle();
+        OP_FIGURE: throughput(int'(a), int'(b), int'(c));
+        OP_SERVER_WAITS: server_waits(a[0]);
+        OP_READY_LOW: ready_low(int'(a));
+        OP_WAIT_READY: wait_ready();
+        default: fail($sformatf("unknown script operation %h at line %0d", op, pc));
+      endcase
+    end
+  endtask
+
+  initial begin : main
+    $timeformat(-9, 3, " ns", 12);
+    for (int i = 0; i < MAX_ITEMS; i++) begin
+      item_taken[i] = 0;
+      group_seen[i] = 0;
+      group_last_cycle[i] = 0;
+      group_last_ns[i] = 0.0;
+    end
+    for (int i = 0; i < BUS_HISTORY; i++) begin
+      bus_valid_history[i] = 1'b0;
+      bus_data_history[i] = '0;
+    end
+    for (int i = 0; i < SCRIPT_LINES; i++) begin
+      script[i] = '0;
+    end
+    bus_in_valid = 1'b1;
+    bus_in_data = random_word();
+    bus_valid_history[0] = bus_in_valid;
+    bus_data_history[0] = bus_in_data;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test=NAME given");
+    end
+    $readmemh($sformatf("tests/cases/top_%s.hex", test_name), script);
+    $readmemh("tests/cases/top_events.hex", pool);
+    $readmemh("tests/cases/top_weights.hex", images);
+    if (script[0][127:120] == OP_END) begin
+      fail($sformatf("no script for test %s", test_name));
+    end
+    $display("run %s", test_name);
+
+    // both resets from time zero, released at their own pace
+    fork
+      begin
+        wait_cycles(RESET_CYCLES + 24);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (6) @(negedge pclk);
+        presetn = 1'b1;
+      end
+    join
+
+    run_script();
+
+    // late or duplicate results would still show here
+    wait_cycles(300);
+    for (int i = 0; i < expected_count; i++) begin
+      if (expected_state[i] == 0) begin
+        error($sformatf("result %h of stream item %0d never arrived", expected_data[i],
+                        expected_group[i]));
+      end
+    end
+    $display("%0d results expected, link bus checked in %0d cycles", expected_count, bus_checked);
+    if (alternates_used > 0) begin
+      $display("%0d results were computed with the reset bounds", alternates_used);
+    end
+    $display("FIGURE bus_latency_cycles %0d", bus_worst);
+    finish_run();
+  end
+
+endmodule
