@@ -108,3 +108,35 @@ Second review
      - After ``presetn`` alone the shadows kept the old enable and bounds; a reload requested while ``presetn`` was low could be lost.
      - Either reset's end sends a full reload, which waits while the other side is in reset
      - ``eid_top_tb`` runs ``reset_apb`` and ``reset_both``
+
+Changes after the first workload run
+------------------------------------
+
+The workload run of the first RTL measured 51.1 seeds per event. The causes
+and the changes below were reviewed as the plan was, by working the cases
+through the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 29
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 16
+     - High
+     - Each tile lost about 5 cycles between windows, because ``tile_ready`` rose only at the end of a window and the dispatcher then took three registered steps to start the next one. The workload reached 51.1 seeds per event.
+     - ``tile_ready`` rises 8 words before the end of a window while the back end is idle, and each window reader holds one pending start, so windows of one tile follow each other with no idle cycle. This gave 55.4.
+     - ``eid_top_tb`` run ``workload``; ``eid_tile_tb`` run ``interval``
+   * - 17
+     - High
+     - With the stated spread a tile that gets 9 seeds in two events running holds the stream, and a cycle model with no dispatch overhead at all reaches only 56.8 seeds per event on the workload draw, 53.3 to 58.3 over other draws.
+     - A seed at local column 11 of a tile, or 4, also fits the neighbouring tile with the same cells. The dispatcher sends it to the less loaded of the two, so a quarter of the seeds even out the loads.
+     - ``eid_top_tb`` runs ``workload`` and ``random_phi``; the bench accepts either tile for such seeds
+   * - 18
+     - Medium
+     - A record that arrives after its own event's ``last`` record could be queued in the cycle its half is released, and would then read the next event's cells.
+     - A record whose half is already closed is dropped and counted.
+     - ``eid_top_tb`` run ``stream_rules``

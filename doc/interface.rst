@@ -81,7 +81,10 @@ Results
 ~~~~~~~
 
 ``res_valid`` is high for one cycle per result, with no flow control. Results
-of different tiles come in any order, and the tag identifies each.
+of different tiles come in any order, and the tag identifies each. A seed at
+local column 11 or 12 of its home tile, or 3 or 4, can be computed by the
+neighbouring tile that also holds its window, and its ``tile`` field then names
+that tile.
 
 ============= ======= ==========================================================
 Field         Bits    Meaning
@@ -148,9 +151,13 @@ column       18:15   local column ``c``, 3 to 12
 
 A window is exactly 70 cycles with ``win_valid`` high, in the order of the
 specification, the first with ``seed_valid`` high. Gaps between words are
-allowed. A new window may start only while ``tile_ready`` is high at the tile
-output; ``tile_ready`` falls within two cycles of the first word and is low
-until the tile can take another whole window. In reset ``tile_ready`` is low.
+allowed. ``tile_ready`` high means that the tile can take a whole new window
+right after the current one ends. A new window may start only while
+``tile_ready`` is high at the tile output and only after the last word of the
+current window, which its first word may directly follow. ``tile_ready`` can
+rise before the current window has ended, at the earliest two cycles after its
+word 61 (counted from 0) was at the tile input. It falls within two cycles of
+the first word of a window. In reset ``tile_ready`` is low.
 
 After each window the tile pulses ``wgt_req`` for one cycle with ``wgt_bin``.
 The answer is a burst of 12 cycles with ``wgt_valid`` high, weight words 0 to
@@ -202,14 +209,26 @@ Offset Name           Type Reset   Fields
 The counters count in the ``clk`` domain, wrap at 2^32 and clear on ``rst_n``.
 A write of ``CTRL`` or ``ET_BOUND*`` is sent to the ``clk`` shadows. Writes that
 come while a transfer is in flight are sent together in the next one, so the
-shadows always end equal to the registers. The bounds shadow loads only when
-the block is disabled before or by the transfer, so the bounds never change
-while the block is enabled.
+shadows end equal to the registers. The bounds shadow loads only when the block
+is disabled before or by the transfer, so the bounds never change while the
+block is enabled, and bounds written while it is enabled take effect at the
+next disable.
 
 A write of ``WMEM_CMD`` holds ``apb_pready`` low until the access has been
-done, and takes about 3 ``pclk`` cycles plus the wait for the end of any burst.
-It ends with ``apb_pslverr`` if the compute domain is in reset when it starts or
-enters reset before it ends, and then has no effect.
+done, about 4 ``pclk`` cycles plus the wait for the end of any burst. It ends
+with ``apb_pslverr`` if the compute domain is in reset when it starts or enters
+reset before it ends. A write that the compute side had already done by then
+stays done, but an access that ended with an error is never carried out later.
+An access that the compute side has taken when ``presetn`` asserts finishes
+once, and none is started or repeated after it.
+
+The APB side sees the end of a compute reset about 3 ``pclk`` cycles late, so a
+``WMEM_CMD`` right after ``rst_n`` can still end with an error. Software waits
+for ``STATUS.COMPUTE_RESET`` to read 0 first. After ``presetn`` the first
+access may wait up to 4 cycles while the reset synchronizer releases, and the
+status and counter registers read 0 until the first copy from the compute side
+has landed, about 3 cycles later. They also read 0 while the compute domain is
+in reset.
 
 Meeting requests
 ----------------
@@ -230,7 +249,7 @@ a seed of an event that has not   the seed waits at the FIFO head
 started, or is being written
 a seed of an event that was       dropped and counted; with ``last`` its half
 discarded or released, or out of  (if held) is closed
-range
+range, or of a closed half
 a record of a later event while   the earlier half is closed
 the earlier half is complete
 ``cs_sof`` during an event        the event is discarded and counted, the new one

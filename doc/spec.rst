@@ -87,10 +87,18 @@ arrive in event order (modulo 16). The last record of an event has ``last`` set,
 and an event without seeds sends one record with both ``empty`` and ``last``
 set.
 
-A seed belongs to tile ``k = (phi - 4) / 8`` (integer division), limited to 0
+A seed's home tile is ``k = (phi - 4) / 8`` (integer division), limited to 0
 to 7, at local column ``c = phi - 8k``, which lies between 3 and 12. Its window
 is both words of rows ``eta-3`` to ``eta+3`` in each of the five layers, read in
 layer, row and word order: 70 words.
+
+Columns 11 and 12 of tile k are columns 3 and 4 of tile k+1, so a seed there
+fits either tile with the same cells. The dispatcher sends such a seed (``c``
+of 11 or 12 with ``k < 7``, or ``c`` of 3 or 4 with ``k > 0``) to the
+neighbour when the neighbour's load is lower than the home tile's, where load
+is the number of queued seeds plus the reader's current and pending windows.
+A quarter of the seeds can move, which evens out the tiles' loads. The result
+names the tile that computed it.
 
 The dispatcher looks at the record at the head of the seed FIFO. Let ``L`` be
 the number of the event that most recently started (its first beat was
@@ -100,6 +108,8 @@ first rule that applies:
 1. ``e`` is held in a half that is complete: the record leaves the FIFO. A seed
    in range goes to its tile's queue (and waits while that queue is full). A
    seed out of range is dropped and counted. An empty record does nothing more.
+   A seed that arrives after its half was closed breaks the stream rules, and
+   it is dropped and counted, because the half may be released at any time.
 2. ``e`` is held in a half that is being written: the record waits.
 3. No event has started since reset, or ``(e - L) mod 16`` lies between 1 and
    7: the event has not arrived yet and the record waits.
@@ -234,10 +244,17 @@ The window words enter on ``win_valid``/``win_data`` with gaps allowed; the
 first word of a window also carries ``seed_valid`` and ``seed_param``. The ring
 accumulator classifies the word's eight cells, adds them into four partial
 ring sums, and adds those into the four ring accumulators of the current layer
-and into ``E``. ``tile_ready`` is high when the accumulator holds no window and
-no unfinished sums, so a window is never stalled once started. When the
-seventieth word has been added, the 20 sums, ``E`` and the seed's tag, eta bin
-and local column pass to the back end as soon as it is free.
+and into ``E``. When the seventieth word has been added, the 20 sums, ``E`` and the seed's
+tag and eta bin pass to the back end as soon as it is free.
+
+``tile_ready`` says that the tile can take a whole new window right after the
+current one, so a window is never stalled once started. With no window in
+progress it is high when no finished sums wait. During a window it rises once
+word 61 has reached the accumulator and the back end is idle. Nothing but the
+current window can then feed the back end, so its sums move on at its end, and
+the next window's first word can follow its last word directly. The early rise
+hides the top's dispatch loop, and it stops 8 words before the end so that
+window starts of one server stay far enough apart for the weight requests.
 
 Back end
 ~~~~~~~~

@@ -25,6 +25,7 @@ Fields and weights:
 
 Events:
     seed_tile_column(phi) -> (tile, column)
+    seed_tile_options(phi) -> [(tile, column), ...] home tile first
     cell_word(cells, layer, row, word) -> int       eight cells from phi 8*word
     stream_words(cells) -> 540 words                in layer, row and word order
     stream_beats(cells) -> 270 beats                word 2b in bits 127:0
@@ -253,6 +254,16 @@ def seed_result(cells, record, bounds, weight_image):
 def seed_tile_column(phi):
     tile = _clamp(0, TILES - 1, (phi - 4) // 8)
     return tile, phi - 8 * tile
+
+
+def seed_tile_options(phi):
+    tile, column = seed_tile_column(phi)
+    options = [(tile, column)]
+    if column >= 11 and tile < TILES - 1:
+        options.append((tile + 1, column - 8))
+    if column <= 4 and tile > 0:
+        options.append((tile - 1, column + 8))
+    return options
 
 
 def cell_word(cells, layer, row, word):

@@ -196,6 +196,55 @@ def test_seed_tile_column_edges():
     assert model.seed_tile_column(68) == (7, 12)
 
 
+def test_seed_tile_options_edges():
+    assert model.seed_tile_options(3) == [(0, 3)]
+    assert model.seed_tile_options(10) == [(0, 10)]
+    assert model.seed_tile_options(11) == [(0, 11), (1, 3)]
+    assert model.seed_tile_options(12) == [(1, 4), (0, 12)]
+    assert model.seed_tile_options(13) == [(1, 5)]
+    assert model.seed_tile_options(60) == [(7, 4), (6, 12)]
+    assert model.seed_tile_options(67) == [(7, 11)]
+    assert model.seed_tile_options(68) == [(7, 12)]
+    for phi in range(3, 69):
+        options = model.seed_tile_options(phi)
+        assert options[0] == model.seed_tile_column(phi)
+        shared = 11 <= phi <= 60 and phi % 8 in (3, 4)
+        assert len(options) == 1 + shared
+        for tile, column in options:
+            assert 3 <= column <= 12
+            assert column == phi - 8 * tile
+
+
+def neighbour_window(cells, eta, tile):
+    return [model.cell_word(cells, layer, row, tile + word)
+            for layer in range(5)
+            for row in range(eta - 3, eta + 4)
+            for word in range(2)]
+
+
+def test_seed_tile_options_same_sums():
+    rng = random.Random(7)
+    image = [rng.randrange(1 << 128) for _ in range(256)]
+    bounds = (300, 900, 2000)
+    for _ in range(20):
+        cells = [[[rng.randrange(1 << rng.randrange(1, 17)) for _ in range(72)]
+                  for _ in range(12)] for _ in range(5)]
+        for phi in range(3, 69):
+            eta = rng.randrange(3, 9)
+            home_tile, home_column = model.seed_tile_column(phi)
+            home_words = model.window_words(cells, eta, phi)
+            assert neighbour_window(cells, eta, home_tile) == home_words
+            home_sums = model.ring_sums(home_words, home_column)
+            home_param = model.make_seed_param(model.make_tag(phi, 3, home_tile), 1, home_column)
+            home_result, _ = model.tile_result(home_words, home_param, bounds, image)
+            for tile, column in model.seed_tile_options(phi):
+                words = neighbour_window(cells, eta, tile)
+                assert model.ring_sums(words, column) == home_sums
+                param = model.make_seed_param(model.make_tag(phi, 3, tile), 1, column)
+                result, _ = model.tile_result(words, param, bounds, image)
+                assert result == home_result & ~(7 << 10) | tile << 10
+
+
 def test_tile_result_fields():
     rng = random.Random(6)
     image = [rng.randrange(1 << 128) for _ in range(256)]

@@ -34,6 +34,8 @@ module eid_backend #(
 );
 
   // Seed hand-off
+  // sums_ready falls only on a take, which the ring accumulator relies on when
+  // it opens the next window before the current sums have been taken.
   logic take;
   logic busy;
   logic busy_next;

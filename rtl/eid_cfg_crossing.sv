@@ -1,12 +1,11 @@
 // Configuration crossing from the APB registers to the clk shadows.
 //
 // The pclk side copies the enable and the bounds into a transfer register and
-// flips its request toggle, and the clk side loads its shadows on the change
-// and returns the toggle as its acknowledge. Writes made while a transfer is in
-// flight mark the registers dirty and go in the next one. The pclk side sends
-// a full transfer when it leaves reset, and the clk side holds a reload request
-// from its own reset until a transfer lands, so a reset of either side alone
-// never leaves the shadows behind the registers.
+// flips a request toggle, and the clk side loads its shadows when the
+// synchronized toggle differs from its own acknowledge copy. Writes that come
+// during a transfer set a dirty flag and go in the next one. After a reset of
+// either side we send one full transfer, so the shadows never stay behind the
+// registers.
 
 module eid_cfg_crossing (
   input  logic        pclk,
@@ -32,6 +31,7 @@ module eid_cfg_crossing (
   logic        reload_pclk;
   logic        dirty;
   logic        disabled;
+  logic        enable_last;
   logic        send;
   logic        transfer_enable;
   logic [47:0] transfer_bound;
@@ -59,11 +59,13 @@ module eid_cfg_crossing (
     if (!presetn_sync) begin
       request <= 1'b0;
       dirty <= 1'b1;
-      disabled <= 1'b1;
+      disabled <= 1'b0;
+      enable_last <= 1'b0;
     end else begin
       request <= request ^ send;
       dirty <= cfg_write || (dirty && !send) || (send && disabled && ctrl_enable);
-      disabled <= !ctrl_enable || (disabled && !send);
+      disabled <= !send && (disabled || (enable_last && !ctrl_enable));
+      enable_last <= ctrl_enable;
     end
   end
 

@@ -1,8 +1,9 @@
 // Seed dispatcher. The record at the head of the seed FIFO is matched against
-// the two halves and either moves to its tile's queue, waits, or is dropped,
-// and its event closes halves as records pass. Each server's four tiles start
-// windows round-robin, at most one start per server in 18 cycles, so that
-// their weight requests rarely meet.
+// the two halves and either moves to a tile queue, waits, or is dropped, and
+// its event closes halves as records pass. A seed in the last two columns of a
+// tile's window range may go to the neighbouring tile instead, whichever has
+// less work. Each server's four tiles start windows round-robin, at most one
+// start per server in 18 cycles, and a start may wait in a busy reader.
 
 module eid_dispatch (
   input  logic         clk,
@@ -38,8 +39,11 @@ module eid_dispatch (
   logic        seed_empty;
   logic [1:0]  event_match;
   logic [1:0]  complete_match;
+  logic [1:0]  open_match;
+  logic [1:0]  closed_seen;
   logic [1:0]  later_event;
   logic        event_ready;
+  logic        event_closed;
   logic        event_writing;
   logic        event_coming;
   logic        event_waiting;
@@ -48,21 +52,33 @@ module eid_dispatch (
   logic [3:0]  ahead;
   logic        in_range;
   logic [2:0]  tile;
-  logic [3:0]  column;
-  logic [20:0] new_entry;
+  logic [3:0]  boundary;
+  logic        shared;
+  logic        from_below;
+  logic        move;
+  logic [2:0]  target;
+  logic        target_full;
+  logic [7:0]  pair_member;
   logic        push;
   logic        drop;
   logic [1:0]  close_now;
   logic [7:0]  queue_full;
+  logic [3:0]  load [8];
+  logic [1:0]  reader_load [8];
+  logic [7:0]  start_waiting;
+  logic [7:1]  pair_full;
+  logic [7:1]  move_up;
+  logic [7:1]  move_down;
   logic [7:0]  queue_nonempty;
   logic [20:0] queue_head [8];
-  logic [7:0]  busy_seen;
   logic [7:0]  ready_seen;
   logic [7:0]  candidate;
   logic [7:0]  grant;
   logic [1:0]  server_open;
   logic [4:0]  gap_count [2];
   logic [1:0]  queued_half [8];
+  logic [7:0]  start_open;
+  logic [7:0]  start_half;
   logic [1:0]  use_next;
 
   // Record fields
@@ -84,15 +100,20 @@ module eid_dispatch (
     assign later_event[half] = half_held[half] & half_complete[half] & (distance != 4'd0) & !distance[3];
   end
 
+  // A record that comes after its own event's last record finds the half
+  // closed. It is dropped, because the half may be released in this very
+  // cycle and a queued seed would then read the next event's cells.
+  assign open_match = complete_match & ~closed_seen;
   assign ahead = seed_event - last_event;
-  assign event_ready = |complete_match;
-  assign ready_half = !complete_match[0];
+  assign event_ready = |open_match;
+  assign event_closed = !event_ready & (|complete_match);
+  assign ready_half = !open_match[0];
   assign event_writing = |(event_match & ~half_complete);
   assign event_coming = !any_started | ((ahead != 4'd0) & !ahead[3]);
-  assign event_waiting = !event_ready & (event_writing | event_coming);
+  assign event_waiting = !event_ready & !event_closed & (event_writing | event_coming);
   assign event_gone = !event_ready & !event_waiting;
 
-  // Tile and local column
+  // Home tile
   assign in_range = !seed_empty & (seed_eta >= 4'd3) & (seed_eta <= 4'd8) & (seed_phi >= 7'd3) & (seed_phi <= 7'd68);
 
   always_comb begin
@@ -105,12 +126,30 @@ module eid_dispatch (
     end
   end
 
-  assign column = 4'(seed_phi - {1'b0, tile, 3'b000});
-  assign new_entry = {ready_half, seed_eta, column, seed_eta_bin, seed_event, seed_id};
+  // Neighbour choice
+  // Columns 11 and 12 of tile k are columns 3 and 4 of tile k+1 and read the
+  // same window words. Such a seed sits just above or below a multiple of 8
+  // in phi, and that multiple names the upper tile of the pair.
+  assign boundary = seed_phi[6:3];
+  assign from_below = (seed_phi[2:0] == 3'd3);
+  assign shared = ((seed_phi[2:0] == 3'd3) | (seed_phi[2:0] == 3'd4)) & (boundary >= 4'd1) & (boundary <= 4'd7);
+  assign move = shared & (from_below ? move_up[boundary[2:0]] : move_down[boundary[2:0]]);
+
+  always_comb begin
+    if (move & from_below) begin
+      target = boundary[2:0];
+    end else if (move) begin
+      target = boundary[2:0] - 3'd1;
+    end else begin
+      target = tile;
+    end
+  end
+
+  assign target_full = shared ? pair_full[boundary[2:0]] : queue_full[tile];
 
   // Decision
-  assign push = head_valid & event_ready & in_range & !queue_full[tile];
-  assign pop = head_valid & ((event_ready & !(in_range & queue_full[tile])) | event_gone);
+  assign push = head_valid & event_ready & in_range & !target_full;
+  assign pop = head_valid & ((event_ready & !(in_range & target_full)) | event_gone);
   assign drop = head_valid & !seed_empty & ((event_ready & !in_range) | event_gone);
 
   // Closing
@@ -128,6 +167,20 @@ module eid_dispatch (
     end
   end
 
+  // Our own copy of the feeder's closed flags. It is set a cycle before the
+  // feeder's, and clears once the half is released.
+  for (genvar half = 0; half < 2; half++) begin : g_closed
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        closed_seen[half] <= 1'b0;
+      end else if (!half_held[half]) begin
+        closed_seen[half] <= 1'b0;
+      end else if (close_now[half]) begin
+        closed_seen[half] <= 1'b1;
+      end
+    end
+  end
+
   // Tile queues
   for (genvar queue = 0; queue < 8; queue++) begin : g_queue
     logic [20:0] slot [8];
@@ -136,16 +189,28 @@ module eid_dispatch (
     logic [2:0]  read_index;
     logic [3:0]  occupancy;
     logic        queue_push;
+    logic        slot_load;
+    logic [3:0]  queue_column;
+
+    assign queue_push = push & (target == 3'(queue));
+    assign pair_member[queue] = shared ? ((boundary[2:0] == 3'(queue)) | (boundary[2:0] == 3'(queue + 1))) : (tile == 3'(queue));
+    assign queue_column = 4'(seed_phi - 7'(8 * queue));
+
+    // The slot under write_index is free while the queue is not full, so every
+    // queue that may take the record loads it there before the rules decide,
+    // and only a push moves write_index. This keeps the rules and the load
+    // comparison out of the enables of the slot registers.
+    assign slot_load = head_valid & pair_member[queue] & !queue_full[queue];
 
     // Full and non-empty come from a count, not through the slot multiplexer
-    assign queue_push = push & (tile == 3'(queue));
     assign queue_full[queue] = occupancy[3];
     assign queue_nonempty[queue] = (occupancy != 4'd0);
     assign queue_head[queue] = slot[read_index];
+    assign load[queue] = occupancy + 4'(reader_load[queue]);
 
     always_ff @(posedge clk) begin
-      if (queue_push) begin
-        slot[write_index] <= new_entry;
+      if (slot_load) begin
+        slot[write_index] <= {ready_half, seed_eta, queue_column, seed_eta_bin, seed_event, seed_id};
       end
     end
 
@@ -179,21 +244,54 @@ module eid_dispatch (
     end
   end
 
+  // Tile loads
+  // A tile's load counts its queue, a window being read and a start waiting
+  // in the reader. The reader does not show when a waiting start begins, so
+  // we count it until the reader can take a start again or falls idle. The
+  // grant and the start register count too, so the load holds steady while
+  // a start travels to the reader.
+  for (genvar queue = 0; queue < 8; queue++) begin : g_load
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        start_waiting[queue] <= 1'b0;
+      end else if (start[queue] & reader_busy[queue]) begin
+        start_waiting[queue] <= 1'b1;
+      end else if (!reader_busy[queue] | (tile_ready[queue] & !ready_seen[queue])) begin
+        start_waiting[queue] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reader_load[queue] <= '0;
+      end else begin
+        reader_load[queue] <= 2'(reader_busy[queue]) + 2'(start_waiting[queue]) + 2'(start[queue] | grant[queue]);
+      end
+    end
+  end
+
+  // Both tiles of each pair, from registered state only. A full queue hands
+  // the seed to its neighbour whatever the loads, and equal loads keep it home.
+  for (genvar upper = 1; upper < 8; upper++) begin : g_pair
+    assign pair_full[upper] = queue_full[upper - 1] & queue_full[upper];
+    assign move_up[upper] = !queue_full[upper] & ((load[upper] < load[upper - 1]) | queue_full[upper - 1]);
+    assign move_down[upper] = !queue_full[upper - 1] & ((load[upper - 1] < load[upper]) | queue_full[upper]);
+  end
+
   // Window starts
-  // The reader and tile_ready copies are registered once more here for the
+  // A reader's copy of tile_ready is high only while both the tile and the
+  // reader can take a start, and it is registered once more here for the
   // wire from the far readers. The 18-cycle gap covers the cycles before a
-  // started reader shows busy in these copies.
+  // start shows in these copies.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy_seen <= '0;
       ready_seen <= '0;
     end else begin
-      busy_seen <= reader_busy;
       ready_seen <= tile_ready;
     end
   end
 
-  assign candidate = queue_nonempty & ~busy_seen & ready_seen;
+  assign candidate = queue_nonempty & ready_seen;
 
   for (genvar server = 0; server < 2; server++) begin : g_server
     assign server_open[server] = (gap_count[server] == 5'd0);
@@ -232,6 +330,23 @@ module eid_dispatch (
     end
   end
 
+  // Starts not yet shown by their reader
+  // A start stays open until its reader is busy in that half, which for a
+  // start held behind a window of the other half means until that window ends.
+  for (genvar queue = 0; queue < 8; queue++) begin : g_open
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        start_open[queue] <= 1'b0;
+        start_half[queue] <= 1'b0;
+      end else if (start[queue]) begin
+        start_open[queue] <= 1'b1;
+        start_half[queue] <= start_info[24*queue + 23];
+      end else if (reader_busy[queue] && (reader_half[queue] == start_half[queue])) begin
+        start_open[queue] <= 1'b0;
+      end
+    end
+  end
+
   // Halves in use
   // Registered from the next state, so an entry counts from the cycle it
   // enters a queue, through the start register, until its reader finishes.
@@ -248,6 +363,9 @@ module eid_dispatch (
       if (reader_busy[queue]) begin
         use_next[reader_half[queue]] = 1'b1;
       end
+      if (start_open[queue]) begin
+        use_next[start_half[queue]] = 1'b1;
+      end
     end
   end
 
@@ -261,16 +379,32 @@ module eid_dispatch (
     end
   end
 
+  // A second start reaches a reader only after the first has shown as busy
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((start & start_open) == 8'h00);
+    end
+  end
+
   // Counters
+  // They count a cycle late, which keeps the record decision out of the
+  // 32-bit increments.
+  logic counted_push;
+  logic counted_drop;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      counted_push <= 1'b0;
+      counted_drop <= 1'b0;
       cnt_seeds <= '0;
       cnt_dropped <= '0;
     end else begin
-      if (push) begin
+      counted_push <= push;
+      counted_drop <= drop;
+      if (counted_push) begin
         cnt_seeds <= cnt_seeds + 32'd1;
       end
-      if (drop) begin
+      if (counted_drop) begin
         cnt_dropped <= cnt_dropped + 32'd1;
       end
     end

@@ -71,6 +71,8 @@ module eid_hidden_mac #(
   logic product_valid;
   logic product_last;
   logic product_output;
+  logic add_valid;
+  logic add_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -86,7 +88,7 @@ module eid_hidden_mac #(
         issuing <= (step != 5'(STEPS - 1));
         step <= (step == 5'(STEPS - 1)) ? step : step + 5'd1;
       end
-      if (product_valid && !product_output && product_last) begin
+      if (add_valid && add_last) begin
         hidden_done <= 1'b1;
       end else if (requant) begin
         hidden_done <= 1'b0;
@@ -114,7 +116,8 @@ module eid_hidden_mac #(
 
   // Requantization and ReLU
   // Shifting 2 * acc by s_h leaves the rounding bit acc[s_h - 1] in bit 0,
-  // and 0 for s_h = 0.
+  // and 0 for s_h = 0. A level of 255 clamps to 255 with either rounding bit,
+  // so the rounding add needs only eight bits.
   logic signed [21:0] accumulator [8];
   logic        [3:0]  hidden_shift;
   logic signed [22:0] scaled [8];
@@ -165,6 +168,8 @@ module eid_hidden_mac #(
   end
 
   // Products, signed weight by unsigned input
+  // The weight is written second so that the Booth map recodes it. The input
+  // is shared by the eight neurons of a slot and would carry the recoders.
   logic               product_clk;
   logic signed [16:0] product [SLOTS][8];
 
@@ -183,19 +188,11 @@ module eid_hidden_mac #(
     end
   end
 
-  // Accumulators
-  // The biases are loaded when step 0 issues, two cycles before its products
-  // arrive, so the load select sits behind the adder and not in front of it.
-  logic               bias_load;
-  logic               accumulator_clk;
-  logic signed [15:0] bias [8];
+  // Sum of the slots
   logic signed [21:0] lane_total [8];
-
-  assign bias_load = issue && (step == '0);
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      bias[j] = signed'(words[16*j +: 16]);
       lane_total[j] = '0;
       for (int k = 0; k < SLOTS; k++) begin
         lane_total[j] = lane_total[j] + product[k][j];
@@ -203,9 +200,69 @@ module eid_hidden_mac #(
     end
   end
 
+  // Three products and the accumulator make too deep an add for one cycle,
+  // so with three slots the products are summed in a stage of their own.
+  logic signed [21:0] add_total [8];
+
+  if (SLOTS > 2) begin : g_slot_sum
+    logic               sum_clk;
+    logic               sum_valid;
+    logic               sum_last;
+    logic signed [18:0] slot_sum [8];
+
+    eid_clock_gate sum_gate (
+      .clk        (clk),
+      .enable     (product_valid && !product_output),
+      .test_enable(test_enable),
+      .gated_clk  (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+      for (int j = 0; j < 8; j++) begin
+        slot_sum[j] <= 19'(lane_total[j]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        sum_valid <= 1'b0;
+        sum_last <= 1'b0;
+      end else begin
+        sum_valid <= product_valid && !product_output;
+        sum_last <= product_last;
+      end
+    end
+
+    assign add_valid = sum_valid;
+    assign add_last = sum_last;
+
+    for (genvar j = 0; j < 8; j++) begin : g_neuron
+      assign add_total[j] = 22'(slot_sum[j]);
+    end
+  end else begin : g_direct
+    assign add_valid = product_valid && !product_output;
+    assign add_last = product_last;
+    assign add_total = lane_total;
+  end
+
+  // Accumulators
+  // The biases are loaded when step 0 issues, two or more cycles before its
+  // products arrive, so the load select sits behind the adder.
+  logic               bias_load;
+  logic               accumulator_clk;
+  logic signed [15:0] bias [8];
+
+  assign bias_load = issue && (step == '0);
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      bias[j] = signed'(words[16*j +: 16]);
+    end
+  end
+
   eid_clock_gate accumulator_gate (
     .clk        (clk),
-    .enable     (bias_load || (product_valid && !product_output)),
+    .enable     (bias_load || add_valid),
     .test_enable(test_enable),
     .gated_clk  (accumulator_clk)
   );
@@ -215,7 +272,7 @@ module eid_hidden_mac #(
       if (bias_load) begin
         accumulator[j] <= bias[j];
       end else begin
-        accumulator[j] <= accumulator[j] + lane_total[j];
+        accumulator[j] <= accumulator[j] + add_total[j];
       end
     end
   end

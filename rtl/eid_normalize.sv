@@ -1,12 +1,11 @@
 // Normalization of the 20 ring sums to unsigned 8-bit inputs.
 //
-// Four rings a cycle pass through a three-stage multiply: the left-aligned sum
-// s' = s << (23 - m) is split into bytes and multiplied by the two bytes of R,
-// the six byte products are added as two rows, and the rows are added with the
-// rounding constant 2^30. Bits 39:31 of the result give x, saturated to 255.
-// The first group is aligned in the cycle of the last reciprocal step, so its
-// products start as soon as R is complete. A new group of four inputs is ready
-// every cycle after that, counted on x_count.
+// Four rings a cycle pass through a three-stage multiply. The left-aligned sum
+// s' = s << (23 - m) is cut into bytes and multiplied by the two bytes of R,
+// the six byte products are added as two rows, and the final add of the rows
+// gives x in bits 39:31 before saturation. The first group is aligned during
+// the last reciprocal step, and a group of four inputs is ready every cycle
+// after that.
 
 module eid_normalize (
   input  logic         clk,
@@ -27,6 +26,12 @@ module eid_normalize (
   logic       align_busy;
   logic       align_fire;
   logic [2:0] align_group;
+  logic       aligned_valid;
+  logic       product_valid;
+  logic       row_valid;
+  logic [2:0] aligned_group;
+  logic [2:0] product_group;
+  logic [2:0] row_group;
 
   assign align_fire = recip_last || align_busy;
 
@@ -44,8 +49,6 @@ module eid_normalize (
   logic [83:0] group_sums;
   logic        aligned_clk;
   logic [23:0] aligned [4];
-  logic        aligned_valid;
-  logic [2:0]  aligned_group;
 
   always_comb begin
     case (align_group)
@@ -69,15 +72,15 @@ module eid_normalize (
     for (int k = 0; k < 4; k++) begin
       aligned[k] <= 24'(group_sums[21*k +: 21]) << align_shift;
     end
-    aligned_group <= align_group;
   end
 
   // Byte products
   // product[k][3*b + a] is byte a of s' times byte b of R, weight 2^(8a + 8b).
+  // R is written first because the Booth map recodes the second operand, and
+  // recoding R, which feeds all twelve products, put a deep buffer tree ahead
+  // of the recoders.
   logic        product_clk;
   logic [15:0] product [4][6];
-  logic        product_valid;
-  logic [2:0]  product_group;
 
   eid_clock_gate product_gate (
     .clk        (clk),
@@ -94,17 +97,14 @@ module eid_normalize (
         end
       end
     end
-    product_group <= aligned_group;
   end
 
-  // Row sums, counted in units of 2^8
+  // Row sums in units of 2^8, rounding constant 2^30 in the lower row
   // Bits 7:0 of the full product come from one byte product alone and carry
   // nothing upwards, so they are dropped here.
   logic        row_clk;
   logic [31:0] row_upper [4];
   logic [24:0] row_lower [4];
-  logic        row_valid;
-  logic [2:0]  row_group;
 
   eid_clock_gate row_gate (
     .clk        (clk),
@@ -116,9 +116,8 @@ module eid_normalize (
   always_ff @(posedge row_clk) begin
     for (int k = 0; k < 4; k++) begin
       row_upper[k] <= {8'd0, product[k][2], product[k][0][15:8]} + {product[k][5], product[k][1]};
-      row_lower[k] <= 25'(product[k][3]) + {1'b0, product[k][4], 8'd0} + 25'h0400000;
+      row_lower[k] <= 25'(product[k][3]) + {1'b0, product[k][4], 8'd0} + 25'h400000;
     end
-    row_group <= product_group;
   end
 
   // Final add and saturation
@@ -152,17 +151,23 @@ module eid_normalize (
     assign x[32*g +: 32] = group_x;
   end
 
-  // Stage valids and group count
+  // Stage valids, groups and group count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aligned_valid <= 1'b0;
       product_valid <= 1'b0;
       row_valid <= 1'b0;
+      aligned_group <= '0;
+      product_group <= '0;
+      row_group <= '0;
       x_count <= '0;
     end else begin
       aligned_valid <= align_fire;
       product_valid <= aligned_valid;
       row_valid <= product_valid;
+      aligned_group <= align_group;
+      product_group <= aligned_group;
+      row_group <= product_group;
       if (start) begin
         x_count <= '0;
       end else if (row_valid) begin

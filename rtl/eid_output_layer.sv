@@ -22,7 +22,7 @@ module eid_output_layer (
     assign product[j] = signed'(products[17*j +: 17]);
   end
 
-  // Partial sums
+  // Partial sums and threshold forms
   logic               part_clk;
   logic               part_valid;
   logic signed [18:0] part [3];

@@ -21,13 +21,13 @@ module eid_recip (
 );
 
   // Leading zero count
-  // A row of ones below E stops the count at 24 for E = 0. That shift clears
+  // The eight ones below E stop the count at 24 for E = 0. That shift clears
   // every aligned ring sum, so all inputs come out as 0 whatever R is.
   logic [31:0] search32;
   logic [15:0] search16;
   logic [7:0]  search8;
   logic [3:0]  search4;
-  logic [1:0]  search2;
+  logic        search1;
   logic [4:0]  zero_count;
 
   assign search32 = {energy, 8'hff};
@@ -38,8 +38,8 @@ module eid_recip (
   assign zero_count[2] = (search8[7:4] == '0);
   assign search4 = zero_count[2] ? search8[3:0] : search8[7:4];
   assign zero_count[1] = (search4[3:2] == '0);
-  assign search2 = zero_count[1] ? search4[1:0] : search4[3:2];
-  assign zero_count[0] = !search2[1];
+  assign search1 = zero_count[1] ? search4[1] : search4[3];
+  assign zero_count[0] = !search1;
 
   // Scale stage
   logic        scale_clk;

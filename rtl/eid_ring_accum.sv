@@ -257,18 +257,27 @@ module eid_ring_accum (
   end
 
   // Window admission
-  // We open for the next window while the last two words of this one are
-  // still to come, which covers the input and tile_ready flops and a source
-  // that acts on tile_ready a cycle late. The source finishes this window
-  // first, so its next first word can follow the last word directly. That is
-  // safe only while the back end is idle, because the next first word reaches
-  // the accumulators in the cycle after the finished sums are first offered.
-  logic idle;
-  logic closing;
+  // While no window is in progress we are ready once no finished sums wait,
+  // even if the back end is still busy, because the next window's sums can
+  // wait for it in turn. Near the end of a window we open for the next one once
+  // word 61 is at the input, eight words before the last, so that the source
+  // can commit the next window while it still reads this one and send its
+  // first word straight after our last. That is safe only if the back end is
+  // idle when we open. Nothing but this window can reach it before our last
+  // word, so it takes the finished sums in the first cycle they are offered,
+  // before the next first word reaches the accumulators.
+  localparam logic [3:0] OPEN_POSITION = 4'd5;
 
+  logic       idle;
+  logic       closing;
+  logic       sums_waiting;
+  logic [3:0] position;
+
+  assign position = {row, half};
   assign idle = !active && !win_valid;
-  assign closing = active && (layer == 3'd4) && ((row == 3'd6) || ((row == 3'd5) && half && win_valid));
-  assign ready = sums_ready && !sums_valid && (idle || closing);
+  assign closing = active && (layer == 3'd4) && ((position > OPEN_POSITION) || ((position == OPEN_POSITION) && win_valid));
+  assign sums_waiting = sums_valid || (part_valid && part_last);
+  assign ready = !sums_waiting && (idle || (closing && sums_ready));
 
   // Protocol checks
   always_ff @(posedge clk) begin

@@ -3,7 +3,8 @@
 // write always goes first and delays the next window read by one cycle. A
 // window is read as 70 words in layer, row and word order and sent to the
 // tile from the read-data register, the first word with the seed's
-// parameters.
+// parameters. One start can wait behind the current window, so the next
+// window's first read follows this window's last read directly.
 
 module eid_window_reader (
   input  logic         clk,
@@ -35,6 +36,13 @@ module eid_window_reader (
   logic [2:0] layer;
   logic [3:0] step;
   logic [2:0] first_row;
+  logic       chain_ok;
+  logic       pending;
+  logic       pending_half;
+  logic [2:0] pending_row;
+  logic       begin_window;
+  logic       begin_half;
+  logic [2:0] begin_row;
   logic       data_read;
   logic       data_first;
 
@@ -42,16 +50,39 @@ module eid_window_reader (
   assign read_now = busy & !wr_valid;
   assign last_read = read_now & (layer == 3'd4) & (step == 4'd13);
 
-  // Window state
+  // Window order
+  // A start that comes while a window is read waits as pending and begins
+  // in the cycle after the last read. A start in the cycle of the last read
+  // begins at once.
+  assign chain_ok = (layer > 3'd1) | ((layer == 3'd1) & (step >= 4'd2));
+  assign begin_window = (start & (!busy | last_read)) | (pending & last_read);
+  assign begin_half = pending ? pending_half : start_info[23];
+  assign begin_row = pending ? pending_row : first_row;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       half <= 1'b0;
-    end else if (start) begin
-      busy <= 1'b1;
-      half <= start_info[23];
-    end else if (last_read) begin
-      busy <= 1'b0;
+      pending <= 1'b0;
+    end else begin
+      if (begin_window) begin
+        busy <= 1'b1;
+        half <= begin_half;
+      end else if (last_read) begin
+        busy <= 1'b0;
+      end
+      if (start & busy & !last_read) begin
+        pending <= 1'b1;
+      end else if (last_read) begin
+        pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      pending_half <= start_info[23];
+      pending_row <= first_row;
     end
   end
 
@@ -63,7 +94,7 @@ module eid_window_reader (
       layer <= '0;
       step <= '0;
       first_pending <= 1'b0;
-    end else if (start) begin
+    end else if (begin_window) begin
       layer <= '0;
       step <= '0;
       first_pending <= 1'b1;
@@ -79,11 +110,18 @@ module eid_window_reader (
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      read_address <= {start_info[23], 3'b000, first_row, 1'b0};
-      seed_param <= start_info[18:0];
+    if (begin_window) begin
+      read_address <= {begin_half, 3'b000, begin_row, 1'b0};
     end else if (read_now) begin
       read_address <= read_address + ((step == 4'd13) ? 8'd11 : 8'd1);
+    end
+  end
+
+  // The tile samples seed_param only with seed_valid, so a pending start
+  // may load it while the current window is still on its way.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      seed_param <= start_info[18:0];
     end
   end
 
@@ -96,6 +134,10 @@ module eid_window_reader (
   assign sram_wdata = wr_data;
 
   // Read data to the tile
+  // The strip copy of tile_ready also says whether this reader can take a
+  // start. It stays low for the first 16 reads of a window, because the
+  // tile's own tile_ready still shows the previous window for several cycles
+  // after the first word has been read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_read <= 1'b0;
@@ -108,7 +150,7 @@ module eid_window_reader (
       data_first <= read_now & first_pending;
       win_valid <= data_read;
       seed_valid <= data_first;
-      tile_ready <= tile_ready_in;
+      tile_ready <= tile_ready_in & (!busy | (chain_ok & !pending));
     end
   end
 
@@ -118,13 +160,12 @@ module eid_window_reader (
     win_data <= sram_rdata;
   end
 
-  // The reader is busy for at least 70 cycles and tile_ready falls within a
-  // few cycles of the first word, so the dispatcher can never see a stale
-  // tile_ready once this reader is free.
+  // The dispatcher starts a server's tiles at least 18 cycles apart, which
+  // covers the cycles before a start shows in the strip copy of tile_ready.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(last_read && tile_ready));
-      assert (!(start && busy));
+      assert (!(start && pending));
+      assert (!(start && busy && !chain_ok));
     end
   end
 

@@ -48,8 +48,9 @@ module eid_wmem_crossing (
     .q     (acknowledge_pclk)
   );
 
-  // A new request waits until the last acknowledge has gone.
-  assign raise = pending && compute_running && !acknowledge_pclk;
+  // The request rises in the setup phase if it can, and a new request waits
+  // until the last acknowledge has gone.
+  assign raise = (pending || command_start) && compute_running && !acknowledge_pclk;
   assign command_finish = (pending || request) && (!compute_running || (request && acknowledge_pclk));
   assign command_error = !compute_running;
 

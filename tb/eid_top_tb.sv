@@ -21,6 +21,7 @@ module eid_top_tb;
   localparam real WATCHDOG_NS = 400000.0;
   localparam int SWEEP_LEAD = 3;
   localparam logic [23:0] NONE = 24'hFFFFFF;
+  localparam logic [31:0] TILE_FIELD = 32'h00001C00;
 
   // Script operations, as written by tests/gen_top_cases.py
   localparam logic [7:0] OP_END = 8'h00;
@@ -163,12 +164,14 @@ module eid_top_tb;
   logic [31:0] expected_data [MAX_EXPECTED];
   logic [31:0] expected_alternate [MAX_EXPECTED];
   bit expected_has_alternate [MAX_EXPECTED];
+  logic [7:0] expected_tiles [MAX_EXPECTED];
   int expected_group [MAX_EXPECTED];
   int expected_state [MAX_EXPECTED];
   int expected_count = 0;
   int group_last_cycle [MAX_ITEMS];
   real group_last_ns [MAX_ITEMS];
   int alternates_used = 0;
+  int neighbour_results = 0;
   int group_seen [MAX_ITEMS];
   int results_since_reset = 0;
   int accepts_since_reset = 0;
@@ -350,8 +353,7 @@ module eid_top_tb;
     end
     found = -1;
     for (int i = 0; i < expected_count; i++) begin
-      if (found < 0 && expected_state[i] < 2 && (res_data === expected_data[i]
-          || (expected_has_alternate[i] && res_data === expected_alternate[i]))) begin
+      if (found < 0 && result_matches(i, res_data)) begin
         found = i;
       end
     end
@@ -364,25 +366,57 @@ module eid_top_tb;
       group_seen[expected_group[found]]++;
       group_last_cycle[expected_group[found]] = cycle;
       group_last_ns[expected_group[found]] = $realtime;
-      if (res_data !== expected_data[found]) begin
+      if ((res_data & ~TILE_FIELD) !== (expected_data[found] & ~TILE_FIELD)) begin
         alternates_used++;
+      end
+      if (res_data[12:10] !== expected_data[found][12:10]) begin
+        neighbour_results++;
       end
       return;
     end
+
+    // report a wrong word against the outstanding result of the same seed
     for (int i = 0; i < expected_count; i++) begin
-      if (found < 0 && expected_state[i] < 2 && res_data[12:0] == expected_data[i][12:0]) begin
+      if (found < 0 && expected_state[i] < 2 && res_data[9:0] == expected_data[i][9:0]) begin
         found = i;
       end
     end
     if (found >= 0) begin
-      error($sformatf("result %h for tag %h, expected %h%s", res_data, res_data[12:0],
-                      expected_data[found], expected_has_alternate[found]
-                      ? $sformatf(" or %h", expected_alternate[found]) : ""));
+      error($sformatf("result %h from tile %0d for seed %h, expected %h%s from tile %s", res_data,
+                      res_data[12:10], res_data[9:0], expected_data[found] & ~TILE_FIELD,
+                      expected_has_alternate[found]
+                      ? $sformatf(" or %h", expected_alternate[found] & ~TILE_FIELD) : "",
+                      tile_list(expected_tiles[found])));
       expected_state[found] = 2;
     end else begin
       error($sformatf("unexpected result %h (tag %h)", res_data, res_data[12:0]));
     end
   endtask
+
+  // A seed near a tile boundary can be computed by either tile, so the tile field is
+  // checked against the allowed set and every other field exactly
+  function automatic bit result_matches(input int index, input logic [31:0] data);
+    logic [31:0] rest;
+    if (expected_state[index] == 2 || expected_tiles[index][data[12:10]] !== 1'b1) begin
+      return 1'b0;
+    end
+    rest = data & ~TILE_FIELD;
+    if (rest === (expected_data[index] & ~TILE_FIELD)) begin
+      return 1'b1;
+    end
+    return expected_has_alternate[index] && rest === (expected_alternate[index] & ~TILE_FIELD);
+  endfunction
+
+  function automatic string tile_list(input logic [7:0] tiles);
+    string names;
+    names = "";
+    for (int tile = 0; tile < 8; tile++) begin
+      if (tiles[tile]) begin
+        names = names == "" ? $sformatf("%0d", tile) : $sformatf("%s or %0d", names, tile);
+      end
+    end
+    return names;
+  endfunction
 
   // Neither port takes a transfer while the compute domain is in reset or reloading
   task automatic check_reset_ports();
@@ -926,6 +960,7 @@ module eid_top_tb;
           expected_data[expected_count] = b;
           expected_alternate[expected_count] = c;
           expected_has_alternate[expected_count] = d[0];
+          expected_tiles[expected_count] = d[15:8];
           expected_state[expected_count] = 0;
           expected_count++;
         end
@@ -1006,6 +1041,7 @@ module eid_top_tb;
     if (alternates_used > 0) begin
       $display("%0d results were computed with the reset bounds", alternates_used);
     end
+    $display("%0d results came from the neighbour of the home tile", neighbour_results);
     $display("FIGURE bus_latency_cycles %0d", bus_worst);
     finish_run();
   end

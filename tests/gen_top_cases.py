@@ -44,6 +44,7 @@ OP_WAIT_READY = 0x16
 OP_CHECK_WORD_EITHER = 0x17
 
 NONE = 0xFFFFFF
+TILE_FIELD = 0x7 << 10
 ALL_BEATS = 0xFFFFFFFF
 
 # Register offsets
@@ -230,6 +231,7 @@ class Script:
         self.lines = [HEADER]
         self.items = 0
         self.seed_id = 0
+        self.expected_keys = set()
         self.counts = dict(events=0, discarded=0, seeds=0, dropped=0)
 
     def note(self, text):
@@ -297,12 +299,27 @@ class Script:
         for record in records:
             if seed_fields(record)["empty"] or not in_range(record):
                 continue
+            tiles = 0
+            for tile, _ in model.seed_tile_options(seed_fields(record)["phi"]):
+                tiles |= 1 << tile
+            # d holds the tiles that may compute the seed in 15:8 and the alternate flag in bit 0
             result = model.seed_result(cells, record, bounds, weights)
             if alternate_bounds is None:
-                self.op(OP_EXPECT, group, result, 0, 0)
+                self.keep_apart(result)
+                self.op(OP_EXPECT, group, result, 0, tiles << 8)
             else:
                 alternate = model.seed_result(cells, record, alternate_bounds, weights)
-                self.op(OP_EXPECT, group, result, alternate, 1)
+                self.keep_apart(result, alternate)
+                self.op(OP_EXPECT, group, result, alternate, tiles << 8 | 1)
+
+    def keep_apart(self, *results):
+        # the testbench pairs a result with the first outstanding match, which is safe only
+        # while no two expected results of a script agree outside the tile field
+        keys = {result & ~TILE_FIELD for result in results}
+        if keys & self.expected_keys:
+            raise ValueError("run %s expects two results that differ only in the tile"
+                             % self.name)
+        self.expected_keys |= keys
 
     def tally(self, records, held=True):
         for record in records:
