@@ -140,3 +140,8 @@ through the specification.
      - A record that arrives after its own event's ``last`` record could be queued in the cycle its half is released, and would then read the next event's cells.
      - A record whose half is already closed is dropped and counted.
      - ``eid_top_tb`` run ``stream_rules``
+   * - 19
+     - High
+     - Even with balancing the workload reached 55.2 seeds per event, because a window's 70 reads and the stream's 120 writes fill 91% of each SRAM port and leave little for the spread of seeds over tiles.
+     - Not fixed. Reading only one word of each row for seeds whose seven columns lie in one word (35 words) was tried and gave 55.7, but windows of two lengths send their weight requests at uneven times, and the servers then made requests wait up to 17 cycles (592 and 554 waiting cycles over the run). Spacing the predicted window ends instead cut throughput to about 42. The 70-word window stays, and the shortfall is listed as open.
+     - ``eid_top_tb`` run ``workload`` (``FIGURE seeds_per_event``); run record of the throughput work

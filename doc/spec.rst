@@ -95,10 +95,14 @@ layer, row and word order: 70 words.
 Columns 11 and 12 of tile k are columns 3 and 4 of tile k+1, so a seed there
 fits either tile with the same cells. The dispatcher sends such a seed (``c``
 of 11 or 12 with ``k < 7``, or ``c`` of 3 or 4 with ``k > 0``) to the
-neighbour when the neighbour's load is lower than the home tile's, where load
-is the number of queued seeds plus the reader's current and pending windows.
-A quarter of the seeds can move, which evens out the tiles' loads. The result
-names the tile that computed it.
+neighbour when the neighbour's load is strictly lower than the home tile's,
+and keeps it home on a tie. The load is the number of queued seeds plus the
+reader's current, pending and granted windows, from registers. A pending
+window counts until the reader could take another start, so the load can
+read one high for a few cycles but never low. If the chosen queue is full and
+the other has room, the seed goes to the other, and the record waits only while
+both are full. A quarter of the seeds of tiles 1 to 6 can move, which evens out
+the tiles' loads. The result names the tile that computed it.
 
 The dispatcher looks at the record at the head of the seed FIFO. Let ``L`` be
 the number of the event that most recently started (its first beat was
@@ -106,7 +110,8 @@ accepted), and let ``e`` be the record's event. The record is handled by the
 first rule that applies:
 
 1. ``e`` is held in a half that is complete: the record leaves the FIFO. A seed
-   in range goes to its tile's queue (and waits while that queue is full). A
+   in range goes to its tile's queue (and waits while that queue is full, or
+   both queues for a seed that two tiles can compute). A
    seed out of range is dropped and counted. An empty record does nothing more.
    A seed that arrives after its half was closed breaks the stream rules, and
    it is dropped and counted, because the half may be released at any time.
@@ -259,7 +264,8 @@ window starts of one server stay far enough apart for the weight requests.
 Back end
 ~~~~~~~~
 
-The back end handles one seed at a time.
+The back end takes the next seed's sums once the previous seed has reached its
+hidden requantization, so two seeds overlap only in the output layer.
 
 ================================================ ========
 Step                                              Cycles

@@ -1,11 +1,11 @@
 // Tile back end: reciprocal, normalization, perceptron and result word.
 //
-// The back end takes one seed's ring sums and total energy at a time and holds
-// them until the result word has gone to the result queue. The weight bin is
-// known in the cycle after the sums are taken, and the request leaves at once,
-// so the weight server's round trip runs alongside the reciprocal. Later
-// stages wait for whatever they need, inputs or weight words, and the result
-// register holds its word while res_ready is low.
+// The back end takes one seed's ring sums and total energy and computes its
+// weight bin in the next cycle, and the weight request leaves at once, so the
+// server's round trip runs alongside the reciprocal. Later stages wait for
+// whatever they need, inputs or weight words. The next seed is taken once the
+// current one has been requantized, and its output stages then finish while
+// the new seed works through the reciprocal.
 
 module eid_backend #(
   parameter int LANES = 16
@@ -36,13 +36,18 @@ module eid_backend #(
   // Seed hand-off
   // sums_ready falls only on a take, which the ring accumulator relies on when
   // it opens the next window before the current sums have been taken.
+  // Releasing the seed at its requantization keeps two 35-word windows in a
+  // row within the latency bound at 8 lanes. The seed then reads only word 11
+  // of the weights, for four more cycles, and even a server that answered at
+  // once could not rewrite that word within 15 cycles.
   logic take;
   logic busy;
   logic busy_next;
   logic start;
+  logic requant;
 
   assign take = sums_valid && sums_ready;
-  assign busy_next = take || (busy && !(res_valid && res_ready));
+  assign busy_next = take || (busy && !requant);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -164,6 +169,8 @@ module eid_backend #(
     .x_count       (x_count),
     .words         (words),
     .word_count    (word_count),
+    .output_hold   (res_valid),
+    .requant       (requant),
     .products      (products),
     .products_valid(products_valid)
   );
@@ -188,7 +195,17 @@ module eid_backend #(
   );
 
   // Result word
-  // The discriminant and accept registers load in the same cycle as res_valid.
+  // The tag and bin are copied at the requantization, before the next seed
+  // can be taken. The discriminant and accept registers load in the same
+  // cycle as res_valid.
+  logic [14:0] result_tag;
+
+  always_ff @(posedge clk) begin
+    if (requant) begin
+      result_tag <= {et_bin, seed_tag_q};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
@@ -199,6 +216,6 @@ module eid_backend #(
     end
   end
 
-  assign res_data = {discriminant, accept, et_bin, seed_tag_q};
+  assign res_data = {discriminant, accept, result_tag};
 
 endmodule

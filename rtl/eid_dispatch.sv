@@ -1,9 +1,9 @@
 // Seed dispatcher. The record at the head of the seed FIFO is matched against
 // the two halves and either moves to a tile queue, waits, or is dropped, and
-// its event closes halves as records pass. A seed in the last two columns of a
-// tile's window range may go to the neighbouring tile instead, whichever has
-// less work. Each server's four tiles start windows round-robin, at most one
-// start per server in 18 cycles, and a start may wait in a busy reader.
+// its event closes halves as records pass. A seed whose window both tiles of a
+// neighbouring pair hold goes to whichever of the two has less work. Each
+// server's four tiles start windows round-robin, at most one start per server
+// in 18 cycles, and a start may wait in a busy reader.
 
 module eid_dispatch (
   input  logic         clk,
@@ -53,6 +53,7 @@ module eid_dispatch (
   logic        in_range;
   logic [2:0]  tile;
   logic [3:0]  boundary;
+  logic [2:0]  upper_tile;
   logic        shared;
   logic        from_below;
   logic        move;
@@ -128,24 +129,25 @@ module eid_dispatch (
 
   // Neighbour choice
   // Columns 11 and 12 of tile k are columns 3 and 4 of tile k+1 and read the
-  // same window words. Such a seed sits just above or below a multiple of 8
-  // in phi, and that multiple names the upper tile of the pair.
+  // same window words. Such a seed has a phi of 8m+3 or 8m+4, where m (1 to 7)
+  // is the upper tile of the pair.
   assign boundary = seed_phi[6:3];
+  assign upper_tile = boundary[2:0];
   assign from_below = (seed_phi[2:0] == 3'd3);
   assign shared = ((seed_phi[2:0] == 3'd3) | (seed_phi[2:0] == 3'd4)) & (boundary >= 4'd1) & (boundary <= 4'd7);
-  assign move = shared & (from_below ? move_up[boundary[2:0]] : move_down[boundary[2:0]]);
+  assign move = shared & (from_below ? move_up[upper_tile] : move_down[upper_tile]);
 
   always_comb begin
     if (move & from_below) begin
-      target = boundary[2:0];
+      target = upper_tile;
     end else if (move) begin
-      target = boundary[2:0] - 3'd1;
+      target = upper_tile - 3'd1;
     end else begin
       target = tile;
     end
   end
 
-  assign target_full = shared ? pair_full[boundary[2:0]] : queue_full[tile];
+  assign target_full = shared ? pair_full[upper_tile] : queue_full[tile];
 
   // Decision
   assign push = head_valid & event_ready & in_range & !target_full;
@@ -193,7 +195,7 @@ module eid_dispatch (
     logic [3:0]  queue_column;
 
     assign queue_push = push & (target == 3'(queue));
-    assign pair_member[queue] = shared ? ((boundary[2:0] == 3'(queue)) | (boundary[2:0] == 3'(queue + 1))) : (tile == 3'(queue));
+    assign pair_member[queue] = shared ? ((upper_tile == 3'(queue)) | (upper_tile == 3'(queue + 1))) : (tile == 3'(queue));
     assign queue_column = 4'(seed_phi - 7'(8 * queue));
 
     // The slot under write_index is free while the queue is not full, so every
@@ -270,7 +272,7 @@ module eid_dispatch (
     end
   end
 
-  // Both tiles of each pair, from registered state only. A full queue hands
+  // Choice within each pair, from registered state only. A full queue hands
   // the seed to its neighbour whatever the loads, and equal loads keep it home.
   for (genvar upper = 1; upper < 8; upper++) begin : g_pair
     assign pair_full[upper] = queue_full[upper - 1] & queue_full[upper];

@@ -19,7 +19,9 @@ module eid_hidden_mac #(
   input  logic [2:0]    x_count,
   input  logic [1535:0] words,
   input  logic [3:0]    word_count,
+  input  logic          output_hold,
 
+  output logic          requant,
   output logic [135:0]  products,
   output logic          products_valid
 );
@@ -59,10 +61,9 @@ module eid_hidden_mac #(
   logic [4:0] step;
   logic       issue;
   logic       hidden_done;
-  logic       requant;
 
   assign issue = issuing && (x_count >= groups_needed[step]) && (word_count >= words_needed[step]);
-  assign requant = hidden_done && (word_count == 4'd12);
+  assign requant = hidden_done && (word_count == 4'd12) && !output_hold;
 
   // Pipeline flags
   logic op_valid;

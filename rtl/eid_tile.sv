@@ -1,7 +1,7 @@
 // Cribyn-EID tile: ring accumulator, back end, result chain and bus stage
 
 module eid_tile #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
