@@ -1,0 +1,27 @@
+# Tile power grid: M1 and M2 rails, M5 and M6 straps, pins on M6
+
+source $::env(FLOW_DIR)/common.tcl
+load_stage 2_2_taps
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The M2 rails double the M1 rails, as the kit's own grid does, so that the
+# straps land on M2 via arrays rather than on bare M1.
+define_pdn_grid -name tile -voltage_domains CORE -pins M6
+add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}
+add_pdn_connect -grid tile -layers {M5 M6}
+pdngen
+
+# Every supply shape must reach the pins
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build/2_3_pdn.odb

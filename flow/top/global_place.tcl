@@ -1,0 +1,146 @@
+# Top global placement and scan stitching
+
+source $::env(FLOW_DIR)/common.tcl
+load_stage 2_5_scan
+
+global_placement -density 0.60 -timing_driven -routability_driven
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Clock domain of a flop, traced back through clock gates to a port
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {1} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
+            error "clock of [$inst getName] comes from neither a port nor a clock gate"
+        }
+        set net [[$driver findITerm CLK] getNet]
+    }
+}
+
+# Scan segments
+# Chain k (0 to 7) is the top's own clk flops nearest tile k, then a lockup
+# latch, then tile k's four chains, which the RTL already joins. Chain 8 holds
+# the pclk flops. A segment runs in bands from south to north.
+set tile_master [[ord::get_db] findMaster eid_tile]
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $tile_master && [regexp {g_tile\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+        set tile($index) $inst
+        set tile_centre($index) [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+    }
+}
+
+for {set chain 0} {$chain <= 8} {incr chain} {
+    set segment($chain) {}
+}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    if {[clock_port $inst] eq "pclk"} {
+        set chain 8
+    } else {
+        set chain 0
+        for {set index 1} {$index < 8} {incr index} {
+            if {abs($x - $tile_centre($index)) < abs($x - $tile_centre($chain))} {
+                set chain $index
+            }
+        }
+    }
+    lappend segment($chain) [list $inst $x $y]
+}
+
+set band [expr {4 * 270}]
+proc serpentine {members band} {
+    set ordered {}
+    foreach member $members {
+        set row [expr {[lindex $member 2] / $band}]
+        set x [lindex $member 1]
+        if {$row % 2} {
+            set x [expr {-$x}]
+        }
+        lappend ordered [list [lindex $member 0] $row $x]
+    }
+    set ordered [lsort -integer -index 2 $ordered]
+    set flops {}
+    foreach entry [lsort -integer -index 1 $ordered] {
+        lappend flops [lindex $entry 0]
+    }
+    return $flops
+}
+
+# A synchronizer's second stage follows its first directly, so that the
+# first stage feeds nothing but the second and no chain ends on it.
+proc keep_synchronizers_together {flops} {
+    set position {}
+    foreach inst $flops {
+        dict set position [$inst getName] $inst
+    }
+    set ordered {}
+    set moved {}
+    foreach inst $flops {
+        set name [$inst getName]
+        if {[dict exists $moved $name]} continue
+        lappend ordered $inst
+        if {[regexp {^(.*/)meta((?:\[\d+\])?)\$} $name -> prefix bit]} {
+            dict for {partner partner_inst} $position {
+                if {[string first "${prefix}q${bit}\$" $partner] == 0} {
+                    lappend ordered $partner_inst
+                    dict set moved $partner 1
+                }
+            }
+        }
+    }
+    return $ordered
+}
+
+set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+for {set chain 0} {$chain <= 8} {incr chain} {
+    set flops [keep_synchronizers_together [serpentine $segment($chain) $band]]
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach inst $flops {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+
+    if {$chain == 8} {
+        [$block findBTerm "scan_out\[8\]"] connect $previous
+        puts "Chain 8: [llength $flops] pclk flops"
+        continue
+    }
+
+    # The tile's first chain input moves from the port to the lockup latch,
+    # which holds the last top flop's value through the high phase of clk so
+    # that the tile's later clock cannot take it early.
+    set tile_input [$tile($chain) findITerm "scan_in\[0\]"]
+    $tile_input disconnect
+    if {[llength $flops]} {
+        set last [lindex $flops end]
+        set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
+        [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+        [$latch findITerm D] connect $previous
+        set latch_output [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+        [$latch findITerm Q] connect $latch_output
+        $tile_input connect $latch_output
+        set pin_box [$tile_input getBBox]
+        $latch setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 4 * $dbu}]
+        $latch setPlacementStatus PLACED
+    } else {
+        $tile_input connect $previous
+    }
+    puts "Chain $chain: [llength $flops] top flops, then tile $chain"
+}
+
+remove_unloaded_ties
+global_connect
+
+write_db $build/3_1_global_place.odb

@@ -1,0 +1,73 @@
+# Top power grid
+
+source $::env(FLOW_DIR)/common.tcl
+load_stage 2_2_taps
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M6 straps in line with the tiles' own
+# The link bus and result chain cross the channels and side margins on M4 and
+# M6 at the tiles' pin heights, which keep clear of the tiles' M6 straps. So
+# the top's M6 straps take exactly the tiles' heights.
+set strap_pitch 5.4
+set tile_master [[ord::get_db] findMaster eid_tile]
+set lowest 1e12
+foreach mterm [$tile_master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq "M6"} {
+                set lowest [expr {min($lowest, ([$box yMin] + [$box yMax]) / 2.0)}]
+            }
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $tile_master} {
+        set tile_y [lindex [$inst getLocation] 1]
+    }
+}
+set core_y [[$block getCoreArea] yMin]
+set first_strap [expr {double($tile_y + $lowest - $core_y) / $dbu}]
+set m6_offset [expr {$first_strap - floor($first_strap / $strap_pitch) * $strap_pitch}]
+
+# Rails, strip straps and mesh
+# M8 runs parallel to M6, so sparse M7 straps join the two and cross the
+# tiles' M6 supply straps as well.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $m6_offset
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.4 -pitch 20.0 -offset 10.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# SRAMs: their M4 pins join the M5 straps above them
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 \
+    -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# Tiles: their M6 pins join the M7 straps
+define_pdn_grid -name tile -voltage_domains CORE -macro -cells eid_tile
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# Every supply shape must reach the pins
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build/2_3_pdn.odb

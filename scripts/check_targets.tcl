@@ -1,0 +1,266 @@
+# Floorplan and scan targets of a placed level
+#
+# Usage: openroad -no_init -exit scripts/check_targets.tcl with LEVEL (eid_tile or
+# eid_top) and ODB in the environment. Prints one line per check and fails
+# (exit 1) on any miss, or if a check finds nothing to judge.
+
+set level $::env(LEVEL)
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set failed 0
+set passed 0
+
+proc um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+proc verdict {ok name detail} {
+    global failed passed
+    if {$ok} {
+        incr passed
+        puts "PASS  $name: $detail"
+    } else {
+        incr failed
+        puts "FAIL  $name: $detail"
+    }
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+
+# Edge of a port, from its first pin box
+proc port_side {bterm} {
+    global die
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {[$box xMin] <= [$die xMin]} { return [list west $layer [$box yMin]] }
+            if {[$box xMax] >= [$die xMax]} { return [list east $layer [$box yMin]] }
+            if {[$box yMin] <= [$die yMin]} { return [list south $layer [$box xMin]] }
+            if {[$box yMax] >= [$die yMax]} { return [list north $layer [$box xMin]] }
+            return [list inside $layer 0]
+        }
+    }
+    return [list none none 0]
+}
+
+proc side_rule {name} {
+    global level
+    if {$level eq "eid_tile"} {
+        if {[regexp {^(bus_in_|res_out_)} $name]} { return west }
+        if {[regexp {^(bus_out_|res_in_)} $name]} { return east }
+        return south
+    }
+    if {[regexp {^(seed_|res_|bus_in_)} $name]} { return west }
+    if {[regexp {^bus_out_} $name]} { return east }
+    return south
+}
+
+# Whether a net is driven by the port, directly or through buffers
+proc from_port {net port} {
+    for {set depth 0} {$depth < 256} {incr depth} {
+        if {$net eq "NULL"} { return 0 }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} { return 1 }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return 0 }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
+# Utilization
+# Standard cells and taps over the core, without macros.
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+set scan_flops 0
+set unscanned {}
+set scan_enable_open {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[$master getType] in {CORE_SPACER}} continue
+    set cell_area [expr {$cell_area + $area}]
+    set name [$master getName]
+    if {[string match DFF* $name] || [string match SDF* $name]} {
+        incr flops
+        if {[string match SDFH* $name]} {
+            incr scan_flops
+            if {![from_port [[$inst findITerm SE] getNet] scan_en]} {
+                lappend scan_enable_open [$inst getName]
+            }
+        } elseif {![string match DFFASRHQN* $name]} {
+            lappend unscanned [$inst getName]
+        }
+    }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+if {$level eq "eid_tile"} {
+    set utilization [expr {100.0 * $cell_area / $core_area}]
+    verdict [expr {$utilization >= 54.0 && $utilization <= 62.0}] utilization \
+        [format "%.1f%% of the %.0f um2 core (58%% planned, 54 to 62 accepted at placement)" $utilization $core_area]
+    verdict [expr {abs($die_width - 64.0) < 0.01}] tile_width [format "%.3f um (64 planned, 8 um channels at a 72 um pitch)" $die_width]
+}
+
+# Scan
+verdict [expr {$flops > 0 && [llength $unscanned] == 0}] scan_flops \
+    "$scan_flops of $flops flops are scan flops; others: [lrange $unscanned 0 4]"
+verdict [expr {$scan_flops > 0 && [llength $scan_enable_open] == 0}] scan_enable \
+    "scan enable of every scan flop on scan_en; open: [lrange $scan_enable_open 0 4]"
+
+# Ports
+set misplaced {}
+set wrong_layer {}
+set ports 0
+set west_y {}
+set east_y {}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    incr ports
+    set name [$bterm getName]
+    lassign [port_side $bterm] side layer position
+    set wanted [side_rule $name]
+    if {$side ne $wanted} {
+        lappend misplaced "$name ($side, not $wanted)"
+        continue
+    }
+    if {$level eq "eid_tile"} {
+        if {$side in {west east} && $layer ni {M4 M6}} { lappend wrong_layer "$name on $layer" }
+        if {$side eq "south" && $layer ne "M5"} { lappend wrong_layer "$name on $layer" }
+        if {$side eq "west"} { dict set west_y $name [list $layer $position] }
+        if {$side eq "east"} { dict set east_y $name [list $layer $position] }
+    }
+}
+verdict [expr {$ports > 0 && [llength $misplaced] == 0}] pin_sides "$ports ports; misplaced: [lrange $misplaced 0 4]"
+
+if {$level eq "eid_tile"} {
+    verdict [expr {[llength $wrong_layer] == 0}] pin_layers "M4 and M6 at the channels, M5 at the south; wrong: [lrange $wrong_layer 0 4]"
+
+    # Every channel pin faces its partner on the other edge within one track
+    set unmatched {}
+    set pairs 0
+    foreach {west east} {bus_in_ bus_out_ res_out_ res_in_} {
+        dict for {name place} $west_y {
+            if {![string match ${west}* $name]} continue
+            set partner [string map [list $west $east] $name]
+            incr pairs
+            if {![dict exists $east_y $partner]} {
+                lappend unmatched "$name (no $partner)"
+                continue
+            }
+            lassign $place layer y
+            lassign [dict get $east_y $partner] partner_layer partner_y
+            set pitch [expr {$layer eq "M4" ? 0.096 : 0.128}]
+            if {$layer ne $partner_layer || abs([um $y] - [um $partner_y]) >= $pitch} {
+                lappend unmatched "$name/$partner"
+            }
+        }
+    }
+    verdict [expr {$pairs == 290 && [llength $unmatched] == 0}] pin_facing "$pairs west pins with an east partner within one track; off: [lrange $unmatched 0 4]"
+}
+
+# Macros of the top
+if {$level eq "eid_top"} {
+    set tiles {}
+    set srams {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        set name [$inst getName]
+        if {$master eq "eid_tile"} {
+            regexp {g_tile\\?\[(\d+)\\?\]} $name -> index
+            dict set tiles $index $inst
+        } elseif {$master eq "fakeram_256x128"} {
+            lappend srams $inst
+        }
+    }
+    verdict [expr {[dict size $tiles] == 8 && [llength $srams] == 10}] macros "[dict size $tiles] tiles and [llength $srams] SRAMs"
+
+    # Tiles in one row along the north edge, 72 um apart, channels of at most 10 um
+    set row_ok 1
+    set widest 0.0
+    set top_gap 0.0
+    for {set index 0} {$index < 8} {incr index} {
+        set box [[dict get $tiles $index] getBBox]
+        if {[[dict get $tiles $index] getOrient] ne "R0"} { set row_ok 0 }
+        if {$index == 0} {
+            set row_y [$box yMin]
+            set top_gap [um [expr {[$die yMax] - [$box yMax]}]]
+        } elseif {[$box yMin] != $row_y} {
+            set row_ok 0
+        }
+        if {$index > 0} {
+            set channel [um [expr {[$box xMin] - $previous_right}]]
+            set pitch [um [expr {[$box xMin] - $previous_left}]]
+            if {$channel > $widest} { set widest $channel }
+            if {abs($pitch - 72.0) > 0.05} { set row_ok 0 }
+        }
+        set previous_right [$box xMax]
+        set previous_left [$box xMin]
+    }
+    verdict [expr {$row_ok && $top_gap < 5.0}] tile_row "one row, R0, 72 um pitch, [format %.2f $top_gap] um below the north edge"
+    verdict [expr {$widest > 0.0 && $widest <= 10.0}] channel_width [format "widest channel %.2f um (at most 10)" $widest]
+
+    # SRAMs upright in the south strip, pins facing east
+    set sram_ok 1
+    set detail {}
+    foreach inst $srams {
+        set orient [$inst getOrient]
+        set box [$inst getBBox]
+        if {$orient ni {R0 MY}} { set sram_ok 0; lappend detail "[$inst getName] $orient" }
+        if {$orient ne "MY"} { set sram_ok 0; lappend detail "[$inst getName] pins not east" }
+        if {[$box yMax] > $row_y} { set sram_ok 0; lappend detail "[$inst getName] above the strip" }
+        set name [$inst getName]
+        if {[regexp {g_strip\\?\[(\d+)\\?\]} $name -> index]} {
+            set tile_box [[dict get $tiles $index] getBBox]
+            if {[$box xMin] < [$tile_box xMin] || [$box xMax] > [$tile_box xMax]} {
+                set sram_ok 0
+                lappend detail "$name not under tile $index"
+            }
+        }
+    }
+    verdict $sram_ok sram_placement "upright, mirrored to face east, window SRAM k under tile k: [lrange $detail 0 4]"
+
+    # Keep-outs: no standard cell over a macro
+    set overlaps 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach macro [concat [dict values $tiles] $srams] {
+            set macro_box [$macro getBBox]
+            if {[$box xMin] < [$macro_box xMax] && [$box xMax] > [$macro_box xMin] &&
+                [$box yMin] < [$macro_box yMax] && [$box yMax] > [$macro_box yMin]} {
+                incr overlaps
+                break
+            }
+        }
+    }
+    verdict [expr {$overlaps == 0}] keepouts "$overlaps standard cells over a macro"
+}
+
+# Routing layers of the flow
+set top_layer [expr {$level eq "eid_tile" ? "M6" : "M7"}]
+set settings [open $::env(FLOW_SETTINGS)]
+set text [read $settings]
+close $settings
+verdict [regexp "set_routing_layers\[^\n\]*-signal\[^\n\]*-$top_layer\\M" $text] routing_layers "signal routing ends at $top_layer in $::env(FLOW_SETTINGS)"
+
+puts "$passed passed, $failed failed"
+if {$failed > 0} {
+    exit 1
+}
