@@ -24,7 +24,7 @@
     "seconds": 2,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=basic",
+      "+test=arith",
       "+test=latency",
       "+test=interval",
       "+test=gaps +seed=1",

@@ -11,6 +11,7 @@ module eid_tile_tb;
   localparam int START_RESET_CYCLES = 12;
   localparam int DRAIN_CYCLES = 80;
   localparam int PRINT_LIMIT = 20;
+  localparam int NEVER = 32'h7fffffff;
 
   typedef struct {
     int          index;
@@ -117,7 +118,10 @@ module eid_tile_tb;
   int windows_done;
   int last_start;
   bit ready_seen;
-  int ready_check_cycle;
+  int ready_low_from;
+  int ready_open_at;
+  int ready_exact_cycle;
+  int quiet_cycles;
 
   bit burst_active;
   int burst_word;
@@ -205,6 +209,13 @@ module eid_tile_tb;
     case (test_name)
       "basic": begin
         idle_max = 4;
+      end
+      "arith": begin
+        vector_file = "tests/cases/tile_arith.hex";
+        gap_percent = 10;
+        gap_max = 2;
+        idle_max = 4;
+        isolate_percent = 40;
       end
       "latency": begin
         idle_max = 3;
@@ -332,8 +343,19 @@ module eid_tile_tb;
       if (wgt_req !== 1'b0) fail("wgt_req high in reset");
     end
 
-    if (cycle == ready_check_cycle && tile_ready !== 1'b0) begin
-      fail("tile_ready still high two cycles after the first window word");
+    // tile_ready around a window and while idle
+    if (cycle >= ready_low_from && cycle < ready_open_at && tile_ready !== 1'b0) begin
+      if (cycle == ready_low_from) begin
+        fail("tile_ready still high two cycles after the first window word");
+      end else begin
+        fail("tile_ready high earlier than two cycles after word 61 of the window");
+      end
+    end
+    if (cycle == ready_exact_cycle && tile_ready !== 1'b1) begin
+      fail("tile_ready low two cycles after word 61 with the back end idle");
+    end
+    if (quiet_cycles >= 4 && tile_ready !== 1'b1) begin
+      fail("tile_ready low with no window in progress and no result outstanding");
     end
 
     // result chain
@@ -436,7 +458,9 @@ module eid_tile_tb;
     if (!rst_n) begin
       if (win_active) windows_lost = windows_lost + 1;
       win_active = 0;
-      ready_check_cycle = -1;
+      ready_low_from = NEVER;
+      ready_open_at = NEVER;
+      ready_exact_cycle = -1;
       idle_left = 0;
       wait_for_results = 0;
       return;
@@ -465,7 +489,9 @@ module eid_tile_tb;
       win_active = 1;
       win_word = 0;
       win_gap = 0;
-      ready_check_cycle = cycle + 2;
+      ready_low_from = cycle + 2;
+      ready_open_at = NEVER;
+      ready_exact_cycle = -1;
     end
 
     if (win_gap > 0) begin
@@ -478,6 +504,13 @@ module eid_tile_tb;
     if (win_word == 0) begin
       seed_valid = 1;
       seed_param = current.param;
+    end
+
+    // tile_ready may rise two cycles after word 61, and must rise then when every earlier
+    // result is out, because the back end is idle and no sums wait
+    if (win_word == 61) begin
+      ready_open_at = cycle + 2;
+      if (expect_results.size() == 0) ready_exact_cycle = cycle + 2;
     end
     win_word = win_word + 1;
     if (win_word == 70) begin
@@ -540,6 +573,11 @@ module eid_tile_tb;
     drive_chain();
 
     ready_seen = ready_now;
+    if (rst_n && rst_before && !win_active && !win_valid && expect_results.size() == 0) begin
+      quiet_cycles = quiet_cycles + 1;
+    end else begin
+      quiet_cycles = 0;
+    end
     bus_in_valid = random32() % 2 == 1;
     bus_in_data = {random128(), random128()};
 
@@ -614,7 +652,10 @@ module eid_tile_tb;
     windows_lost = 0;
     last_start = 0;
     ready_seen = 0;
-    ready_check_cycle = -1;
+    ready_low_from = NEVER;
+    ready_open_at = NEVER;
+    ready_exact_cycle = -1;
+    quiet_cycles = 0;
     burst_active = 0;
     burst_word = 0;
     burst_next = 0;

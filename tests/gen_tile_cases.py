@@ -84,6 +84,17 @@ def low_bin(threshold):
     return [[32767] * 8, ones, [-128] * 8, -32768, 0, 0, threshold - 0x10000]
 
 
+def checksum_bin(rng):
+    # neuron j adds inputs j, j + 8 and j + 16 unscaled, and d weighs the neurons with
+    # positive weights, so a change of one in any unsaturated x moves d
+    hidden_bias = [0] * 8
+    hidden_weights = [[int(i % 8 == j) for i in range(20)] for j in range(8)]
+    output_weights = rng.sample(range(24, 112), 8)
+    output_bias = rng.randrange(-64, 65)
+    threshold = rng.randrange(12000, 22000)
+    return [hidden_bias, hidden_weights, output_weights, output_bias, 0, 0, threshold]
+
+
 def pack_image(rng, bins):
     image = [rng.randrange(1 << 128) for _ in range(256)]
     for weight_bin, values in enumerate(bins):
@@ -242,6 +253,82 @@ def crafted_windows(rng, bounds):
     return windows
 
 
+# Arithmetic windows
+
+def ring_cells(layer, ring):
+    return [(layer, dr, dc) for dr in range(-ring, ring + 1) for dc in range(-ring, ring + 1)
+            if max(abs(dr), abs(dc)) == ring]
+
+
+def fill_ring(rng, words, column, layer, ring, total):
+    cells = ring_cells(layer, ring)
+    if total > 0xFFFF * len(cells):
+        raise ValueError("ring sum too large for its cells")
+    share, extra = divmod(total, len(cells))
+    values = [share + (k < extra) for k in range(len(cells))]
+    rng.shuffle(values)
+    for position, value in zip(cells, values):
+        place(words, column, *position, value)
+
+
+def step_sums(rng, offsets, count):
+    # E and a ring sum s for which s * R + 2^(m+7) is a multiple of 2^(m+8) plus one of the
+    # offsets, so x sits right beside a rounding step
+    while True:
+        energy = rng.randrange(1 << 17, 1 << 18)
+        m, recip = model.reciprocal(energy)
+        if recip % 2 == 0:
+            continue
+        modulus = 1 << (m + 8)
+        inverse = pow(recip, -1, modulus)
+        offset = rng.choice(offsets)
+        value = (offset - (1 << (m + 7))) * inverse % modulus
+        if 0 < value <= min(0xFFFF, energy // (count + 1)):
+            return energy, value
+
+
+def step_windows(rng):
+    # all four rings of one layer just under a step (offset -1) or just over it
+    windows = []
+    for offsets in ((-1,), (-1,), (-1,), (1, 2, 3)):
+        for layer in range(5):
+            column = rng.randrange(3, 13)
+            energy, value = step_sums(rng, offsets, 4)
+            words = [0] * 70
+            for ring in range(4):
+                fill_ring(rng, words, column, layer, ring, value)
+            others = [other for other in range(5) if other != layer]
+            rng.shuffle(others)
+            rest = energy - 4 * value
+            fill_ring(rng, words, column, others[0], 3, rest // 2)
+            fill_ring(rng, words, column, others[1], 2, rest - rest // 2)
+            windows.append((column, words))
+    return windows
+
+
+def carry_windows(rng):
+    # ring 2 of one layer with bit 8 set in every cell, then with 12-bit cells, so that the
+    # carry-save terms of a word carry into bit 9, against a comparable energy elsewhere that
+    # keeps x[4l+2] unsaturated
+    windows = []
+    for index in range(30):
+        column = 3 + index % 10
+        layer = index % 5
+        words = [0] * 70
+        total = 0
+        for position in ring_cells(layer, 2):
+            value = rng.randrange(4) << 9 | 0x100 | rng.randrange(256)
+            if index >= 15:
+                value = rng.randrange(0x1000)
+            place(words, column, *position, value)
+            total += value
+        other = (layer + 2) % 5
+        fill_ring(rng, words, column, other, 1, total // 2)
+        fill_ring(rng, words, column, other, 0, min(0xFFFF, total // 3))
+        windows.append((column, words))
+    return windows
+
+
 # Files
 
 def expected(cases, bounds, image):
@@ -330,6 +417,20 @@ def main():
     rows = expected(cases, bounds, image)
     write_file(os.path.join(out, "tile_mixed.hex"), bounds, image, rows)
     summary("tile_mixed", rows)
+
+    # windows at rounding steps and carry-save carries, under weights that pass every x to d
+    rng = random.Random(4051)
+    bounds = (110, 640, 820)
+    image = pack_image(rng, [checksum_bin(rng) for _ in range(16)])
+    cases = []
+    windows = step_windows(rng) + carry_windows(rng)
+    for index, (column, words) in enumerate(windows):
+        for eta_bin in (index % 4, (index + 1) % 4):
+            tag = model.make_tag(len(cases) % 64, index % 16, rng.randrange(8))
+            cases.append((model.make_seed_param(tag, eta_bin, column), words))
+    rows = expected(cases, bounds, image)
+    write_file(os.path.join(out, "tile_arith.hex"), bounds, image, rows)
+    summary("tile_arith", rows)
 
 
 if __name__ == "__main__":
