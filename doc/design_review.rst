@@ -139,7 +139,7 @@ through the specification.
      - Medium
      - A record that arrives after its own event's ``last`` record could be queued in the cycle its half is released, and would then read the next event's cells.
      - A record whose half is already closed is dropped and counted.
-     - ``eid_top_tb`` run ``stream_rules``
+     - None yet. No testbench run sends a record after its event's ``last`` record, so the rule is open in the test plan
    * - 19
      - High
      - Even with balancing the workload reached 55.2 seeds per event, because a window's 70 reads and the stream's 120 writes fill 91% of each SRAM port and leave little for the spread of seeds over tiles.
