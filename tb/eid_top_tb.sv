@@ -185,6 +185,7 @@ module eid_top_tb;
   // Reset watch
   int reset_low_cycles = 0;
   int reset_high_cycles = 0;
+  bit reload_waiting = 1'b0;
 
   // Clocks
   initial begin
@@ -431,6 +432,18 @@ module eid_top_tb;
         && (cs_ready || seed_ready)) begin
       error($sformatf("cs_ready %b seed_ready %b %s", cs_ready, seed_ready,
                       rst_n ? "in the first cycles after rst_n" : "during rst_n"));
+    end
+
+    // the reload after rst_n waits for presetn, however long it is held
+    if (!rst_n) begin
+      reload_waiting = 1'b1;
+    end
+    if (presetn) begin
+      reload_waiting = 1'b0;
+    end
+    if (cycle >= SETTLE_CYCLES && rst_n && reload_waiting && (cs_ready || seed_ready)) begin
+      error($sformatf("cs_ready %b seed_ready %b after rst_n while presetn is still asserted",
+                      cs_ready, seed_ready));
     end
   endtask
 

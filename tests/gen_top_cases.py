@@ -53,7 +53,14 @@ ET_BOUND = (0x004, 0x008, 0x00C)
 STATUS = 0x010
 WMEM_ADDR = 0x020
 WMEM_WDATA = (0x024, 0x028, 0x02C, 0x030)
+WMEM_CMD = 0x034
+WMEM_RDATA = (0x040, 0x044, 0x048, 0x04C)
 CNT_EVENTS = 0x080
+
+# Every listed offset, and those that software can write
+LISTED = ((CTRL,) + ET_BOUND + (STATUS, WMEM_ADDR) + WMEM_WDATA + (WMEM_CMD,) + WMEM_RDATA
+          + tuple(range(CNT_EVENTS, 0x0A0, 4)))
+WRITABLE = (CTRL,) + ET_BOUND + (WMEM_ADDR,) + WMEM_WDATA
 
 # After-reset actions of OP_RESET_COMPUTE
 FIRST_CTRL_WRITE = 1
@@ -599,7 +606,50 @@ def run_edges(pool, images):
     script.write(STATUS, 0xFFFFFFFF)
     script.read(0x040, 0)
 
+    # one address bit from a listed offset, bits 1:0 aside
+    script.note("offsets one address bit away from a listed one")
+    for listed in LISTED:
+        for bit in range(2, 12):
+            address = listed ^ (1 << bit)
+            if address not in LISTED:
+                script.read(address, 0, error=True)
+    for listed in WRITABLE + (WMEM_CMD,):
+        for bit in range(8, 12):
+            script.write(listed | 1 << bit, 0xFFFF0001, error=True)
+    script.reset_values()
+    script.read(0x040, 0)
+
     script.program((8, 9, 10, 11))
+
+    # WMEM_RDATA keeps the word last read while another word is written
+    script.note("read data held over a weight write")
+    kept = 16 * 8
+    spare = 16 * 8 + 13
+    written = images[1][kept]
+    assert written != images[0][kept]
+    script.op(OP_CHECK_WORD, 0, kept)
+    script.write(WMEM_ADDR, spare)
+    for index, address in enumerate(WMEM_WDATA):
+        script.write(address, written >> (32 * index))
+    script.write(WMEM_CMD, 1)
+    for index, address in enumerate(WMEM_RDATA):
+        script.read(address, images[0][kept] >> (32 * index))
+    script.write(WMEM_CMD, 0)
+    for index, address in enumerate(WMEM_RDATA):
+        script.read(address, written >> (32 * index))
+
+    # and keeps it over a compute reset and the first write after it
+    script.note("read data held over a compute reset")
+    script.op(OP_RESET_COMPUTE, NONE, 0, 0, 0)
+    script.op(OP_WAIT_IDLE)
+    for index, address in enumerate(WMEM_RDATA):
+        script.read(address, written >> (32 * index))
+    script.write(WMEM_ADDR, spare + 1)
+    script.write(WMEM_CMD, 1)
+    for index, address in enumerate(WMEM_RDATA):
+        script.read(address, written >> (32 * index))
+    script.op(OP_CHECK_WORD, 0, kept)
+
     script.configure(bounds)
 
     item = script.stream(EDGE_POOL, 6)
@@ -611,6 +661,15 @@ def run_edges(pool, images):
     script.op(OP_WAIT_RESULTS, NONE)
     script.op(OP_WAIT_IDLE)
     script.counters()
+
+    # the tiles' bursts have read SRAM 0 since then
+    script.note("read data held over weight bursts and a write")
+    for index, address in enumerate(WMEM_RDATA):
+        script.read(address, images[0][kept] >> (32 * index))
+    script.write(WMEM_ADDR, spare + 2)
+    script.write(WMEM_CMD, 1)
+    for index, address in enumerate(WMEM_RDATA):
+        script.read(address, images[0][kept] >> (32 * index))
     script.finish()
 
 
@@ -750,6 +809,30 @@ def run_reset_both(pool, images):
     script.op(OP_WAIT_READY)
     script.event(rng, 13, 7, picks[13], bounds, eta_bins=eta_bins)
     script.event(rng, 14, 8, picks[14], bounds, eta_bins=eta_bins)
+
+    script.op(OP_WAIT_RESULTS, NONE)
+    script.op(OP_WAIT_IDLE)
+    script.counters()
+
+    # An event and its seeds are offered while the block is disabled, so that a port that
+    # wakes before the reload takes them. A separate generator leaves the earlier steps as
+    # they were.
+    script.note("APB reset held for 6 us after the compute reset ends")
+    held = random.Random(28)
+    script.write(CTRL, 0)
+    script.op(OP_WAIT_CYCLES, 40)
+    item = script.stream(5, 9)
+    records = script.event_records(held, some_positions(held, pool, 5, 7), 9, eta_bins)
+    script.send(records, item, gate=item)
+    script.op(OP_WAIT_CYCLES, 40)
+    script.op(OP_RESET_BOTH, NONE, 600, 96)
+    script.clear_counts()
+    script.expect(records, item, 5, bounds)
+    script.tally(records)
+    script.counts["events"] += 1
+    script.reset_values()
+    script.op(OP_READY_LOW, 100)
+    script.configure(bounds)
 
     script.op(OP_WAIT_RESULTS, NONE)
     script.op(OP_WAIT_IDLE)
