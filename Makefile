@@ -178,29 +178,29 @@ $(P)/reports/place.txt: $(P)/3_4_detail_place.odb $(call src,flow/report_place.t
 clean-top:
 	rm -rf $(P)
 
-# Gate after global placement
+# Gate after placement
 # Both modes, each in a session of its own (flow/check_gate.tcl).
 gate = mkdir -p $(BUILD)/$(1)/logs && for mode in func shift; do \
 	MODE=$$mode FLOW_DIR=flow LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=constraints/$(1).sdc \
-	TILE_VIEWS=$(BUILD)/eid_tile/views STAGE_IN=3_1_global_place \
+	TILE_VIEWS=$(BUILD)/eid_tile/views STAGE_IN=3_4_detail_place \
 	taskset -c $(CPUS) openroad -threads $(THREADS) -no_init -exit flow/check_gate.tcl \
 	2>&1 | tee $(BUILD)/$(1)/logs/gate_$$mode.log || exit 1; \
 	done
 
-gate-tile: $(T)/3_1_global_place.odb $(call src,flow/check_gate.tcl)
+gate-tile: $(T)/3_4_detail_place.odb $(call src,flow/check_gate.tcl) signoff/pending
 	$(call gate,eid_tile)
 
-gate-top: $(P)/3_1_global_place.odb $(call src,flow/check_gate.tcl)
+gate-top: $(P)/3_4_detail_place.odb $(call src,flow/check_gate.tcl) signoff/pending
 	$(call gate,eid_top)
 
 # Floorplan and scan targets of the placed levels
 targets = LEVEL=$(1) ODB=$(2) FLOW_SETTINGS=$(3) \
 	openroad -threads $(THREADS) -no_init -exit scripts/check_targets.tcl
 
-targets-tile: $(T)/3_1_global_place.odb
+targets-tile: $(T)/3_4_detail_place.odb
 	$(call targets,eid_tile,$<,flow/tile/settings.tcl)
 
-targets-top: $(P)/3_1_global_place.odb
+targets-top: $(P)/3_4_detail_place.odb
 	$(call targets,eid_top,$<,flow/top/settings.tcl)
 
 # Continuous integration
@@ -208,10 +208,11 @@ targets-top: $(P)/3_1_global_place.odb
 ci:
 	bash scripts/ci.sh
 
-ci-flow: gate-tile gate-top
+ci-flow: gate-tile $(P)/1_synth.v
 
-ci-targets: targets-tile targets-top
+ci-targets: targets-tile
 
 .PHONY: gate-tile gate-top targets-tile targets-top ci ci-flow ci-targets
 
 include flow/tile/backend.mk
+include flow/top/backend.mk

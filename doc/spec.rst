@@ -267,19 +267,24 @@ Back end
 The back end takes the next seed's sums once the previous seed has reached its
 hidden requantization, so two seeds overlap only in the output layer.
 
-================================================ ========
-Step                                              Cycles
-================================================ ========
-Input register and ring adder tree                3
-Last accumulate, total E, leading one, bin        2
-Reciprocal at two bits a cycle                    9
-Ring normalization (four multipliers)             6
-Hidden layer at 16 lanes                          10
-Hidden requantization and ReLU                    2
-Output layer, shift and threshold                 3
-Result queue and chain stage                      2
-Total, last window word in to result out          37
-================================================ ========
+================================================ ======== ========
+Step                                              Plan     8 lanes
+================================================ ======== ========
+Input register and ring adder tree                3        3
+Last accumulate, total E, leading one, bin        2        2
+Reciprocal at two bits a cycle                    9        9
+Ring normalization (four multipliers)             6        6
+Hidden layer                                      10       20
+Hidden requantization and ReLU                    2        2
+Output layer, shift and threshold                 3        3
+Result queue and chain stage                      2        2
+Total, last window word in to result out          37       47
+================================================ ======== ========
+
+The plan's column is at 16 lanes. ``LANES`` is 8 in this design, because trial
+synthesis at 8, 16 and 24 lanes gave 37,705, 41,394 and 45,507 cells per tile
+and 8 comes nearest the estimate of 27,000. The tile testbench measures 46
+cycles at 8 lanes, against the limit of 51.
 
 The tile sends ``wgt_req`` with its bin as soon as ``et_bin`` is known and keeps
 the 12 words that return in a 12-word weight buffer. The MAC reads ``LANES``
@@ -425,10 +430,12 @@ over all registers of both levels.
 Floorplan
 ---------
 
-At about 0.13 um2 a cell, 27,000 placed cells are 3,500 um2, so the tile core is
-about 6,050 um2 at 58% utilization. The tiles sit in one row along the north
-edge at a 72 um pitch with 8 um channels, so the row is 568 um long and the die
-is about 600 by 200 um.
+The plan put 27,000 placed cells at about 0.13 um2 each, 3,500 um2, in a tile
+core of about 6,050 um2 at 58% utilization. The synthesized tile is 37,705
+cells and 4,745 um2, and about 5,170 um2 once scan flops, repair and taps are
+in. The tile stays 64 um wide, so that the tiles sit at a 72 um pitch with 8 um
+channels, and its height follows from 58% of the core: 142.8 um. The row of
+tiles is 568 um long and the die is 600 by 237 um.
 
 The south strip holds the ten SRAMs upright (16.72 by 84 um) with their M4 pins
 on one long edge. They are not rotated, because their pins are reachable only
@@ -448,9 +455,10 @@ only straight wires and power. The south pins use M5 and face the strip.
 Layers    Tile                             Top
 ========= ================================ ====================================
 Signals   M1 to M6                         M1 to M7
-Power     M1 rails, M5 and M6 straps,      M5 and M6 straps in the strip and
-          pins on M6                       over the SRAMs, M8 and M9 mesh over
-                                           the die, pins on M9
+Power     M1 and M2 rails, M5 and M6       M1 and M2 rails, M5 and M6 straps in
+          straps, pins on M6               the strip and over the SRAMs, sparse
+                                           M7 straps that join M6 to M8, M8 and
+                                           M9 mesh over the die, pins on M9
 ========= ================================ ====================================
 
 The static drop of 3% per rail is shared as 1% inside a tile, fed at its M6

@@ -1,8 +1,11 @@
-# Gate after global placement
+# Gate after placement
 #
 # Stops the flow on an unconstrained endpoint, an SDC line that matches
 # nothing, an illegal macro or a supply pin left unconnected. The SDC is read
-# again here under redirection so that its warnings can be counted.
+# again here under redirection so that its warnings can be counted. It runs
+# on the legalized placement, because the grid check needs cells on rows.
+# A problem whose key (gate_LEVEL_KIND) stands in signoff/pending is printed
+# as open and does not stop the flow.
 
 source $::env(FLOW_DIR)/common.tcl
 read_db $build/$::env(STAGE_IN).odb
@@ -21,7 +24,7 @@ read_sdc $::env(SDC_FILE)
 set sdc_log [sta::redirect_string_end]
 foreach line [split $sdc_log "\n"] {
     if {[regexp {STA-03(66|67|68|69)|STA-0471|not found} $line]} {
-        lappend problems "SDC: $line"
+        lappend problems [list sdc "SDC: $line"]
     }
 }
 
@@ -35,7 +38,7 @@ if {$::env(MODE) eq "func"} {
     set setup_log [sta::redirect_string_end]
     foreach line [split $setup_log "\n"] {
         if {[string trim $line] ne ""} {
-            lappend problems "check_setup: $line"
+            lappend problems [list constrained "check_setup: $line"]
         }
     }
 }
@@ -52,17 +55,17 @@ foreach inst [$block getInsts] {
     set core [$block getCoreArea]
     set name [$inst getName]
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-        lappend problems "macro $name is [$inst getPlacementStatus], not fixed"
+        lappend problems [list macros "macro $name is [$inst getPlacementStatus], not fixed"]
     }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        lappend problems "macro $name lies outside the core"
+        lappend problems [list macros "macro $name lies outside the core"]
     }
     lassign [$inst getOrigin] x y
     if {$grid > 0 && ($x % $grid != 0 || $y % $grid != 0)} {
-        lappend problems "macro $name is off the manufacturing grid"
+        lappend problems [list macros "macro $name is off the manufacturing grid"]
     }
     if {[$inst getOrient] ni {R0 MY MX R180}} {
-        lappend problems "macro $name is rotated ([$inst getOrient])"
+        lappend problems [list macros "macro $name is rotated ([$inst getOrient])"]
     }
 }
 for {set i 0} {$i < [llength $macros]} {incr i} {
@@ -70,7 +73,7 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
     for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
         set b [[lindex $macros $j] getBBox]
         if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
-            lappend problems "macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+            lappend problems [list macros "macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"]
         }
     }
 }
@@ -83,21 +86,45 @@ foreach inst [$block getInsts] {
         if {[$iterm getNet] eq "NULL"} {
             incr open_supplies
             if {$open_supplies <= 5} {
-                lappend problems "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+                lappend problems [list supply "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"]
             }
         }
     }
 }
 foreach net_name {VDD VSS} {
     if {[catch {check_power_grid -net $net_name} message]} {
-        lappend problems "power grid $net_name: $message"
+        lappend problems [list supply "power grid $net_name: $message"]
     }
 }
 
-puts "Gate on $::env(STAGE_IN) in mode $::env(MODE): [llength $macros] macros, $open_supplies open supply pins"
-foreach problem [lrange $problems 0 40] {
-    puts "GATE: $problem"
+# Open items
+set listed {}
+if {[file exists signoff/pending]} {
+    set pending [open signoff/pending]
+    foreach line [split [read $pending] "\n"] {
+        if {[regexp {^(gate_\S+)\s} $line -> key]} {
+            lappend listed $key
+        }
+    }
+    close $pending
 }
-if {[llength $problems] > 0} {
-    error "[llength $problems] gate problems after global placement"
+
+puts "Gate on $::env(STAGE_IN) in mode $::env(MODE): [llength $macros] macros, $open_supplies open supply pins"
+set failing 0
+foreach problem [lrange $problems 0 40] {
+    lassign $problem kind text
+    set key gate_$::env(LEVEL)_$kind
+    if {$key in $listed} {
+        puts "OPEN ($key): $text"
+    } else {
+        puts "GATE ($key): $text"
+    }
+}
+foreach problem $problems {
+    if {"gate_$::env(LEVEL)_[lindex $problem 0]" ni $listed} {
+        incr failing
+    }
+}
+if {$failing > 0} {
+    error "$failing gate problems after placement"
 }

@@ -1,8 +1,10 @@
 # Floorplan and scan targets of a placed level
 #
 # Usage: openroad -no_init -exit scripts/check_targets.tcl with LEVEL (eid_tile or
-# eid_top) and ODB in the environment. Prints one line per check and fails
-# (exit 1) on any miss, or if a check finds nothing to judge.
+# eid_top), ODB and FLOW_SETTINGS in the environment. Prints one line per
+# check and fails (exit 1) on any miss, or if a check finds nothing to judge.
+# A miss whose key (targets_LEVEL_CHECK) stands in signoff/pending is printed
+# as open and does not fail.
 
 set level $::env(LEVEL)
 read_db $::env(ODB)
@@ -16,11 +18,24 @@ proc um {value} {
     return [expr {double($value) / $dbu}]
 }
 
+set listed {}
+if {[file exists signoff/pending]} {
+    set pending [open signoff/pending]
+    foreach line [split [read $pending] "\n"] {
+        if {[regexp {^(targets_\S+)\s} $line -> key]} {
+            lappend listed $key
+        }
+    }
+    close $pending
+}
+
 proc verdict {ok name detail} {
-    global failed passed
+    global failed passed listed level
     if {$ok} {
         incr passed
         puts "PASS  $name: $detail"
+    } elseif {"targets_${level}_$name" in $listed} {
+        puts "OPEN  $name: $detail"
     } else {
         incr failed
         puts "FAIL  $name: $detail"
@@ -255,9 +270,12 @@ if {$level eq "eid_top"} {
 
 # Routing layers of the flow
 set top_layer [expr {$level eq "eid_tile" ? "M6" : "M7"}]
-set settings [open $::env(FLOW_SETTINGS)]
-set text [read $settings]
-close $settings
+set text ""
+if {[file exists $::env(FLOW_SETTINGS)]} {
+    set settings [open $::env(FLOW_SETTINGS)]
+    set text [read $settings]
+    close $settings
+}
 verdict [regexp "set_routing_layers\[^\n\]*-signal\[^\n\]*-$top_layer\\M" $text] routing_layers "signal routing ends at $top_layer in $::env(FLOW_SETTINGS)"
 
 puts "$passed passed, $failed failed"

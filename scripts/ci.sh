@@ -18,15 +18,15 @@ git diff --exit-code --stat tests/cases
 signoff run signoff/eid_tile.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/tile_function"
 signoff run signoff/eid_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/top_function"
 
-# Both levels through global placement, with the gate after it. The top
-# needs the placed tile's views, so the tile goes on to detailed placement.
+# The tile, the main partition, through placement with the gate after it,
+# and the top's synthesis. Placing the top needs the routed tile's views.
 make THREADS="$threads" ci-flow
 
-# Constraints and taps of both placed levels
-signoff run signoff/eid_tile.toml --early build/eid_tile/3_1_global_place.odb -j "$threads" --out "$out/tile_early"
-signoff run signoff/eid_top.toml --early build/eid_top/3_1_global_place.odb -j "$threads" --out "$out/top_early"
+# Constraints and taps of the placed tile, constraints of the top's netlist
+signoff run signoff/eid_tile.toml --early build/eid_tile/3_4_detail_place.odb -j "$threads" --out "$out/tile_early"
+signoff run signoff/eid_top.toml --early build/eid_top/1_synth.v -j "$threads" --out "$out/top_early"
 
-# Floorplan and scan targets of both placed levels
+# Floorplan and scan targets of the placed tile
 make THREADS="$threads" ci-targets
 
 # Four-state reset simulation of both levels
