@@ -1,0 +1,48 @@
+# Top back end: clock tree, routing, GDS and sign-off
+
+TOP_BACKEND := $(TOP_STAGES) $(call src,flow/top/settings.tcl flow/top/clock_figures.tcl)
+
+.PHONY: cts-top grt-top route-top final-top gds-top signoff-top
+
+cts-top: $(P)/4_1_cts.odb
+grt-top: $(P)/5_1_grt.odb
+route-top: $(P)/5_2_route.odb
+final-top: $(P)/6_final.odb
+gds-top: $(P)/6_final.gds
+
+$(P)/4_1_cts.odb: $(P)/3_4_detail_place.odb $(call src,flow/top/cts.tcl) $(TOP_BACKEND)
+	mkdir -p $(P)/reports
+	$(call stage,eid_top,top/cts.tcl,4_1_cts,3_4_detail_place)
+
+$(P)/5_1_grt.odb: $(P)/4_1_cts.odb $(call src,flow/top/global_route.tcl) $(TOP_BACKEND)
+	$(call stage,eid_top,top/global_route.tcl,5_1_grt,4_1_cts)
+
+$(P)/5_2_route.odb: $(P)/5_1_grt.odb $(call src,flow/top/detail_route.tcl) $(TOP_BACKEND)
+	$(call stage,eid_top,top/detail_route.tcl,5_2_route,5_1_grt)
+
+# The final stage also writes 6_final.def, 6_final.v and 6_final.spef
+$(P)/6_final.odb: $(P)/5_2_route.odb $(call src,flow/top/finish.tcl) $(TOP_BACKEND)
+	$(call stage,eid_top,top/finish.tcl,6_final,5_2_route)
+
+# GDS
+# The cells stay instances of the kit's GDS and each tile is the tile's own
+# routed GDS. The kit ships no layout for the SRAM, so it stays a black box.
+# KLayout reads the LEF paths in the layer map from the DEF's folder.
+TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(CURDIR)/$(T)/views/eid_tile.lef
+TOP_CELL_GDS := $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(P)/6_final.gds: $(P)/6_final.odb $(T)/6_final.gds
+	mkdir -p $(P)/objects
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(P)/objects/klayout.lyt \
+		--lef-files $(TOP_LEFS) --reference-dir $(P)
+	GDS_ALLOW_EMPTY='fakeram.*' taskset -c $(CPUS) klayout -zz -rd design_name=eid_top \
+		-rd in_def=$(P)/6_final.def -rd in_files="$(TOP_CELL_GDS) $(T)/6_final.gds" \
+		-rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(P)/objects/klayout.lyt \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(P)/logs/6_gds.log
+	! grep -q ERROR $(P)/logs/6_gds.log
+
+signoff-top: $(P)/6_final.gds
+	taskset -c $(CPUS) signoff run signoff/eid_top.toml -j $(THREADS) --out $(BUILD)/signoff/eid_top

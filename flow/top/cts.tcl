@@ -1,0 +1,586 @@
+# Top clock tree, port buffers and timing repair
+#
+# clk climbs from its port to an H-tree that runs along the gap between the
+# SRAMs and the tiles and ends under each tile's clock pin. The top's own
+# registers hang on branches of that tree, each behind a delay line, so that
+# they are clocked together with the registers inside the tiles they talk
+# to: a tile's strip on its own leaf, a weight server on the node above its
+# four tiles, and the shared logic on the root. SRAMs and clock gates tap the
+# delay line earlier, by the lead that they need.
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/top/clock_figures.tcl
+load_stage $::env(STAGE_IN)
+source $::env(FLOW_DIR)/top/settings.tcl
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# A buffer between two nets at (x, y) in um
+proc add_buffer {name master input output x y} {
+    global block dbu
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {int(round($x * $dbu))}] [expr {int(round($y * $dbu))}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc centre {box} {
+    global dbu
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Taken spans of each row, so that the delay lines can be placed legally
+# at once. The legalizer would scatter them over the crowded rows by the
+# tiles' pins, and their delay would move from one round to the next.
+proc map_rows {} {
+    global block taken rows
+    array unset taken
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        dict set taken([$box yMin]) [$inst getName] [list [$box xMin] [$box xMax]]
+    }
+}
+
+proc release {inst} {
+    global taken
+    set y [[$inst getBBox] yMin]
+    if {[info exists taken($y)]} {
+        dict unset taken($y) [$inst getName]
+    }
+}
+
+# Move a cell to the free site nearest to (x, y) in um
+proc place_near {inst x y} {
+    global taken rows dbu
+    set x [expr {int(round($x * $dbu))}]
+    set y [expr {int(round($y * $dbu))}]
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach row $rows {
+        lassign $row row_y low high orient site
+        set rise [expr {abs($row_y - $y)}]
+        if {$rise > 10 * $dbu || ($best ne "" && $rise >= [lindex $best 0])} continue
+        set spans [list [list $low $low] [list $high $high]]
+        if {[info exists taken($row_y)]} {
+            dict for {name span} $taken($row_y) {
+                if {[lindex $span 1] > $low && [lindex $span 0] < $high} {
+                    lappend spans $span
+                }
+            }
+        }
+        set spans [lsort -integer -index 0 $spans]
+        set reach [lindex $spans 0 1]
+        foreach span [lrange $spans 1 end] {
+            set gap_low [expr {$low + int(ceil(double($reach - $low) / $site)) * $site}]
+            set gap_high [expr {[lindex $span 0] - $width}]
+            if {$gap_high >= $gap_low} {
+                set site_x [expr {$low + int(round(double(min(max($x, $gap_low), $gap_high) - $low) / $site)) * $site}]
+                if {$site_x < $gap_low} {
+                    incr site_x $site
+                }
+                if {$site_x <= $gap_high} {
+                    set cost [expr {$rise + abs($site_x - $x)}]
+                    if {$best eq "" || $cost < [lindex $best 0]} {
+                        set best [list $cost $site_x $row_y $orient]
+                    }
+                }
+            }
+            set reach [expr {max($reach, [lindex $span 1])}]
+        }
+    }
+    if {$best eq ""} {
+        error "no free site within 10 um of [$inst getName]"
+    }
+    lassign $best cost site_x row_y orient
+    $inst setOrient $orient
+    $inst setLocation $site_x $row_y
+    $inst setPlacementStatus PLACED
+    set box [$inst getBBox]
+    dict set taken($row_y) [$inst getName] [list [$box xMin] [$box xMax]]
+}
+
+# Tiles and SRAMs
+set tile_master [[ord::get_db] findMaster eid_tile]
+set sram_master [[ord::get_db] findMaster fakeram_256x128]
+set sram_top 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getMaster] eq $tile_master} {
+        regexp {g_tile\\?\[(\d+)\\?\]} $name -> index
+        set tile($index) $inst
+        dict set tile_index $name $index
+        lassign [centre [[$inst findITerm clk] getBBox]] pin_x($index)
+        set tile_bottom [expr {double([[$inst getBBox] yMin]) / $dbu}]
+    } elseif {[$inst getMaster] eq $sram_master} {
+        set sram_top [expr {max($sram_top, double([[$inst getBBox] yMax]) / $dbu)}]
+    }
+}
+set trunk_y [expr {($sram_top + $tile_bottom) / 2}]
+
+# Tiles that a register talks to through buffers and inverters alone
+proc tiles_on_net {net downstream depth} {
+    global tile_index
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {$downstream == [$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $tile_index [$inst getName]]} {
+            lappend found [dict get $tile_index [$inst getName]]
+        } elseif {$depth > 0 && [regexp {^(BUF|INV)x} $master]} {
+            set next [$inst findITerm [expr {$downstream ? "Y" : "A"}]]
+            if {[$next getNet] ne "NULL"} {
+                lappend found {*}[tiles_on_net [$next getNet] $downstream [expr {$depth - 1}]]
+            }
+        }
+    }
+    return $found
+}
+
+proc facing_tiles {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[[$iterm getMTerm] getName] in {CLK SE SI}} continue
+        lappend found {*}[tiles_on_net $net [$iterm isOutputSignal] 4]
+    }
+    return [lsort -unique $found]
+}
+
+# Edge of an input port within two cells of a register's D, or nothing
+proc input_port_side {net depth} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [expr {[[$bterm getBBox] xMin] == 0 ? "west" : "south"}]
+        }
+    }
+    set driver [$net getFirstOutput]
+    if {$depth == 0 || $driver eq "NULL"
+        || ![regexp {^(INV|BUF|[AON][A-Z]*[0-9]|X|MAJ|HA|FA|TIE)} [[[$driver getInst] getMaster] getName]]} {
+        return ""
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set side [input_port_side [$iterm getNet] [expr {$depth - 1}]]
+        if {$side ne ""} {
+            return $side
+        }
+    }
+    return ""
+}
+
+# Branch of a sink by its place in the hierarchy
+proc branch_by_name {name} {
+    if {[regexp {^g_strip\\?\[(\d+)\\?\]} $name -> index]} {
+        return tile$index
+    }
+    if {[regexp {^g_weights\\?\[(\d+)\\?\]} $name -> index]} {
+        return server$index
+    }
+    if {[regexp {^(west_bus_stage|collector)/} $name]} {
+        return west
+    }
+    if {[regexp {^east_bus_stage/} $name]} {
+        return east
+    }
+    return common
+}
+
+# Sinks of clk
+# Registers go by hierarchy, and the shared ones that face one tile go on
+# its branch. The edge stages beside tiles 0 and 7 stand in tall columns, so
+# they get branches of their own on those tiles' leaves. The registers that
+# take an input port sit on the west branch or on a stream branch of their
+# own, both clocked a little early (port_clock_lead), so that an input's hold
+# is met against the mean arrival that its budget counts from.
+set branches {common stream server0 server1 tile0 tile1 tile2 tile3 tile4 tile5 tile6 tile7 west east}
+foreach branch $branches {
+    set registers($branch) {}
+    set gates($branch) {}
+    set srams($branch) {}
+}
+set clock_port_net [[$block findBTerm clk] getNet]
+set sinks [$clock_port_net getITerms]
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $tile_index $name]} continue
+    set branch [branch_by_name $name]
+    if {$master eq "fakeram_256x128"} {
+        lappend srams($branch) $iterm
+    } elseif {[string match ICG* $master]} {
+        lappend gates($branch) $iterm
+    } else {
+        set data [$inst findITerm D]
+        set side [expr {$data eq "NULL" ? "" : [input_port_side [$data getNet] 2]}]
+        if {$side eq "west"} {
+            set branch west
+        } elseif {$side eq "south"} {
+            set branch stream
+        } elseif {$branch eq "common"} {
+            set facing [facing_tiles $inst]
+            if {[llength $facing] == 1} {
+                set branch tile$facing
+            }
+        }
+        lappend registers($branch) $iterm
+    }
+}
+foreach branch $branches {
+    puts [format "Branch %-8s %5d registers, %d clock gates, %d SRAMs" $branch \
+        [llength $registers($branch)] [llength $gates($branch)] [llength $srams($branch)]]
+}
+foreach iterm $sinks {
+    $iterm disconnect
+}
+
+# Registers behind each clock gate, as they stand before the tree
+foreach branch $branches {
+    foreach iterm $gates($branch) {
+        set gate [$iterm getInst]
+        foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                dict set gated [[$load getInst] getName] [$gate getName]
+            }
+        }
+    }
+}
+
+# H-tree
+# Each node's buffer stands midway between the clock pins of the tiles below
+# it, on the trunk line, and a leaf's buffer stands right under its tile's
+# pin. The port's own buffer drives the climb to the root.
+set tree_buffers {}
+set trunk_net [odb::dbNet_create $block clock_trunk]
+lassign [centre [[$block findBTerm clk] getBBox]] port_x
+lappend tree_buffers [add_buffer clock_port_buffer $trunk_buffer $clock_port_net $trunk_net \
+    $port_x [expr {double([$core yMin]) / $dbu}]]
+
+proc build_node {input first last} {
+    global block pin_x tile trunk_y trunk_buffer tree_buffers node_net
+    set x 0.0
+    for {set index $first} {$index <= $last} {incr index} {
+        set x [expr {$x + $pin_x($index) / ($last - $first + 1)}]
+    }
+    set name [expr {$first == $last ? "clock_tile_$first" : "clock_tiles_${first}_$last"}]
+    set net [odb::dbNet_create $block $name]
+    lappend tree_buffers [add_buffer ${name}_buffer $trunk_buffer $input $net $x $trunk_y]
+    set node_net($first,$last) $net
+    if {$first == $last} {
+        [$tile($first) findITerm clk] connect $net
+        return
+    }
+    set middle [expr {($first + $last) / 2}]
+    build_node $net $first $middle
+    build_node $net [expr {$middle + 1}] $last
+}
+build_node $trunk_net 0 7
+
+# Branches
+# Each branch has a head net, on which the tree builder hangs the branch's
+# registers, and a delay line from its node to that head. A tap is a pin
+# that joins the line part way, counted in buffers from the node.
+foreach branch $branches {
+    if {$branch in {common stream}} {
+        set branch_tiles($branch) {0 1 2 3 4 5 6 7}
+    } elseif {[regexp {server(\d)} $branch -> index]} {
+        set branch_tiles($branch) [list [expr {4 * $index}] [expr {4 * $index + 1}] [expr {4 * $index + 2}] [expr {4 * $index + 3}]]
+    } elseif {$branch eq "west"} {
+        set branch_tiles($branch) 0
+    } elseif {$branch eq "east"} {
+        set branch_tiles($branch) 7
+    } else {
+        set branch_tiles($branch) [string range $branch 4 end]
+    }
+    set node_net($branch) $node_net([lindex $branch_tiles($branch) 0],[lindex $branch_tiles($branch) end])
+    set head($branch) [odb::dbNet_create $block clock_$branch]
+    foreach iterm $registers($branch) {
+        $iterm connect $head($branch)
+    }
+    set node_driver [$node_net($branch) getFirstOutput]
+    set line_start($branch) [centre [[$node_driver getInst] getBBox]]
+    set chain($branch) {}
+    set extension($branch) {}
+    set taps($branch) {}
+}
+
+# The line from the node to the head, and the taps. The line stands by its
+# node, and its last buffer is a strong one that drives the branch's tree.
+# A tap beyond the head gets a few buffers of its own there.
+proc build_line {branch count} {
+    global block delay_buffer tap_buffer clock_root_buffer chain extension taps node_net head line_start tap_driver
+    foreach inst [concat $chain($branch) $extension($branch)] {
+        set net [[$inst findITerm Y] getNet]
+        release $inst
+        odb::dbInst_destroy $inst
+        if {$net ne $head($branch)} {
+            odb::dbNet_destroy $net
+        }
+    }
+    set chain($branch) {}
+    set extension($branch) {}
+    set nets [list $node_net($branch)]
+    set drivers [list [[$node_net($branch) getFirstOutput] getInst]]
+    lassign $line_start($branch) x y
+    for {set index 1} {$index <= $count} {incr index} {
+        if {$index == $count} {
+            set output $head($branch)
+            set master $clock_root_buffer
+        } else {
+            set output [odb::dbNet_create $block clock_${branch}_delay_$index]
+            set master $delay_buffer
+        }
+        set buffer [add_buffer clock_${branch}_delay_$index $master [lindex $nets end] $output $x $y]
+        place_near $buffer $x $y
+        lappend chain($branch) $buffer
+        lappend drivers $buffer
+        lappend nets $output
+    }
+
+    # Each tap drives its pin through a buffer of its own, which keeps an
+    # SRAM's 25 fF off the line.
+    set number 0
+    foreach tap $taps($branch) {
+        lassign $tap iterm position
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+        set key [[$iterm getInst] getName]
+        lassign [centre [$iterm getBBox]] x y
+        incr number
+        if {$position <= $count} {
+            set net [lindex $nets $position]
+            dict set tap_driver $key [lindex $drivers $position]
+        } else {
+            set net $head($branch)
+            for {set index 1} {$index <= $position - $count} {incr index} {
+                set output [odb::dbNet_create $block clock_${branch}_tap_${number}_$index]
+                set buffer [add_buffer clock_${branch}_tap_${number}_$index $delay_buffer $net $output $x $y]
+                place_near $buffer $x $y
+                lappend extension($branch) $buffer
+                set net $output
+            }
+            dict set tap_driver $key $buffer
+        }
+        set output [odb::dbNet_create $block clock_${branch}_tap_$number]
+        set buffer [add_buffer clock_${branch}_tap_$number $tap_buffer $net $output $x $y]
+        place_near $buffer $x $y
+        lappend extension($branch) $buffer
+        $iterm connect $output
+    }
+}
+
+# pclk gets its own buffer at the port and a tree of its own
+set apb_port_net [[$block findBTerm pclk] getNet]
+set apb_net [odb::dbNet_create $block clock_apb]
+foreach iterm [$apb_port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $apb_net
+}
+lassign [centre [[$block findBTerm pclk] getBBox]] apb_port_x
+lappend tree_buffers [add_buffer clock_apb_port_buffer $trunk_buffer $apb_port_net $apb_net \
+    $apb_port_x [expr {double([$core yMin]) / $dbu}]]
+
+# Port buffers
+# Every input gets one, and every output that no buffer or inverter drives.
+# insert_buffer crashes on a port load, so odb adds the output buffers, and
+# each port takes a new net of its own name.
+buffer_ports -inputs -buffer_cell $port_buffer
+set outputs 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^(BUF|INV)x} [[[$driver getInst] getMaster] getName]]} continue
+    set name output_buffer_[incr outputs]
+    set same_name [$block findNet [$bterm getName]]
+    if {$same_name ne "NULL"} {
+        $same_name rename ${name}_input
+    }
+    set port_net [odb::dbNet_create $block [$bterm getName]]
+    $bterm connect $port_net
+    lassign [centre [$bterm getBBox]] x y
+    set x [expr {max(double([$core xMin]) / $dbu, min(double([$core xMax]) / $dbu - 1.0, $x))}]
+    set y [expr {max(double([$core yMin]) / $dbu, min(double([$core yMax]) / $dbu - 1.0, $y))}]
+    add_buffer $name $port_buffer $net $port_net $x $y
+}
+puts "Buffered $outputs outputs"
+
+global_connect
+detailed_placement
+foreach inst $tree_buffers {
+    $inst setPlacementStatus FIRM
+    lassign [$inst getLocation] x y
+    puts [format "%-28s at %7.2f %6.2f" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+map_rows
+
+# First guess: the tile's own latency, less about 200 ps for the branch's
+# tree, at about 20 ps a buffer. Clock gates and SRAMs tap the line a few
+# buffers before its head.
+set insertion [tile_insertion slow]
+set step 20.0
+foreach branch $branches {
+    set count [expr {max(2, int(round(($insertion - 200.0) / $step)))}]
+    foreach iterm [concat $gates($branch) $srams($branch)] {
+        lappend taps($branch) [list $iterm [expr {$count - 1}]]
+    }
+    build_line $branch $count
+}
+puts [format "Tile latency from its view: %.1f ps at SS" $insertion]
+
+# Register trees
+# The builder sees only the branch heads, the gated nets and pclk, so the
+# H-tree and the delay lines stay as they are.
+set tree_nets [list clock_apb]
+foreach branch $branches {
+    lappend tree_nets [$head($branch) getName]
+    foreach iterm $gates($branch) {
+        lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+    }
+}
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_enable -balance_levels
+detailed_placement
+map_rows
+
+global_connect
+
+# Port budgets count from the tree's mean arrival from here on
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# Delay lines
+# Each round measures at SS where the branch's registers, gated registers
+# and SRAMs stand against the tiles' registers, then sets the line's length
+# and its taps. The tiles' registers are taken at their clock pin's arrival
+# plus the latency that their view gives.
+proc pin_arrival {inst pin} {
+    return [clock_arrival [sta::find_pin [$inst getName]/$pin] slow]
+}
+
+foreach branch $branches {
+    foreach iterm $registers($branch) {
+        dict set group_of [[$iterm getInst] getName] $branch
+    }
+}
+
+for {set round 1} {$round <= 8} {incr round} {
+    estimate_parasitics -placement
+    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+    set branch_arrivals {}
+    set gated_arrivals {}
+    dict for {pin by_corner} $latencies {
+        set name [[sta::sta_to_db_inst [$pin instance]] getName]
+        set time [sta::time_sta_ui [dict get $by_corner slow]]
+        if {[dict exists $gated $name]} {
+            dict lappend gated_arrivals [dict get $gated $name] $time
+        } elseif {[dict exists $group_of $name]} {
+            dict lappend branch_arrivals [dict get $group_of $name] $time
+        }
+    }
+
+    set settled 1
+    puts "Round $round: branch, line length, target, registers' mean, error, earliest, latest (ps at SS)"
+    foreach branch $branches {
+        set target 0.0
+        foreach index $branch_tiles($branch) {
+            set target [expr {$target + [pin_arrival $tile($index) clk] / [llength $branch_tiles($branch)]}]
+        }
+        set target [expr {$target + $insertion}]
+        if {$branch in {west stream}} {
+            set target [expr {$target - $port_clock_lead}]
+        }
+
+        # The line's buffers take a step each, and its last one drives the
+        # branch's tree, which takes the rest.
+        set count [llength $chain($branch)]
+        set start [pin_arrival [[$node_net($branch) getFirstOutput] getInst] Y]
+        set end [pin_arrival [lindex $chain($branch) end] Y]
+        set step 20.0
+        if {$count > 1} {
+            set step [expr {min(40.0, max(8.0, ([pin_arrival [lindex $chain($branch) end-1] Y] - $start) / ($count - 1)))}]
+        }
+        set head_delay [expr {$end - $start - ($count - 1) * $step}]
+        set values [lsort -real [dict get $branch_arrivals $branch]]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts [format "  %-8s %3d %7.1f %7.1f %6.1f %7.1f %7.1f" $branch $count $target $mean \
+            [expr {$mean - $target}] [lindex $values 0] [lindex $values end]]
+        set new_count [expr {max(1, $count + int(round(($target - $mean) / $step)))}]
+        set changed [expr {$new_count != $count}]
+        set new_end [expr {$end + ($new_count - $count) * $step}]
+
+        # Taps: clock gates by their gated registers, SRAMs by their lead.
+        # A tap before the head is reached in steps from the node, and one
+        # beyond it in steps from the head.
+        set new_taps {}
+        foreach tap $taps($branch) {
+            lassign $tap iterm position
+            set inst [$iterm getInst]
+            set pin_time [pin_arrival $inst [[$iterm getMTerm] getName]]
+            if {[string match ICG* [[$inst getMaster] getName]]} {
+                set values [dict get $gated_arrivals [$inst getName]]
+                set behind [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $pin_time}]
+                set wanted [expr {$target - $behind}]
+            } else {
+                set wanted [expr {$target - $sram_clock_lead}]
+            }
+            set wire [expr {$pin_time - [pin_arrival [dict get $tap_driver [$inst getName]] Y]}]
+            set at_tap [expr {$wanted - $wire}]
+            if {$at_tap < $new_end - $step / 2} {
+                set new_position [expr {max(1, min($new_count - 1, int(round(($at_tap - $start) / $step))))}]
+            } else {
+                set new_position [expr {$new_count + max(0, int(round(($at_tap - $new_end) / $step)))}]
+            }
+            puts [format "    %-60s tap %3d -> %3d, error %6.1f (pin %.1f wire %.1f at_tap %.1f start %.1f end %.1f new_end %.1f step %.1f)" [$inst getName] $position $new_position \
+                [expr {$pin_time - $wanted}] $pin_time $wire $at_tap $start $end $new_end $step]
+            if {$new_position != $position} {
+                set changed 1
+            }
+            lappend new_taps [list $iterm $new_position]
+        }
+        set taps($branch) $new_taps
+        if {$changed} {
+            set settled 0
+            build_line $branch $new_count
+        }
+    }
+    if {$settled} break
+}
+global_connect
+detailed_placement
+
+estimate_parasitics -placement
+top_clock_figures cts_built
+write_db $build/4_0_debug.odb
+
+# Repair
+# Setup closes at SS and hold at SS and FF. The margins cover the step from
+# the placement estimate to extracted wires.
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+top_clock_figures cts
+
+write_db $build/$::env(STAGE_OUT).odb

@@ -1,0 +1,40 @@
+# Top settings shared by the stages from the clock tree on
+
+# Clock tree
+# The platform estimates clock wires at 51 ohm/um. The tree runs on M5 and
+# above, so its estimate is taken from M5 (19 ohm/um).
+set_wire_rc -clock -layer M5
+set trunk_buffer BUFx12_ASAP7_75t_L
+set delay_buffer BUFx2_ASAP7_75t_L
+set tap_buffer BUFx4_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_root_buffer BUFx8_ASAP7_75t_L
+set port_buffer BUFx4_ASAP7_75t_L
+
+# An SRAM's pins need 50 ps of hold, so its clock comes this much ahead of
+# the registers that drive it (ps, at SS).
+set sram_clock_lead 60
+
+# The registers that take an input port come this much ahead of the tiles'
+# registers, so that the input's hold, counted from the mean arrival, is met
+# without buffers (ps, at SS).
+set port_clock_lead 30
+
+# Routing
+# M1 takes few wires beside the cells' pins and rails. M8 and M9 carry only
+# the grid.
+set_routing_layers -signal M1-M7 -clock M4-M7
+set_global_routing_layer_adjustment M1 0.8
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# (PSM-0021), so they take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
+
+# Repair
+set setup_margin 10
+set hold_margin 15
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
