@@ -216,3 +216,13 @@ ci-targets: targets-tile
 
 include flow/tile/backend.mk
 include flow/top/backend.mk
+
+# Sign-off
+# Every level from a clean checkout to GDS, the sign-off command at each
+# level, then the project's own checks, which read sign-off's netlists and
+# parasitics.
+signoff: signoff-tile signoff-top
+	scripts/own_checks.sh
+	bash scripts/four_state.sh
+
+.PHONY: signoff
