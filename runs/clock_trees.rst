@@ -17,7 +17,7 @@ about 1,205 flops), with LVT buffers and the clock wires estimated on M5::
     Hold WNS (FF)       9.2 ps
     Clock arrival (SS)  265.2 to 326.7 ps, mean 305.4, spread 61.5 ps over 4821 registers
 
-Hold repair added about 3,400 cells. At global route the wire parasitics cost
+The tree and hold repair added about 3,400 cells. At global route the wire parasitics cost
 setup about 90 ps::
 
     Setup WNS (SS)      -84.8 ps

@@ -6,16 +6,89 @@ One row per run that decided something. Timing is at SS (setup) and SS and FF
 uncertainty, from the stage's own report. Placement runs have ideal clocks and
 estimated wires, so their figures are estimates.
 
-======= ========== ================= ======== ========== ============== ============ ===== ============ ================================
-Level   Commit     Stage reached     WNS (ps) TNS (ps)   Hold WNS (ps)  Overflow     DRC   Area (um2)   Record
-======= ========== ================= ======== ========== ============== ============ ===== ============ ================================
-tile    d157da7    detailed place    -46.5    -8166      -40 SS, -60 FF 0            n/a   5,688 cells  placement.rst (16 lanes, first
-                                                                                                        budgets)
-tile    ccac96b    detailed place    -4.7     n/a        -28 SS, -51 FF 0            n/a   5,623 cells  placement.rst (16 lanes, 775 ps
-                                                                                                        channel outputs)
-tile    1278f85    detailed place    +3.9     0          -39 SS, -59 FF 0            n/a   5,165 cells  placement.rst (8 lanes)
-top     1278f85    detailed place    +16.0    0          -10 SS, -11 FF 0            n/a   5,023 cells  placement.rst
-======= ========== ================= ======== ========== ============== ============ ===== ============ ================================
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - tile
+     - d157da7
+     - detailed place
+     - -46.5
+     - -8166
+     - -40 SS, -60 FF
+     - 0
+     - n/a
+     - 5,688
+     - placement.rst (16 lanes, first budgets)
+   * - tile
+     - ccac96b
+     - detailed place
+     - -4.7
+     - n/a
+     - -28 SS, -51 FF
+     - 0
+     - n/a
+     - 5,623
+     - placement.rst (16 lanes, 775 ps channel outputs)
+   * - tile
+     - 1278f85
+     - detailed place
+     - +3.9
+     - 0
+     - -39 SS, -59 FF
+     - 0
+     - n/a
+     - 5,165
+     - placement.rst (8 lanes)
+   * - top
+     - 1278f85
+     - detailed place
+     - +16.0
+     - 0
+     - -10 SS, -11 FF
+     - 0
+     - n/a
+     - 5,023
+     - placement.rst
+   * - tile
+     - b10ab01
+     - clock tree
+     - +4.5
+     - 0
+     - +28.6 SS, +9.2 FF
+     - n/a
+     - n/a
+     - 5,592
+     - clock_trees.rst
+   * - tile
+     - b10ab01
+     - global route
+     - -84.8
+     - -1366.5
+     - +19.9 SS, +3.2 FF
+     - 0
+     - n/a
+     - 5,579
+     - clock_trees.rst
+   * - top
+     - b10ab01
+     - clock tree
+     - +20.4
+     - n/a
+     - +15.3 SS, +12.5 FF
+     - n/a
+     - n/a
+     - n/a
+     - clock_trees.rst
 
 Hold is not repaired before the clock tree, so the hold figures of placement
 runs only show what the tree stage has to mend. DRC is counted after detailed
