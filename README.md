@@ -10,15 +10,16 @@ tile (`eid_tile`).
 
 ![Placed top level](doc/pictures/eid_top.png)
 
-The design is **not signed off**. Both levels are placed at the target clock;
-the clock trees, routing and the full sign-off runs are the next work.
+The design is **not signed off**. Both levels are placed at the target clock
+and have a first clock tree. The tile is being routed. Routing of the top and
+the full sign-off runs are the next work.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Compute clock, setup at SS | 0.891 ns | tile +3.9 ps, top +16.0 ps WNS after placement (estimate, ideal clocks) | placement, 1278f85 |
-| Hold at SS and FF | met | not yet repaired (before the clock tree) | |
+| Hold at SS and FF | met | after the clock tree: tile +28.6 / +9.2 ps, top +15.3 / +12.5 ps (estimate) | clock tree, b10ab01 |
 | Tile latency | at most 51 cycles | 46 cycles | `eid_tile_tb +test=latency`, 1278f85 |
 | Seed interval | at most 70 cycles | 70 cycles | `eid_tile_tb +test=interval`, 1278f85 |
 | Seeds per event | at least 56 | **55.2** (random phi: 48.2) | `eid_top_tb +test=workload`, 1278f85 |
@@ -29,7 +30,9 @@ the clock trees, routing and the full sign-off runs are the next work.
 | Channels between tiles | at most 10 um | 8 um | `make targets-top` |
 | Inter-tile pin facing | within one track | 290 of 290 pairs | `make targets-tile` |
 | SLVT share | at most 32% | tile 0.1%, top 0.0% after placement | placement, 1278f85 |
-| Clock skew, insertion delay | 100 ps, 595 ps | not yet measured | |
+| Clock skew | 100 ps over both levels | top registers 139.5 ps at SS after the first tree (**miss**); tile registers 61.5 ps | clock tree, b10ab01 |
+| Insertion delay | at most 595 ps | 634 ps at SS to the strip registers (**miss**) | clock tree, b10ab01 |
+| Adjacent tile clock pins | 20 ps aimed at | 0.6 ps (1.7 ps over all eight) | clock tree, b10ab01 |
 | Static IR drop | 1% tile, 2% top | not yet measured | |
 
 Open items and their figures are listed in `signoff/pending`. The run records
