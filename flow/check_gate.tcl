@@ -5,7 +5,8 @@
 # again here under redirection so that its warnings can be counted. It runs
 # on the legalized placement, because the grid check needs cells on rows.
 # A problem whose key (gate_LEVEL_KIND) stands in signoff/pending is printed
-# as open and does not stop the flow.
+# as open and does not stop the flow. Seen to fail on the tile's global
+# placement before supplies were connected there (3,262 open supply pins).
 
 source $::env(FLOW_DIR)/common.tcl
 read_db $build/$::env(STAGE_IN).odb

@@ -4,7 +4,8 @@
 # eid_top), ODB and FLOW_SETTINGS in the environment. Prints one line per
 # check and fails (exit 1) on any miss, or if a check finds nothing to judge.
 # A miss whose key (targets_LEVEL_CHECK) stands in signoff/pending is printed
-# as open and does not fail.
+# as open and does not fail. Seen to fail on 2_5_scan.odb (chains not yet
+# stitched), and with settings that do not set the routing layers.
 
 set level $::env(LEVEL)
 read_db $::env(ODB)
@@ -138,6 +139,55 @@ verdict [expr {$flops > 0 && [llength $unscanned] == 0}] scan_flops \
     "$scan_flops of $flops flops are scan flops; others: [lrange $unscanned 0 4]"
 verdict [expr {$scan_flops > 0 && [llength $scan_enable_open] == 0}] scan_enable \
     "scan enable of every scan flop on scan_en; open: [lrange $scan_enable_open 0 4]"
+
+# Chains
+# Each scan_in port leads through SI and QN pins, buffers aside, to its
+# scan_out port. The tile has four chains and the top nine.
+proc next_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+set chain_count [expr {$level eq "eid_tile" ? 4 : 9}]
+set chain_lengths {}
+set broken {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    set length 0
+    set ended 0
+    for {set step 0} {$step < 20000 && $net ne "NULL"} {incr step} {
+        if {[lsearch -exact [lmap b [$net getBTerms] {$b getName}] "scan_out\[$chain\]"] >= 0} {
+            set ended 1
+            break
+        }
+        set following "NULL"
+        foreach iterm [next_loads $net] {
+            set pin [[$iterm getMTerm] getName]
+            set master [[$iterm getInst] getMaster]
+            if {$pin eq "SI"} {
+                incr length
+                set following [[[$iterm getInst] findITerm QN] getNet]
+                break
+            }
+            if {[$master isBlock] || [string match BUF* [$master getName]] || [string match DLL* [$master getName]] || [string match INV* [$master getName]]} {
+                foreach out [[$iterm getInst] getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        set following [$out getNet]
+                        if {[$master isBlock]} { incr length }
+                    }
+                }
+                break
+            }
+        }
+        set net $following
+    }
+    lappend chain_lengths $length
+    if {!$ended || $length == 0} { lappend broken $chain }
+}
+verdict [expr {[llength $broken] == 0}] scan_chains "$chain_count chains of $chain_lengths scan flops (a tile counts as one); broken: $broken"
 
 # Ports
 set misplaced {}
