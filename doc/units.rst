@@ -95,7 +95,9 @@ eid_window_reader  ``start``, ``start_info[23:0]``, ``busy``, ``half``; ``wr_val
                    ``wr_addr[7:0]``, ``wr_data[127:0]`` (this tile's feeder
                    write); the SRAM port (``sram_ce``, ``sram_we``,
                    ``sram_addr[7:0]``, ``sram_wdata[127:0]``, ``sram_rdata[127:0]``);
-                   ``tile_ready_in`` (tile port), ``tile_ready`` (strip copy);
+                   ``tile_ready_in`` (tile port), ``tile_ready`` (strip copy,
+                   high only while the reader can take a start: idle, or with
+                   16 reads of its window issued and no start pending);
                    ``win_valid``, ``win_data[127:0]``, ``seed_valid``,
                    ``seed_param[18:0]`` (strip registers to the tile).
 eid_weight_server  ``req[3:0]``, ``bin[15:0]`` (tile ports, registered inside);
