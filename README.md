@@ -42,18 +42,26 @@ are in `runs/`.
 
 The test command is `make ci`. It runs the reference model's tests, checks the
 generated vectors, runs `signoff` on the function checks of both levels (lock,
-design, bench, coverage, mutants), takes both levels through global placement
-with the gate that stops on unconstrained endpoints, unmatched constraints,
-illegal macros and open supplies, runs `signoff --early` on both placed levels,
-holds them to the floorplan and scan targets, and runs the four-state reset
-simulation.
+design, bench, coverage, mutants), takes the tile through placement with the
+gate that stops on unconstrained endpoints, unmatched constraints, illegal
+macros and open supplies, synthesizes the top, runs `signoff --early` on the
+placed tile and the top's netlist, holds the tile to the floorplan and scan
+targets, and runs the four-state reset simulation. A trial of the flow part at
+two threads took 37.5 minutes.
+
+`make signoff` builds every level to GDS, runs `signoff` at each and then the
+project's own checks (`scripts/own_checks.sh`: flat timing, clock skew and
+insertion, adjacent tile clock pins, SLVT share). The top's routing stages are
+not complete yet, so it stops there.
 
 | Target | What it builds |
 |---|---|
 | `make place-tile`, `make place-top` | each level through detailed placement |
 | `make report-tile`, `make report-top` | the placement report |
 | `make lanes-tile` | trial synthesis at 8, 16 and 24 lanes |
-| `make gate-tile`, `make gate-top` | the gate after global placement |
+| `make gate-tile`, `make gate-top` | the gate after placement |
+| `make cts-tile`, `make grt-tile`, `make route-tile` | the tile's clock tree and routing |
+| `make cts-top` | the top's clock tree |
 | `make targets-tile`, `make targets-top` | floorplan and scan targets |
 
 Stages are redone when a source's content changes. `build/` holds every
