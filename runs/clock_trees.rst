@@ -23,8 +23,18 @@ setup about 90 ps::
     Setup WNS (SS)      -84.8 ps
     Setup TNS (SS)      -1366.5 ps
 
-Detailed routing was started from that database, so the tile is not yet timed
-after routing.
+Detailed routing from that database converged in four iterations (990, 568,
+4, then 0 violations), with no antenna violation. The final database, timed
+by the stage's own report with parasitics extracted from the routing::
+
+    Setup WNS (SS)      10.6 ps
+    Hold WNS (SS)       29.2 ps
+    Hold WNS (FF)       -0.1 ps
+    Clock arrival (SS)  224.6 to 287.4 ps, mean 263.9, spread 62.9 ps over 4821 registers
+
+One endpoint misses hold at FF by 0.1 ps. The sign-off command has not yet run
+on this database, and the tile's views for the top are still those of the
+placed tile.
 
 Top
 ---
@@ -46,5 +56,5 @@ The cause is the depth of the tile's own tree added to the H-tree's 316 ps.
 A shallower tile tree, or strip registers clocked earlier with the south-edge
 budget taking the difference, are the two ways on.
 
-Not run: detailed routing of the top, extraction, and the sign-off command on
-either routed level.
+Not run: detailed routing of the top, and the sign-off command on either
+level.

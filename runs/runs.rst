@@ -79,6 +79,16 @@ estimated wires, so their figures are estimates.
      - n/a
      - 5,579
      - clock_trees.rst
+   * - tile
+     - b10ab01
+     - routed, GDS
+     - +10.6
+     - 0
+     - +29.2 SS, -0.1 FF
+     - 0
+     - 0
+     - 5,592
+     - clock_trees.rst
    * - top
      - b10ab01
      - clock tree

@@ -11,8 +11,10 @@ tile (`eid_tile`).
 ![Placed top level](doc/pictures/eid_top.png)
 
 The design is **not signed off**. Both levels are placed at the target clock
-and have a first clock tree. The tile is being routed. Routing of the top and
-the full sign-off runs are the next work.
+and have a first clock tree. The tile is routed to GDS with no router
+violation, at +10.6 ps of setup slack at SS and -0.1 ps of hold at FF by the
+flow's own report. Routing of the top and the full sign-off runs are the next
+work.
 
 ## Targets and results
 
