@@ -7,8 +7,10 @@ load_stage $::env(STAGE_IN)
 source $::env(FLOW_DIR)/tile/settings.tcl
 
 # Fill
-# Plain fillers close every gap in every row. Decaps are left out because
-# their M1 shapes could break spacing to routed wires.
+# Plain fillers close every gap in every row, each of its neighbours'
+# threshold flavour. Decaps are left out because their M1 shapes could break
+# spacing to routed wires.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -20,6 +20,3 @@ set_global_routing_layer_adjustment M2-M6 0.25
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 set setup_margin 10
 set hold_margin 10
-
-# Fill
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

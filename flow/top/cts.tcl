@@ -183,6 +183,20 @@ proc input_port_side {net depth} {
     return ""
 }
 
+# Pair of tiles (0 to 3) whose node is nearest to x
+proc nearest_pair {x} {
+    global pin_x
+    set best 0
+    for {set pair 1} {$pair < 4} {incr pair} {
+        set here [expr {abs($x - ($pin_x([expr {2 * $pair}]) + $pin_x([expr {2 * $pair + 1}])) / 2)}]
+        set there [expr {abs($x - ($pin_x([expr {2 * $best}]) + $pin_x([expr {2 * $best + 1}])) / 2)}]
+        if {$here < $there} {
+            set best $pair
+        }
+    }
+    return $best
+}
+
 # Branch of a sink by its place in the hierarchy
 proc branch_by_name {name} {
     if {[regexp {^g_strip\\?\[(\d+)\\?\]} $name -> index]} {
@@ -202,12 +216,13 @@ proc branch_by_name {name} {
 
 # Sinks of clk
 # Registers go by hierarchy, and the shared ones that face one tile go on
-# its branch. The edge stages beside tiles 0 and 7 stand in tall columns, so
-# they get branches of their own on those tiles' leaves. The registers that
-# take an input port sit on the west branch or on a stream branch of their
-# own, both clocked a little early (port_clock_lead), so that an input's hold
-# is met against the mean arrival that its budget counts from.
-set branches {common stream server0 server1 tile0 tile1 tile2 tile3 tile4 tile5 tile6 tile7 west east}
+# its branch. The other shared registers go on the node of the pair of
+# tiles nearest to them, which keeps their delay lines short. The edge stages beside tiles 0 and 7 stand in tall columns, so
+# they get branches of their own on those tiles' leaves. The west stage and
+# the registers that take the cell stream (a stream branch of their own) are
+# clocked a little early (port_clock_lead), so that an input's hold is met
+# against the mean arrival that its budget counts from.
+set branches {shared0 shared1 shared2 shared3 stream server0 server1 tile0 tile1 tile2 tile3 tile4 tile5 tile6 tile7 west east}
 foreach branch $branches {
     set registers($branch) {}
     set gates($branch) {}
@@ -228,23 +243,27 @@ foreach iterm $sinks {
     } else {
         set data [$inst findITerm D]
         set side [expr {$data eq "NULL" ? "" : [input_port_side [$data getNet] 2]}]
-        if {$side eq "west"} {
-            set branch west
-        } elseif {$side eq "south"} {
+        if {$side eq "south"} {
             set branch stream
         } elseif {$branch eq "common"} {
             set facing [facing_tiles $inst]
             if {[llength $facing] == 1} {
                 set branch tile$facing
+            } else {
+                set branch shared[nearest_pair [lindex [centre [$inst getBBox]] 0]]
             }
         }
         lappend registers($branch) $iterm
     }
 }
+set used {}
 foreach branch $branches {
+    if {![llength $registers($branch)]} continue
+    lappend used $branch
     puts [format "Branch %-8s %5d registers, %d clock gates, %d SRAMs" $branch \
         [llength $registers($branch)] [llength $gates($branch)] [llength $srams($branch)]]
 }
+set branches $used
 foreach iterm $sinks {
     $iterm disconnect
 }
@@ -296,8 +315,10 @@ build_node $trunk_net 0 7
 # registers, and a delay line from its node to that head. A tap is a pin
 # that joins the line part way, counted in buffers from the node.
 foreach branch $branches {
-    if {$branch in {common stream}} {
+    if {$branch eq "stream"} {
         set branch_tiles($branch) {0 1 2 3 4 5 6 7}
+    } elseif {[regexp {shared(\d)} $branch -> index]} {
+        set branch_tiles($branch) [list [expr {2 * $index}] [expr {2 * $index + 1}]]
     } elseif {[regexp {server(\d)} $branch -> index]} {
         set branch_tiles($branch) [list [expr {4 * $index}] [expr {4 * $index + 1}] [expr {4 * $index + 2}] [expr {4 * $index + 3}]]
     } elseif {$branch eq "west"} {
@@ -461,9 +482,7 @@ map_rows
 
 global_connect
 
-# Port budgets count from the tree's mean arrival from here on
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # Delay lines
 # Each round measures at SS where the branch's registers, gated registers
@@ -565,6 +584,12 @@ for {set round 1} {$round <= 8} {incr round} {
 global_connect
 detailed_placement
 
+# Port budgets count from the tree's mean arrival from here on. The
+# constraints are read only now, because an input delay that names a
+# reference register can't be set again in the same session.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
 estimate_parasitics -placement
 top_clock_figures cts_built
 write_db $build/4_0_debug.odb
@@ -574,7 +599,7 @@ write_db $build/4_0_debug.odb
 # the placement estimate to extracted wires.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,0 +1,31 @@
+# Top fill, final database, netlist and parasitics
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/top/clock_figures.tcl
+load_stage $::env(STAGE_IN)
+source $::env(FLOW_DIR)/top/settings.tcl
+
+# Fill
+# Plain fillers close every gap in every row. Decaps are left out because
+# their M1 shapes could break spacing to routed wires.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Final layout and netlist
+# They are written ahead of extraction, which drops the router's patches.
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells [get_lib_cells {TAPCELL* FILLER*}] $build/6_final.v
+
+# Extracted parasitics, read for each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/6_final.spef
+}
+top_clock_figures final
