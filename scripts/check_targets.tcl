@@ -172,11 +172,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
                 set following [[[$iterm getInst] findITerm QN] getNet]
                 break
             }
-            if {[$master isBlock] || [string match BUF* [$master getName]] || [string match DLL* [$master getName]] || [string match INV* [$master getName]]} {
+            if {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> tile_chain]} {
+                incr length
+                set following [[[$iterm getInst] findITerm "scan_out\[$tile_chain\]"] getNet]
+                break
+            }
+            if {[string match BUF* [$master getName]] || [string match DLL* [$master getName]] || [string match INV* [$master getName]]} {
                 foreach out [[$iterm getInst] getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         set following [$out getNet]
-                        if {[$master isBlock]} { incr length }
                     }
                 }
                 break

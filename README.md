@@ -29,7 +29,7 @@ work.
 | Tile cells | estimate 27,000, limit 54,000 | 37,705 synthesized, 37,359 placed | placement, 1278f85 |
 | Top own cells | estimate 16,000, limit 32,000 | 32,272 placed with the flow's buffers | placement, 1278f85 |
 | Tile utilization | 58% | 59.3% after placement | placement, 1278f85 |
-| Channels between tiles | at most 10 um | 8 um | `make targets-top` |
+| Channels between tiles | at most 10 um | 8 um | `make targets-top` (its chain trace is open for top chains 2, 6 and 8) |
 | Inter-tile pin facing | within one track | 290 of 290 pairs | `make targets-tile` |
 | SLVT share | at most 32% | tile 0.1%, top 0.0% after placement | placement, 1278f85 |
 | Clock skew | 100 ps over both levels | top registers 139.5 ps at SS after the first tree (**miss**); tile registers 61.5 ps | clock tree, b10ab01 |
