@@ -107,14 +107,6 @@ $(T)/reports/place.txt: $(T)/3_4_detail_place.odb $(call src,flow/report_place.t
 	$(call stage,eid_tile,report_place.tcl,report_place,3_4_detail_place)
 	cat $@
 
-# Views of the placed tile for the top, one corner per session
-$(T)/views/eid_tile.lef: $(T)/3_4_detail_place.odb $(call src,flow/tile/views.tcl) $(TILE_STAGES)
-	mkdir -p $(T)/views
-	for corner in slow fast typical; do \
-		export CORNERS=$$corner; \
-		$(call stage,eid_tile,tile/views.tcl,views_$$corner,3_4_detail_place) || exit 1; \
-	done
-
 # Trial synthesis at each lane count, with LANES set on the tile alone
 LANE_COUNTS := 8 16 24
 
