@@ -1,7 +1,7 @@
 # Tile back end: scan chains, clock tree, routing, GDS, views and sign-off
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-TILE_BACKEND := $(TILE_STAGES) $(call src,flow/tile/settings.tcl flow/stage_report.tcl)
+TILE_BACKEND := $(TILE_STAGES) $(call src,flow/tile/settings.tcl flow/tile/stage_procs.tcl)
 
 .PHONY: scan-tile cts-tile grt-tile route-tile final-tile gds-tile signoff-tile
 
@@ -48,7 +48,6 @@ $(T)/6_final.gds: $(T)/6_final.odb
 	! grep -q ERROR $(T)/logs/6_gds.log
 
 # Views for the top, from the routed tile with its parasitics
-# This recipe replaces the Makefile's older one for the placed tile.
 $(T)/views/eid_tile.lef: $(T)/6_final.odb $(call src,flow/tile/views.tcl) $(TILE_STAGES)
 	mkdir -p $(T)/views
 	for corner in slow fast typical; do \

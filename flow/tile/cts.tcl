@@ -1,7 +1,7 @@
 # Tile port buffers, clock tree and timing repair
 
 source $::env(FLOW_DIR)/common.tcl
-source $::env(FLOW_DIR)/stage_report.tcl
+source $::env(FLOW_DIR)/tile/stage_procs.tcl
 load_stage $::env(STAGE_IN)
 source $::env(FLOW_DIR)/tile/settings.tcl
 
@@ -68,10 +68,10 @@ puts "Moved [dict size $edge_leaves] leaf buffers of the edge stages one level u
 detailed_placement
 
 # Port budgets now count from the tree's mean arrival, so the constraints are
-# read again with the tree built.
+# read again with the tree built and its wires estimated.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
 stage_report cts_built
 
 # Repair
@@ -79,7 +79,8 @@ stage_report cts_built
 # placement estimate to extracted wires.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+mend_hold
 detailed_placement
 optimize_mirroring
 check_placement -verbose

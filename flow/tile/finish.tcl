@@ -1,10 +1,9 @@
 # Tile fill, final database, netlist and parasitics
 
-set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common.tcl
-source $::env(FLOW_DIR)/stage_report.tcl
-load_stage $::env(STAGE_IN)
-source $::env(FLOW_DIR)/tile/settings.tcl
+source $::env(FLOW_DIR)/tile/stage_procs.tcl
+read_db $build/$::env(STAGE_IN).odb
+prepare_design
 
 # Fill
 # Plain fillers close every gap in every row, each of its neighbours'
@@ -28,4 +27,6 @@ write_spef $build/6_final.spef
 foreach corner $corners {
     read_spef -corner $corner $build/6_final.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 stage_report final

@@ -1,10 +1,8 @@
 # Tile global routing, with repair on the routed estimate
 
-set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common.tcl
-source $::env(FLOW_DIR)/stage_report.tcl
-load_stage $::env(STAGE_IN)
-source $::env(FLOW_DIR)/tile/settings.tcl
+source $::env(FLOW_DIR)/tile/stage_procs.tcl
+load_built_stage $::env(STAGE_IN)
 
 pin_access
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
@@ -20,7 +18,8 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+mend_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -18,5 +18,7 @@ set_global_routing_layer_adjustment M2-M6 0.25
 # them with every other *xp* cell. The channel inputs need about 80 ps of
 # hold delay each, and with BUFx2 alone the repair took 40% more cells.
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-set setup_margin 10
+# Hold repair keeps the setup margin too. Without it, delay cells stacked on
+# the south inputs left them 4 ps short at sign-off.
+set setup_margin 20
 set hold_margin 10
