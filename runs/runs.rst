@@ -89,6 +89,16 @@ estimated wires, so their figures are estimates.
      - 0
      - 5,592
      - clock_trees.rst
+   * - tile
+     - 667aafe
+     - sign-off run
+     - +26.1
+     - 0
+     - +2.3 FF
+     - 0
+     - 0
+     - 5,591
+     - tile_signoff.rst
    * - top
      - b10ab01
      - clock tree

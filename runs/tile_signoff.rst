@@ -1,0 +1,44 @@
+Tile sign-off run
+=================
+
+The tile was taken from detailed placement through its chains, clock tree,
+routing and finishing, and ``signoff run signoff/eid_tile.toml`` ran in full
+on the result. Its verdict is SIGNOFF FAIL on one check::
+
+    FAIL  rtl          4 of 5 items passed, 386 s
+            fail registers: 30 of 4878 registers' next states differ from the RTL: backend.hidden_mac.accumulator[1][0], ...
+            note: 23 registers of the final netlist have no partner: backend.hidden_mac.accumulator[0][22], ...
+    figures: ... cell_area_um2=5590.6 power_mw=7.4947 period_ns=0.891 setup_slack_ns=0.026101 hold_slack_ns=0.002287
+
+The other 26 checks pass, among them slack (30 items, both modes at SS, TT and
+FF), clocks, electrical, routing, DRC, LVS, IR drop (0.57%, limit 1%), power,
+gatesim, equiv, crossings, coverage and mutants (28 of 30). The figures went to
+runs/signoff.csv with ``--record``.
+
+====================================== ================ ==========
+Figure                                 Result           Limit
+====================================== ================ ==========
+Setup slack, SS / TT / FF              +26.1 / +47.6 /  0
+                                       +54.7 ps
+Hold slack, worst (FF, bus_out)        +2.3 ps          0
+Port-register skew                     39.6 ps          44.6 ps
+Clock-pin slew at TT                   29.4 ps          60 ps
+Static IR drop                         0.57%            1%
+Cells, cell area, utilization          40,747, 5,591    n/a
+                                       um2, 64.1%
+====================================== ================ ==========
+
+The ``rtl`` miss is not diagnosed. The equivalence of the final netlist with
+the synthesized one passes, and the bench passes on both netlists, so the
+difference lies between the RTL and synthesis. The 23 unpartnered netlist
+registers, named ``accumulator[0][22]`` and up, suggest that the flattened
+accumulator array was named differently from the RTL's, which would make the
+pairing wrong rather than the logic. The item stays in ``signoff/pending``.
+
+The back end added 625 port buffers (the check wants a buffer at every port),
+clocks the edge flops about 20 ps early so that the sending tile's 89 ps holds
+the clock-to-output, and frees the HB delay cells for hold repair. The tile's
+64 ps of register skew and 286 ps of worst insertion count against the budgets
+of 100 ps and 595 ps that it shares with the top. The tile's views for the top
+(LEF and Liberty at SS, TT and FF) were written from this database, one corner
+per session.

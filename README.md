@@ -11,17 +11,18 @@ tile (`eid_tile`).
 ![Placed top level](doc/pictures/eid_top.png)
 
 The design is **not signed off**. Both levels are placed at the target clock
-and have a first clock tree. The tile is routed to GDS with no router
-violation, at +10.6 ps of setup slack at SS and -0.1 ps of hold at FF by the
-flow's own report. Routing of the top and the full sign-off runs are the next
-work.
+and have a first clock tree. The tile is routed to GDS, and its full
+`signoff` run passes 26 checks (slack in both modes at SS, TT and FF, clocks,
+electrical, routing, DRC, LVS, IR drop, gatesim, equiv) and fails one, `rtl`,
+which is listed open (runs/tile_signoff.rst). Routing of the top and its
+sign-off run are the next work.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Compute clock, setup at SS | 0.891 ns | tile +3.9 ps, top +16.0 ps WNS after placement (estimate, ideal clocks) | placement, 1278f85 |
-| Hold at SS and FF | met | after the clock tree: tile +28.6 / +9.2 ps, top +15.3 / +12.5 ps (estimate) | clock tree, b10ab01 |
+| Compute clock, setup at SS | 0.891 ns | tile +26.1 ps signed off (routed, extracted); top +16.0 ps after placement (estimate) | tile signoff run; top placement, 1278f85 |
+| Hold at SS and FF | met | tile +2.3 ps worst (FF, signed off); top +15.3 / +12.5 ps after its first tree (estimate) | tile signoff run; top clock tree |
 | Tile latency | at most 51 cycles | 46 cycles | `eid_tile_tb +test=latency`, 1278f85 |
 | Seed interval | at most 70 cycles | 70 cycles | `eid_tile_tb +test=interval`, 1278f85 |
 | Seeds per event | at least 56 | **55.2** (random phi: 48.2) | `eid_top_tb +test=workload`, 1278f85 |
@@ -35,7 +36,7 @@ work.
 | Clock skew | 100 ps over both levels | top registers 139.5 ps at SS after the first tree (**miss**); tile registers 61.5 ps | clock tree, b10ab01 |
 | Insertion delay | at most 595 ps | 634 ps at SS to the strip registers (**miss**) | clock tree, b10ab01 |
 | Adjacent tile clock pins | 20 ps aimed at | 0.6 ps (1.7 ps over all eight) | clock tree, b10ab01 |
-| Static IR drop | 1% tile, 2% top | not yet measured | |
+| Static IR drop | 1% tile, 2% top | tile 0.57%; top not yet measured | tile signoff run |
 
 Open items and their figures are listed in `signoff/pending`. The run records
 are in `runs/`.
