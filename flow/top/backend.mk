@@ -1,6 +1,6 @@
 # Top back end: clock tree, routing, GDS and sign-off
 
-TOP_BACKEND := $(TOP_STAGES) $(call src,flow/top/settings.tcl flow/top/clock_figures.tcl)
+TOP_BACKEND := $(TOP_STAGES) $(call src,flow/top/settings.tcl flow/top/clock_figures.tcl flow/top/clock_balance.tcl)
 
 .PHONY: cts-top grt-top route-top final-top gds-top signoff-top
 
@@ -14,8 +14,11 @@ $(P)/4_1_cts.odb: $(P)/3_4_detail_place.odb $(call src,flow/top/cts.tcl) $(TOP_B
 	mkdir -p $(P)/reports
 	$(call stage,eid_top,top/cts.tcl,4_1_cts,3_4_detail_place)
 
-$(P)/5_1_grt.odb: $(P)/4_1_cts.odb $(call src,flow/top/global_route.tcl) $(TOP_BACKEND)
-	$(call stage,eid_top,top/global_route.tcl,5_1_grt,4_1_cts)
+$(P)/5_0_clock.odb: $(P)/4_1_cts.odb $(call src,flow/top/clock_route.tcl) $(TOP_BACKEND)
+	$(call stage,eid_top,top/clock_route.tcl,5_0_clock,4_1_cts)
+
+$(P)/5_1_grt.odb: $(P)/5_0_clock.odb $(call src,flow/top/global_route.tcl) $(TOP_BACKEND)
+	$(call stage,eid_top,top/global_route.tcl,5_1_grt,5_0_clock)
 
 $(P)/5_2_route.odb: $(P)/5_1_grt.odb $(call src,flow/top/detail_route.tcl) $(TOP_BACKEND)
 	$(call stage,eid_top,top/detail_route.tcl,5_2_route,5_1_grt)

@@ -2,6 +2,7 @@
 
 # Clock arrival at a pin (ps), midway between early and late
 proc clock_arrival {pin corner} {
+    sta::worst_slack_cmd max
     set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
     if {![dict exists $arrivals clk $corner]} {
         error "no clk arrival at [get_full_name $pin] at the $corner corner"

@@ -5,109 +5,18 @@
 # registers hang on branches of that tree, each behind a delay line, so that
 # they are clocked together with the registers inside the tiles they talk
 # to: a tile's strip on its own leaf, a weight server on the node above its
-# four tiles, and the shared logic on the root. SRAMs and clock gates tap the
-# delay line earlier, by the lead that they need.
+# four tiles, and the shared logic on the node of the nearest pair of tiles.
+# SRAMs and clock gates tap the delay line part way, by the lead they need.
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/top/clock_figures.tcl
+source $::env(FLOW_DIR)/top/clock_balance.tcl
 load_stage $::env(STAGE_IN)
 source $::env(FLOW_DIR)/top/settings.tcl
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
-
-# A buffer between two nets at (x, y) in um
-proc add_buffer {name master input output x y} {
-    global block dbu
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $output
-    $inst setLocation [expr {int(round($x * $dbu))}] [expr {int(round($y * $dbu))}]
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-
-proc centre {box} {
-    global dbu
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-# Taken spans of each row, so that the delay lines can be placed legally
-# at once. The legalizer would scatter them over the crowded rows by the
-# tiles' pins, and their delay would move from one round to the next.
-proc map_rows {} {
-    global block taken rows
-    array unset taken
-    set rows {}
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
-    }
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-        set box [$inst getBBox]
-        dict set taken([$box yMin]) [$inst getName] [list [$box xMin] [$box xMax]]
-    }
-}
-
-proc release {inst} {
-    global taken
-    set y [[$inst getBBox] yMin]
-    if {[info exists taken($y)]} {
-        dict unset taken($y) [$inst getName]
-    }
-}
-
-# Move a cell to the free site nearest to (x, y) in um
-proc place_near {inst x y} {
-    global taken rows dbu
-    set x [expr {int(round($x * $dbu))}]
-    set y [expr {int(round($y * $dbu))}]
-    set width [[$inst getMaster] getWidth]
-    set best ""
-    foreach row $rows {
-        lassign $row row_y low high orient site
-        set rise [expr {abs($row_y - $y)}]
-        if {$rise > 10 * $dbu || ($best ne "" && $rise >= [lindex $best 0])} continue
-        set spans [list [list $low $low] [list $high $high]]
-        if {[info exists taken($row_y)]} {
-            dict for {name span} $taken($row_y) {
-                if {[lindex $span 1] > $low && [lindex $span 0] < $high} {
-                    lappend spans $span
-                }
-            }
-        }
-        set spans [lsort -integer -index 0 $spans]
-        set reach [lindex $spans 0 1]
-        foreach span [lrange $spans 1 end] {
-            set gap_low [expr {$low + int(ceil(double($reach - $low) / $site)) * $site}]
-            set gap_high [expr {[lindex $span 0] - $width}]
-            if {$gap_high >= $gap_low} {
-                set site_x [expr {$low + int(round(double(min(max($x, $gap_low), $gap_high) - $low) / $site)) * $site}]
-                if {$site_x < $gap_low} {
-                    incr site_x $site
-                }
-                if {$site_x <= $gap_high} {
-                    set cost [expr {$rise + abs($site_x - $x)}]
-                    if {$best eq "" || $cost < [lindex $best 0]} {
-                        set best [list $cost $site_x $row_y $orient]
-                    }
-                }
-            }
-            set reach [expr {max($reach, [lindex $span 1])}]
-        }
-    }
-    if {$best eq ""} {
-        error "no free site within 10 um of [$inst getName]"
-    }
-    lassign $best cost site_x row_y orient
-    $inst setOrient $orient
-    $inst setLocation $site_x $row_y
-    $inst setPlacementStatus PLACED
-    set box [$inst getBBox]
-    dict set taken($row_y) [$inst getName] [list [$box xMin] [$box xMax]]
-}
 
 # Tiles and SRAMs
 set tile_master [[ord::get_db] findMaster eid_tile]
@@ -283,20 +192,39 @@ foreach branch $branches {
 # H-tree
 # Each node's buffer stands midway between the clock pins of the tiles below
 # it, on the trunk line, and a leaf's buffer stands right under its tile's
-# pin. The port's own buffer drives the climb to the root.
+# pin. The port's own buffer drives the climb to the root. Repeaters every
+# 72 um or less keep each wire short, because the global router takes the
+# lower layers for part of a long clock wire and the halves of the tree
+# would then part by tens of ps.
+map_rows
+set repeater_spacing 72.0
 set tree_buffers {}
-set trunk_net [odb::dbNet_create $block clock_trunk]
 lassign [centre [[$block findBTerm clk] getBBox]] port_x
-lappend tree_buffers [add_buffer clock_port_buffer $trunk_buffer $clock_port_net $trunk_net \
-    $port_x [expr {double([$core yMin]) / $dbu}]]
+set port_y [expr {double([$core yMin]) / $dbu}]
+set trunk_net [odb::dbNet_create $block clock_trunk]
+lappend tree_buffers [add_buffer clock_port_buffer $trunk_buffer $clock_port_net $trunk_net $port_x $port_y]
+set repeaters [expr {int(ceil(($trunk_y - $port_y) / $repeater_spacing)) - 1}]
+for {set index 1} {$index <= $repeaters} {incr index} {
+    set net [odb::dbNet_create $block clock_trunk_$index]
+    lappend tree_buffers [add_buffer clock_trunk_repeater_$index $trunk_buffer $trunk_net $net \
+        $port_x [expr {$port_y + ($trunk_y - $port_y) * $index / ($repeaters + 1)}]]
+    set trunk_net $net
+}
 
-proc build_node {input first last} {
-    global block pin_x tile trunk_y trunk_buffer tree_buffers node_net
+proc build_node {input first last from_x} {
+    global block pin_x tile trunk_y trunk_buffer tree_buffers node_net repeater_spacing
     set x 0.0
     for {set index $first} {$index <= $last} {incr index} {
         set x [expr {$x + $pin_x($index) / ($last - $first + 1)}]
     }
     set name [expr {$first == $last ? "clock_tile_$first" : "clock_tiles_${first}_$last"}]
+    set repeaters [expr {max(0, int(ceil(abs($x - $from_x) / $repeater_spacing - 1e-6)) - 1)}]
+    for {set index 1} {$index <= $repeaters} {incr index} {
+        set net [odb::dbNet_create $block ${name}_wire_$index]
+        lappend tree_buffers [add_buffer ${name}_repeater_$index $trunk_buffer $input $net \
+            [expr {$from_x + ($x - $from_x) * $index / ($repeaters + 1)}] $trunk_y]
+        set input $net
+    }
     set net [odb::dbNet_create $block $name]
     lappend tree_buffers [add_buffer ${name}_buffer $trunk_buffer $input $net $x $trunk_y]
     set node_net($first,$last) $net
@@ -305,10 +233,15 @@ proc build_node {input first last} {
         return
     }
     set middle [expr {($first + $last) / 2}]
-    build_node $net $first $middle
-    build_node $net [expr {$middle + 1}] $last
+    build_node $net $first $middle $x
+    build_node $net [expr {$middle + 1}] $last $x
 }
-build_node $trunk_net 0 7
+build_node $trunk_net 0 7 $port_x
+foreach inst $tree_buffers {
+    lassign [centre [$inst getBBox]] x y
+    place_near $inst $x $y
+    $inst setPlacementStatus FIRM
+}
 
 # Branches
 # Each branch has a head net, on which the tree builder hangs the branch's
@@ -444,11 +377,6 @@ puts "Buffered $outputs outputs"
 
 global_connect
 detailed_placement
-foreach inst $tree_buffers {
-    $inst setPlacementStatus FIRM
-    lassign [$inst getLocation] x y
-    puts [format "%-28s at %7.2f %6.2f" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-}
 map_rows
 
 # First guess: the tile's own latency, less about 200 ps for the branch's
@@ -489,98 +417,102 @@ set_propagated_clock [all_clocks]
 # and SRAMs stand against the tiles' registers, then sets the line's length
 # and its taps. The tiles' registers are taken at their clock pin's arrival
 # plus the latency that their view gives.
-proc pin_arrival {inst pin} {
-    return [clock_arrival [sta::find_pin [$inst getName]/$pin] slow]
-}
-
 foreach branch $branches {
     foreach iterm $registers($branch) {
         dict set group_of [[$iterm getInst] getName] $branch
     }
 }
 
-for {set round 1} {$round <= 8} {incr round} {
-    estimate_parasitics -placement
-    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
-    set branch_arrivals {}
-    set gated_arrivals {}
-    dict for {pin by_corner} $latencies {
-        set name [[sta::sta_to_db_inst [$pin instance]] getName]
-        set time [sta::time_sta_ui [dict get $by_corner slow]]
-        if {[dict exists $gated $name]} {
-            dict lappend gated_arrivals [dict get $gated $name] $time
-        } elseif {[dict exists $group_of $name]} {
-            dict lappend branch_arrivals [dict get $group_of $name] $time
+proc balance {rounds} {
+    global branches registers gated group_of branch_tiles tile insertion port_clock_lead chain node_net taps \
+        tap_driver sram_clock_lead
+    for {set round 1} {$round <= $rounds} {incr round} {
+
+        estimate_parasitics -placement
+        set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+        set branch_arrivals {}
+        set gated_arrivals {}
+        dict for {pin by_corner} $latencies {
+            set name [[sta::sta_to_db_inst [$pin instance]] getName]
+            set time [sta::time_sta_ui [dict get $by_corner slow]]
+            if {[dict exists $gated $name]} {
+                dict lappend gated_arrivals [dict get $gated $name] $time
+            } elseif {[dict exists $group_of $name]} {
+                dict lappend branch_arrivals [dict get $group_of $name] $time
+            }
         }
+
+        set settled 1
+        puts "Round $round: branch, line length, target, registers' mean, error, earliest, latest (ps at SS)"
+        foreach branch $branches {
+            set target 0.0
+            foreach index $branch_tiles($branch) {
+                set target [expr {$target + [pin_arrival $tile($index) clk] / [llength $branch_tiles($branch)]}]
+            }
+            set target [expr {$target + $insertion}]
+            if {$branch in {west stream}} {
+                set target [expr {$target - $port_clock_lead}]
+            }
+
+            # The line's buffers take a step each, and its last one drives the
+            # branch's tree, which takes the rest.
+            set count [llength $chain($branch)]
+            set start [pin_arrival [[$node_net($branch) getFirstOutput] getInst] Y]
+            set end [pin_arrival [lindex $chain($branch) end] Y]
+            set step 20.0
+            if {$count > 1} {
+                set step [expr {min(40.0, max(8.0, ([pin_arrival [lindex $chain($branch) end-1] Y] - $start) / ($count - 1)))}]
+            }
+            set head_delay [expr {$end - $start - ($count - 1) * $step}]
+            set values [lsort -real [dict get $branch_arrivals $branch]]
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            puts [format "  %-8s %3d %7.1f %7.1f %6.1f %7.1f %7.1f" $branch $count $target $mean \
+                [expr {$mean - $target}] [lindex $values 0] [lindex $values end]]
+            set new_count [expr {max(1, $count + int(round(($target - $mean) / $step)))}]
+            set changed [expr {$new_count != $count}]
+            set new_end [expr {$end + ($new_count - $count) * $step}]
+
+            # Taps: clock gates by their gated registers, SRAMs by their lead.
+            # A tap before the head is reached in steps from the node, and one
+            # beyond it in steps from the head.
+            set new_taps {}
+            foreach tap $taps($branch) {
+                lassign $tap iterm position
+                set inst [$iterm getInst]
+                set pin_time [pin_arrival $inst [[$iterm getMTerm] getName]]
+                if {[string match ICG* [[$inst getMaster] getName]]} {
+                    set values [dict get $gated_arrivals [$inst getName]]
+                    set behind [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $pin_time}]
+                    set wanted [expr {$target - $behind}]
+                } else {
+                    set wanted [expr {$target - $sram_clock_lead}]
+                }
+                set wire [expr {$pin_time - [pin_arrival [dict get $tap_driver [$inst getName]] Y]}]
+                set at_tap [expr {$wanted - $wire}]
+                if {$at_tap < $new_end - $step / 2} {
+                    set new_position [expr {max(1, min($new_count - 1, int(round(($at_tap - $start) / $step))))}]
+                } else {
+                    set new_position [expr {$new_count + max(0, int(round(($at_tap - $new_end) / $step)))}]
+                }
+                puts [format "    %-60s tap %3d -> %3d, error %6.1f" [$inst getName] $position $new_position \
+                    [expr {$pin_time - $wanted}]]
+                if {$new_position != $position} {
+                    set changed 1
+                }
+                lappend new_taps [list $iterm $new_position]
+            }
+            set taps($branch) $new_taps
+            if {$changed} {
+                set settled 0
+                build_line $branch $new_count
+            }
+        }
+        if {$settled} break
     }
-
-    set settled 1
-    puts "Round $round: branch, line length, target, registers' mean, error, earliest, latest (ps at SS)"
-    foreach branch $branches {
-        set target 0.0
-        foreach index $branch_tiles($branch) {
-            set target [expr {$target + [pin_arrival $tile($index) clk] / [llength $branch_tiles($branch)]}]
-        }
-        set target [expr {$target + $insertion}]
-        if {$branch in {west stream}} {
-            set target [expr {$target - $port_clock_lead}]
-        }
-
-        # The line's buffers take a step each, and its last one drives the
-        # branch's tree, which takes the rest.
-        set count [llength $chain($branch)]
-        set start [pin_arrival [[$node_net($branch) getFirstOutput] getInst] Y]
-        set end [pin_arrival [lindex $chain($branch) end] Y]
-        set step 20.0
-        if {$count > 1} {
-            set step [expr {min(40.0, max(8.0, ([pin_arrival [lindex $chain($branch) end-1] Y] - $start) / ($count - 1)))}]
-        }
-        set head_delay [expr {$end - $start - ($count - 1) * $step}]
-        set values [lsort -real [dict get $branch_arrivals $branch]]
-        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-        puts [format "  %-8s %3d %7.1f %7.1f %6.1f %7.1f %7.1f" $branch $count $target $mean \
-            [expr {$mean - $target}] [lindex $values 0] [lindex $values end]]
-        set new_count [expr {max(1, $count + int(round(($target - $mean) / $step)))}]
-        set changed [expr {$new_count != $count}]
-        set new_end [expr {$end + ($new_count - $count) * $step}]
-
-        # Taps: clock gates by their gated registers, SRAMs by their lead.
-        # A tap before the head is reached in steps from the node, and one
-        # beyond it in steps from the head.
-        set new_taps {}
-        foreach tap $taps($branch) {
-            lassign $tap iterm position
-            set inst [$iterm getInst]
-            set pin_time [pin_arrival $inst [[$iterm getMTerm] getName]]
-            if {[string match ICG* [[$inst getMaster] getName]]} {
-                set values [dict get $gated_arrivals [$inst getName]]
-                set behind [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $pin_time}]
-                set wanted [expr {$target - $behind}]
-            } else {
-                set wanted [expr {$target - $sram_clock_lead}]
-            }
-            set wire [expr {$pin_time - [pin_arrival [dict get $tap_driver [$inst getName]] Y]}]
-            set at_tap [expr {$wanted - $wire}]
-            if {$at_tap < $new_end - $step / 2} {
-                set new_position [expr {max(1, min($new_count - 1, int(round(($at_tap - $start) / $step))))}]
-            } else {
-                set new_position [expr {$new_count + max(0, int(round(($at_tap - $new_end) / $step)))}]
-            }
-            puts [format "    %-60s tap %3d -> %3d, error %6.1f (pin %.1f wire %.1f at_tap %.1f start %.1f end %.1f new_end %.1f step %.1f)" [$inst getName] $position $new_position \
-                [expr {$pin_time - $wanted}] $pin_time $wire $at_tap $start $end $new_end $step]
-            if {$new_position != $position} {
-                set changed 1
-            }
-            lappend new_taps [list $iterm $new_position]
-        }
-        set taps($branch) $new_taps
-        if {$changed} {
-            set settled 0
-            build_line $branch $new_count
-        }
-    }
-    if {$settled} break
 }
+
+# The routed tree is evened again at global routing.
+balance 6
 global_connect
 detailed_placement
 
@@ -592,7 +524,6 @@ read_sdc $::env(SDC_FILE)
 
 estimate_parasitics -placement
 top_clock_figures cts_built
-write_db $build/4_0_debug.odb
 
 # Repair
 # Setup closes at SS and hold at SS and FF. The margins cover the step from

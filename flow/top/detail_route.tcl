@@ -6,7 +6,7 @@ load_stage $::env(STAGE_IN)
 source $::env(FLOW_DIR)/top/settings.tcl
 
 detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/objects/maze.log \
-    -bottom_routing_layer M1 -top_routing_layer M7 -drc_report_iter_step 5 -verbose 1
+    -drc_report_iter_step 5 -verbose 1
 
 # The kit's LEF has no antenna rules, so this finds nothing to repair, but
 # it runs so that a later kit release is not missed.

@@ -1,9 +1,9 @@
 # Top fill, final database, netlist and parasitics
 
-set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/top/clock_figures.tcl
-load_stage $::env(STAGE_IN)
+read_db $build/$::env(STAGE_IN).odb
+prepare_design
 source $::env(FLOW_DIR)/top/settings.tcl
 
 # Fill
@@ -21,11 +21,14 @@ write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells [get_lib_cells {TAPCELL* FILLER*}] $build/6_final.v
 
-# Extracted parasitics, read for each corner
+# Extracted parasitics, read for each corner before the constraints, so
+# that the port budgets count from the extracted tree as sign-off does
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 foreach corner $corners {
     read_spef -corner $corner $build/6_final.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 top_clock_figures final

@@ -1,13 +1,21 @@
 # Top global routing, with repair on the routed estimate
 
-set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/top/clock_figures.tcl
-load_stage $::env(STAGE_IN)
+read_db $build/$::env(STAGE_IN).odb
+read_sdc $::env(SDC_FILE)
+prepare_design
 source $::env(FLOW_DIR)/top/settings.tcl
+set_propagated_clock [all_clocks]
 
 pin_access
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# Port budgets count from the routed tree's mean arrival, so the constraints
+# are read again once the routes stand.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing
 top_clock_figures grt_routed
 
@@ -20,7 +28,7 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -18,7 +18,7 @@ set sram_clock_lead 60
 # The registers that take an input port come this much ahead of the tiles'
 # registers, so that the input's hold, counted from the mean arrival, is met
 # without buffers (ps, at SS).
-set port_clock_lead 45
+set port_clock_lead 20
 
 # Routing
 # M1 takes few wires beside the cells' pins and rails. M8 and M9 carry only

@@ -1,0 +1,287 @@
+# Clock tree helpers shared by the stages from the clock tree on
+
+# A buffer between two nets at (x, y) in um
+proc add_buffer {name master input output x y} {
+    global block dbu
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {int(round($x * $dbu))}] [expr {int(round($y * $dbu))}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc centre {box} {
+    global dbu
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Taken spans of each row, so that the delay lines can be placed legally
+# at once. The legalizer would scatter them over the crowded rows by the
+# tiles' pins, and their delay would move from one round to the next.
+proc map_rows {} {
+    global block taken rows
+    array unset taken
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        dict set taken([$box yMin]) [$inst getName] [list [$box xMin] [$box xMax]]
+    }
+}
+
+proc release {inst} {
+    global taken
+    set y [[$inst getBBox] yMin]
+    if {[info exists taken($y)]} {
+        dict unset taken($y) [$inst getName]
+    }
+}
+
+# Move a cell to the free site nearest to (x, y) in um
+proc place_near {inst x y} {
+    global taken rows dbu
+    set x [expr {int(round($x * $dbu))}]
+    set y [expr {int(round($y * $dbu))}]
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach row $rows {
+        lassign $row row_y low high orient site
+        set rise [expr {abs($row_y - $y)}]
+        if {$rise > 10 * $dbu || ($best ne "" && $rise >= [lindex $best 0])} continue
+        set spans [list [list $low $low] [list $high $high]]
+        if {[info exists taken($row_y)]} {
+            dict for {name span} $taken($row_y) {
+                if {[lindex $span 1] > $low && [lindex $span 0] < $high} {
+                    lappend spans $span
+                }
+            }
+        }
+        set spans [lsort -integer -index 0 $spans]
+        set reach [lindex $spans 0 1]
+        foreach span [lrange $spans 1 end] {
+            set gap_low [expr {$low + int(ceil(double($reach - $low) / $site)) * $site}]
+            set gap_high [expr {[lindex $span 0] - $width}]
+            if {$gap_high >= $gap_low} {
+                set site_x [expr {$low + int(round(double(min(max($x, $gap_low), $gap_high) - $low) / $site)) * $site}]
+                if {$site_x < $gap_low} {
+                    incr site_x $site
+                }
+                if {$site_x <= $gap_high} {
+                    set cost [expr {$rise + abs($site_x - $x)}]
+                    if {$best eq "" || $cost < [lindex $best 0]} {
+                        set best [list $cost $site_x $row_y $orient]
+                    }
+                }
+            }
+            set reach [expr {max($reach, [lindex $span 1])}]
+        }
+    }
+    if {$best eq ""} {
+        error "no free site within 10 um of [$inst getName]"
+    }
+    lassign $best cost site_x row_y orient
+    $inst setOrient $orient
+    $inst setLocation $site_x $row_y
+    $inst setPlacementStatus PLACED
+    set box [$inst getBBox]
+    dict set taken($row_y) [$inst getName] [list [$box xMin] [$box xMax]]
+}
+
+# Clock arrival at SS at an instance's pin (ps)
+proc pin_arrival {inst pin} {
+    return [clock_arrival [sta::find_pin [$inst getName]/$pin] slow]
+}
+
+# The tiles by index
+proc tile_instances {} {
+    set tiles {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "eid_tile"} {
+            regexp {g_tile\\?\[(\d+)\\?\]} [$inst getName] -> index
+            lappend tiles [list $index $inst]
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 $tiles] {lindex $entry 1}]
+}
+
+# PREFIX_N for the first N that names no cell yet
+proc free_name {prefix} {
+    set block [ord::get_db_block]
+    set number 1
+    while {[$block findInst ${prefix}_$number] ne "NULL"} {
+        incr number
+    }
+    return ${prefix}_$number
+}
+
+# Leaves
+# The tile clock pins are evened by a few buffers ahead of the early leaves.
+proc even_leaves {} {
+    global delay_buffer
+    set block [ord::get_db_block]
+    set tiles [tile_instances]
+    set latest 0.0
+    for {set index 0} {$index < 8} {incr index} {
+        set arrival($index) [pin_arrival [lindex $tiles $index] clk]
+        set latest [expr {max($latest, $arrival($index))}]
+    }
+    for {set index 0} {$index < 8} {incr index} {
+        set count [expr {int(($latest - $arrival($index) + 6.0) / 20.0)}]
+        puts [format "Tile %d clock pin at %.1f ps, %d buffers added" $index $arrival($index) $count]
+        if {$count == 0} continue
+        set leaf [$block findInst clock_tile_${index}_buffer]
+        set input [$leaf findITerm A]
+        set net [$input getNet]
+        $input disconnect
+        lassign [centre [$leaf getBBox]] x y
+        for {set step 1} {$step <= $count} {incr step} {
+            set name [free_name clock_tile_${index}_lag]
+            set output [odb::dbNet_create $block $name]
+            place_near [add_buffer $name $delay_buffer $net $output $x $y] $x $y
+            set net $output
+        }
+        $input connect $net
+    }
+}
+
+
+# Tiles whose registers a branch follows, by the branch's name
+proc branch_tiles {branch} {
+    if {$branch eq "stream"} {
+        return {0 1 2 3 4 5 6 7}
+    }
+    if {[regexp {^shared(\d)$} $branch -> index]} {
+        return [list [expr {2 * $index}] [expr {2 * $index + 1}]]
+    }
+    if {[regexp {^server(\d)$} $branch -> index]} {
+        return [list [expr {4 * $index}] [expr {4 * $index + 1}] [expr {4 * $index + 2}] [expr {4 * $index + 3}]]
+    }
+    if {$branch eq "west"} {
+        return 0
+    }
+    if {$branch eq "east"} {
+        return 7
+    }
+    return [string range $branch 4 end]
+}
+
+# Registers below a branch's head, through the tree builder's buffers
+proc branch_registers {head} {
+    set found {}
+    set nets [list $head]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            } elseif {[regexp {^(SDF|DFF|DLL)} $master]} {
+                lappend found [$inst getName]
+            }
+        }
+    }
+    return $found
+}
+
+# Replace a buffer by a wire
+proc bypass {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    release $inst
+    odb::dbInst_destroy $inst
+    foreach iterm [$output getITerms] {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+}
+
+# Branches
+# Each branch moves as a whole, taps too, by buffers added at the start of
+# its delay line or taken from it, until its registers' mean arrival at SS
+# is within half a buffer of its tiles' registers (less the lead of the
+# registers that take input ports). The head's own driver always stays.
+proc shift_branches {} {
+    global delay_buffer port_clock_lead
+    set block [ord::get_db_block]
+    set tiles [tile_instances]
+    set insertion [tile_insertion slow]
+    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+    foreach {pin by_corner} $latencies {
+        dict set arrival [[sta::sta_to_db_inst [$pin instance]] getName] [sta::time_sta_ui [dict get $by_corner slow]]
+    }
+    set heads {}
+    foreach net [$block getNets] {
+        if {[regexp {^clock_(shared\d|stream|server\d|tile\d|west|east)$} [$net getName] -> branch]} {
+            lappend heads $branch $net
+        }
+    }
+    # Every branch is measured before any moves, because an edit leaves the
+    # nets around it without parasitics until they are routed again.
+    set moves {}
+    foreach {branch net} $heads {
+        set target $insertion
+        foreach index [branch_tiles $branch] {
+            set target [expr {$target + [pin_arrival [lindex $tiles $index] clk] / [llength [branch_tiles $branch]]}]
+        }
+        if {$branch in {west stream}} {
+            set target [expr {$target - $port_clock_lead}]
+        }
+        set times [lmap name [branch_registers $net] {dict get $arrival $name}]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set count [expr {int(round(($target - $mean) / 20.0))}]
+        if {abs($target - $mean) < 14.0} {
+            set count 0
+        }
+        puts [format "Branch %-8s target %.1f ps, registers at %.1f ps on average, %+d buffers" $branch $target $mean $count]
+        if {$count != 0} {
+            lappend moves $branch $count
+        }
+    }
+
+    set moved 0
+    foreach {branch count} $moves {
+        for {set index 1} {[$block findInst clock_${branch}_delay_$index] eq "NULL"} {incr index} {}
+        set first [$block findInst clock_${branch}_delay_$index]
+        if {$count > 0} {
+            set input [$first findITerm A]
+            set line [$input getNet]
+            $input disconnect
+            lassign [centre [$first getBBox]] x y
+            for {set step 1} {$step <= $count} {incr step} {
+                set name [free_name clock_${branch}_shift]
+                set output [odb::dbNet_create $block $name]
+                place_near [add_buffer $name $delay_buffer $line $output $x $y] $x $y
+                set line $output
+            }
+            $input connect $line
+            incr moved
+            continue
+        }
+        for {set step 1} {$step <= -$count} {incr step} {
+            set driver [[[$first findITerm A] getNet] getFirstOutput]
+            if {$driver ne "NULL" && [string match clock_${branch}_shift_* [[$driver getInst] getName]]} {
+                bypass [$driver getInst]
+                incr moved
+                continue
+            }
+            if {[[[$first findITerm Y] getNet] getName] eq "clock_$branch"} break
+            bypass $first
+            incr moved
+            incr index
+            set first [$block findInst clock_${branch}_delay_$index]
+        }
+    }
+    return $moved
+}
