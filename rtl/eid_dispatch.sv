@@ -65,7 +65,7 @@ module eid_dispatch (
   logic [1:0]  close_now;
   logic [7:0]  queue_full;
   logic [3:0]  load [8];
-  logic [1:0]  reader_load [8];
+  logic [7:0][1:0] reader_load;
   logic [7:0]  start_waiting;
   logic [7:1]  pair_full;
   logic [7:1]  move_up;
@@ -185,7 +185,7 @@ module eid_dispatch (
 
   // Tile queues
   for (genvar queue = 0; queue < 8; queue++) begin : g_queue
-    logic [20:0] slot [8];
+    logic [7:0][20:0] slot;
     logic [7:0]  slot_valid;
     logic [2:0]  write_index;
     logic [2:0]  read_index;

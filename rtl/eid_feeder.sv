@@ -159,7 +159,9 @@ module eid_feeder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each window SRAM has its own address register, kept apart from the
+  // others although most of their bits are equal.
+  (* keep *) always_ff @(posedge clk) begin
     wr_data <= second_word ? beat_data[255:128] : beat_data[127:0];
     for (int tile = 0; tile < 8; tile++) begin
       wr_addr[8*tile +: 8] <= {half_now, row_now, column_now != 4'(tile)};

@@ -21,7 +21,7 @@ module eid_seed_fifo (
   logic        taken;
   logic        entry_valid;
   logic [24:0] entry_data;
-  logic [24:0] store [STORE_DEPTH];
+  logic [STORE_DEPTH-1:0][24:0] store;
   logic [3:0]  write_index;
   logic [3:0]  read_index;
   logic [3:0]  stored;

@@ -89,7 +89,7 @@ module eid_top (
   logic [31:0]   tile_wgt_bin;
   logic [7:0]    tile_wgt_valid;
   logic [1023:0] tile_wgt_data;
-  logic [47:0]   tile_et_bound [8];
+  logic [7:0][47:0] tile_et_bound;
   logic [3:0]    tile_scan_in [8];
   logic [3:0]    tile_scan_out [8];
   logic [8:0]    link_valid;
@@ -232,7 +232,10 @@ module eid_top (
     logic [127:0] sram_rdata;
 
     // Reset pipeline into the tile
-    always_ff @(posedge clk) begin
+    // Every strip keeps its own copy of these registers and of the ET
+    // bounds below, which synthesis would otherwise merge into one set that
+    // drives all eight tiles across the die.
+    (* keep *) always_ff @(posedge clk) begin
       reset_stage <= rst_n_sync;
       reset_tile <= reset_stage;
     end
@@ -240,7 +243,7 @@ module eid_top (
     assign tile_rst_n[tile] = reset_tile;
 
     // ET bounds, static while the block is enabled
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
       tile_et_bound[tile] <= cfg_et_bound;
     end
 
