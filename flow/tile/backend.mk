@@ -3,12 +3,13 @@
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 TILE_BACKEND := $(TILE_STAGES) $(call src,flow/tile/settings.tcl flow/tile/stage_procs.tcl)
 
-.PHONY: scan-tile cts-tile grt-tile route-tile final-tile gds-tile signoff-tile
+.PHONY: scan-tile cts-tile grt-tile route-tile eco-tile final-tile gds-tile signoff-tile
 
 scan-tile: $(T)/3_5_scan_chains.odb
 cts-tile: $(T)/4_1_cts.odb
 grt-tile: $(T)/5_1_grt.odb
 route-tile: $(T)/5_2_route.odb
+eco-tile: $(T)/5_3_eco.odb
 final-tile: $(T)/6_final.odb
 gds-tile: $(T)/6_final.gds
 
@@ -25,9 +26,12 @@ $(T)/5_1_grt.odb: $(T)/4_1_cts.odb $(call src,flow/tile/global_route.tcl) $(TILE
 $(T)/5_2_route.odb: $(T)/5_1_grt.odb $(call src,flow/tile/detail_route.tcl) $(TILE_BACKEND)
 	$(call stage,eid_tile,tile/detail_route.tcl,5_2_route,5_1_grt)
 
+$(T)/5_3_eco.odb: $(T)/5_2_route.odb $(call src,flow/tile/eco.tcl) $(TILE_BACKEND)
+	$(call stage,eid_tile,tile/eco.tcl,5_3_eco,5_2_route)
+
 # The final stage also writes 6_final.def, 6_final.v and 6_final.spef
-$(T)/6_final.odb: $(T)/5_2_route.odb $(call src,flow/tile/finish.tcl) $(TILE_BACKEND)
-	$(call stage,eid_tile,tile/finish.tcl,6_final,5_2_route)
+$(T)/6_final.odb: $(T)/5_3_eco.odb $(call src,flow/tile/finish.tcl) $(TILE_BACKEND)
+	$(call stage,eid_tile,tile/finish.tcl,6_final,5_3_eco)
 
 # GDS
 # The cells stay instances of the kit's GDS. The layer map is the platform's

@@ -4,11 +4,12 @@
 TOP_BACKEND := $(TOP_STAGES) $(call src,flow/top/settings.tcl flow/top/clock_figures.tcl flow/top/clock_balance.tcl) \
 	$(call src,$(foreach corner,slow fast typical,$(T)/views/eid_tile_$(corner).lib))
 
-.PHONY: cts-top grt-top route-top final-top gds-top signoff-top
+.PHONY: cts-top grt-top route-top eco-top final-top gds-top signoff-top
 
 cts-top: $(P)/4_1_cts.odb
 grt-top: $(P)/5_1_grt.odb
 route-top: $(P)/5_2_route.odb
+eco-top: $(P)/5_3_eco.odb
 final-top: $(P)/6_final.odb
 gds-top: $(P)/6_final.gds
 
@@ -16,18 +17,18 @@ $(P)/4_1_cts.odb: $(P)/3_4_detail_place.odb $(call src,flow/top/cts.tcl) $(TOP_B
 	mkdir -p $(P)/reports
 	$(call stage,eid_top,top/cts.tcl,4_1_cts,3_4_detail_place)
 
-$(P)/5_0_clock.odb: $(P)/4_1_cts.odb $(call src,flow/top/clock_route.tcl) $(TOP_BACKEND)
-	$(call stage,eid_top,top/clock_route.tcl,5_0_clock,4_1_cts)
-
-$(P)/5_1_grt.odb: $(P)/5_0_clock.odb $(call src,flow/top/global_route.tcl) $(TOP_BACKEND)
-	$(call stage,eid_top,top/global_route.tcl,5_1_grt,5_0_clock)
+$(P)/5_1_grt.odb: $(P)/4_1_cts.odb $(call src,flow/top/global_route.tcl) $(TOP_BACKEND)
+	$(call stage,eid_top,top/global_route.tcl,5_1_grt,4_1_cts)
 
 $(P)/5_2_route.odb: $(P)/5_1_grt.odb $(call src,flow/top/detail_route.tcl) $(TOP_BACKEND)
 	$(call stage,eid_top,top/detail_route.tcl,5_2_route,5_1_grt)
 
+$(P)/5_3_eco.odb: $(P)/5_2_route.odb $(call src,flow/top/eco.tcl) $(TOP_BACKEND)
+	$(call stage,eid_top,top/eco.tcl,5_3_eco,5_2_route)
+
 # The final stage also writes 6_final.def, 6_final.v and 6_final.spef
-$(P)/6_final.odb: $(P)/5_2_route.odb $(call src,flow/top/finish.tcl) $(TOP_BACKEND)
-	$(call stage,eid_top,top/finish.tcl,6_final,5_2_route)
+$(P)/6_final.odb: $(P)/5_3_eco.odb $(call src,flow/top/finish.tcl) $(TOP_BACKEND)
+	$(call stage,eid_top,top/finish.tcl,6_final,5_3_eco)
 
 # GDS
 # The cells stay instances of the kit's GDS and each tile is the tile's own

@@ -290,3 +290,30 @@ proc shift_branches {} {
     }
     return $moved
 }
+
+# Clock tree cells from the clk port down to the registers, set FIRM
+proc hold_clock_cells {} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm clk] getNet]]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]} continue
+            if {[dict exists $seen [$inst getName]]} continue
+            dict set seen [$inst getName] 1
+            if {[$inst getPlacementStatus] ne "FIRM"} {
+                $inst setPlacementStatus FIRM
+            }
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    puts "Held [dict size $seen] clock tree cells in place"
+}

@@ -1,15 +1,51 @@
-# Top global routing, with repair on the routed estimate
+# Top global routing: the clock evened on the routes, then repair on the
+# routed estimate
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/top/clock_figures.tcl
+source $::env(FLOW_DIR)/top/clock_balance.tcl
 read_db $build/$::env(STAGE_IN).odb
 read_sdc $::env(SDC_FILE)
 prepare_design
 source $::env(FLOW_DIR)/top/settings.tcl
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 
 pin_access
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# Clock
+# The global router takes parts of the H-tree down to lower layers or around
+# crowded places, differently in each run, and detailed routing keeps what
+# it was given. So the tree is evened here, on the routes that the rest of
+# the flow keeps. Only the edited clock nets are routed again. The tile
+# clock pins are evened by buffers ahead of the early leaves, and then each
+# branch moves to its tiles' registers by buffers at the start of its delay
+# line.
+map_rows
+for {set pass 1} {$pass <= 2} {incr pass} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    even_leaves
+    global_route -end_incremental
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    set moved [shift_branches]
+    global_route -end_incremental
+    if {!$moved} break
+}
+
+# The tree's cells are fixed, so that the legalizer moves only repair cells
+# and the clock keeps its routes.
+hold_clock_cells
+
+# The edits above leave the supply nets' parasitics marked stale, which the
+# estimate from global routes never clears and the repairs then refuse
+# (EST-0104). An estimate from placement clears them.
+estimate_parasitics -placement
 
 # Port budgets count from the routed tree's mean arrival, so the constraints
 # are read again once the routes stand.
@@ -21,17 +57,19 @@ top_clock_figures grt_routed
 
 # Repair
 # Each repair moves a few cells, so their nets are routed again.
-repair_design
+# The slew margin covers the step from these routes to extracted wires.
+# Long scan and test enable nets read about a third slower extracted.
 global_route -start_incremental
+repair_design -slew_margin 25 -cap_margin 10
 detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
 # Gate cloning once copied a delay line's last buffer and left the copy's
 # input open, with 65 registers behind it, so it is turned off here.
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -skip_gate_cloning
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

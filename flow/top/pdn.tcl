@@ -66,6 +66,52 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# Tile row free of the top's M6
+# Some link pins sit one track above a tile strap. Inside the tile the strap
+# ends short of the pin, but in a channel the top's strap ran on beside the
+# wire, too close to a wide wire (three M6 spacing errors in an earlier run).
+# Across the tile row the tiles' own straps, joined from M7, carry the supply,
+# so the top's M6 straps and their vias leave that band, apart from the vias
+# onto the tiles' straps.
+set row_low $tile_y
+set row_high [expr {$tile_y + [$tile_master getHeight]}]
+set tile_spans {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $tile_master} {
+        set box [$inst getBBox]
+        lappend tile_spans [list [$box xMin] [$box xMax]]
+    }
+}
+set removed 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            if {$y < $row_low || $y > $row_high} continue
+            if {[$sbox isVia]} {
+                set via [$sbox getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getBlockVia]
+                }
+                if {"M6" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
+                set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+                set over_tile 0
+                foreach span $tile_spans {
+                    if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+                        set over_tile 1
+                    }
+                }
+                if {$over_tile} continue
+            } elseif {[[$sbox getTechLayer] getName] ne "M6"} {
+                continue
+            }
+            odb::dbSBox_destroy $sbox
+            incr removed
+        }
+    }
+}
+puts "Removed $removed M6 supply shapes of the top from the tile row"
+
 # Every supply shape must reach the pins
 check_power_grid -net VDD
 check_power_grid -net VSS

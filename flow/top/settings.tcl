@@ -6,7 +6,9 @@
 set_wire_rc -clock -layer M5
 set trunk_buffer BUFx12_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L
-set tap_buffer BUFx4_ASAP7_75t_L
+# A tap stands by its delay line and drives one clock gate or SRAM up to
+# about 110 um away, which a BUFx4 did with 125 ps of slew at SS.
+set tap_buffer BUFx8_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_root_buffer BUFx8_ASAP7_75t_L
 set port_buffer BUFx4_ASAP7_75t_L
