@@ -277,7 +277,7 @@ foreach branch $branches {
 # node, and its last buffer is a strong one that drives the branch's tree.
 # A tap beyond the head gets a few buffers of its own there.
 proc build_line {branch count} {
-    global block delay_buffer tap_buffer clock_root_buffer chain extension taps node_net head line_start tap_driver
+    global block dbu delay_buffer tap_buffer clock_root_buffer chain extension taps node_net head line_start tap_driver
     foreach inst [concat $chain($branch) $extension($branch)] {
         set net [[$inst findITerm Y] getNet]
         release $inst
@@ -337,6 +337,19 @@ proc build_line {branch count} {
         set buffer [add_buffer clock_${branch}_tap_$number $tap_buffer $net $output $x $y]
         place_near $buffer $x $y
         lappend extension($branch) $buffer
+
+        # A pin far from the line gets a second buffer beside it, because the
+        # tap alone reached 113 ps of clock slew at TT over 115 um.
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set pin_x [expr {$pin_x / double($dbu)}]
+        set pin_y [expr {$pin_y / double($dbu)}]
+        if {abs($pin_x - $x) + abs($pin_y - $y) > 50.0} {
+            set near [odb::dbNet_create $block clock_${branch}_tap_${number}_near]
+            set buffer [add_buffer clock_${branch}_tap_${number}_pin $tap_buffer $output $near $pin_x $pin_y]
+            place_near $buffer $pin_x $pin_y
+            lappend extension($branch) $buffer
+            set output $near
+        }
         $iterm connect $output
     }
 }
@@ -394,6 +407,62 @@ foreach branch $branches {
     build_line $branch $count
 }
 puts [format "Tile latency from its view: %.1f ps at SS" $insertion]
+
+# Leaf clusters
+# A branch's registers spread over the strip, and its tree, too small for
+# the builder's own sink clustering, left leaf buffers up to 60 um from
+# their sinks (118 ps of clock slew at TT, one leaf at 228 ps of delay after
+# global routing). So each branch's registers are first split into compact
+# groups by halving along the longer side, and each group gets a leaf buffer
+# at its centre. The builder then sees only these buffers, which keeps every
+# register exactly one leaf below the branch's tree.
+proc pin_spread {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc leaf_groups {iterms reach size} {
+    lassign [pin_spread $iterms] width height
+    if {($width + $height <= $reach && [llength $iterms] <= $size) || [llength $iterms] < 2} {
+        return [list $iterms]
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
+    set keyed [lmap iterm $iterms {list [lindex [$iterm getAvgXY] $index] $iterm}]
+    set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+    set middle [expr {[llength $sorted] / 2}]
+    return [concat [leaf_groups [lrange $sorted 0 $middle-1] $reach $size] \
+        [leaf_groups [lrange $sorted $middle end] $reach $size]]
+}
+
+set leaf_count 0
+foreach branch $branches {
+    if {![info exists head($branch)]} continue
+    set number 0
+    foreach group [leaf_groups $registers($branch) [expr {24 * $dbu}] 16] {
+        set name clock_${branch}_leaf_[incr number]
+        set output [odb::dbNet_create $block ${name}_net]
+        set x 0.0
+        set y 0.0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] found load_x load_y
+            set x [expr {$x + $load_x / double($dbu) / [llength $group]}]
+            set y [expr {$y + $load_y / double($dbu) / [llength $group]}]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        add_buffer $name $leaf_buffer $head($branch) $output $x $y
+    }
+    incr leaf_count $number
+}
+puts "Clustered the branches' registers under $leaf_count leaf buffers"
+detailed_placement
 
 # Register trees
 # The builder sees only the branch heads, the gated nets and pclk, so the

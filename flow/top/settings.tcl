@@ -10,6 +10,7 @@ set delay_buffer BUFx2_ASAP7_75t_L
 # about 110 um away, which a BUFx4 did with 125 ps of slew at SS.
 set tap_buffer BUFx8_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set leaf_buffer BUFx4_ASAP7_75t_L
 set clock_root_buffer BUFx8_ASAP7_75t_L
 set port_buffer BUFx4_ASAP7_75t_L
 
