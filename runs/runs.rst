@@ -149,6 +149,16 @@ estimated wires, so their figures are estimates.
      - 3
      - 5,641
      - top_signoff.rst (second run)
+   * - tile
+     - 972f4b7
+     - sign-off run, full (SIGNOFF PASS)
+     - +12.2
+     - 0
+     - +7.3 FF
+     - 0
+     - 0
+     - 5,590
+     - tile_signoff.rst (ECO stage)
 
 Hold is not repaired before the clock tree, so the hold figures of placement
 runs only show what the tree stage has to mend. DRC is counted after detailed

@@ -86,3 +86,49 @@ again from it gave the same DEF, netlist, LEF and Liberty views (the GDS
 differs only in its time stamps). A full run on that build (the fourth) gave
 the same verdict, SIGNOFF OPEN with 27 checks passing and the FF slew item
 open.
+
+ECO stage and the passing run
+-----------------------------
+
+The tile flow now ends its routing with an ECO stage (``flow/tile/eco.tcl``,
+``5_3_eco``). It extracts the routed database, reads the parasitics for each
+corner, locks the routed cells and runs ``repair_design`` with a 10% slew
+margin, then timing repair only where timing fails. On the routed tile of
+commit 96e6838 the repair found the two slew violations of the hidden-layer
+net and added two buffers; setup and hold needed nothing::
+
+    [INFO RSZ-0034] Found 2 slew violations.
+    [INFO RSZ-0038] Inserted 2 buffers in 2 nets.
+    ECO: 2 cells added, moved or resized
+
+The first trial routed only the changed nets and again stacked new routes
+on the old ones (433,223 violations at 30% of the first pass). The stage
+therefore takes every signal wire off once anything has changed and routes
+the tile again along its guides. That run went from 9,093 violations after
+the first pass to 0 after the seventh, in 27 min 55 s at six threads, with no
+antenna violation. The final database, GDS and the three timing views were
+written again from it, one corner per session.
+
+``signoff run signoff/eid_tile.toml --record`` on that build first ended
+SIGNOFF FAIL, only because the pending row of the slew item had nothing left
+to cover ("nothing fails under the pending row eid_tile:electrical: remove
+the row"). With the row removed, the same build gave::
+
+    SIGNOFF PASS eid_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+====================================== ================ ================
+Figure                                 Second run       ECO build
+====================================== ================ ================
+Setup slack, SS (port output)          +11.6 ps         +12.2 ps
+Hold slack, worst (FF)                 +6.8 ps          +7.3 ps
+Slew, worst (FF)                       326.2 ps         240.1 ps
+Port-register skew (SS)                33.3 ps          32.3 ps
+Clock-pin slew at TT                   27.4 ps          27.8 ps
+Static IR drop (VDD)                   0.62%            0.61%
+Mutants caught                         28 of 30         28 of 30
+Cells, cell area                       40,743, 5,590    40,745, 5,590
+                                       um2              um2
+====================================== ================ ================
+
+The limits are those of the first table. ``levels`` is not applicable at the
+tile, which holds no hardened block; the top's run judges the hierarchy.
