@@ -240,7 +240,7 @@ module eid_dispatch (
       queued_half[queue] = '0;
       for (int index = 0; index < 8; index++) begin
         if (slot_valid[index]) begin
-          queued_half[queue][slot[index][20]] = 1'b1;
+          queued_half[queue][slot[index] >> 20] = 1'b1;
         end
       end
     end
