@@ -66,13 +66,15 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
-# Tile row free of the top's M6
+# Channels free of the top's M6
 # Some link pins sit one track above a tile strap. Inside the tile the strap
 # ends short of the pin, but in a channel the top's strap ran on beside the
 # wire, too close to a wide wire (three M6 spacing errors in an earlier run).
-# Across the tile row the tiles' own straps, joined from M7, carry the supply,
-# so the top's M6 straps and their vias leave that band, apart from the vias
-# onto the tiles' straps.
+# Over the tiles the tiles' own straps, joined from M7, carry the supply, so
+# the top's M6 straps and their vias leave the span of the tile row, apart
+# from the vias onto the tiles' straps. They stay in the side margins, which
+# hold the edge bus stages: without them those cells hung on M5 straps
+# 140 um long and dropped 44% of the supply in a sign-off run.
 set row_low $tile_y
 set row_high [expr {$tile_y + [$tile_master getHeight]}]
 set tile_spans {}
@@ -82,6 +84,9 @@ foreach inst [$block getInsts] {
         lappend tile_spans [list [$box xMin] [$box xMax]]
     }
 }
+set tile_spans [lsort -integer -index 0 $tile_spans]
+set row_west [lindex $tile_spans 0 0]
+set row_east [lindex $tile_spans end 1]
 set removed 0
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -95,6 +100,7 @@ foreach net_name {VDD VSS} {
                 }
                 if {"M6" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
                 set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+                if {$x < $row_west || $x > $row_east} continue
                 set over_tile 0
                 foreach span $tile_spans {
                     if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
@@ -102,15 +108,31 @@ foreach net_name {VDD VSS} {
                     }
                 }
                 if {$over_tile} continue
-            } elseif {[[$sbox getTechLayer] getName] ne "M6"} {
+                odb::dbSBox_destroy $sbox
+                incr removed
                 continue
             }
+            set layer [$sbox getTechLayer]
+            if {[$layer getName] ne "M6"} continue
+
+            # A strap across the row keeps its pieces in the margins
+            set west [$sbox xMin]
+            set east [$sbox xMax]
+            set low [$sbox yMin]
+            set high [$sbox yMax]
+            set shape [$sbox getWireShapeType]
             odb::dbSBox_destroy $sbox
             incr removed
+            if {$west < $row_west} {
+                odb::dbSBox_create $swire $layer $west $low $row_west $high $shape
+            }
+            if {$east > $row_east} {
+                odb::dbSBox_create $swire $layer $row_east $low $east $high $shape
+            }
         }
     }
 }
-puts "Removed $removed M6 supply shapes of the top from the tile row"
+puts "Removed $removed M6 supply shapes of the top from the tile row, margins apart"
 
 # Every supply shape must reach the pins
 check_power_grid -net VDD
