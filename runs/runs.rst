@@ -159,6 +159,16 @@ estimated wires, so their figures are estimates.
      - 0
      - 5,590
      - tile_signoff.rst (ECO stage)
+   * - top
+     - 3379e43
+     - sign-off run, full
+     - -6.7
+     - -13.2
+     - -8.9 FF
+     - 0
+     - 0
+     - 5,789
+     - top_third.rst
 
 Hold is not repaired before the clock tree, so the hold figures of placement
 runs only show what the tree stage has to mend. DRC is counted after detailed
