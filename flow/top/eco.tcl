@@ -35,12 +35,14 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Timing is repaired only where it fails, since every added cell means
-# another route.
+# Routing again along the guides moves the repaired paths by some ps, the
+# clock's leaves too, so the repairs keep margins. With none, a routed top
+# repaired to +0.2 ps of setup came back at -6.7 ps; with these it came back
+# at +17.3 ps.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -skip_gate_cloning
-repair_timing -hold -hold_margin 2 -setup_margin 0 -skip_gate_cloning
+repair_timing -setup -setup_margin 10 -skip_gate_cloning
+repair_timing -hold -hold_margin 12 -setup_margin 5 -skip_gate_cloning
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
