@@ -53,7 +53,9 @@ the freeze, which now stands at commit 20ffe56.
 
 The tile's figures come from its sign-off run on the build with the ECO stage
 (commit 972f4b7) and the top's from its third sign-off run and the project's
-own checks on the build of commit 3379e43. The port-register skew at the top
+own checks on the build of commit 3379e43, whose netlist predates the
+dispatcher edit of commit 20ffe56 (the run checked it against the present
+RTL). The port-register skew at the top
 is 39.3 ps against 44.6 ps and its clock-pin slew 32.7 ps against 60 ps, both
 passing. Every miss stands in `signoff/pending` with its figure. The run
 records are in `runs/`, with one table of all runs in runs/runs.rst.
