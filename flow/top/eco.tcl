@@ -3,10 +3,12 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/top/clock_figures.tcl
+source $::env(FLOW_DIR)/top/clock_balance.tcl
 read_db $build/$::env(STAGE_IN).odb
 prepare_design
 source $::env(FLOW_DIR)/top/settings.tcl
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Extracted parasitics
 # They are read for each corner before the constraints, so that the port
@@ -40,9 +42,119 @@ foreach inst [$block getInsts] {
 # repaired to +0.2 ps of setup came back at -6.7 ps; with these it came back
 # at +17.3 ps.
 global_route -start_incremental
+
+# Clock nets over the slew limit
+# repair_design leaves the clock tree alone, and the tree builder can hang a
+# register that the placer put far from its branch on a long wire: a leaf
+# buffer 166 um from its driver read 440 ps of slew once extracted, against
+# 136 ps on the placement estimate. So on extracted wires, a tree buffer
+# whose loads come within 10% of the limit takes the next
+# stronger buffer, and its loads more than 60 um away get a buffer of their
+# own halfway along.
+set limit [expr {[sta::max_slew_check_limit] * 0.9}]
+set stronger {
+    BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+    BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+}
+
+# Tree cells, from the port down
+set cells {}
+set nets [list [[$block findBTerm clk] getNet] [[$block findBTerm pclk] getNet]]
+set seen [dict create]
+while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]} continue
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        lappend cells $inst
+        foreach output [$inst getITerms] {
+            if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+}
+
+set resized 0
+set added 0
+foreach inst $cells {
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+            set output $iterm
+        }
+    }
+    if {$output eq ""} continue
+    set net [$output getNet]
+    set slow {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set slew [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+        if {$slew > $limit} {
+            lappend slow $iterm
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    if {![llength $slow]} continue
+
+    set master [[$inst getMaster] getName]
+    set action "kept $master"
+    if {[dict exists $stronger $master]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+        $inst setPlacementStatus PLACED
+        set action "now [dict get $stronger $master]"
+        incr resized
+    }
+
+    lassign [$output getAvgXY] found driver_x driver_y
+    set far {}
+    set far_x 0.0
+    set far_y 0.0
+    foreach iterm $slow {
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > 60 * $dbu} {
+            lappend far $iterm
+            set far_x [expr {$far_x + $x}]
+            set far_y [expr {$far_y + $y}]
+        }
+    }
+    if {[llength $far]} {
+        set x [expr {($driver_x + $far_x / [llength $far]) / 2.0 / $dbu}]
+        set y [expr {($driver_y + $far_y / [llength $far]) / 2.0 / $dbu}]
+        set name [free_name clock_far_buffer]
+        set far_net [odb::dbNet_create $block ${name}_net]
+        $far_net setSigType CLOCK
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $far_net
+        }
+        add_buffer $name BUFx8_ASAP7_75t_L $net $far_net $x $y
+        append action ", [llength $far] far loads behind $name"
+        incr added
+    }
+    puts [format "Clock slew %.1f ps on %d loads of %s: %s" $worst [llength $slow] [$net getName] $action]
+}
+puts "Clock slew repair: $resized drivers resized, $added buffers added"
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -skip_gate_cloning
 repair_timing -hold -hold_margin 12 -setup_margin 5 -skip_gate_cloning
+
+# A resized cell may now overlap its locked neighbour (an INVx3 over a scan
+# flop in one run), so resized cells are released to the legalizer too.
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"
+        && [lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {

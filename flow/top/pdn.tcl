@@ -74,7 +74,10 @@ pdngen
 # the top's M6 straps and their vias leave the span of the tile row, apart
 # from the vias onto the tiles' straps. They stay in the side margins, which
 # hold the edge bus stages: without them those cells hung on M5 straps
-# 140 um long and dropped 44% of the supply in a sign-off run.
+# 140 um long and dropped 44% of the supply in a sign-off run. There they
+# end as short of the tile's edge as the tile's own straps do inside it,
+# because the link pins at the edge need that room (two M6 errors beside
+# tiles 0 and 7 that the router could not clear).
 set row_low $tile_y
 set row_high [expr {$tile_y + [$tile_master getHeight]}]
 set tile_spans {}
@@ -87,6 +90,17 @@ foreach inst [$block getInsts] {
 set tile_spans [lsort -integer -index 0 $tile_spans]
 set row_west [lindex $tile_spans 0 0]
 set row_east [lindex $tile_spans end 1]
+set strap_gap 1e12
+foreach mterm [$tile_master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq "M6"} {
+                set strap_gap [expr {min($strap_gap, [$box xMin], [$tile_master getWidth] - [$box xMax])}]
+            }
+        }
+    }
+}
 set removed 0
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -100,7 +114,7 @@ foreach net_name {VDD VSS} {
                 }
                 if {"M6" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
                 set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
-                if {$x < $row_west || $x > $row_east} continue
+                if {$x < $row_west - $strap_gap || $x > $row_east + $strap_gap} continue
                 set over_tile 0
                 foreach span $tile_spans {
                     if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
@@ -123,16 +137,16 @@ foreach net_name {VDD VSS} {
             set shape [$sbox getWireShapeType]
             odb::dbSBox_destroy $sbox
             incr removed
-            if {$west < $row_west} {
-                odb::dbSBox_create $swire $layer $west $low $row_west $high $shape
+            if {$west < $row_west - $strap_gap} {
+                odb::dbSBox_create $swire $layer $west $low [expr {$row_west - $strap_gap}] $high $shape
             }
-            if {$east > $row_east} {
-                odb::dbSBox_create $swire $layer $row_east $low $east $high $shape
+            if {$east > $row_east + $strap_gap} {
+                odb::dbSBox_create $swire $layer [expr {$row_east + $strap_gap}] $low $east $high $shape
             }
         }
     }
 }
-puts "Removed $removed M6 supply shapes of the top from the tile row, margins apart"
+puts "Removed $removed M6 supply shapes of the top from the tile row, margins apart ([expr {$strap_gap / double($dbu)}] um short of the row)"
 
 # Every supply shape must reach the pins
 check_power_grid -net VDD
