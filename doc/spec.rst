@@ -461,10 +461,12 @@ Power     M1 and M2 rails, M5 and M6       M1 and M2 rails, M5 and M6 straps in
                                            M9 mesh over the die, pins on M9
 ========= ================================ ====================================
 
-The top's M6 straps stay out of the tile row, channels included, because a
-link wire that leaves a tile pin one track above the tile's strap would run
-beside them closer than the wide-metal spacing allows. The tiles' own M6
-straps take their supply from the M7 straps above.
+The top's M6 straps stay out of the channels, because a link wire that
+leaves a tile pin one track above the tile's strap would run beside them
+closer than the wide-metal spacing allows. The tiles' own M6 straps take
+their supply from the M7 straps above. In the side margins the top's M6
+straps feed the edge bus stages and end 0.864 um short of the tile row, the
+same room that the tile leaves between its own straps and its edge.
 
 The static drop of 3% per rail is shared as 1% inside a tile, fed at its M6
 pins, and 2% at the top, fed at M9, with 4 mW per SRAM. Flops and clock buffers

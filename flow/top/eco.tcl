@@ -39,8 +39,10 @@ foreach inst [$block getInsts] {
 # Repair
 # Routing again along the guides moves the repaired paths by some ps, the
 # clock's leaves too, so the repairs keep margins. With none, a routed top
-# repaired to +0.2 ps of setup came back at -6.7 ps; with these it came back
-# at +17.3 ps.
+# repaired to +0.2 ps of setup came back at -6.7 ps. With 10 ps of setup and
+# 12 ps of hold margin, setup came back at +13.2 ps, but three SRAM data
+# inputs that the repair had left at +12 ps of hold or more came back at -8.7 ps at
+# FF with no cell changed on their paths, so hold keeps 20 ps.
 global_route -start_incremental
 
 # Clock nets over the slew limit
@@ -145,7 +147,12 @@ puts "Clock slew repair: $resized drivers resized, $added buffers added"
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -skip_gate_cloning
-repair_timing -hold -hold_margin 12 -setup_margin 5 -skip_gate_cloning
+repair_timing -hold -hold_margin 20 -setup_margin 5 -skip_gate_cloning
+
+# Hold buffers are weak, and one run's left slews of up to 490 ps on the
+# long feeder address wires that they drove, so slew and load are repaired
+# once more after them.
+repair_design -slew_margin 10 -cap_margin 10
 
 # A resized cell may now overlap its locked neighbour (an INVx3 over a scan
 # flop in one run), so resized cells are released to the legalizer too.
