@@ -150,8 +150,10 @@ repair_timing -setup -setup_margin 10 -skip_gate_cloning
 repair_timing -hold -hold_margin 20 -setup_margin 5 -skip_gate_cloning
 
 # Hold buffers are weak, and one run's left slews of up to 490 ps on the
-# long feeder address wires that they drove, so slew and load are repaired
-# once more after them.
+# long feeder address wires that they drove. Nets that the repairs made have
+# no extracted parasitics in this session, so slew and load are repaired
+# once more on the placement estimate of every net.
+estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 
 # A resized cell may now overlap its locked neighbour (an INVx3 over a scan
