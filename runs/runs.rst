@@ -169,6 +169,26 @@ estimated wires, so their figures are estimates.
      - 0
      - 5,789
      - top_third.rst
+   * - top
+     - a00dd36
+     - final, grid of 801c91e
+     - +13.2
+     - 0
+     - -8.7 FF
+     - 0
+     - 2
+     - 5,834
+     - top_fourth.rst
+   * - top
+     - bf819c8
+     - sign-off run, full
+     - +20.7
+     - 0
+     - -9.1 FF, -4.0 TT
+     - 0
+     - 0
+     - 6,380
+     - top_fourth.rst
 
 Hold is not repaired before the clock tree, so the hold figures of placement
 runs only show what the tree stage has to mend. DRC is counted after detailed
