@@ -9,7 +9,7 @@ TOP_BACKEND := $(TOP_STAGES) $(call src,flow/top/settings.tcl flow/top/clock_fig
 cts-top: $(P)/4_1_cts.odb
 grt-top: $(P)/5_1_grt.odb
 route-top: $(P)/5_2_route.odb
-eco-top: $(P)/5_3_eco.odb
+eco-top: $(P)/5_4_eco.odb
 final-top: $(P)/6_final.odb
 gds-top: $(P)/6_final.gds
 
@@ -23,12 +23,20 @@ $(P)/5_1_grt.odb: $(P)/4_1_cts.odb $(call src,flow/top/global_route.tcl) $(TOP_B
 $(P)/5_2_route.odb: $(P)/5_1_grt.odb $(call src,flow/top/detail_route.tcl) $(TOP_BACKEND)
 	$(call stage,eid_top,top/detail_route.tcl,5_2_route,5_1_grt)
 
-$(P)/5_3_eco.odb: $(P)/5_2_route.odb $(call src,flow/top/eco.tcl) $(TOP_BACKEND)
+# The ECO runs twice. The second round starts from the first one's routes
+# and writes its database unchanged when nothing is left to mend.
+$(P)/objects/%.spef: $(P)/%.odb $(call src,flow/extract.tcl) $(TOP_STAGES)
+	$(call stage,eid_top,extract.tcl,$*_extract,$*)
+
+$(P)/5_3_eco.odb: $(P)/5_2_route.odb $(P)/objects/5_2_route.spef $(call src,flow/top/eco.tcl) $(TOP_BACKEND)
 	$(call stage,eid_top,top/eco.tcl,5_3_eco,5_2_route)
 
+$(P)/5_4_eco.odb: $(P)/5_3_eco.odb $(P)/objects/5_3_eco.spef $(call src,flow/top/eco.tcl) $(TOP_BACKEND)
+	$(call stage,eid_top,top/eco.tcl,5_4_eco,5_3_eco)
+
 # The final stage also writes 6_final.def, 6_final.v and 6_final.spef
-$(P)/6_final.odb: $(P)/5_3_eco.odb $(call src,flow/top/finish.tcl) $(TOP_BACKEND)
-	$(call stage,eid_top,top/finish.tcl,6_final,5_3_eco)
+$(P)/6_final.odb: $(P)/5_4_eco.odb $(call src,flow/top/finish.tcl) $(TOP_BACKEND)
+	$(call stage,eid_top,top/finish.tcl,6_final,5_4_eco)
 
 # GDS
 # The cells stay instances of the kit's GDS and each tile is the tile's own

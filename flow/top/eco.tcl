@@ -1,5 +1,6 @@
 # Top ECO on the routed database: slew, capacitance and timing on the
-# extracted wires, then routing of the nets that changed
+# extracted wires, then routing again with the clock left in place. The Makefile runs
+# it twice, and the second round mends what the first one's routes missed.
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/top/clock_figures.tcl
@@ -11,57 +12,18 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Extracted parasitics
-# They are read for each corner before the constraints, so that the port
-# budgets count from the extracted tree, as sign-off does.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-file mkdir $build/objects
-write_spef $build/objects/eco_start.spef
+# They come from a session of their own (extract.tcl) and are read for
+# each corner before the constraints, so that the port budgets count from
+# the extracted tree, as sign-off does.
 foreach corner $corners {
-    read_spef -corner $corner $build/objects/eco_start.spef
+    read_spef -corner $corner $build/objects/$::env(STAGE_IN).spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-top_clock_figures eco_start
+top_clock_figures $::env(STAGE_OUT)_start
 
-# Cells as routed
-# They are locked, so that detailed placement moves only what the repair
-# adds or resizes. The clock tree is left alone.
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-
-# Repair
-# Routing again along the guides moves the repaired paths by some ps, the
-# clock's leaves too, so the repairs keep margins. With none, a routed top
-# repaired to +0.2 ps of setup came back at -6.7 ps. With 10 ps of setup and
-# 12 ps of hold margin, setup came back at +13.2 ps, but three SRAM data
-# inputs that the repair had left at +12 ps of hold or more came back at -8.7 ps at
-# FF with no cell changed on their paths, so hold keeps 20 ps.
-global_route -start_incremental
-
-# Clock nets over the slew limit
-# repair_design leaves the clock tree alone, and the tree builder can hang a
-# register that the placer put far from its branch on a long wire: a leaf
-# buffer 166 um from its driver read 440 ps of slew once extracted, against
-# 136 ps on the placement estimate. So on extracted wires, a tree buffer
-# whose loads come within 10% of the limit takes the next
-# stronger buffer, and its loads more than 60 um away get a buffer of their
-# own halfway along.
-set limit [expr {[sta::max_slew_check_limit] * 0.9}]
-set stronger {
-    BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
-    BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
-    BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-}
-
-# Tree cells, from the port down
+# Clock tree cells, from the port down
 set cells {}
 set nets [list [[$block findBTerm clk] getNet] [[$block findBTerm pclk] getNet]]
 set seen [dict create]
@@ -83,28 +45,94 @@ while {[llength $nets]} {
     }
 }
 
+# Clock pins over 60 ps, by the tree cell that drives them
+# Sign-off counts the registers' and SRAMs' clock pins, not the tree's own
+# inputs, which may be slower, nor the tiles' pins.
+set clock_pin_slew 60
+set slow_loads [dict create]
+foreach inst $cells {
+    foreach output [$inst getITerms] {
+        if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[dict exists $seen [$load getName]] || [[$load getMaster] getName] eq "eid_tile"} continue
+            set slew [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+            if {$slew > $clock_pin_slew} {
+                dict lappend slow_loads [$inst getName] [list $iterm $slew]
+            }
+        }
+    }
+}
+
+# Nothing to mend
+# Setup, hold, slew and load are judged with no margin, as sign-off judges
+# them.
+set misses [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [dict size $slow_loads]]
+foreach corner $corners {
+    lappend misses [expr {[worst_slack -min -corner $corner] < 0}]
+}
+lappend misses [expr {[worst_slack -max -corner slow] < 0}]
+puts "ECO misses (slew, load, clock drivers, hold by corner, setup): $misses"
+if {[tcl::mathop::+ {*}$misses] == 0} {
+    write_db $build/$::env(STAGE_OUT).odb
+    exit
+}
+
+# Pins of each net, to find the nets that the repairs rewire
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set names [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+# Cells and nets as routed
+# The cells are locked, so that detailed placement moves only what the
+# repair adds or resizes.
+global_route -start_incremental
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+set pins_before [net_pins]
+
+# Clock nets over the slew limit
+# repair_design leaves the clock tree alone, and the tree builder can hang a
+# register that the placer put far from its branch on a long wire: a leaf
+# buffer 166 um from its driver read 440 ps of slew once extracted, against
+# 136 ps on the placement estimate. Sign-off limits the slew at every
+# register's clock pin to 60 ps at TT, and the flow has no TT corner, so the
+# same figure is held at SS (69.8 ps at SS was 62.5 ps at TT on one pclk
+# leaf). A tree buffer whose clock pins are over it takes the next stronger
+# buffer, and its clock pins more than 60 um away get a buffer of their own
+# halfway along.
+set stronger {
+    BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+    BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+}
+
 set resized 0
 set added 0
-foreach inst $cells {
+dict for {driver loads} $slow_loads {
+    set inst [$block findInst $driver]
     set output ""
     foreach iterm [$inst getITerms] {
         if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
             set output $iterm
         }
     }
-    if {$output eq ""} continue
     set net [$output getNet]
-    set slow {}
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set slew [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
-        if {$slew > $limit} {
-            lappend slow $iterm
-            set worst [expr {max($worst, $slew)}]
-        }
-    }
-    if {![llength $slow]} continue
+    set slow [lmap load $loads {lindex $load 0}]
+    set worst [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 1}]]
 
     set master [[$inst getMaster] getName]
     set action "kept $master"
@@ -145,9 +173,12 @@ foreach inst $cells {
 }
 puts "Clock slew repair: $resized drivers resized, $added buffers added"
 
+# Repair
+# The margins cover the routes of the new nets, which the repairs see only
+# as placement estimates.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -skip_gate_cloning
-repair_timing -hold -hold_margin 20 -setup_margin 5 -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin -setup_margin 5 -skip_gate_cloning
 
 # Hold buffers are weak, and one run's left slews of up to 490 ps on the
 # long feeder address wires that they drove. Nets that the repairs made have
@@ -158,49 +189,74 @@ repair_design -slew_margin 10 -cap_margin 10
 
 # A resized cell may now overlap its locked neighbour (an INVx3 over a scan
 # flop in one run), so resized cells are released to the legalizer too.
+set changed {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"
-        && [lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
-        $inst setPlacementStatus PLACED
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $name
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
     }
 }
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
+    } elseif {[dict exists $before [$inst getName]]
+              && [lindex [dict get $before [$inst getName]] 1] ne [$inst getLocation]
+              && [lsearch -exact $changed [$inst getName]] < 0} {
+        lappend changed [$inst getName]
     }
 }
 check_placement -verbose
 global_connect
+puts "ECO: [llength $changed] cells added, moved or resized"
 
 # Routing
-# Routed wires left in place are routed a second time on top by the
-# detailed router (433,000 violations in a trial), so when the repair
-# changed anything, every signal wire is taken off and the design is routed
-# again along its guides. Only the changed nets get new guides.
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        incr changed
+# The clock keeps its wires, so that its arrivals stay those that the
+# repairs saw. Routing the tree again moved them by up to 30 ps, which a
+# hold margin of 20 ps did not cover. Every signal wire is taken off and the
+# signals are routed again along their guides, which change only for the
+# nets that the ECO rewired. Keeping the signal wires as well failed: the
+# router could not mend what new cells broke on kept wires (266 violations
+# left) and stopped on pins without access points (DRT-1231).
+set dirty [dict create]
+foreach name $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            dict set dirty [$net getName] 1
+        }
     }
 }
-puts "ECO: $changed cells added, moved or resized"
-if {$changed == 0} {
-    global_route -end_incremental
-    write_db $build/$::env(STAGE_OUT).odb
-    exit
+dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        dict set dirty $name 1
+    }
 }
 foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {$wire ne "NULL" && ([$net getSigType] eq "SIGNAL" || [dict exists $dirty [$net getName]])} {
         odb::dbWire_destroy $wire
     }
 }
+global_route -end_incremental -congestion_report_file $build/reports/congestion_$::env(STAGE_OUT).rpt
 
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
-detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-check_antennas -report_file $build/reports/eco_antennas.txt
+# Kept clock nets drop their guides, so that the router leaves them alone,
+# and their non-default rule. The router reads their wires back without the
+# tapering at the pins and would find the double spacing broken beside
+# every driver (128 markers against VDD and VSS in one trial).
+set kept 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+        $net clearGuides
+        $net setNonDefaultRule NULL
+        incr kept
+    }
+}
+puts "ECO: $kept clock nets keep their wires"
+detailed_route -output_drc $build/reports/$::env(STAGE_OUT)_drc.rpt -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $build/reports/$::env(STAGE_OUT)_antennas.txt
 
 write_db $build/$::env(STAGE_OUT).odb

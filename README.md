@@ -90,7 +90,7 @@ hand with the same commands.
 | `make lanes-tile` | trial synthesis at 8, 16 and 24 lanes |
 | `make gate-tile`, `make gate-top` | the gate after placement |
 | `make route-tile`, `make route-top` | each level through detailed routing |
-| `make eco-tile`, `make eco-top` | the ECO stage on the routed database: repair on the extracted wires, then routing again along the guides if anything changed |
+| `make eco-tile`, `make eco-top` | the ECO stage on the routed database: repair on the extracted wires, then routing again. The tile routes every net again along its guides. The top runs two rounds, and each routes only the nets whose pins changed |
 | `make gds-tile`, `make gds-top` | final databases, netlists, SPEF and GDS |
 | `make views-tile` | the tile's LEF and Liberty at SS, TT and FF |
 | `make targets-tile`, `make targets-top` | floorplan and scan targets |
