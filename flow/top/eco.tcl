@@ -1,6 +1,7 @@
 # Top ECO on the routed database: slew, capacitance and timing on the
-# extracted wires, then routing again with the clock left in place. The Makefile runs
-# it twice, and the second round mends what the first one's routes missed.
+# extracted wires, then routing again with the clock left in place. The
+# Makefile runs it twice, and the second round mends what the first one's
+# routes missed.
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/top/clock_figures.tcl
