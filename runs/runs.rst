@@ -189,6 +189,36 @@ estimated wires, so their figures are estimates.
      - 0
      - 6,380
      - top_fourth.rst
+   * - top
+     - bf819c8, trial ECO
+     - ECO round 1, only the rewired nets routed
+     - +78.9 (wires lost)
+     - 0
+     - -67.1 FF (wires lost)
+     - 0
+     - 266
+     - 5,810
+     - top_eco_routing.rst
+   * - top
+     - e7f8060
+     - final, ECO in two rounds on the route of bf819c8
+     - +34.6
+     - 0
+     - +6.7 FF
+     - 0
+     - 0
+     - 5,814
+     - top_eco_routing.rst
+   * - top
+     - e7f8060
+     - sign-off run, full
+     - +34.1
+     - 0
+     - +6.7 FF, +9.2 SS
+     - 0
+     - 0
+     - 5,814
+     - top_eco_routing.rst
 
 Hold is not repaired before the clock tree, so the hold figures of placement
 runs only show what the tree stage has to mend. DRC is counted after detailed
