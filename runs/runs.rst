@@ -219,6 +219,16 @@ estimated wires, so their figures are estimates.
      - 0
      - 5,814
      - top_eco_routing.rst
+   * - top
+     - e7f8060, clean clone
+     - sign-off run, full
+     - +27.7
+     - 0
+     - +8.2 FF, +11.2 SS
+     - 0
+     - 0
+     - 5,815
+     - make_signoff.rst
 
 Hold is not repaired before the clock tree, so the hold figures of placement
 runs only show what the tree stage has to mend. DRC is counted after detailed

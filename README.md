@@ -75,18 +75,20 @@ design, bench, coverage, mutants), takes the tile through placement with the
 gate that stops on unconstrained endpoints, unmatched constraints, illegal
 macros and open supplies, synthesizes the top, runs `signoff --early` on the
 placed tile and the top's netlist, holds the placed tile to the floorplan and
-scan targets, and runs the four-state reset simulation. A clean run at four
-threads took 26.5 minutes (commit 40b4e25).
+scan targets, and runs the four-state reset simulation. A clean clone with an
+empty HOME passed it in 19.1 minutes at eight threads (commit 5b957e4).
 
 `make signoff` builds every level to GDS, runs `signoff` at each and then the
 project's own checks (`scripts/own_checks.sh`): the floorplan and scan targets
 on the placed tile and both routed levels, SLVT share, flat timing across the
 hierarchy in both modes, clock skew and insertion delay over both levels with
 the spread between adjacent tiles' clock pins, and the scan shift simulation
-through every chain. `scripts/four_state.sh` runs last. A whole `make signoff`
-from a clean checkout has not been run yet. The recorded builds were made with
-the same make targets, stage by stage, and the sign-off runs were started by
-hand with the same commands.
+through every chain. `scripts/four_state.sh` runs last. Its targets have run
+from a clean clone, in the order that `make signoff` gives, once the top's
+ECO had its present form (runs/make_signoff.rst): the tile passed sign-off
+and both levels reached GDS from the committed files. The top's sign-off run
+there judged the clone's older pending rows and records, as explained in
+that record.
 
 | Target | What it builds |
 |---|---|
