@@ -28,11 +28,15 @@ lef = "build/eid_tile/views/eid_tile.lef"
 gds = "build/eid_tile/6_final.gds"
 lib = { slow = "build/eid_tile/views/eid_tile_slow.lib", fast = "build/eid_tile/views/eid_tile_fast.lib", typical = "build/eid_tile/views/eid_tile_typical.lib" }
 
+# The stitched chains reach each tile's scan_in[0] through a lockup latch,
+# where the RTL wires the top's scan_in port straight in. A tile reads
+# scan_in only while scan_en is high, so the pins are held at 0 for the
+# functional comparison.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "g_tile*.tile_instance/scan_in[0]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after synthesis"
+reason = "scan flops are swapped in and stitched after synthesis, and chains 0 to 7 enter their tiles through lockup latches"
 
 # Scan lockup latches and the APB byte address
 [[allow]]
