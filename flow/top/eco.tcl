@@ -66,15 +66,56 @@ foreach inst $cells {
     }
 }
 
+# Tile clock pins on the extracted wires
+# The lag buffers ahead of the tile leaves are chosen at global route on the
+# placement estimate. Once extracted, the tiles that had them came out the
+# latest (340 ps against 316 ps in one build). Each pin is measured here
+# without its lags, and a pin gets only as many lags as keep it at or below
+# the latest bare pin. A lag is about 26 ps on the extracted wires, so
+# rounding up would put it further from its neighbours than it was.
+set tile_lags [dict create]
+set tile_lag_changes 0
+set lag_delays {}
+foreach tile [tile_instances] {
+    regexp {g_tile\\?\[(\d+)\\?\]} [$tile getName] -> index
+    set leaf [$block findInst clock_tile_${index}_buffer]
+    set lags {}
+    set net [[$leaf findITerm A] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL" && [string match clock_tile_${index}_lag_* [[$driver getInst] getName]]} {
+        lappend lags [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set chain 0.0
+    if {[llength $lags]} {
+        set chain [expr {[pin_arrival $leaf A] - [pin_arrival [lindex $lags end] A]}]
+        lappend lag_delays [expr {$chain / [llength $lags]}]
+    }
+    dict set tile_lags $index [list $leaf $lags [expr {[pin_arrival $tile clk] - $chain}]]
+}
+set lag_delay 19.0
+if {[llength $lag_delays]} {
+    set lag_delay [expr {[tcl::mathop::+ {*}$lag_delays] / [llength $lag_delays]}]
+}
+set latest_bare [tcl::mathfunc::max {*}[lmap {index entry} $tile_lags {lindex $entry 2}]]
+dict for {index entry} $tile_lags {
+    lassign $entry leaf lags bare
+    set count [expr {int(($latest_bare - $bare) / $lag_delay)}]
+    dict set tile_lags $index [list $leaf $lags $bare $count]
+    puts [format "Tile %d clock pin %.1f ps without its %d lag buffers, %d wanted" $index $bare [llength $lags] $count]
+    if {$count != [llength $lags]} {
+        incr tile_lag_changes
+    }
+}
+
 # Nothing to mend
 # Setup, hold, slew and load are judged with no margin, as sign-off judges
 # them.
-set misses [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [dict size $slow_loads]]
+set misses [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [dict size $slow_loads] $tile_lag_changes]
 foreach corner $corners {
     lappend misses [expr {[worst_slack -min -corner $corner] < 0}]
 }
 lappend misses [expr {[worst_slack -max -corner slow] < 0}]
-puts "ECO misses (slew, load, clock drivers, hold by corner, setup): $misses"
+puts "ECO misses (slew, load, clock drivers, tile lags, hold by corner, setup): $misses"
 if {[tcl::mathop::+ {*}$misses] == 0} {
     write_db $build/$::env(STAGE_OUT).odb
     exit
@@ -121,17 +162,79 @@ set stronger {
     BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 }
 
-set resized 0
-set added 0
-dict for {driver loads} $slow_loads {
-    set inst [$block findInst $driver]
+proc tree_pins {inst} {
+    set input ""
     set output ""
     foreach iterm [$inst getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+        if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm getIoType] eq "OUTPUT"} {
             set output $iterm
+        } elseif {[$iterm isInputSignal]} {
+            set input $iterm
         }
     }
+    return [list $input $output]
+}
+
+proc pin_distance {a b} {
+    lassign [$a getAvgXY] found ax ay
+    lassign [$b getAvgXY] found bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# The tree builder's clusters under one branch can interleave: in one
+# build a pclk leaf buffer drove two flops 26 um away while its sibling
+# stood 2 um from them, and upsizing the far one only made the slew worse.
+# A slow clock pin therefore moves first to the nearest leaf buffer that
+# shares its driver's input net, when that one is less than half as far
+# and at least 10 um nearer. Siblings are balanced by the tree builder, so
+# the pin's arrival hardly changes.
+set siblings [dict create]
+foreach inst $cells {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    lassign [tree_pins $inst] input output
+    if {$input eq "" || $output eq ""} continue
+    dict lappend siblings [[$input getNet] getName] $inst
+}
+
+set resized 0
+set added 0
+set moved 0
+dict for {driver loads} $slow_loads {
+    set inst [$block findInst $driver]
+    lassign [tree_pins $inst] input output
     set net [$output getNet]
+
+    set kept {}
+    foreach load $loads {
+        set iterm [lindex $load 0]
+        set distance [pin_distance $iterm $output]
+        set nearest ""
+        set nearest_distance $distance
+        if {$input ne ""} {
+            foreach sibling [dict get $siblings [[$input getNet] getName]] {
+                if {$sibling eq $inst} continue
+                set sibling_output [lindex [tree_pins $sibling] 1]
+                set sibling_distance [pin_distance $iterm $sibling_output]
+                if {$sibling_distance < $nearest_distance} {
+                    set nearest $sibling_output
+                    set nearest_distance $sibling_distance
+                }
+            }
+        }
+        if {$nearest ne "" && $nearest_distance < $distance / 2.0 && $distance - $nearest_distance > 10 * $dbu} {
+            $iterm disconnect
+            $iterm connect [$nearest getNet]
+            puts [format "Clock slew %.1f ps at %s/%s: moved from %s (%.1f um) to %s (%.1f um)" \
+                      [lindex $load 1] [[$iterm getInst] getName] [[$iterm getMTerm] getName] $driver \
+                      [expr {$distance / double($dbu)}] [[$nearest getInst] getName] [expr {$nearest_distance / double($dbu)}]]
+            incr moved
+        } else {
+            lappend kept $load
+        }
+    }
+    if {![llength $kept]} continue
+    set loads $kept
     set slow [lmap load $loads {lindex $load 0}]
     set worst [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 1}]]
 
@@ -172,7 +275,31 @@ dict for {driver loads} $slow_loads {
     }
     puts [format "Clock slew %.1f ps on %d loads of %s: %s" $worst [llength $slow] [$net getName] $action]
 }
-puts "Clock slew repair: $resized drivers resized, $added buffers added"
+puts "Clock slew repair: $moved pins moved to a nearer leaf, $resized drivers resized, $added buffers added"
+
+# Tile lag buffers as measured above
+# Lags are taken out next to the leaf and added ahead of it.
+map_rows
+dict for {index entry} $tile_lags {
+    lassign $entry leaf lags bare count
+    for {set step $count} {$step < [llength $lags]} {incr step} {
+        bypass [lindex $lags [expr {$step - $count}]]
+    }
+    if {$count > [llength $lags]} {
+        set input [$leaf findITerm A]
+        set net [$input getNet]
+        $input disconnect
+        lassign [centre [$leaf getBBox]] x y
+        for {set step [llength $lags]} {$step < $count} {incr step} {
+            set name [free_name clock_tile_${index}_lag]
+            set output [odb::dbNet_create $block $name]
+            $output setSigType CLOCK
+            place_near [add_buffer $name $delay_buffer $net $output $x $y] $x $y
+            set net $output
+        }
+        $input connect $net
+    }
+}
 
 # Repair
 # The margins cover the routes of the new nets, which the repairs see only
