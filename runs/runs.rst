@@ -229,6 +229,36 @@ estimated wires, so their figures are estimates.
      - 0
      - 5,815
      - make_signoff.rst
+   * - top
+     - d24c099 less the lag step
+     - final, ECO in two rounds on the route of bf819c8, clock pins moved
+     - +29.5
+     - 0
+     - +8.1 FF, +11.1 SS
+     - 0
+     - 0
+     - 5,813
+     - top_clock_eco.rst (sixth build)
+   * - top
+     - d24c099
+     - final, ECO in two rounds on the route of bf819c8, clock pins moved and tile lags set
+     - +37.3
+     - 0
+     - +8.4 FF, +10.3 SS
+     - 0
+     - 0
+     - 5,811
+     - top_clock_eco.rst (seventh build)
+   * - top
+     - d24c099
+     - sign-off run, full: SIGNOFF OPEN, goals only
+     - +36.2
+     - 0
+     - +8.4 FF, +10.3 SS
+     - 0
+     - 0
+     - 5,811
+     - top_clock_eco.rst
 
 Hold is not repaired before the clock tree, so the hold figures of placement
 runs only show what the tree stage has to mend. DRC is counted after detailed

@@ -18,16 +18,16 @@ eid_top,bench_random_phi_seeds_per_event,48.2
 eid_top,bench_seeds_per_event,55.2
 eid_top,bench_steady_end_ns,36496
 eid_top,bench_steady_start_ns,31630
-eid_top,cell_area_um2,5813.82
+eid_top,cell_area_um2,5811.33
 eid_top,core_area_um2,140767
 eid_top,die_area_um2,142575
 eid_top,excepted_endpoints,5892
 eid_top,exceptions,8
-eid_top,hold_slack_ns,0.006651
+eid_top,hold_slack_ns,0.008437
 eid_top,max_delays_ns,0.891
 eid_top,period_ns,0.891
-eid_top,power_mw,150.65
-eid_top,setup_slack_ns,0.034135
+eid_top,power_mw,150.638
+eid_top,setup_slack_ns,0.036221
 eid_top,synth_cells,34005
 eid_top,timed_endpoints,46238
-eid_top,wire_length_um,611122
+eid_top,wire_length_um,610688

@@ -11,22 +11,22 @@ tile (`eid_tile`).
 ![Routed top level, metals M2 to M7](doc/pictures/eid_top.png)
 
 The picture is drawn from the GDS of the top's build with the ECO of commit
-e7f8060 by `scripts/layout_picture.py`.
+d24c099 by `scripts/layout_picture.py`.
 
 The design is **not signed off**. The tile is signed off: its full `signoff`
 run on the build with the ECO stage ends SIGNOFF PASS with 27 checks passing
-(runs/tile_signoff.rst). A build from a clean clone of commit 5e41efc, whose
-tile sources have not changed since, gave the same DEF, netlist and views
-and passed again. The top's fifth full
-run, on the fourth build's routes with the two ECO rounds of commit e7f8060,
-passes 23 checks, and two more fail only because their pending rows had
-nothing left to cover. Setup is met by 34.1 ps at SS and hold by 9.2 ps at SS
-and 6.7 ps at FF, and slew, load, flat timing across the hierarchy, DRC, LVS,
-gate-level simulation, crossings, static IR drop and routing pass. It misses on
-the slew of two pclk clock pins (64.6 ps against 60 ps at TT) and on the
-tiles' scan inputs, which the equivalence checks cannot be told about
-(runs/top_eco_routing.rst). Clock skew and insertion delay over both levels
-miss their targets, and throughput is 55.2 of 56 seeds per event.
+(runs/tile_signoff.rst). A build from a clean clone of commit 5e41efc gave the same DEF, netlist and
+views and passed again. The tile's sources have since changed only in its
+ECO script (commit a953a96), and that stage, run again on the same routed
+database, wrote the same database byte for byte. The top's full run on
+its latest build (the fourth build's routes with the two ECO rounds of commit
+d24c099) ends SIGNOFF OPEN: 28 checks pass, and the one open item is
+throughput, 55.2 of 56 seeds per event (runs/top_clock_eco.rst). Setup is met
+by 36.2 ps at SS and hold by 10.3 ps at SS and 8.4 ps at FF, and slew, load,
+clock-pin slew, port skew, equivalence with the RTL, flat timing across the
+hierarchy, DRC, LVS, gate-level simulation, crossings, static IR drop and
+routing pass. The project's clock report misses clock skew over both levels
+and insertion delay.
 
 The RTL froze at commit 96e6838. Two changes followed, each called for by a
 check: the top's arrays became packed and its per-tile register copies are
@@ -39,31 +39,34 @@ the freeze, which now stands at commit 20ffe56.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Compute clock, setup at SS | 0.891 ns | tile +12.2 ps; top +34.1 ps | tile and top sign-off runs |
-| Hold at SS and FF | met | tile +7.3 ps (FF); top +9.2 ps at SS, +6.7 ps at FF | tile and top sign-off runs |
+| Compute clock, setup at SS | 0.891 ns | tile +12.2 ps; top +36.2 ps | tile and top sign-off runs |
+| Hold at SS and FF | met | tile +7.3 ps (FF); top +10.3 ps at SS, +8.4 ps at FF | tile and top sign-off runs |
 | Tile latency | at most 51 cycles | 46 cycles | `eid_tile_tb +test=latency` |
 | Seed interval | at most 70 cycles | 70 cycles | `eid_tile_tb +test=interval` |
 | Seeds per event | at least 56 | **55.2** (random phi: 48.2) | `eid_top_tb +test=workload` |
 | Link bus latency | exactly 10 cycles | 10 in every run | `eid_top_tb`, every run |
 | Tile cells | estimate 27,000, limit 54,000 | 37,793 synthesized, 37,244 placed, 40,745 routed | tile sign-off run, placement report |
-| Top own cells | estimate 16,000, limit 32,000 | 34,005 synthesized (with scan ports and the kept per-tile copies), 38,940 routed with the tree, repair and 213 ECO hold buffers | top sign-off run |
+| Top own cells | estimate 16,000, limit 32,000 | 34,005 synthesized (with scan ports and the kept per-tile copies), 38,916 routed with the tree, repair and 199 ECO hold buffers | top sign-off run |
 | Tile utilization | 58% | 59.1% after placement (64.0% routed) | `make report-tile`, target check |
 | Channels between tiles | at most 10 um | 8 um | target check, placed and routed top |
 | Inter-tile pin facing | within one track | 290 of 290 pairs | target check |
 | Scan chains | 4 per tile, 9 at the top | all 13 shift through in simulation, 1,205 to 1,206 flops a chain in the tile, 430 to 1,905 top flops in each of the 9 top chains, which are 673 to 6,722 flops long with the tiles' chains they pass through (46,789 of 46,789 scan flops) | `scripts/scan_shift.sh` |
 | SLVT share | at most 32% | tile 1.25%, top 0.15% after routing | `scripts/slvt_share.tcl` |
-| Clock skew | 100 ps over both levels | 139.7 ps at SS and 105.0 ps at FF over both levels and the SRAM clock pins (**miss**) | `scripts/clock_report.tcl` |
-| Insertion delay | at most 595 ps | 617.7 ps at SS (**miss**), 387.8 ps at FF | `scripts/clock_report.tcl` |
-| Adjacent tile clock pins | 20 ps aimed at | 24.0 ps at SS between tiles 3 and 4 (**miss**), 14.7 ps at FF | `scripts/clock_report.tcl` |
-| Flat timing across the hierarchy | met | setup +14.9 ps at SS, hold +5.0 ps at FF; every tile-to-tile, edge-stage and strip-to-tile group passes at SS and FF, in both modes | `scripts/flat_timing.tcl` |
+| Clock skew | 100 ps over both levels | 138.7 ps at SS and 100.9 ps at FF over both levels and the SRAM clock pins (**miss**) | `scripts/clock_report.tcl` |
+| Insertion delay | at most 595 ps | 615.7 ps at SS (**miss**), 384.3 ps at FF; tile registers 515.4 to 586.1 ps at SS | `scripts/clock_report.tcl` |
+| Adjacent tile clock pins | 20 ps aimed at | 6.2 ps at SS, 4.8 ps at FF | `scripts/clock_report.tcl` |
+| Flat timing across the hierarchy | met | setup +24.8 ps at SS, hold +7.3 ps at FF; every tile-to-tile, edge-stage and strip-to-tile group passes at SS and FF, in both modes | `scripts/flat_timing.tcl` |
 | Static IR drop | 1% tile, 2% top | tile 0.61%; top 1.18% (SRAMs at 4 mW, an estimate) | tile and top sign-off runs |
 
 The tile's figures come from its sign-off run on the build with the ECO stage
-(commit 972f4b7) and the top's from its fifth sign-off run and the project's
-own checks on the fourth build's routes with the ECO of commit e7f8060. The
-port-register skew at the top is 40.7 ps at SS and 43.0 ps at FF against
-44.6 ps. Its clock-pin slew is 64.6 ps against 60 ps at TT on two pins
-(**miss**). Every miss stands in
+(commit 972f4b7) and the top's from its sign-off run and the project's own
+checks on the fourth build's routes with the ECO of commit d24c099. The
+port-register skew at the top is 40.6 ps at SS and 40.9 ps at FF against
+44.6 ps, and its clock-pin slew 42.3 ps against 60 ps at TT. The clock skew
+at SS comes mostly from the SRAM clock pins, which lead the registers by 60 ps
+so that their inputs meet the SRAM's hold, and insertion delay from two scan
+lockup latches on a clock gate's tree and one register placed far from its
+branch. Every miss stands in
 `signoff/pending` with its figure. The run records are in `runs/`, with one
 table of all runs in runs/runs.rst.
 
@@ -76,7 +79,7 @@ gate that stops on unconstrained endpoints, unmatched constraints, illegal
 macros and open supplies, synthesizes the top, runs `signoff --early` on the
 placed tile and the top's netlist, holds the placed tile to the floorplan and
 scan targets, and runs the four-state reset simulation. A clean clone with an
-empty HOME passed it in 19.1 minutes at eight threads (commit 5b957e4).
+empty HOME passed it in 21.1 minutes at seven threads (commit d24c099).
 
 `make signoff` builds every level to GDS, runs `signoff` at each and then the
 project's own checks (`scripts/own_checks.sh`): the floorplan and scan targets
@@ -97,7 +100,7 @@ that record.
 | `make lanes-tile` | trial synthesis at 8, 16 and 24 lanes |
 | `make gate-tile`, `make gate-top` | the gate after placement |
 | `make route-tile`, `make route-top` | each level through detailed routing |
-| `make eco-tile`, `make eco-top` | the ECO stage on the routed database: repair on the extracted wires, then routing again. The tile routes every net again along its guides. The top runs two rounds, each of which keeps the clock's wires and routes the signals again |
+| `make eco-tile`, `make eco-top` | the ECO stage on the routed database: repair on the extracted wires, then routing again. The tile routes every net again along its guides. The top runs two rounds. Each sets the tiles' clock lags from the extracted wires, moves a slow clock pin to a nearer leaf, keeps the other clock wires and routes the signals again |
 | `make gds-tile`, `make gds-top` | final databases, netlists, SPEF and GDS |
 | `make views-tile` | the tile's LEF and Liberty at SS, TT and FF |
 | `make targets-tile`, `make targets-top` | floorplan and scan targets |
