@@ -92,6 +92,13 @@ and found no setup miss after the lags came out. Its detailed routing went
 round's 13,903, 1,025, 560, 3 and 0 in 32 minutes. The seventh build was
 kept.
 
+The sixth build ran through ``make gds-top``. The seventh ran beside it, in
+a folder of its own, as a script with the Makefile's commands for the two
+ECO rounds, the extraction between them and the final stage, at the same
+eight threads. Once its script was committed, its outputs were copied into
+``build/eid_top``, the source stamps were brought up to date, and ``make
+gds-top`` then wrote only the GDS.
+
 Logic comparison
 ----------------
 

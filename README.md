@@ -87,11 +87,15 @@ on the placed tile and both routed levels, SLVT share, flat timing across the
 hierarchy in both modes, clock skew and insertion delay over both levels with
 the spread between adjacent tiles' clock pins, and the scan shift simulation
 through every chain. `scripts/four_state.sh` runs last. Its targets have run
-from a clean clone, in the order that `make signoff` gives, once the top's
-ECO had its present form (runs/make_signoff.rst): the tile passed sign-off
+from a clean clone, in the order that `make signoff` gives, with the top's
+ECO of commit e7f8060 (runs/make_signoff.rst): the tile passed sign-off
 and both levels reached GDS from the committed files. The top's sign-off run
 there judged the clone's older pending rows and records, as explained in
-that record.
+that record. The top's ECO has changed since (commit d24c099). Its present
+build ran the ECO, final and extraction stages with the Makefile's commands
+and thread count, outside `make`, and `make` then wrote the GDS
+(runs/top_clock_eco.rst). A single `make signoff` from a clean checkout of
+the present scripts has not been run.
 
 | Target | What it builds |
 |---|---|
