@@ -1,5 +1,5 @@
 Top ECO: clock pins and tile clock lags on extracted wires
-=========================================================
+==========================================================
 
 The fifth sign-off run of the top left two pclk clock pins at 64.6 ps
 against 60 ps at TT, and tiles 3 and 4's clock pins 24.0 ps apart at SS
@@ -182,13 +182,34 @@ in the fifth build). What is left comes from the top's own sinks:
   extraction, 384.3 ps at FF). Eleven request registers of weight server 0
   follow at 595.3 to 596.0 ps.
 
-Taking the lockup latches' clock from their tile's branch in the stitching
-step, and keeping the window readers' registers beside their SRAMs, would
-bring insertion under 595 ps and skew at FF under 100 ps. Both change
-placement and the tree, so they need a new top build from global
-placement. Skew at SS stays over 100 ps for as long as the SRAMs lead by
-60 ps. Without the lead, every SRAM input would need hold buffers in the
-strip.
+Trial for the next build
+------------------------
+
+A scratch build from the scan-swapped database tried two changes, neither
+committed: the stitching hung every lockup latch on ``clk`` itself, so
+that the tree step put it on its tile's branch, and the tree step put a
+strip register more than 100 um from its tile's clock pin on the nearest
+shared branch. It ran through detailed routing (0 violations) and was
+extracted, and the top's latencies were compared with the fourth build's
+routed database, before either ECO:
+
+====================================== ============= =============
+Sink, SS                               Fourth build  Trial
+====================================== ============= =============
+``scan_lockup_4``                      612.0 ps      611.5 ps
+``scan_lockup_5``                      608.9 ps      595.5 ps
+window reader 7's ``tile_ready``       588.4 ps      below 576 ps
+weight server 0's request registers    595.0 to      588.8 to
+                                       595.7 ps      589.5 ps
+====================================== ============= =============
+
+``tile_ready`` left the late end, but the lockup latches stayed there. On
+a tile's branch a latch's falling edge, which the latency counts, comes
+about 45 ps after the rising edge that the branch is balanced for, so a
+lockup latch needs a tap about 45 ps earlier than its branch's registers.
+That is the next step for insertion delay. Skew at SS stays over 100 ps for
+as long as the SRAMs lead by 60 ps. Without the lead, every SRAM input would
+need hold buffers in the strip.
 
 Tile ECO
 --------
