@@ -177,8 +177,8 @@ in the fifth build). What is left comes from the top's own sinks:
   own tree. The other six lockup latches are at 540.6 to 591.6 ps. A
   latch is counted at its falling edge, which opens it, and at SS that
   edge reaches ``scan_lockup_3`` about 45 ps after the rising one.
-- ``tile_ready`` of window reader 7 sits 210 um west of its tile, beside
-  the dispatcher, on a far tap of tile 7's branch (599.7 ps in the flow's
+- ``tile_ready`` of window reader 7 sits under tile 4, 235 um west of
+  tile 7's clock pin, on a far tap of tile 7's branch (599.7 ps in the flow's
   extraction, 384.3 ps at FF). Eleven request registers of weight server 0
   follow at 595.3 to 596.0 ps.
 
