@@ -427,6 +427,13 @@ path with the tile they talk to. We aim at 20 ps between adjacent tiles' clock
 pins, at most 595 ps from the port to any register, and at most 100 ps of skew
 over all registers of both levels.
 
+Two groups of sinks are clocked early on purpose. Each SRAM's clock pin comes
+60 ps ahead of the registers that drive it, so that its inputs meet the SRAM's
+50 ps hold without chains of hold buffers in the strip. The registers that take
+input ports come 20 ps ahead of the tiles' registers, so that an input's hold,
+counted from the mean arrival, is met. The SRAM lead counts in full against the
+100 ps skew aim, and the README gives the measured figure.
+
 Floorplan
 ---------
 
