@@ -34,7 +34,7 @@ Tile clock lags
 
 At global route the tree step evens the eight tile clock pins by lag
 buffers (BUFx2) ahead of the early tiles' leaf buffers, judged on the
-placement estimate. Tiles 0, 1, 4 and 5 got one each. Once extracted, those
+global-routing estimate. Tiles 0, 1, 4 and 5 got one each. Once extracted, those
 four were the latest pins. Without their lags, tiles 0 and 1 were 19 to
 21 ps earlier than the latest pin, less than the 26 ps that a lag measures
 on the extracted wires, and tiles 4 and 5 were not early at all (first

@@ -67,8 +67,8 @@ foreach inst $cells {
 }
 
 # Tile clock pins on the extracted wires
-# The lag buffers ahead of the tile leaves are chosen at global route on the
-# placement estimate. Once extracted, the tiles that had them came out the
+# The lag buffers ahead of the tile leaves are chosen at global route on its
+# own parasitic estimate. Once extracted, the tiles that had them came out the
 # latest (340 ps against 316 ps in one build). Each pin is measured here
 # without its lags, and a pin gets only as many lags as keep it at or below
 # the latest bare pin. A lag is about 26 ps on the extracted wires, so
