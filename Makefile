@@ -211,11 +211,47 @@ ci-targets: targets-tile
 include flow/tile/backend.mk
 include flow/top/backend.mk
 
+# Hand-off
+# Each level's GDS, abstract, timing views at SS, FF and TT, netlist,
+# parasitics, constraints of both modes and pin order, in one folder.
+HANDOFF := $(BUILD)/handoff
+
+# $(call handoff,LEVEL)
+handoff = rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1) && \
+	cp $(BUILD)/$(1)/6_final.gds $(HANDOFF)/$(1)/$(1).gds && \
+	cp $(BUILD)/$(1)/6_final.v $(HANDOFF)/$(1)/$(1).v && \
+	cp $(BUILD)/$(1)/6_final.spef $(HANDOFF)/$(1)/$(1).spef && \
+	cp $(BUILD)/$(1)/views/$(1).lef $(foreach corner,slow fast typical,$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
+		$(HANDOFF)/$(1) && \
+	for mode in func shift; do \
+		MODE=$$mode SDC_OUT=$(HANDOFF)/$(1)/$(1)_$$mode.sdc FLOW_DIR=flow LEVEL=$(1) \
+		BUILD_DIR=$(BUILD)/$(1) SDC_FILE=constraints/$(1).sdc TILE_VIEWS=$(BUILD)/eid_tile/views \
+		taskset -c $(CPUS) openroad -threads $(THREADS) -no_init -exit flow/write_sdc.tcl \
+		2>&1 | tee $(BUILD)/$(1)/logs/sdc_$$mode.log || exit 1; \
+	done && \
+	PIN_ORDER_FILE=$(HANDOFF)/$(1)/$(1)_pins.csv BUILD_DIR=$(BUILD)/$(1) \
+		taskset -c $(CPUS) openroad -no_init -exit flow/pin_order.tcl \
+		2>&1 | tee $(BUILD)/$(1)/logs/pin_order.log
+
+HANDOFF_SOURCES := $(call src,flow/write_sdc.tcl flow/pin_order.tcl flow/common.tcl)
+
+$(HANDOFF)/eid_tile/eid_tile_pins.csv: $(T)/6_final.gds $(T)/views/eid_tile.lef \
+		$(call src,constraints/eid_tile.sdc) $(HANDOFF_SOURCES)
+	$(call handoff,eid_tile)
+
+$(HANDOFF)/eid_top/eid_top_pins.csv: $(P)/6_final.gds $(P)/views/eid_top.lef \
+		$(call src,constraints/eid_top.sdc) $(HANDOFF_SOURCES)
+	$(call handoff,eid_top)
+
+handoff: $(HANDOFF)/eid_tile/eid_tile_pins.csv $(HANDOFF)/eid_top/eid_top_pins.csv
+
+.PHONY: handoff
+
 # Sign-off
 # Every level from a clean checkout to GDS, the sign-off command at each
 # level, then the project's own checks, which read sign-off's netlists and
 # parasitics.
-signoff: signoff-tile signoff-top
+signoff: signoff-tile signoff-top handoff
 	scripts/own_checks.sh
 	bash scripts/four_state.sh
 

@@ -2,7 +2,7 @@ Cribyn-EID interface
 ====================
 
 This is what the block shows at its ports and registers. The arithmetic and the
-dispatch rules are in the specification (doc/spec.rst), whose terms are used
+dispatch rules are in the Cribyn-EID specification, whose terms are used
 here. All ports of the ``clk`` domain are sampled and driven on the rising edge
 of ``clk``, and those of the APB on the rising edge of ``pclk``.
 

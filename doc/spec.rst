@@ -15,8 +15,8 @@ readers, two weight servers, the result collector, the APB register file and
 the link bus edge stages. Eight identical copies of ``eid_tile`` do the
 arithmetic. A tile holds no memory macro.
 
-Ports, registers and the outcome of every conflict are given in the interface
-description (doc/interface.rst). This document gives the arithmetic, the data
+Ports, registers and the outcome of every conflict are given in the Cribyn-EID
+interface description. This document gives the arithmetic, the data
 flow, the resets, the clocking and the floorplan.
 
 Event data
@@ -235,7 +235,7 @@ Result
 ~~~~~~
 
 A result word carries the seed's tag (seed identifier, event and tile), the
-``et_bin``, ``accept`` and ``d`` (see doc/interface.rst).
+``et_bin``, ``accept`` and ``d`` (see the interface description, Results).
 
 Tile
 ----

@@ -4,7 +4,7 @@
 TOP_BACKEND := $(TOP_STAGES) $(call src,flow/top/settings.tcl flow/top/clock_figures.tcl flow/top/clock_balance.tcl) \
 	$(call src,$(foreach corner,slow fast typical,$(T)/views/eid_tile_$(corner).lib))
 
-.PHONY: cts-top grt-top route-top eco-top final-top gds-top signoff-top
+.PHONY: cts-top grt-top route-top eco-top final-top gds-top views-top signoff-top
 
 cts-top: $(P)/4_1_cts.odb
 grt-top: $(P)/5_1_grt.odb
@@ -12,6 +12,7 @@ route-top: $(P)/5_2_route.odb
 eco-top: $(P)/5_4_eco.odb
 final-top: $(P)/6_final.odb
 gds-top: $(P)/6_final.gds
+views-top: $(P)/views/eid_top.lef
 
 $(P)/4_1_cts.odb: $(P)/3_4_detail_place.odb $(call src,flow/top/cts.tcl) $(TOP_BACKEND)
 	mkdir -p $(P)/reports
@@ -57,6 +58,16 @@ $(P)/6_final.gds: $(P)/6_final.odb $(T)/6_final.gds
 		-rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(P)/objects/klayout.lyt \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(P)/logs/6_gds.log
 	! grep -q ERROR $(P)/logs/6_gds.log
+
+# Views for chip integration, from the final layout with its parasitics
+$(P)/views/eid_top.lef: $(P)/6_final.odb $(call src,flow/top/views.tcl) $(TOP_BACKEND)
+	mkdir -p $(P)/views
+	for corner in slow fast typical; do \
+		export CORNERS=$$corner; \
+		$(call stage,eid_top,top/views.tcl,views_$$corner,6_final) || exit 1; \
+	done
+
+$(P)/views/eid_top_%.lib: $(P)/views/eid_top.lef ;
 
 signoff-top: $(P)/6_final.gds
 	taskset -c $(CPUS) signoff run signoff/eid_top.toml -j $(THREADS) --out $(BUILD)/signoff/eid_top

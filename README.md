@@ -81,8 +81,8 @@ placed tile and the top's netlist, holds the placed tile to the floorplan and
 scan targets, and runs the four-state reset simulation. A clean clone with an
 empty HOME passed it in 21.1 minutes at seven threads (commit d24c099).
 
-`make signoff` builds every level to GDS, runs `signoff` at each and then the
-project's own checks (`scripts/own_checks.sh`): the floorplan and scan targets
+`make signoff` builds every level to GDS, runs `signoff` at each, gathers the
+hand-off views and then runs the project's own checks (`scripts/own_checks.sh`): the floorplan and scan targets
 on the placed tile and both routed levels, SLVT share, flat timing across the
 hierarchy in both modes, clock skew and insertion delay over both levels with
 the spread between adjacent tiles' clock pins, and the scan shift simulation
@@ -107,6 +107,8 @@ the present scripts has not been run.
 | `make eco-tile`, `make eco-top` | the ECO stage on the routed database: repair on the extracted wires, then routing again. The tile routes every net again along its guides. The top runs two rounds. Each sets the tiles' clock lags from the extracted wires, moves a slow clock pin to a nearer leaf, keeps the other clock wires and routes the signals again |
 | `make gds-tile`, `make gds-top` | final databases, netlists, SPEF and GDS |
 | `make views-tile` | the tile's LEF and Liberty at SS, TT and FF |
+| `make views-top` | the top's LEF and Liberty at SS, TT and FF, for chip integration |
+| `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF, SDC of both modes and pin order in `build/handoff/` |
 | `make targets-tile`, `make targets-top` | floorplan and scan targets |
 
 Stages are redone when a source's content changes, and the synthesized
@@ -126,4 +128,5 @@ scripts in `scripts/` measure only what it does not.
 - `doc/spec.rst`: the specification, with the arithmetic, floorplan and clocking
 - `doc/interface.rst`: ports, registers and the outcome where requests meet
 - `doc/units.rst`: the ports between units
+- `doc/integration.rst`: the hand-off views, power, clock and test pins for chip integration
 - `doc/design_review.rst`: the review findings and the tests that cover them
