@@ -250,9 +250,11 @@ handoff: $(HANDOFF)/eid_tile/eid_tile_pins.csv $(HANDOFF)/eid_top/eid_top_pins.c
 # Sign-off
 # Every level from a clean checkout to GDS, the sign-off command at each
 # level, then the project's own checks, which read sign-off's netlists and
-# parasitics.
+# parasitics. The four-state simulation runs even when an own check misses,
+# and either one fails the target.
 signoff: signoff-tile signoff-top handoff
-	scripts/own_checks.sh
-	bash scripts/four_state.sh
+	status=0; scripts/own_checks.sh || status=1; \
+	bash scripts/four_state.sh || status=1; \
+	exit $$status
 
 .PHONY: signoff
