@@ -235,6 +235,10 @@ handoff = rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1) && \
 
 HANDOFF_SOURCES := $(call src,flow/write_sdc.tcl flow/pin_order.tcl flow/common.tcl)
 
+# The timing views stand only behind pattern rules, so make would delete them
+# as intermediate files at the end of a run.
+.SECONDARY: $(foreach corner,slow fast typical,$(T)/views/eid_tile_$(corner).lib $(P)/views/eid_top_$(corner).lib)
+
 $(HANDOFF)/eid_tile/eid_tile_pins.csv: $(T)/6_final.gds $(T)/views/eid_tile.lef \
 		$(call src,constraints/eid_tile.sdc) $(HANDOFF_SOURCES)
 	$(call handoff,eid_tile)
