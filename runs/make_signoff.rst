@@ -1,6 +1,83 @@
 Both levels from a clean clone
 ==============================
 
+One ``make signoff``, commit b10428e
+------------------------------------
+
+A fresh clone of commit b10428e ran ``make -j2 CPUS=0-14 signoff`` once,
+with ``build/`` empty, at eight threads a stage. Two jobs let the top's
+synthesis and the tile's sign-off run beside the other level's stages. The
+run took 4 h 7 min to the top's sign-off verdict (21:35 to 01:42), and the
+project's own checks and the four-state simulation followed in the same
+``make``.
+
+The tile's final DEF, netlist, LEF and Liberty views at SS, FF and TT are
+byte-identical to those of the signed-off tile build, and so are the top's
+final DEF and netlist to those of the seventh top build
+(runs/top_clock_eco.rst). Only the GDS files differ, in their time stamps.
+The ECO rounds did the same work as there: 176 and 23 hold buffers, two
+clock pins moved to a nearer leaf, and all four tile lags taken out.
+
+The tile's sign-off ran before the clone had the locked limits beside it,
+so its lock check was not applicable. The top's ran after they were put
+there and compared them::
+
+    SIGNOFF PASS eid_tile: 27 passed; not applicable: lock, frozen, macros,
+      antenna, rebuilt, levels, faults
+    SIGNOFF OPEN eid_top (not signed off): 29 passed; open: goals;
+      not applicable: frozen, antenna, rebuilt, faults
+
+===================== ================ ================ ==========
+Check                 Tile             Top              Limit
+===================== ================ ================ ==========
+setup, SS             +12.2 ps         +36.2 ps         0
+hold, SS, TT, FF      +7.3 ps (FF)     +10.3, +12.1,    0
+                                       +8.4 ps
+clock-pin slew        27.8 ps          42.3 ps          60 ps
+port skew             32.3 ps          40.9 ps          44.6 ps
+static IR drop        0.61%            1.18%            1% and 2%
+power                 7.6 mW           150.6 mW
+mutants               28 of 30         26 of 30
+DRC, LVS, routing     pass             pass
+seeds per event                        55.2             56
+===================== ================ ================ ==========
+
+The project's own checks followed on the clone's results:
+
+- pass: floorplan and scan targets on the placed tile (9 of 9, utilization
+  59.1%), the routed tile (8 of 8) and the routed top (10 of 10, channels
+  8.00 um), SLVT share (tile 1.25%, top 0.15%), flat timing in both modes
+  (setup +24.8 ps at SS, hold +9.1 ps at SS and +7.3 ps at FF, every
+  tile-to-tile, edge-stage and strip-to-tile group met), and the scan shift
+  simulation through all 13 chains (46,789 of 46,789 scan flops)
+- miss: the clock report, with the figures that signoff/pending lists::
+
+    FAIL  skew/slow: 138.7 ps (limit 100.0), g_strip[7].window_sram/macro/clk at 477.0, scan_lockup_4/CLK at 615.7
+    FAIL  insertion/slow: 615.7 ps (limit 595.0) at scan_lockup_4/CLK
+    FAIL  skew/fast: 100.9 ps (limit 100.0), g_weights[0].weight_sram/macro/clk at 283.5, g_strip[7].window_reader/tile_ready$_SDFF_PN0_/CLK at 384.3
+    PASS  spread/slow: 6.2 ps between g_tile[1].tile_instance and g_tile[2].tile_instance (limit 20.0)
+
+Two faults of the Makefile showed at the end of the run, and both are
+mended (commits 83267c9 and 20976ac):
+
+- The clock report's miss stopped the recipe before
+  ``scripts/four_state.sh``. Both now run, and either one fails the
+  target. The four-state simulation was run by hand on the clone's results
+  afterwards: 46 passed, 0 failed.
+- At its end ``make`` deleted the tile's Liberty views as intermediate
+  files, since they stand only behind a pattern rule. They are now
+  secondary. On the clone they were written again with ``make views-tile``
+  and came out byte-identical.
+
+The clone was then brought to commit 20976ac, which adds the hand-off
+target, and ``make handoff`` wrote the top's LEF and Liberty views and both
+levels' hand-off folders from the same results without rebuilding any
+stage: 924 tile pins and 942 top pins in the pin order. The tile's lock check was run on its own
+(``signoff run signoff/eid_tile.toml --only lock``) and passed, 2 of 2.
+
+Earlier run, targets one by one
+-------------------------------
+
 This run rebuilt both levels from a fresh clone of the repository with the
 targets of ``make signoff``, at eight threads, to show that the committed
 files alone give the routed databases and GDS. It started from commit

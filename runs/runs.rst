@@ -259,6 +259,56 @@ estimated wires, so their figures are estimates.
      - 0
      - 5,811
      - top_clock_eco.rst
+   * - tile
+     - b10428e, clean clone
+     - one ``make signoff``: sign-off run, full, SIGNOFF PASS
+     - +12.2
+     - 0
+     - +7.3 FF
+     - 0
+     - 0
+     - 5,590
+     - make_signoff.rst
+   * - top
+     - b10428e, clean clone
+     - one ``make signoff``: sign-off run, full, SIGNOFF OPEN (goals only)
+     - +36.2
+     - 0
+     - +8.4 FF, +10.3 SS
+     - 0
+     - 0
+     - 5,811
+     - make_signoff.rst
+   * - top
+     - scratch trial on b10428e
+     - global route, tree step changes
+     - +10.9
+     - 0
+     - +1.6 FF, +10.4 SS
+     - 0
+     - n/a
+     - 5,770
+     - top_clock_balance_trial.rst
+   * - top
+     - scratch trial on b10428e
+     - ECO round 1 with branch moves, extracted
+     - +21.7
+     - 0
+     - -10.1 FF, -11.6 SS
+     - 0
+     - 0
+     - 5,793
+     - top_clock_balance_trial.rst
+   * - top
+     - scratch trial on b10428e
+     - ECO round 2 with branch moves, extracted
+     - +23.7
+     - 0
+     - +3.0 FF, +11.1 SS
+     - 0
+     - 0
+     - n/a
+     - top_clock_balance_trial.rst
 
 Hold is not repaired before the clock tree, so the hold figures of placement
 runs only show what the tree stage has to mend. DRC is counted after detailed

@@ -10,23 +10,34 @@ tile (`eid_tile`).
 
 ![Routed top level, metals M2 to M7](doc/pictures/eid_top.png)
 
-The picture is drawn from the GDS of the top's build with the ECO of commit
-d24c099 by `scripts/layout_picture.py`.
+The picture is drawn by `scripts/layout_picture.py` from the top's GDS of its
+seventh build, whose layout the `make signoff` run below reproduced.
 
-The design is **not signed off**. The tile is signed off: its full `signoff`
-run on the build with the ECO stage ends SIGNOFF PASS with 27 checks passing
-(runs/tile_signoff.rst). A build from a clean clone of commit 5e41efc gave the same DEF, netlist and
-views and passed again. The tile's sources have since changed only in its
-ECO script (commit a953a96), and that stage, run again on the same routed
-database, wrote the same database byte for byte. The top's full run on
-its latest build (the fourth build's routes with the two ECO rounds of commit
-d24c099) ends SIGNOFF OPEN: 28 checks pass, and the one open item is
-throughput, 55.2 of 56 seeds per event (runs/top_clock_eco.rst). Setup is met
-by 36.2 ps at SS and hold by 10.3 ps at SS and 8.4 ps at FF, and slew, load,
-clock-pin slew, port skew, equivalence with the RTL, flat timing across the
-hierarchy, DRC, LVS, gate-level simulation, crossings, static IR drop and
-routing pass. The project's clock report misses clock skew over both levels
-and insertion delay.
+The design is **not signed off**. One `make signoff` from a clean clone of
+commit b10428e rebuilt both levels to GDS and ran `signoff` at each level and
+the project's own checks (runs/make_signoff.rst). The Makefile of that commit
+stopped at the clock report's miss, so the four-state simulation and the
+tile's comparison with the locked limits ran by hand on the same results.
+The tile ends SIGNOFF PASS with 27 checks passing.
+The top ends SIGNOFF OPEN with 29 checks passing, and the one open item is
+throughput, 55.2 of 56 seeds per event. Setup is met by 36.2 ps at SS and
+hold by 10.3 ps at SS and 8.4 ps at FF, and slew, load, clock-pin slew, port
+skew, equivalence with the RTL, DRC, LVS, gate-level simulation, crossings,
+static IR drop, routing and the comparison with the locked limits pass.
+Of the project's own checks, the targets, SLVT share, flat timing across the
+hierarchy, scan shift and the four-state simulation pass, and the clock
+report misses clock skew over both levels and insertion delay. The final
+layouts and netlists of that run equal byte for byte those of the tile build
+with the ECO stage (runs/tile_signoff.rst) and of the top's seventh build
+(runs/top_clock_eco.rst).
+
+The top's tree step has a known fault, found in a scratch trial after that
+run (runs/top_clock_balance_trial.rst). It measures the tile branches'
+targets after it has rebuilt the other branches' delay lines, whose nets
+then have no parasitics, so it aims the strip registers about 37 ps early.
+Global routing evens most of that on its own estimate, and on the extracted
+wires strip 0's registers still sit 39 ps ahead of tile 0's. The build
+above has the fault, and the fix waits for the next top build.
 
 The RTL froze at commit 96e6838. Two changes followed, each called for by a
 check: the top's arrays became packed and its per-tile register copies are
@@ -58,9 +69,9 @@ the freeze, which now stands at commit 20ffe56.
 | Flat timing across the hierarchy | met | setup +24.8 ps at SS, hold +7.3 ps at FF; every tile-to-tile, edge-stage and strip-to-tile group passes at SS and FF, in both modes | `scripts/flat_timing.tcl` |
 | Static IR drop | 1% tile, 2% top | tile 0.61%; top 1.18% (SRAMs at 4 mW, an estimate) | tile and top sign-off runs |
 
-The tile's figures come from its sign-off run on the build with the ECO stage
-(commit 972f4b7) and the top's from its sign-off run and the project's own
-checks on the fourth build's routes with the ECO of commit d24c099. The
+Every figure comes from the `make signoff` run of commit b10428e
+(runs/make_signoff.rst), except the simulation latencies and the cell counts
+after synthesis and placement, which come from the runs named in the table. The
 port-register skew at the top is 40.6 ps at SS and 40.9 ps at FF against
 44.6 ps, and its clock-pin slew 42.3 ps against 60 ps at TT. The clock skew
 at SS comes mostly from the SRAM clock pins, which lead the registers by 60 ps
@@ -82,20 +93,15 @@ scan targets, and runs the four-state reset simulation. A clean clone with an
 empty HOME passed it in 21.1 minutes at seven threads (commit d24c099).
 
 `make signoff` builds every level to GDS, runs `signoff` at each, gathers the
-hand-off views and then runs the project's own checks (`scripts/own_checks.sh`): the floorplan and scan targets
-on the placed tile and both routed levels, SLVT share, flat timing across the
-hierarchy in both modes, clock skew and insertion delay over both levels with
-the spread between adjacent tiles' clock pins, and the scan shift simulation
-through every chain. `scripts/four_state.sh` runs last. Its targets have run
-from a clean clone, in the order that `make signoff` gives, with the top's
-ECO of commit e7f8060 (runs/make_signoff.rst): the tile passed sign-off
-and both levels reached GDS from the committed files. The top's sign-off run
-there judged the clone's older pending rows and records, as explained in
-that record. The top's ECO has changed since (commit d24c099). Its present
-build ran the ECO, final and extraction stages with the Makefile's commands
-and thread count, outside `make`, and `make` then wrote the GDS
-(runs/top_clock_eco.rst). A single `make signoff` from a clean checkout of
-the present scripts has not been run.
+hand-off views and then runs the project's own checks (`scripts/own_checks.sh`):
+the floorplan and scan targets on the placed tile and both routed levels,
+SLVT share, flat timing across the hierarchy in both modes, clock skew and
+insertion delay over both levels with the spread between adjacent tiles'
+clock pins, and the scan shift simulation through every chain.
+`scripts/four_state.sh` runs last. One such run from a clean clone of commit
+b10428e took 4 h 7 min to the top's verdict at eight threads with `make -j2`
+(runs/make_signoff.rst). That commit came before the hand-off target,
+which later ran on the same clone's results.
 
 | Target | What it builds |
 |---|---|
