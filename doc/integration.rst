@@ -58,10 +58,10 @@ Clocks
 The ``clk`` and ``pclk`` ports are near the centre of the south edge
 (x = 300.0 and 297.3 um). The block
 balances its own tree. The chip delivers ``clk`` to the port and sees the
-block's insertion delay in the timing models. On the seventh top build
-(runs/top_clock_eco.rst) the ``clk`` registers sit at a mean of 535 ps from
-the port at SS and 326 ps at FF, and the ``pclk`` registers at 262 ps and
-143 ps.
+block's insertion delay in the timing models. In the build of the clean
+``make signoff`` run of commit b10428e (runs/make_signoff.rst) the ``clk``
+registers sit at a mean of 535 ps from the port at SS and 326 ps at FF, and
+the ``pclk`` registers at 262 ps and 143 ps.
 
 The port budgets of the interface description are counted from that mean
 arrival, not from the port. A chip-level path to a block input therefore has
