@@ -90,7 +90,7 @@ gate that stops on unconstrained endpoints, unmatched constraints, illegal
 macros and open supplies, synthesizes the top, runs `signoff --early` on the
 placed tile and the top's netlist, holds the placed tile to the floorplan and
 scan targets, and runs the four-state reset simulation. A clean clone with an
-empty HOME passed it in 21.1 minutes at seven threads (commit d24c099).
+empty HOME passed it in 20.4 minutes at eight threads (commit e942336).
 
 `make signoff` builds every level to GDS, runs `signoff` at each, gathers the
 hand-off views and then runs the project's own checks (`scripts/own_checks.sh`):
