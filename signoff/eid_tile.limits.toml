@@ -29,3 +29,9 @@ max = 51
 [[goal]]
 figure = "bench_seed_interval_cycles"
 max = 70
+
+# Tile outline: the specification's 58% utilization of the core, from
+# 5,156.6 um2 of placed cell area and the tile's core margins (die 1.040 x core)
+[[goal]]
+figure = "die_area_um2"
+max = 9250
