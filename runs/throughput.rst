@@ -76,9 +76,70 @@ the predicted ends instead cut the throughput to about 42, because a 70-word
 window meets twice the stream's writes of a 35-word one. The change was left
 out.
 
+Single-word reads (not kept)
+----------------------------
+
+A seed at local column 3 or 4 has all seven of its columns in word 0 of each
+row, and one at column 11 or 12 in word 1. We tried reading only that word,
+35 SRAM reads a window, and sending the other word of each row to the tile as
+zeros. The tile still gets 70 words in at least 70 cycles, but a feeder write
+that falls on a zero word no longer holds the window back. The zero words lie
+in no ring, so the results do not change.
+
+We judged it on a cycle model of the stream, the seed FIFO, the dispatcher,
+the window readers and the tiles' ``tile_ready``, written register by register
+from the RTL of 6e685b8 and kept outside the repository. On that RTL the model
+gives the testbench's figure on all thirteen draws (the workload and twelve
+others from the same generator, pool seeds 1 to 12), and with the reader
+change it gives the figures and weight waits of the trial build below exactly.
+The model also tried binding a seed of a shared column to a tile only when
+that tile's start is granted, the tile taking the oldest event first and its
+own seeds before shared ones of the same event.
+
+=================================== ======= =========== ======= ============
+Cycle model, 6e685b8                Present Single-word Binding Single-word
+                                                                and binding
+=================================== ======= =========== ======= ============
+``workload`` seeds per event        55.2    54.9        57.4    58.1
+13 draws, mean                      55.6    55.7        57.7    58.1
+``workload`` ``WAIT0`` / ``WAIT1``  0 / 0   93 / 119    0 / 2   147 / 178
+=================================== ======= =========== ======= ============
+
+A trial build of the top testbench with only the window reader changed
+(Verilator, on 6e685b8) matched every result, and the workload run failed its
+one check on the weight servers::
+
+    448 results of stream items 3 to 10 in 5487 cycles
+    FIGURE seeds_per_event 54.9
+    WAIT0 = 93, WAIT1 = 119
+    ERROR at 37059.300 ns (cycle 41546): weight requests waited: WAIT0 93, WAIT1 119
+    BENCH FAIL
+
+The run at random phi gave 47.6 seeds per event against 48.2, with 42 and 106
+waiting cycles.
+
+Two things limit the change. Only a quarter of the windows are at those
+columns (173 of 672 in the workload), and a single-word window waited 7.1
+cycles for writes on average against 15.1 before. In the model the last window
+of every steady event is read while the stream waits for its half, with no
+write to meet, so nothing is gained where the pace is set. The other is the
+weight requests. Read during a stream, a single-word window waits about 9
+cycles for writes and a full one about 19, so windows of one server that start
+18 cycles apart can end closer than a 12-cycle burst. In the model their
+weight requests came as close as 3 cycles apart. Starting windows 26 cycles apart removed nearly all the waits but
+brought the model down to 50.5 with binding.
+
+Most of the gain in the table is the binding's. With the start gap raised
+from 18 to 19 cycles, binding alone gave 57.2 on the workload, a mean of 57.4
+over the thirteen draws and 49.5 at random phi, with no weight waits in any
+draw. It has not been built. Taking a tile's own seeds first, whatever their
+event, gave only 43.1, as the shared seeds of the older event then wait behind
+the next event's own seeds.
+
 Result
 ------
 
 The workload gives 55.2 seeds per event with no weight waits, 0.8 short of the
-requirement, after three attempts. It stays open in ``signoff/pending``.
-Figures are from Verilator runs of the top testbench at commit 1278f85.
+requirement, after four attempts. It stays open in ``signoff/pending``.
+Figures of the first three attempts are from Verilator runs of the top
+testbench at commit 1278f85.
