@@ -20,6 +20,7 @@ module eid_top_tb;
   localparam real PCLK_PERIOD = 10.0;
   localparam real WATCHDOG_NS = 400000.0;
   localparam int SWEEP_LEAD = 3;
+  localparam int TIE_OFFSETS = 32;
   localparam logic [23:0] NONE = 24'hFFFFFF;
   localparam logic [31:0] TILE_FIELD = 32'h00001C00;
 
@@ -51,6 +52,8 @@ module eid_top_tb;
   localparam logic [7:0] OP_RESET_LOADED = 8'h18;
   localparam logic [7:0] OP_LATE_MARK = 8'h19;
   localparam logic [7:0] OP_LATE_CHECK = 8'h1A;
+  localparam logic [7:0] OP_TIE_RECORD = 8'h1B;
+  localparam logic [7:0] OP_TIE_CHECK = 8'h1C;
 
   // Actions in the first pclk cycle after a compute reset
   localparam int FIRST_CTRL_WRITE = 1;
@@ -185,6 +188,7 @@ module eid_top_tb;
   int alternates_used = 0;
   int neighbour_results = 0;
   int group_seen [MAX_ITEMS];
+  int expected_cycle [MAX_EXPECTED];
   int results_since_reset = 0;
   int accepts_since_reset = 0;
 
@@ -386,6 +390,7 @@ module eid_top_tb;
     end
     if (found >= 0) begin
       expected_state[found] = 2;
+      expected_cycle[found] = cycle;
       group_seen[expected_group[found]]++;
       group_last_cycle[expected_group[found]] = cycle;
       group_last_ns[expected_group[found]] = $realtime;
@@ -1010,6 +1015,67 @@ module eid_top_tb;
     end
   endtask
 
+  // Ties between window starts
+  // The sweep moves the first seed of another tile one cycle at a time past the cycle in
+  // which tile k's second window becomes ready. Where both are ready together the tile
+  // that did not start last goes first, so every tile must change order at one offset.
+  // 1 marks the other tile's result first, 2 the tile's own.
+  int tie_order [8][TIE_OFFSETS];
+
+  task automatic tie_record(input int tile, input int offset, input int own, input int other);
+    if (expected_state[own] != 2 || expected_state[other] != 2) begin
+      error($sformatf("ties: results of tile %0d at offset %0d missing", tile, offset));
+      return;
+    end
+    tie_order[tile][offset] = expected_cycle[other] < expected_cycle[own] ? 1 : 2;
+  endtask
+
+  task automatic tie_check(input int offsets, input int first_offset);
+    int flip [8];
+    string orders;
+    bit mixed;
+    mixed = 1'b0;
+    for (int tile = 0; tile < 8; tile++) begin
+      flip[tile] = -1;
+      orders = "";
+      for (int offset = 0; offset < offsets; offset++) begin
+        case (tie_order[tile][offset])
+          1: orders = {orders, "o"};
+          2: orders = {orders, "T"};
+          default: orders = {orders, "-"};
+        endcase
+        if (flip[tile] < 0 && tie_order[tile][offset] == 2) begin
+          flip[tile] = offset;
+        end
+      end
+      $display("ties: tile %0d %s over offsets %0d to %0d (o: the other tile first, T: tile %0d)",
+               tile, orders, first_offset, first_offset + offsets - 1, tile);
+      if (flip[tile] < 0) begin
+        error($sformatf("ties: tile %0d never went first in the sweep", tile));
+      end else if (flip[tile] == 0) begin
+        error($sformatf("ties: tile %0d never let the other tile go first in the sweep", tile));
+      end
+      for (int offset = flip[tile] < 0 ? offsets : flip[tile]; offset < offsets; offset++) begin
+        if (tie_order[tile][offset] != 2) begin
+          error($sformatf("ties: tile %0d window order changes back at offset %0d", tile,
+                          first_offset + offset));
+        end
+      end
+    end
+
+    // one flip for all
+    orders = "";
+    for (int tile = 0; tile < 8; tile++) begin
+      orders = {orders, $sformatf(" %0d", first_offset + flip[tile])};
+      if (flip[tile] != flip[0]) begin
+        mixed = 1'b1;
+      end
+    end
+    if (mixed) begin
+      error($sformatf("ties: tiles 0 to 7 go first from offsets%s", orders));
+    end
+  endtask
+
   // Seeds per 672 cycles between the last results of two stream items
   task automatic throughput(input int first, input int last, input int kind);
     int seeds;
@@ -1112,6 +1178,8 @@ module eid_top_tb;
         OP_SERVER_WAITS: server_waits(a[0]);
         OP_LATE_MARK: late_mark();
         OP_LATE_CHECK: late_check(int'(a), int'(b), int'(c), int'(d));
+        OP_TIE_RECORD: tie_record(int'(a), int'(b), int'(c), int'(d));
+        OP_TIE_CHECK: tie_check(int'(a), int'(b));
         OP_READY_LOW: ready_low(int'(a));
         OP_WAIT_READY: wait_ready();
         default: fail($sformatf("unknown script operation %h at line %0d", op, pc));
@@ -1127,6 +1195,11 @@ module eid_top_tb;
       group_seen[i] = 0;
       group_last_cycle[i] = 0;
       group_last_ns[i] = 0.0;
+    end
+    for (int tile = 0; tile < 8; tile++) begin
+      for (int offset = 0; offset < TIE_OFFSETS; offset++) begin
+        tie_order[tile][offset] = 0;
+      end
     end
     for (int i = 0; i < BUS_HISTORY; i++) begin
       bus_valid_history[i] = 1'b0;

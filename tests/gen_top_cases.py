@@ -45,6 +45,8 @@ OP_CHECK_WORD_EITHER = 0x17
 OP_RESET_LOADED = 0x18
 OP_LATE_MARK = 0x19
 OP_LATE_CHECK = 0x1A
+OP_TIE_RECORD = 0x1B
+OP_TIE_CHECK = 0x1C
 
 NONE = 0xFFFFFF
 TILE_FIELD = 0x7 << 10
@@ -241,6 +243,7 @@ class Script:
         self.images = images
         self.lines = [HEADER]
         self.items = 0
+        self.expected = 0
         self.seed_id = 0
         self.expected_keys = set()
         self.late_tags = set()
@@ -251,6 +254,8 @@ class Script:
         self.lines.append("// " + text)
 
     def op(self, code, a=0, b=0, c=0, d=0):
+        if code == OP_EXPECT:
+            self.expected += 1
         self.lines.append("%02x_%06x_%08x_%08x_%08x" % (code, a & 0xFFFFFF, b & 0xFFFFFFFF,
                                                         c & 0xFFFFFFFF, d & 0xFFFFFFFF))
 
@@ -292,8 +297,12 @@ class Script:
         return item
 
     def record(self, eta, phi, eta_bin, event, last=0, empty=0):
-        seed_id = self.seed_id
-        self.seed_id = (self.seed_id + 1) % 64
+        # a late record's tag must never come back in a result
+        while True:
+            seed_id = self.seed_id
+            self.seed_id = (self.seed_id + 1) % 64
+            if (event << 6 | seed_id) not in self.late_tags:
+                break
         return model.make_seed_record(eta, phi, eta_bin, seed_id, event, last, empty)
 
     def event_records(self, rng, positions, event, eta_bins=(0, 1, 2, 3), last=True):
@@ -628,7 +637,60 @@ def run_stream_rules(pool, images):
     script.op(OP_WAIT_IDLE)
     script.op(OP_LATE_CHECK, script.late_count, item_11, LATE_BEFORE, LATE_AFTER)
     script.counters()
+
+    tie_sweep(script, random.Random(30), 12, bounds, eta_bins)
+    script.op(OP_WAIT_IDLE)
+    script.counters()
     script.finish()
+
+
+# Ties between window starts. In each step tile k of a pair below starts a window with a
+# second seed queued behind it, and the first seed of the other tile of the same server
+# follows the end of the event by one offset of the sweep. At one offset both become
+# ready in the same cycle. Both servers run a pair in every step.
+TIE_PAIRS = ((0, 1, 4, 5), (1, 2, 5, 6), (2, 3, 6, 7), (3, 0, 7, 4))
+TIE_OFFSETS = range(63, 76)
+
+
+def tie_sweep(script, rng, first_event, bounds, eta_bins):
+    script.note("window starts that meet in one cycle")
+    event = first_event
+    pool = script.pool
+    for index, offset in enumerate(TIE_OFFSETS):
+        for low, low_other, high, high_other in TIE_PAIRS:
+            pool_index = rng.randrange(POOL_EVENTS - 1)
+            item = script.stream(pool_index, event)
+            chosen = set()
+
+            def seed(tile, last=0):
+                # tags repeat over the sweep, so a draw whose whole result is already
+                # expected is skipped
+                while True:
+                    record = script.record(rng.randint(3, 8), 8 * tile + 7, rng.choice(eta_bins),
+                                           event, last)
+                    key = model.seed_result(pool[pool_index][0], record, bounds,
+                                            script.images[0]) & ~TILE_FIELD
+                    if key not in script.expected_keys and key not in chosen:
+                        chosen.add(key)
+                        return record
+
+            # the two windows of each tile go first, then the other tiles' seeds
+            queued = [seed(low), seed(high), seed(low), seed(high)]
+            script.send(queued, item, gate=item)
+            script.op(OP_WAIT_BEATS, item, ALL_BEATS)
+            script.op(OP_WAIT_CYCLES, offset)
+            others = [seed(low_other), seed(high_other, last=1)]
+            script.send(others, item)
+
+            first = script.expected
+            script.expect(queued + others, item, pool_index, bounds)
+            script.tally(queued + others)
+            script.counts["events"] += 1
+            script.op(OP_WAIT_RESULTS, item)
+            script.op(OP_TIE_RECORD, low, index, first + 2, first + 4)
+            script.op(OP_TIE_RECORD, high, index, first + 3, first + 5)
+            event = (event + 1) % 16
+    script.op(OP_TIE_CHECK, len(TIE_OFFSETS), TIE_OFFSETS[0])
 
 
 def run_halves_weights(pool, images):
