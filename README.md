@@ -8,10 +8,13 @@ ASAP7 at 1.122 GHz as a top (`eid_top`: ten 256x128 SRAMs, feeder, dispatcher,
 weight servers, collector, APB registers) and eight copies of a logic-only
 tile (`eid_tile`).
 
-![Routed top level, metals M2 to M7](doc/pictures/eid_top.png)
+![Floorplan of the top with its tiles, SRAMs and placed cells coloured by unit](doc/pictures/eid_top.png)
 
-The picture is drawn by `scripts/layout_picture.py` from the top's GDS of its
-seventh build, whose layout the `make signoff` run below reproduced.
+The picture shows the eight tiles with their 8 um channels along the north
+edge, the window and weight SRAMs along the south edge with their pin edges in
+red, and the top's own cells coloured by unit. It is drawn by
+`scripts/layout_picture.py` from the DEF of the top's routed database of the
+current build, with the routing left out.
 
 The design is **not signed off**. One `make signoff` from a clean clone of
 commit b10428e rebuilt both levels to GDS and ran `signoff` at each level and
