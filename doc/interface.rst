@@ -83,8 +83,8 @@ Results
 ``res_valid`` is high for one cycle per result, with no flow control. Results
 of different tiles come in any order, and the tag identifies each. A seed at
 local column 11 or 12 of its home tile, or 3 or 4, can be computed by the
-neighbouring tile that also holds its window, and its ``tile`` field then names
-that tile.
+neighbouring tile that also holds its window. Which of the two computes it is
+free, and its ``tile`` field names that tile.
 
 ============= ======= ==========================================================
 Field         Bits    Meaning
@@ -247,7 +247,13 @@ two weight requests at a server   granted round-robin, the other waits 12 cycles
 two tiles of one server ready for the window starts go round-robin over the
 the next window start in one      server's four tiles, from its lowest tile after
 cycle                             ``rst_n``; the other tile waits for the next
-                                  start, at least 18 cycles later
+                                  start, at least 19 cycles later
+two neighbouring tiles ready for  the seed goes to the first of the two that is
+one seed that either can compute  granted a start; the ``tile`` field of the
+                                  result names it
+tiles 3 and 4 ready in one cycle  tile 4 leaves the seed to tile 3 whenever tile
+while a seed that either can      3 requests a start and server 0 can grant one
+compute waits                     in that cycle
 a result from the east and the    the one from the east goes first
 tile's own result
 a seed of an event that has not   the seed waits at the FIFO head

@@ -93,16 +93,33 @@ is both words of rows ``eta-3`` to ``eta+3`` in each of the five layers, read in
 layer, row and word order: 70 words.
 
 Columns 11 and 12 of tile k are columns 3 and 4 of tile k+1, so a seed there
-fits either tile with the same cells. The dispatcher sends such a seed (``c``
-of 11 or 12 with ``k < 7``, or ``c`` of 3 or 4 with ``k > 0``) to the
-neighbour when the neighbour's load is strictly lower than the home tile's,
-and keeps it home on a tie. The load is the number of queued seeds plus the
-reader's current, pending and granted windows, from registers. A pending
-window counts until the reader could take another start, so the load can
-read one high for a few cycles but never low. If the chosen queue is full and
-the other has room, the seed goes to the other, and the record waits only while
-both are full. A quarter of the seeds of tiles 1 to 6 can move, which evens out
-the tiles' loads. The result names the tile that computed it.
+fits either tile with the same cells. We call it a pair seed (``c`` of 11 or 12
+with ``k < 7``, or ``c`` of 3 or 4 with ``k > 0``). The dispatcher keeps eight
+tile queues of eight entries and seven pair queues of four, one for each pair
+of neighbouring tiles. A pair seed waits in its pair's queue and is bound to a
+tile only when one of the two is granted a window start and takes it, so it
+goes to whichever tile gets ready first. Every other seed waits in its home
+tile's queue. The result names the tile that computed it.
+
+A tile that is granted a start takes one entry from the heads of three queues:
+its own and the queues of its pairs with tile k-1 and tile k+1. It takes the
+entry of the older event first. Within one event it takes its own entry before
+a pair entry, and of two pair entries the one queued first. For example, if
+tile 2 has a seed of event 6 at the head of its own queue and a seed of event 5
+at the head of the queue it shares with tile 3, it takes the seed of event 5
+and reads it at column 11 or 12. Taking the older event first matters because
+event N+2 can only be written once every window of event N has been read.
+Queue order between pair entries comes from a 5-bit stamp compared modulo 32,
+so two pair seeds queued 16 or more pair seeds apart may be taken in the other
+order. That costs time but loses nothing.
+
+Tiles 3 and 4 belong to different weight servers, so both can be granted in the
+same cycle, and both may want the head of their common pair queue. To avoid
+that, tile 4 does not take from that queue in a cycle in which tile 3 requests
+a start and server 0 can grant one. Tile 4 then requests and chooses among its
+own queue and the queue it shares with tile 5 only. Tiles of one server are
+never granted in the same cycle, so no entry is taken twice, and every grant
+finds an entry.
 
 The dispatcher looks at the record at the head of the seed FIFO. Let ``L`` be
 the number of the event that most recently started (its first beat was
@@ -110,8 +127,8 @@ accepted), and let ``e`` be the record's event. The record is handled by the
 first rule that applies:
 
 1. ``e`` is held in a half that is complete: the record leaves the FIFO. A seed
-   in range goes to its tile's queue (and waits while that queue is full, or
-   both queues for a seed that two tiles can compute). A
+   in range goes to its home tile's queue, or a pair seed to its pair's queue,
+   and the record waits while that queue is full. A
    seed out of range is dropped and counted. An empty record does nothing more.
    A seed that arrives after its half was closed breaks the stream rules, and
    it is dropped and counted, because the half may be released at any time.
@@ -137,9 +154,24 @@ While an event streams in, each SRAM is written in 2 of every 9 cycles, so a
 window read during the stream takes about 90 cycles.
 
 The dispatcher starts windows for the four tiles of one weight server at least
-18 cycles apart, so that their weight requests rarely meet. Any ready tile can
-take the next start of its server. With all four tiles busy a tile then starts
-at most once every 72 cycles.
+19 cycles apart, so that their weight requests rarely meet. Any ready tile can
+take the next start of its server, in round-robin order. With all four tiles
+busy a tile then starts at most once every 76 cycles. That is 6 cycles more
+than a window of 70 reads, but only once the event's stream has ended, because
+a window read during the stream takes about 90 cycles.
+
+The gap follows from the weight requests. A tile sends its request a fixed
+time after the last word of its window, so two requests of one server are as
+far apart as the two windows' last words. These can come closer than the
+starts, because each feeder write to a window SRAM holds that window's read
+for a cycle. A start that arrives while the reader is still busy also begins
+only when the current window ends. When an event's stream stops between two
+windows of one server, the earlier window meets writes that the later one
+misses. The request of the later window then catches up by up to 7 cycles.
+The gap is the 12-cycle burst plus these 7 cycles, which gives 19. A trial
+build with 18 cycles counted 2 waiting cycles at server 1 on the workload run.
+The figures are in the run record Throughput of the workload run, section
+Binding at the take.
 
 The 56 seeds per event assume that seeds spread over the tiles at 7 per tile on
 average and at most 9 per tile in one event. A tile can run on into the next
@@ -326,8 +358,9 @@ eid_feeder        input register under the stream pins, one stream word a cycle
                   into one or two window SRAMs (a beat at most every second
                   cycle), half state, discard rules
 eid_seed_fifo     16-entry FIFO behind ``seed_valid`` and ``seed_ready``
-eid_dispatch      the rules above, eight per-tile queues of eight entries,
-                  window starts at least 18 cycles apart per server
+eid_dispatch      the rules above, eight tile queues of eight entries, seven
+                  pair queues of four, window starts at least 19 cycles apart
+                  per server
 eid_window_reader one per tile: reads the 70 window words of a seed and sends
                   them to its tile, owns its SRAM port, the feeder's writes first
 eid_weight_server one per four tiles: round-robin grants, 12-word bursts, APB

@@ -1,9 +1,10 @@
 // Seed dispatcher. The record at the head of the seed FIFO is matched against
-// the two halves and either moves to a tile queue, waits, or is dropped, and
-// its event closes halves as records pass. A seed whose window both tiles of a
-// neighbouring pair hold goes to whichever of the two has less work. Each
-// server's four tiles start windows round-robin, at most one start per server
-// in 18 cycles, and a start may wait in a busy reader.
+// the two halves and either moves to a queue, waits, or is dropped, and its
+// event closes halves as records pass. A seed whose window both tiles of a
+// neighbouring pair hold waits in that pair's queue until one of the two tiles
+// is granted a start and takes it. Each server's four tiles start windows
+// round-robin, at most one start per server in 19 cycles, and a start may wait
+// in a busy reader.
 
 module eid_dispatch (
   input  logic         clk,
@@ -28,7 +29,17 @@ module eid_dispatch (
   output logic [31:0]  cnt_dropped
 );
 
-  localparam logic [4:0] START_GAP = 5'd17;
+  // Queues 0 to 7 belong to the tiles, and queue 7+m to the pair of tiles m-1
+  // and m. A pair queue holds a push stamp beside the 21 bits of an entry.
+  localparam int TILE_DEPTH = 8;
+  localparam int PAIR_DEPTH = 4;
+  localparam int QUEUES = 15;
+  localparam int ENTRY_BITS = 26;
+  localparam int HALF_BIT = 20;
+
+  // A 12-cycle weight burst, and up to 7 cycles by which a window's weight
+  // request can catch up with that of the window started before it
+  localparam int START_GAP = 19;
 
   logic [3:0]  seed_eta;
   logic [6:0]  seed_phi;
@@ -56,28 +67,28 @@ module eid_dispatch (
   logic [2:0]  upper_tile;
   logic        shared;
   logic        from_below;
-  logic        move;
-  logic [2:0]  target;
+  logic [3:0]  target;
   logic        target_full;
-  logic [7:0]  pair_member;
   logic        push;
   logic        drop;
   logic [1:0]  close_now;
-  logic [7:0]  queue_full;
-  logic [3:0]  load [8];
-  logic [7:0][1:0] reader_load;
-  logic [7:0]  start_waiting;
-  logic [7:1]  pair_full;
-  logic [7:1]  move_up;
-  logic [7:1]  move_down;
-  logic [7:0]  queue_nonempty;
-  logic [20:0] queue_head [8];
+  logic [4:0]  stamp;
+  logic        older_half;
+  logic [QUEUES-1:0] queue_full;
+  logic [QUEUES-1:0] queue_nonempty;
+  logic [QUEUES-1:0] queue_pop;
+  logic [20:0] queue_head [QUEUES];
+  logic [5:0]  queue_key [QUEUES];
+  logic [1:0]  queued_half [QUEUES];
   logic [7:0]  ready_seen;
   logic [7:0]  candidate;
   logic [7:0]  grant;
+  logic [7:0]  use_own;
+  logic [7:0]  use_low;
+  logic [7:0]  use_high;
+  logic [20:0] chosen [8];
   logic [1:0]  server_open;
   logic [4:0]  gap_count [2];
-  logic [1:0]  queued_half [8];
   logic [7:0]  start_open;
   logic [7:0]  start_half;
   logic [1:0]  use_next;
@@ -127,27 +138,16 @@ module eid_dispatch (
     end
   end
 
-  // Neighbour choice
+  // Pair seeds
   // Columns 11 and 12 of tile k are columns 3 and 4 of tile k+1 and read the
   // same window words. Such a seed has a phi of 8m+3 or 8m+4, where m (1 to 7)
-  // is the upper tile of the pair.
+  // is the upper tile of the pair, and it goes to queue 7+m.
   assign boundary = seed_phi[6:3];
   assign upper_tile = boundary[2:0];
   assign from_below = (seed_phi[2:0] == 3'd3);
   assign shared = ((seed_phi[2:0] == 3'd3) | (seed_phi[2:0] == 3'd4)) & (boundary >= 4'd1) & (boundary <= 4'd7);
-  assign move = shared & (from_below ? move_up[upper_tile] : move_down[upper_tile]);
-
-  always_comb begin
-    if (move & from_below) begin
-      target = upper_tile;
-    end else if (move) begin
-      target = upper_tile - 3'd1;
-    end else begin
-      target = tile;
-    end
-  end
-
-  assign target_full = shared ? pair_full[upper_tile] : queue_full[tile];
+  assign target = shared ? 4'd7 + 4'(upper_tile) : 4'(tile);
+  assign target_full = queue_full[target];
 
   // Decision
   assign push = head_valid & event_ready & in_range & !target_full;
@@ -183,36 +183,76 @@ module eid_dispatch (
     end
   end
 
-  // Tile queues
-  for (genvar queue = 0; queue < 8; queue++) begin : g_queue
-    logic [7:0][20:0] slot;
-    logic [7:0]  slot_valid;
-    logic [2:0]  write_index;
-    logic [2:0]  read_index;
-    logic [3:0]  occupancy;
+  // Push stamp of pair entries
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stamp <= '0;
+    end else if (push & shared) begin
+      stamp <= stamp + 5'd1;
+    end
+  end
+
+  // Older half
+  // With both halves held, the one held alone before keeps the older event.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      older_half <= 1'b0;
+    end else if (half_held == 2'b01) begin
+      older_half <= 1'b0;
+    end else if (half_held == 2'b10) begin
+      older_half <= 1'b1;
+    end
+  end
+
+  // Queues
+  for (genvar queue = 0; queue < QUEUES; queue++) begin : g_queue
+    localparam int DEPTH = (queue < 8) ? TILE_DEPTH : PAIR_DEPTH;
+    localparam int INDEX_BITS = $clog2(DEPTH);
+    localparam int COUNT_BITS = INDEX_BITS + 1;
+    localparam int WIDTH = (queue < 8) ? 21 : ENTRY_BITS;
+    localparam int KEY_BITS = WIDTH - HALF_BIT;
+
+    logic [DEPTH-1:0][WIDTH-1:0] slot;
+    logic [DEPTH-1:0] slot_valid;
+    logic [INDEX_BITS-1:0] write_index;
+    logic [INDEX_BITS-1:0] read_index;
+    logic [COUNT_BITS-1:0] occupancy;
+    logic        member;
     logic        queue_push;
     logic        slot_load;
     logic [3:0]  queue_column;
+    logic [ENTRY_BITS-1:0] entry;
+    logic [INDEX_BITS-1:0] next_index;
+    logic [KEY_BITS-1:0] key_now;
+    logic [KEY_BITS-1:0] key_after;
+    logic [KEY_BITS-1:0] head_key;
 
-    assign queue_push = push & (target == 3'(queue));
-    assign pair_member[queue] = shared ? ((upper_tile == 3'(queue)) | (upper_tile == 3'(queue + 1))) : (tile == 3'(queue));
-    assign queue_column = 4'(seed_phi - 7'(8 * queue));
+    // A pair entry keeps the lower tile's column, 11 or 12
+    if (queue < 8) begin : g_tile
+      assign member = !shared & (tile == 3'(queue));
+      assign queue_column = 4'(seed_phi - 7'(8 * queue));
+    end else begin : g_pair
+      assign member = shared & (upper_tile == 3'(queue - 7));
+      assign queue_column = from_below ? 4'd11 : 4'd12;
+    end
 
-    // The slot under write_index is free while the queue is not full, so every
+    assign queue_push = push & member;
+    assign entry = {stamp, ready_half, seed_eta, queue_column, seed_eta_bin, seed_event, seed_id};
+
+    // The slot under write_index is free while the queue is not full, so the
     // queue that may take the record loads it there before the rules decide,
-    // and only a push moves write_index. This keeps the rules and the load
-    // comparison out of the enables of the slot registers.
-    assign slot_load = head_valid & pair_member[queue] & !queue_full[queue];
+    // and only a push moves write_index. This keeps the rules out of the
+    // enables of the slot registers.
+    assign slot_load = head_valid & member & !queue_full[queue];
 
     // Full and non-empty come from a count, not through the slot multiplexer
-    assign queue_full[queue] = occupancy[3];
-    assign queue_nonempty[queue] = (occupancy != 4'd0);
-    assign queue_head[queue] = slot[read_index];
-    assign load[queue] = occupancy + 4'(reader_load[queue]);
+    assign queue_full[queue] = occupancy[INDEX_BITS];
+    assign queue_nonempty[queue] = (occupancy != '0);
+    assign queue_head[queue] = slot[read_index][20:0];
 
     always_ff @(posedge clk) begin
       if (slot_load) begin
-        slot[write_index] <= {ready_half, seed_eta, queue_column, seed_eta_bin, seed_event, seed_id};
+        slot[write_index] <= WIDTH'(entry);
       end
     end
 
@@ -223,67 +263,53 @@ module eid_dispatch (
         read_index <= '0;
         occupancy <= '0;
       end else begin
-        occupancy <= occupancy + 4'(queue_push) - 4'(grant[queue]);
+        occupancy <= occupancy + COUNT_BITS'(queue_push) - COUNT_BITS'(queue_pop[queue]);
         if (queue_push) begin
           slot_valid[write_index] <= 1'b1;
-          write_index <= write_index + 3'd1;
+          write_index <= write_index + INDEX_BITS'(1);
         end
-        if (grant[queue]) begin
+        if (queue_pop[queue]) begin
           slot_valid[read_index] <= 1'b0;
-          read_index <= read_index + 3'd1;
+          read_index <= read_index + INDEX_BITS'(1);
         end
+      end
+    end
+
+    // Head key
+    // The half and stamp of the head are kept in their own register, loaded
+    // with those of the next head, so the tiles' choice starts from flops and
+    // not behind the slot multiplexer. A record loaded into the slot that
+    // becomes the head is passed around the slot. The bypass follows
+    // slot_load rather than the push, because without a push that slot stays
+    // empty and its key is not read.
+    assign next_index = read_index + INDEX_BITS'(1);
+    assign key_now = (slot_load & (write_index == read_index)) ? entry[WIDTH-1:HALF_BIT] : slot[read_index][WIDTH-1:HALF_BIT];
+    assign key_after = (slot_load & (write_index == next_index)) ? entry[WIDTH-1:HALF_BIT] : slot[next_index][WIDTH-1:HALF_BIT];
+    assign queue_key[queue] = 6'(head_key);
+
+    always_ff @(posedge clk) begin
+      if (queue_pop[queue]) begin
+        head_key <= key_after;
+      end else begin
+        head_key <= key_now;
       end
     end
 
     // Halves of the entries waiting in this queue
     always_comb begin
       queued_half[queue] = '0;
-      for (int index = 0; index < 8; index++) begin
+      for (int index = 0; index < DEPTH; index++) begin
         if (slot_valid[index]) begin
-          queued_half[queue][slot[index] >> 20] = 1'b1;
+          queued_half[queue][slot[index][HALF_BIT]] = 1'b1;
         end
       end
     end
   end
 
-  // Tile loads
-  // A tile's load counts its queue, a window being read and a start waiting
-  // in the reader. The reader does not show when a waiting start begins, so
-  // we count it until the reader can take a start again or falls idle. The
-  // grant and the start register count too, so the load holds steady while
-  // a start travels to the reader.
-  for (genvar queue = 0; queue < 8; queue++) begin : g_load
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        start_waiting[queue] <= 1'b0;
-      end else if (start[queue] & reader_busy[queue]) begin
-        start_waiting[queue] <= 1'b1;
-      end else if (!reader_busy[queue] | (tile_ready[queue] & !ready_seen[queue])) begin
-        start_waiting[queue] <= 1'b0;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        reader_load[queue] <= '0;
-      end else begin
-        reader_load[queue] <= 2'(reader_busy[queue]) + 2'(start_waiting[queue]) + 2'(start[queue] | grant[queue]);
-      end
-    end
-  end
-
-  // Choice within each pair, from registered state only. A full queue hands
-  // the seed to its neighbour whatever the loads, and equal loads keep it home.
-  for (genvar upper = 1; upper < 8; upper++) begin : g_pair
-    assign pair_full[upper] = queue_full[upper - 1] & queue_full[upper];
-    assign move_up[upper] = !queue_full[upper] & ((load[upper] < load[upper - 1]) | queue_full[upper - 1]);
-    assign move_down[upper] = !queue_full[upper - 1] & ((load[upper - 1] < load[upper]) | queue_full[upper]);
-  end
-
   // Window starts
   // A reader's copy of tile_ready is high only while both the tile and the
   // reader can take a start, and it is registered once more here for the
-  // wire from the far readers. The 18-cycle gap covers the cycles before a
+  // wire from the far readers. The 19-cycle gap covers the cycles before a
   // start shows in these copies.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -292,8 +318,6 @@ module eid_dispatch (
       ready_seen <= tile_ready;
     end
   end
-
-  assign candidate = queue_nonempty & ready_seen;
 
   for (genvar server = 0; server < 2; server++) begin : g_server
     assign server_open[server] = (gap_count[server] == 5'd0);
@@ -310,11 +334,116 @@ module eid_dispatch (
       if (!rst_n) begin
         gap_count[server] <= '0;
       end else if (|grant[4*server +: 4]) begin
-        gap_count[server] <= START_GAP;
+        gap_count[server] <= 5'(START_GAP - 1);
       end else if (!server_open[server]) begin
         gap_count[server] <= gap_count[server] - 5'd1;
       end
     end
+  end
+
+  // Choice of each tile
+  // A tile takes from its own queue (queue k), the pair queue below (7+k)
+  // and the pair queue above (8+k). The entry of the older event goes first,
+  // then the tile's own entry, then the earlier pushed of two pair entries.
+  // The choice reads registered head keys only, so it runs beside the
+  // arbiters.
+  for (genvar tile_index = 0; tile_index < 8; tile_index++) begin : g_choice
+    logic        has_own;
+    logic        has_low;
+    logic        has_high;
+    logic [5:0]  own_key;
+    logic [5:0]  low_key;
+    logic [5:0]  high_key;
+    logic [20:0] own_head;
+    logic [20:0] low_head;
+    logic [20:0] high_head;
+    logic        low_older;
+    logic        high_older;
+    logic [4:0]  stamp_difference;
+    logic        low_first;
+    logic        pick_own;
+    logic        pick_low;
+    logic        pick_high;
+    logic        alone_own;
+    logic        alone_high;
+    logic        low_blocked;
+
+    assign has_own = queue_nonempty[tile_index];
+    assign own_key = queue_key[tile_index];
+    assign own_head = queue_head[tile_index];
+
+    if (tile_index > 0) begin : g_low
+      assign has_low = queue_nonempty[7 + tile_index];
+      assign low_key = queue_key[7 + tile_index];
+      assign low_head = queue_head[7 + tile_index];
+    end else begin : g_no_low
+      assign has_low = 1'b0;
+      assign low_key = '0;
+      assign low_head = '0;
+    end
+
+    if (tile_index < 7) begin : g_high
+      assign has_high = queue_nonempty[8 + tile_index];
+      assign high_key = queue_key[8 + tile_index];
+      assign high_head = queue_head[8 + tile_index];
+    end else begin : g_no_high
+      assign has_high = 1'b0;
+      assign high_key = '0;
+      assign high_head = '0;
+    end
+
+    // Order of the heads
+    // A key holds the half in bit 0 and, in a pair queue, the stamp above it.
+    // Two entries of one half belong to one event. The stamp compare is
+    // modulo 32, so two pair entries pushed 16 or more pair pushes apart can
+    // go in the wrong order, which costs only time.
+    assign low_older = has_low & (low_key[0] != own_key[0]) & (low_key[0] == older_half);
+    assign high_older = has_high & (high_key[0] != own_key[0]) & (high_key[0] == older_half);
+    assign stamp_difference = low_key[5:1] - high_key[5:1];
+    assign low_first = (low_key[0] != high_key[0]) ? (low_key[0] == older_half) : stamp_difference[4];
+
+    assign pick_own = has_own & !low_older & !high_older;
+    assign pick_low = has_low & !pick_own & (!has_high | low_first);
+    assign pick_high = has_high & !pick_own & !pick_low;
+
+    // Tiles 3 and 4 sit on different servers, so both can be granted in one
+    // cycle. Tile 4 leaves pair queue 11 alone while tile 3 requests at an
+    // open server 0. This keeps server 0's grant out of tile 4's choice.
+    if (tile_index == 4) begin : g_server_edge
+      assign low_blocked = candidate[3] & server_open[0];
+    end else begin : g_server_inside
+      assign low_blocked = 1'b0;
+    end
+
+    assign alone_own = has_own & !high_older;
+    assign alone_high = has_high & !alone_own;
+
+    assign use_own[tile_index] = low_blocked ? alone_own : pick_own;
+    assign use_low[tile_index] = !low_blocked & pick_low;
+    assign use_high[tile_index] = low_blocked ? alone_high : pick_high;
+    assign candidate[tile_index] = ready_seen[tile_index] & (has_own | (has_low & !low_blocked) | has_high);
+
+    // Taken from the pair queue below, the seed sits at column 3 or 4
+    always_comb begin
+      if (use_own[tile_index]) begin
+        chosen[tile_index] = own_head;
+      end else if (use_low[tile_index]) begin
+        chosen[tile_index] = {low_head[20:16], 1'b0, low_head[14:0]};
+      end else begin
+        chosen[tile_index] = high_head;
+      end
+    end
+  end
+
+  // Pops
+  // Only tiles 3 and 4 can be granted in one cycle with a queue in common,
+  // and low_blocked keeps them apart.
+  for (genvar queue = 0; queue < 8; queue++) begin : g_tile_pop
+    assign queue_pop[queue] = grant[queue] & use_own[queue];
+  end
+
+  for (genvar upper = 1; upper < 8; upper++) begin : g_pair_pop
+    assign queue_pop[7 + upper] = (grant[upper - 1] & use_high[upper - 1]) | (grant[upper] & use_low[upper]);
   end
 
   always_ff @(posedge clk) begin
@@ -328,7 +457,7 @@ module eid_dispatch (
   // The reader takes start_info only with start, so it loads every cycle
   for (genvar queue = 0; queue < 8; queue++) begin : g_start
     always_ff @(posedge clk) begin
-      start_info[24*queue +: 24] <= {queue_head[queue][20:10], 3'(queue), queue_head[queue][9:0]};
+      start_info[24*queue +: 24] <= {chosen[queue][20:10], 3'(queue), chosen[queue][9:0]};
     end
   end
 
@@ -357,8 +486,10 @@ module eid_dispatch (
     if (push) begin
       use_next[ready_half] = 1'b1;
     end
-    for (int queue = 0; queue < 8; queue++) begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
       use_next = use_next | queued_half[queue];
+    end
+    for (int queue = 0; queue < 8; queue++) begin
       if (start[queue]) begin
         use_next[start_info[24*queue + 23]] = 1'b1;
       end
@@ -381,10 +512,13 @@ module eid_dispatch (
     end
   end
 
-  // A second start reaches a reader only after the first has shown as busy
+  // A second start reaches a reader only after the first has shown as busy,
+  // every grant finds an entry, and no pair entry goes to two tiles
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ((start & start_open) == 8'h00);
+      assert ((grant & ~(use_own | use_low | use_high)) == 8'h00);
+      assert (!(grant[3] & use_high[3] & grant[4] & use_low[4]));
     end
   end
 
