@@ -136,10 +136,68 @@ draw. It has not been built. Taking a tile's own seeds first, whatever their
 event, gave only 43.1, as the shared seeds of the older event then wait behind
 the next event's own seeds.
 
+Binding at the take
+-------------------
+
+A seed at a shared column now waits in a queue of its pair of tiles, four
+entries for each of the seven pairs, and is bound to a tile only when one of
+the two is granted a start. The granted tile takes from the heads of its own
+queue and its two pair queues: the older event first, then its own seed, then
+the pair seed queued first. Window starts of one server are 19 cycles apart
+instead of 18. Tiles 3 and 4 sit on different servers, so tile 4 leaves their
+pair queue to tile 3 in every cycle in which tile 3 requests a start at an open
+server 0.
+
+The figures are from Verilator runs of the top testbench on the RTL of 623bbf2,
+over the committed draw and the twelve others (pool seeds 1 to 12). All nine
+runs pass, and ``signoff run --only design,bench`` passed 14 of 14 and 13 of 13
+items. The workload run printed::
+
+    448 results of stream items 3 to 10 in 5267 cycles
+    FIGURE seeds_per_event 57.2
+    WAIT0 = 0, WAIT1 = 0
+    65 results came from the neighbour of the home tile
+    BENCH PASS
+
+=================================== ======= ===========
+Run                                 Before  After
+=================================== ======= ===========
+``workload`` seeds per event        55.2    57.2
+``random_phi`` seeds per event      48.2    49.5
+13 draws, mean                      55.6    57.4
+``WAIT0`` / ``WAIT1``, every draw   0 / 0   0 / 0
+=================================== ======= ===========
+
+The draws gave 57.2, 57.8, 57.6, 58.1, 58.8, 57.3, 54.6, 58.4, 58.4, 57.7,
+56.6, 57.7 and 56.4, the same as the cycle model on every draw. Pool seed 6
+stays below 56 (53.6 before).
+
+A trial build with an 18-cycle gap gave 57.4 on the workload but failed the
+weight check with ``WAIT0 = 0, WAIT1 = 2``. In the cycle model a window's
+weight request caught up with that of the window started before it by at most
+7 cycles, at gaps of 18 and 19, over the thirteen draws and the random-phi run.
+So the gap is the 12-cycle burst plus 7.
+
+The first build let tile 3 take the seed when both tiles were granted in one
+cycle, and tile 4 then fell back to its other queues or lost its grant. It gave
+the same figures, but it put server 0's arbiter in front of tile 4's choice. The
+present rule costs nothing measurable (pool seed 4 went from 58.6 to 58.8) and
+held tile 4 off the pair queue in 5 cycles of the workload run.
+
+The tiles' choice reads a registered key of each queue head (its half and
+stamp), not the slot multiplexer. A stand-alone synthesis of ``eid_dispatch``
+(Yosys with ABC buffering and sizing, ASAP7 LVT at SS, no wires, ideal clock
+at 891 ps) left 356 ps of slack, against 313 ps for 6e685b8. The worst path in
+both is the existing loop from a queue count through the arbiter back to the
+counts. The dispatcher grew from 8,513 to 12,502 cells in that run, with 781
+more flops. These are estimates. The top has not been synthesized, placed or timed
+with the change, and coverage and mutants were not run. In the model, tile
+queues of six entries gave the same figures, which would save about 340 flops.
+
 Result
 ------
 
-The workload gives 55.2 seeds per event with no weight waits, 0.8 short of the
-requirement, after four attempts. It stays open in ``signoff/pending``.
-Figures of the first three attempts are from Verilator runs of the top
-testbench at commit 1278f85.
+Binding at the take brings the workload to 57.2 seeds per event with no weight
+waits, against the requirement of 56. The thirteen draws average 57.4, and the
+lowest gives 54.6. Figures of the first three attempts are from Verilator runs
+of the top testbench at commit 1278f85, and those of the fifth at 623bbf2.
