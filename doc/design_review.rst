@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed twice before design work, by reviewers who had no part in
 it and were given only the requirements and the plan. They worked concrete
-cases through it by hand and ran nothing. Each row below is a fault that held
+cases through it by hand and ran nothing. The second review also came before
+any RTL was written. Its fixes (rows 11 to 15) are already in the specification
+as first committed (commit 0c38576), and the RTL was first committed after it
+(commit d157da7). Each row below is a fault that held
 for the plan, with the fix that the specification now carries and the test or
 run that covers it. Test names are runs of the testbenches (``eid_top_tb`` and
 ``eid_tile_tb`` with ``+test=NAME``) or project scripts.
@@ -15,7 +18,7 @@ First review
    :header-rows: 1
    :widths: 3 8 30 30 29
 
-   * - #
+   * - No.
      - Severity
      - Failing case
      - Fix
@@ -38,8 +41,8 @@ First review
    * - 4
      - High
      - One window SRAM port per tile gives under eight windows per event, so seeds at random phi reach only about 49 per event.
-     - No fix within single-port 256x128 SRAMs. The specification states that the 56        ( assume 7 seeds per tile on average and at most 9 in one event; per-tile queues keep one busy tile from blocking the others
-     - ``eid_top_tb`` runs ``workload`` ``FIGURE seeds_per_event``) and ``random_phi``
+     - No fix within single-port 256x128 SRAMs. The specification states that the 56 seeds per event assume 7 seeds per tile on average and at most 9 in one event; per-tile queues keep one busy tile from blocking the others
+     - ``eid_top_tb`` runs ``workload`` (``FIGURE seeds_per_event``) and ``random_phi``
    * - 5
      - High
      - The link bus took the synchronous reset, so beats were dropped during a ``rst_n`` pulse and the 10-cycle latency failed after it.
@@ -78,7 +81,7 @@ Second review
    :header-rows: 1
    :widths: 3 8 30 30 29
 
-   * - #
+   * - No.
      - Severity
      - Failing case
      - Fix
@@ -86,8 +89,8 @@ Second review
    * - 11
      - High
      - A seed that reached the FIFO head before its event's first beat was dropped, and with ``last`` its half never closed, so the stream stopped two events later.
-     - A seed waits while its event has not        ` started (modulo-16 order against the last started event); it is dropped only if its event was discarded or is older
-     - `eid_top_tb`` run ``stream_rules`` (seeds sent ahead of their event)
+     - A seed waits while its event has not started (modulo-16 order against the last started event); it is dropped only if its event was discarded or is older
+     - ``eid_top_tb`` run ``stream_rules`` (seeds sent ahead of their event)
    * - 12
      - High
      - An out-of-range seed carrying ``last`` was dropped without closing its half, which then blocked the stream until ``rst_n``.
@@ -120,7 +123,7 @@ through the specification.
    :header-rows: 1
    :widths: 3 8 30 30 29
 
-   * - #
+   * - No.
      - Severity
      - Failing case
      - Fix
