@@ -6,10 +6,10 @@ it and were given only the requirements and the plan. They worked concrete
 cases through it by hand and ran nothing. The second review also came before
 any RTL was written. Its fixes (rows 11 to 15) are already in the specification
 as first committed (commit 0c38576), and the RTL was first committed after it
-(commit d157da7). Each row below is a fault that held
-for the plan, with the fix that the specification now carries and the test or
-run that covers it. Test names are runs of the testbenches (``eid_top_tb`` and
-``eid_tile_tb`` with ``+test=NAME``) or project scripts.
+(commit d157da7). Each row below is a fault that held for the plan, with the
+fix that the specification now carries and the test or run that covers it.
+Test names are runs of the testbenches (``eid_top_tb`` and ``eid_tile_tb``
+with ``+test=NAME``) or project scripts.
 
 First review
 ------------
