@@ -204,6 +204,33 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 verdict [expr {[llength $broken] == 0}] scan_chains "$chain_count chains of $chain_lengths scan flops (a tile counts as one); broken: $broken"
 
+# Chain balance
+# Chains 0 to 7 of the top each pass through one tile, whose four chains the
+# tile's own scan report lists. The longest sets the shift time, so the eight
+# may differ by at most 5% of it.
+if {$level eq "eid_top"} {
+    set tile_report build/eid_tile/reports/scan_chains.txt
+    if {[info exists ::env(TILE_SCAN_REPORT)]} {
+        set tile_report $::env(TILE_SCAN_REPORT)
+    }
+    set tile_flops 0
+    if {[file readable $tile_report]} {
+        set file [open $tile_report]
+        foreach line [split [read $file] \n] {
+            if {[regexp {^\d+ \d+ } $line]} {
+                incr tile_flops
+            }
+        }
+        close $file
+    }
+    set lengths [lmap length [lrange $chain_lengths 0 7] {expr {$length - 1 + $tile_flops}}]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    verdict [expr {$tile_flops > 0 && $longest - $shortest <= 0.05 * $longest}] scan_balance \
+        [format "chains 0 to 7 hold %d to %d flops with %d in each tile, %.1f%% apart (at most 5%%)" \
+            $shortest $longest $tile_flops [expr {$longest > 0 ? 100.0 * ($longest - $shortest) / $longest : 100.0}]]
+}
+
 # Ports
 set misplaced {}
 set wrong_layer {}

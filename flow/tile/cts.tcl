@@ -67,8 +67,42 @@ foreach leaf [dict keys $edge_leaves] {
 puts "Moved [dict size $edge_leaves] leaf buffers of the edge stages one level up"
 detailed_placement
 
+# Gated and shallow branches
+# The builder balances neither the gated subtrees against the free registers'
+# tree nor the three- and four-level paths within that tree, which left 60 ps
+# between the earliest and latest registers. Delay buffers ahead of the clock
+# gates, and then ahead of the leaves, bring each group up towards the 86th
+# percentile of the arrivals. The latest registers keep their clock, so the
+# insertion delay stays where it was. The edge leaves keep their 20 ps lead.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set delay_step 18.0
+set times [register_arrivals]
+set values [lsort -real [dict values $times]]
+set target [lindex $values [expr {int(0.86 * [llength $values])}]]
+foreach kind {gate leaf leaf} {
+    set inserted 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$kind eq "gate" ? ![string match ICG* $master] : ![is_leaf $inst]} continue
+        set arrivals [registers_below $inst $times]
+        if {![llength $arrivals]} continue
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set goal [expr {[dict exists $edge_leaves $inst] ? $target - 20.0 : $target}]
+        set count [expr {int(floor(($goal - $mean) / $delay_step + 0.4))}]
+        for {set index 0} {$index < $count} {incr index} {
+            delay_ahead $inst
+            incr inserted
+        }
+    }
+    puts [format "Added %d delay buffers ahead of the %s cells, towards %.1f ps" $inserted $kind $target]
+    estimate_parasitics -placement
+    set times [register_arrivals]
+}
+detailed_placement
+
 # Port budgets now count from the tree's mean arrival, so the constraints are
-# read again with the tree built and its wires estimated.
+# read again with the tree complete and its wires estimated.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)

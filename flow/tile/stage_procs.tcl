@@ -97,3 +97,76 @@ proc mend_hold {} {
     }
     puts "Mended hold at $mended of [llength $missing] pins under the margin"
 }
+
+# Clock arrival at SS of every register, by instance name
+proc register_arrivals {} {
+    set times [dict create]
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+        dict set times [get_full_name [get_cells -of_objects $pin]] [sta::time_sta_ui [dict get $corners slow]]
+    }
+    return $times
+}
+
+# A clock buffer that drives a register
+proc is_leaf {inst} {
+    global clock_buffers
+    if {[[$inst getMaster] getName] ni $clock_buffers} {
+        return 0
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Arrivals of the registers below a clock buffer or clock gate
+proc registers_below {inst times} {
+    set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[string match ICG* $master] || [string match BUF* $master]} {
+            lappend arrivals {*}[registers_below $load $times]
+        } else {
+            set name [string map {\\ {}} [$load getName]]
+            if {[dict exists $times $name]} {
+                lappend arrivals [dict get $times $name]
+            }
+        }
+    }
+    return $arrivals
+}
+
+# One clock buffer ahead of a clock buffer's or clock gate's input
+proc delay_ahead {inst} {
+    set block [ord::get_db_block]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set net [$input getNet]
+    set number 1
+    while {[$block findInst clock_delay_$number] ne "NULL"} {
+        incr number
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clock_delay_$number]
+    set output [odb::dbNet_create $block clock_delay_${number}_net]
+    $output setSigType CLOCK
+    $input disconnect
+    $input connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}

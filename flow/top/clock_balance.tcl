@@ -160,10 +160,10 @@ proc branch_tiles {branch} {
     if {$branch eq "stream"} {
         return {0 1 2 3 4 5 6 7}
     }
-    if {[regexp {^shared(\d)$} $branch -> index]} {
+    if {[regexp {^shared(\d)(_\d)?$} $branch -> index]} {
         return [list [expr {2 * $index}] [expr {2 * $index + 1}]]
     }
-    if {[regexp {^server(\d)$} $branch -> index]} {
+    if {[regexp {^server(\d)(_\d)?$} $branch -> index]} {
         return [list [expr {4 * $index}] [expr {4 * $index + 1}] [expr {4 * $index + 2}] [expr {4 * $index + 3}]]
     }
     if {$branch eq "west"} {
@@ -218,7 +218,11 @@ proc bypass {inst} {
 # is within half a buffer of its tiles' registers (less the lead of the
 # registers that take input ports). The head's own driver always stays.
 proc shift_branches {} {
-    global delay_buffer port_clock_lead
+    return [move_branches [branch_moves 20.0]]
+}
+
+proc branch_moves {step} {
+    global port_clock_lead
     set block [ord::get_db_block]
     set tiles [tile_instances]
     set insertion [tile_insertion slow]
@@ -228,7 +232,7 @@ proc shift_branches {} {
     }
     set heads {}
     foreach net [$block getNets] {
-        if {[regexp {^clock_(shared\d|stream|server\d|tile\d|west|east)$} [$net getName] -> branch]} {
+        if {[regexp {^clock_(shared\d(?:_\d)?|stream|server\d(?:_\d)?|tile\d|west|east)$} [$net getName] -> branch]} {
             lappend heads $branch $net
         }
     }
@@ -245,8 +249,8 @@ proc shift_branches {} {
         }
         set times [lmap name [branch_registers $net] {dict get $arrival $name}]
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        set count [expr {int(round(($target - $mean) / 20.0))}]
-        if {abs($target - $mean) < 14.0} {
+        set count [expr {int(round(($target - $mean) / $step))}]
+        if {abs($target - $mean) < 0.7 * $step} {
             set count 0
         }
         puts [format "Branch %-8s target %.1f ps, registers at %.1f ps on average, %+d buffers" $branch $target $mean $count]
@@ -254,6 +258,12 @@ proc shift_branches {} {
             lappend moves $branch $count
         }
     }
+    return $moves
+}
+
+proc move_branches {moves} {
+    global delay_buffer
+    set block [ord::get_db_block]
 
     set moved 0
     foreach {branch count} $moves {

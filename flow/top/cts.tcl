@@ -136,6 +136,7 @@ foreach branch $branches {
     set registers($branch) {}
     set gates($branch) {}
     set srams($branch) {}
+    set latches($branch) {}
 }
 set clock_port_net [[$block findBTerm clk] getNet]
 set sinks [$clock_port_net getITerms]
@@ -162,15 +163,50 @@ foreach iterm $sinks {
                 set branch shared[nearest_pair [lindex [centre [$inst getBBox]] 0]]
             }
         }
+        set x [lindex [centre [$inst getBBox]] 0]
+        if {[regexp {^tile(\d)$} $branch -> own] && abs($x - $pin_x($own)) > 100.0} {
+            set branch shared[nearest_pair $x]
+        }
+        if {[string match DLL* $master]} {
+            lappend latches($branch) $iterm
+            continue
+        }
         lappend registers($branch) $iterm
     }
 }
+# Wide branches
+# The shared logic and the weight servers spread over up to 210 um of the
+# strip, and one tree from a head at the branch's node then reached its far
+# registers up to 110 ps after its near ones. Such a branch is cut by x into
+# parts of equal count at most 100 um wide, each with a delay line and a tree
+# of its own. The first part keeps the clock gates, SRAMs and latches.
+foreach branch [lsearch -all -inline -regexp $branches {^(shared|server)\d$}] {
+    set keyed [lmap iterm $registers($branch) {list [lindex [$iterm getAvgXY] 1] $iterm}]
+    if {[llength $keyed] < 2} continue
+    set keyed [lsort -integer -index 0 $keyed]
+    set width [expr {double([lindex $keyed end 0] - [lindex $keyed 0 0]) / $dbu}]
+    set parts [expr {int(ceil($width / 100.0))}]
+    if {$parts < 2} continue
+    set total [llength $keyed]
+    for {set part 0} {$part < $parts} {incr part} {
+        set name [expr {$part == 0 ? $branch : "${branch}_$part"}]
+        set registers($name) [lmap entry [lrange $keyed [expr {$part * $total / $parts}] [expr {($part + 1) * $total / $parts - 1}]] {lindex $entry 1}]
+        if {$part > 0} {
+            set gates($name) {}
+            set srams($name) {}
+            set latches($name) {}
+            lappend branches $name
+        }
+    }
+    puts [format "Branch %s spreads over %.0f um, cut into %d parts" $branch $width $parts]
+}
+
 set used {}
 foreach branch $branches {
     if {![llength $registers($branch)]} continue
     lappend used $branch
-    puts [format "Branch %-8s %5d registers, %d clock gates, %d SRAMs" $branch \
-        [llength $registers($branch)] [llength $gates($branch)] [llength $srams($branch)]]
+    puts [format "Branch %-8s %5d registers, %d clock gates, %d SRAMs, %d latches" $branch \
+        [llength $registers($branch)] [llength $gates($branch)] [llength $srams($branch)] [llength $latches($branch)]]
 }
 set branches $used
 foreach iterm $sinks {
@@ -404,6 +440,9 @@ foreach branch $branches {
     foreach iterm [concat $gates($branch) $srams($branch)] {
         lappend taps($branch) [list $iterm [expr {$count - 1}]]
     }
+    foreach iterm $latches($branch) {
+        lappend taps($branch) [list $iterm [expr {max(1, $count - 2)}]]
+    }
     build_line $branch $count
 }
 puts [format "Tile latency from its view: %.1f ps at SS" $insertion]
@@ -490,7 +529,7 @@ foreach inst [$block getInsts] {
         error "[$inst getName] copies no cell of this design"
     }
     set head_net [[$source findITerm Y] getNet]
-    if {![regexp {^clock_[a-z]+\d?$} [$head_net getName]]} continue
+    if {![regexp {^clock_[a-z]+\d?(_\d)?$} [$head_net getName]]} continue
     set input [$inst findITerm A]
     if {[$input getNet] ne "NULL"} {
         $input disconnect
@@ -498,6 +537,58 @@ foreach inst [$block getInsts] {
     $input connect $head_net
     puts "Fed [$inst getName] from [$head_net getName]"
 }
+
+# Spread tree buffers
+# The builder's tree above the leaf buffers once left a buffer of weight
+# server 1's branch 110 um from its farthest leaves, which came 140 ps late
+# at SS. A tree buffer whose loads spread over more than 60 um (width plus
+# height) is split: its loads are halved along the longer side, and the far
+# half gets a copy of the buffer at its centre, fed from the same net.
+set split 1
+set copies 0
+while {$split} {
+    set split 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ni $clock_buffers} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        set loads [lsearch -all -inline -not [$output getITerms] [$inst findITerm Y]]
+        lassign [pin_spread $loads] width height
+        if {$width + $height <= 60 * $dbu || [llength $loads] < 2} continue
+        set index [expr {$width >= $height ? 1 : 2}]
+        set keyed [lmap iterm $loads {list [lindex [$iterm getAvgXY] $index] $iterm}]
+        set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+        set middle [expr {[llength $sorted] / 2}]
+        set halves [list [lrange $sorted 0 $middle-1] [lrange $sorted $middle end]]
+        set own [lindex [centre [$inst getBBox]] [expr {$index - 1}]]
+        set offsets {}
+        foreach half $halves {
+            set sum 0.0
+            foreach iterm $half {
+                set sum [expr {$sum + [lindex [$iterm getAvgXY] $index] / double($dbu)}]
+            }
+            lappend offsets [expr {abs($sum / [llength $half] - $own)}]
+        }
+        set far [lindex $halves [expr {[lindex $offsets 1] > [lindex $offsets 0] ? 1 : 0}]]
+        set name [free_name [$inst getName]_split]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        set x 0.0
+        set y 0.0
+        foreach iterm $far {
+            lassign [$iterm getAvgXY] found load_x load_y
+            set x [expr {$x + $load_x / double($dbu) / [llength $far]}]
+            set y [expr {$y + $load_y / double($dbu) / [llength $far]}]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        add_buffer $name [[$inst getMaster] getName] [[$inst findITerm A] getNet] $net $x $y
+        incr copies
+        set split 1
+    }
+}
+puts "Split $copies spread tree buffers"
+
 detailed_placement
 map_rows
 
@@ -518,7 +609,7 @@ foreach branch $branches {
 
 proc balance {rounds} {
     global branches registers gated group_of branch_tiles tile insertion port_clock_lead chain node_net taps \
-        tap_driver sram_clock_lead
+        tap_driver sram_clock_lead branch_target line_start_time line_end_time line_step tap_time tap_wire
     for {set round 1} {$round <= $rounds} {incr round} {
 
         estimate_parasitics -placement
@@ -535,8 +626,8 @@ proc balance {rounds} {
             }
         }
 
-        set settled 1
-        puts "Round $round: branch, line length, target, registers' mean, error, earliest, latest (ps at SS)"
+        # Every target and tap is measured before any line is built again,
+        # because a rebuilt line leaves its node's net without parasitics.
         foreach branch $branches {
             set target 0.0
             foreach index $branch_tiles($branch) {
@@ -546,16 +637,37 @@ proc balance {rounds} {
             if {$branch in {west stream}} {
                 set target [expr {$target - $port_clock_lead}]
             }
+            set branch_target($branch) $target
+            set count [llength $chain($branch)]
+            set line_start_time($branch) [pin_arrival [[$node_net($branch) getFirstOutput] getInst] Y]
+            set line_end_time($branch) [pin_arrival [lindex $chain($branch) end] Y]
+            set line_step($branch) 20.0
+            if {$count > 1} {
+                set line_step($branch) [expr {min(40.0, max(8.0, ([pin_arrival [lindex $chain($branch) end-1] Y] - $line_start_time($branch)) / ($count - 1)))}]
+            }
+            foreach tap $taps($branch) {
+                lassign $tap iterm position
+                set inst [$iterm getInst]
+                set tap_time([$inst getName]) [pin_arrival $inst [[$iterm getMTerm] getName]]
+                if {[string match DLL* [[$inst getMaster] getName]]} {
+                    set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin [$inst getName]/CLK] vertices] 0] fall 1]
+                    set tap_time([$inst getName]) [sta::time_sta_ui [dict get $arrivals clk slow]]
+                }
+                set tap_wire([$inst getName]) [expr {$tap_time([$inst getName]) - [pin_arrival [dict get $tap_driver [$inst getName]] Y]}]
+            }
+        }
+
+        set settled 1
+        puts "Round $round: branch, line length, target, registers' mean, error, earliest, latest (ps at SS)"
+        foreach branch $branches {
+            set target $branch_target($branch)
 
             # The line's buffers take a step each, and its last one drives the
             # branch's tree, which takes the rest.
             set count [llength $chain($branch)]
-            set start [pin_arrival [[$node_net($branch) getFirstOutput] getInst] Y]
-            set end [pin_arrival [lindex $chain($branch) end] Y]
-            set step 20.0
-            if {$count > 1} {
-                set step [expr {min(40.0, max(8.0, ([pin_arrival [lindex $chain($branch) end-1] Y] - $start) / ($count - 1)))}]
-            }
+            set start $line_start_time($branch)
+            set end $line_end_time($branch)
+            set step $line_step($branch)
             set head_delay [expr {$end - $start - ($count - 1) * $step}]
             set values [lsort -real [dict get $branch_arrivals $branch]]
             set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -572,15 +684,17 @@ proc balance {rounds} {
             foreach tap $taps($branch) {
                 lassign $tap iterm position
                 set inst [$iterm getInst]
-                set pin_time [pin_arrival $inst [[$iterm getMTerm] getName]]
-                if {[string match ICG* [[$inst getMaster] getName]]} {
+                set pin_time $tap_time([$inst getName])
+                if {[string match DLL* [[$inst getMaster] getName]]} {
+                    set wanted $target
+                } elseif {[string match ICG* [[$inst getMaster] getName]]} {
                     set values [dict get $gated_arrivals [$inst getName]]
                     set behind [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $pin_time}]
                     set wanted [expr {$target - $behind}]
                 } else {
                     set wanted [expr {$target - $sram_clock_lead}]
                 }
-                set wire [expr {$pin_time - [pin_arrival [dict get $tap_driver [$inst getName]] Y]}]
+                set wire $tap_wire([$inst getName])
                 set at_tap [expr {$wanted - $wire}]
                 if {$at_tap < $new_end - $step / 2} {
                     set new_position [expr {max(1, min($new_count - 1, int(round(($at_tap - $start) / $step))))}]

@@ -107,15 +107,18 @@ dict for {index entry} $tile_lags {
     }
 }
 
+# Branches on the extracted wires
+set moves [branch_moves $lag_delay]
+
 # Nothing to mend
 # Setup, hold, slew and load are judged with no margin, as sign-off judges
 # them.
-set misses [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [dict size $slow_loads] $tile_lag_changes]
+set misses [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [dict size $slow_loads] $tile_lag_changes [expr {[llength $moves] / 2}]]
 foreach corner $corners {
     lappend misses [expr {[worst_slack -min -corner $corner] < 0}]
 }
 lappend misses [expr {[worst_slack -max -corner slow] < 0}]
-puts "ECO misses (slew, load, clock drivers, tile lags, hold by corner, setup): $misses"
+puts "ECO misses (slew, load, clock drivers, tile lags, branches, hold by corner, setup): $misses"
 if {[tcl::mathop::+ {*}$misses] == 0} {
     write_db $build/$::env(STAGE_OUT).odb
     exit
@@ -300,6 +303,8 @@ dict for {index entry} $tile_lags {
         $input connect $net
     }
 }
+
+puts "Branches moved: [move_branches $moves]"
 
 # Repair
 # The margins cover the routes of the new nets, which the repairs see only

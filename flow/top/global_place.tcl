@@ -3,16 +3,45 @@
 source $::env(FLOW_DIR)/common.tcl
 load_stage 2_5_scan
 
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
 global_placement -density 0.60 -timing_driven -routability_driven
+
+# Strip bounds
+# Timing-driven placement once pulled a window reader's registers 235 um
+# west, under another tile, towards the dispatcher, and those registers then
+# missed their tile's clock branch. Every cell of a tile's strip is brought
+# back within its tile's span, channels halved, and legalized later. The
+# placer's own regions were tried first, but with them the shared logic
+# did not converge.
+set tile_master [[ord::get_db] findMaster eid_tile]
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $tile_master && [regexp {g_tile\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+        set span_low($index) [expr {[[$inst getBBox] xMin] - 4 * $dbu}]
+        set span_high($index) [expr {[[$inst getBBox] xMax] + 4 * $dbu}]
+    }
+}
+set moved 0
+set farthest 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![regexp {^g_strip\\?\[(\d+)\\?\]} [$inst getName] -> index]} continue
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set inside [expr {min(max($x, $span_low($index)), $span_high($index) - $width)}]
+    if {$inside != $x} {
+        set farthest [expr {max($farthest, abs($inside - $x))}]
+        $inst setLocation $inside $y
+        incr moved
+    }
+}
+puts [format "Moved %d strip cells into their tiles' spans, the farthest by %.1f um" $moved [expr {double($farthest) / $dbu}]]
 
 # Constants
 # Synthesis gives a tie cell many loads across the strip, and its wire then
 # breaks the slew limit, so each load takes a tie of its own beside it.
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
-
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Clock domain of a flop, traced back through clock gates to a port
 proc clock_port {inst} {
@@ -35,34 +64,32 @@ proc clock_port {inst} {
 }
 
 # Scan segments
-# Chain k (0 to 7) is the top's own clk flops nearest tile k, then a lockup
-# latch, then tile k's four chains, which the RTL already joins. Chain 8 holds
-# the pclk flops. A segment runs in bands from south to north.
-set tile_master [[ord::get_db] findMaster eid_tile]
+# Chain k (0 to 7) is a stripe of the top's own clk flops, then a lockup
+# latch, then tile k's four chains, which the RTL already joins. The stripes
+# hold equal counts from west to east, so that the eight chains come out
+# within a few flops of each other and stripe k lies under tile k. Chain 8
+# holds the pclk flops. A segment runs in bands from south to north.
 foreach inst [$block getInsts] {
     if {[$inst getMaster] eq $tile_master && [regexp {g_tile\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
         set tile($index) $inst
-        set tile_centre($index) [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
     }
 }
 
-for {set chain 0} {$chain <= 8} {incr chain} {
-    set segment($chain) {}
-}
+set segment(8) {}
+set compute {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
     if {[clock_port $inst] eq "pclk"} {
-        set chain 8
+        lappend segment(8) [list $inst $x $y]
     } else {
-        set chain 0
-        for {set index 1} {$index < 8} {incr index} {
-            if {abs($x - $tile_centre($index)) < abs($x - $tile_centre($chain))} {
-                set chain $index
-            }
-        }
+        lappend compute [list $inst $x $y]
     }
-    lappend segment($chain) [list $inst $x $y]
+}
+set compute [lsort -integer -index 1 $compute]
+set total [llength $compute]
+for {set chain 0} {$chain < 8} {incr chain} {
+    set segment($chain) [lrange $compute [expr {$chain * $total / 8}] [expr {($chain + 1) * $total / 8 - 1}]]
 }
 
 set band [expr {4 * 270}]
@@ -117,6 +144,27 @@ proc keep_synchronizers_together {flops} {
     return $ordered
 }
 
+# A synchronizer's second stage goes to the stripe of its first stage
+set stripe_of {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    foreach member $segment($chain) {
+        dict set stripe_of [[lindex $member 0] getName] [list $chain $member]
+    }
+}
+set moved 0
+dict for {name entry} $stripe_of {
+    if {![regexp {^(.*/)meta((?:\[\d+\])?)\$} $name -> prefix bit]} continue
+    set chain [lindex $entry 0]
+    dict for {partner partner_entry} $stripe_of {
+        lassign $partner_entry other member
+        if {$other == $chain || [string first "${prefix}q${bit}\$" $partner] != 0} continue
+        set segment($other) [lsearch -all -inline -not -exact $segment($other) $member]
+        lappend segment($chain) $member
+        incr moved
+    }
+}
+puts "Moved $moved synchronizer stages to the stripe of their first stage"
+
 set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
 for {set chain 0} {$chain <= 8} {incr chain} {
     set flops [keep_synchronizers_together [serpentine $segment($chain) $band]]
@@ -140,7 +188,7 @@ for {set chain 0} {$chain <= 8} {incr chain} {
     if {[llength $flops]} {
         set last [lindex $flops end]
         set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
-        [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+        [$latch findITerm CLK] connect [[$block findBTerm clk] getNet]
         [$latch findITerm D] connect $previous
         set latch_output [odb::dbNet_create $block "scan_lockup_${chain}_q"]
         [$latch findITerm Q] connect $latch_output

@@ -16,7 +16,7 @@ set port_buffer BUFx4_ASAP7_75t_L
 
 # An SRAM's pins need 50 ps of hold, so its clock comes this much ahead of
 # the registers that drive it (ps, at SS).
-set sram_clock_lead 60
+set sram_clock_lead 50
 
 # The registers that take an input port come this much ahead of the tiles'
 # registers, so that the input's hold, counted from the mean arrival, is met
