@@ -3,78 +3,395 @@ Cribyn-EID integration notes
 
 The chip places one Cribyn-EID block per calorimeter quadrant, four in all.
 Each block is a hard macro, ``eid_top``, 600.064 by 237.6 um, with eight
-copies of the tile ``eid_tile`` inside it. These notes say what the block
-delivers to chip integration and what the chip must give it in return. Port
-functions, registers and reset behaviour are in the interface description,
-and the floorplan and clocking in the specification.
+copies of the tile ``eid_tile`` in a row along its north edge and ten SRAMs
+in a strip along its south edge. These notes say what the block delivers to
+chip integration and what the chip must give it in return. Port functions
+and registers are in the interface description, and the floorplan and
+clocking in the specification.
+
+The views and figures below come from one ``make signoff`` run from a clean
+clone of commit b10428e (run record Both levels from a clean clone, section
+One make signoff, commit b10428e), unless a figure says otherwise. Its
+layouts carry the RTL of commit 20ffe56. The dispatcher has changed since
+(commit 623bbf2), so the next hand-off will carry a different top netlist
+and layout behind the same ports and pin scripts. The block is not signed
+off. In that run the top ended SIGNOFF OPEN with throughput the one open
+item, and the project's clock report missed skew and insertion delay
+(section Clocks).
 
 Hand-off views
 --------------
 
-``make handoff`` gathers each level's views in ``build/handoff/eid_top`` and
-``build/handoff/eid_tile``, taken from the final layout of the last build.
+``make handoff`` writes ``build/handoff/eid_top`` and
+``build/handoff/eid_tile``. The top's GDS already holds the tile's layout,
+but the top's netlist and SPEF stop at the tile instances, whose own netlist
+and SPEF are in the tile's folder. The folders of the b10428e run were
+written by ``make handoff`` at commit 20976ac from that run's results,
+without rebuilding any stage. Commit 20976ac adds the hand-off target and
+its scripts to b10428e and changes no stage of the build, and the hand-off
+scripts have not changed since.
 
-======================== ======================================================
-File                     Contents
-======================== ======================================================
-``LEVEL.gds``            layout, with the kit's cells as references; the top
-                         holds the tile's own GDS and leaves the SRAMs as
-                         empty cells
-``LEVEL.lef``            abstract, every layer that the level uses blocked
-                         over the whole outline except at its pins
-``LEVEL_slow.lib``       timing model at SS, 0.63 V, 100 C
-``LEVEL_fast.lib``       timing model at FF
-``LEVEL_typical.lib``    timing model at TT
-``LEVEL.v``              netlist, without tap and filler cells
-``LEVEL.spef``           extracted parasitics of the level's own nets
-``LEVEL_func.sdc``       constraints of mode ``func``, as sign-off reads them
-``LEVEL_shift.sdc``      constraints of mode ``shift``
-``LEVEL_pins.csv``       pin order, edge by edge
-======================== ======================================================
+========================= ================================================= ==================
+File                      Contents                                          Made by
+========================= ================================================= ==================
+``eid_top.gds``           layout, with the kit's cell layouts and the       ``make signoff``,
+                          tile's GDS merged in. Each SRAM is an empty cell  b10428e
+                          ``fakeram_256x128``, because the kit has no
+                          layout for it.
+``eid_top.lef``           abstract, with M1 to M9 obstructed from the       ``make handoff``,
+                          south edge up to y = 236.543 um, 1.057 um short   20976ac
+                          of the north edge
+``eid_top_slow.lib``      timing model at SS, 0.63 V, 100 C                 ``make handoff``,
+                                                                            20976ac
+``eid_top_fast.lib``      timing model at FF, 0.77 V, 0 C                   ``make handoff``,
+                                                                            20976ac
+``eid_top_typical.lib``   timing model at TT, 0.70 V, 25 C                  ``make handoff``,
+                                                                            20976ac
+``eid_top.v``             flat netlist of the top's own cells, with the     ``make signoff``,
+                          eight tiles and ten SRAMs as instances, without   b10428e
+                          tap and filler cells
+``eid_top.spef``          extracted parasitics of the top's own nets, one   ``make signoff``,
+                          RC corner (the kit's extraction rules)            b10428e
+``eid_top_func.sdc``      constraints of mode ``func``, as sign-off reads   ``make handoff``,
+                          them                                              20976ac
+``eid_top_shift.sdc``     constraints of mode ``shift``                     ``make handoff``,
+                                                                            20976ac
+``eid_top_pins.csv``      pin order, edge by edge                           ``make handoff``,
+                                                                            20976ac
+========================= ================================================= ==================
 
-Each timing model is written in a session of its own corner, from the
-extracted layout with a propagated clock, so the clock's insertion delay is
-inside every arc. The port drivers of the block's constraints are left out of
-the models, and the chip's own drivers take their place. The SRAM has only a
-typical view, so every SRAM arc in the models rests on it and is an estimate.
+The tile's folder holds the same set under the name ``eid_tile``. Its GDS,
+netlist, SPEF and LEF come from the ``make signoff`` run of b10428e. Its
+three Liberty files were written by that run too, then deleted by ``make``
+as intermediate files, and written again with ``make views-tile`` on the
+same results, byte-identical.
 
-The pin order lists the west and east pins from south to north, and the
-south pins from west to east. The north edge has no pins. On the top, the
-west edge carries 317 pins on M4 and M6, the east edge 257 on M4 and M6, and
-the south edge 368 on M5.
+Each timing model is written in a session of its own corner, from the final
+layout and its extracted parasitics with a propagated clock, so the block's
+clock insertion delay is inside every arc. The port drivers of the block's
+constraints are left out of the models, and the chip's own drivers take
+their place. The SDC files are the block's constraints after they have been
+read on the final layout, so the reference register of every port budget
+(section Port budgets) is written out by name.
 
-Placement and power
--------------------
+The SRAM has only a typical timing view. It is used at every corner, with
+a derate of 10% instead of 5% in the block's constraints, so every timing
+figure that involves an SRAM is an estimate. The same holds for the SRAM's
+power and for the top's IR drop.
 
-The block uses M1 to M7 for signals and M8 and M9 for its power mesh, and
-its abstract blocks M1 to M9 over the whole outline. The supply pins are the
-M9 straps of the mesh, and the chip's grid connects to them from above. The static drop budget is 3% per rail, of which the
-block's grid takes 2% at the top and 1% inside each tile, counted from the
-M9 pins. The drop across the chip's grid to those pins is not included.
+Pin order
+---------
+
+Every signal pin sits on the west, south or east edge. The north edge has
+no pins. The west and east pins use the horizontal layers M4 and M6, the
+south pins the vertical layer M5. Each pin is a rectangle of its layer's
+minimum width, 0.192 um deep from the die edge, centred on a routing track.
+
+The table counts the pins of ``eid_top_pins.csv`` from the b10428e run. The
+track pitches are the kit's track definitions, which the floorplan scripts
+use. Pins are spread over the tracks that the supply straps leave free, so
+the pin spacing is a whole number of tracks.
+
+===== ====== ======== ============= ================= ============================
+Edge  Pins   Layer    Track pitch   Closest on layer  Span (um)
+===== ====== ======== ============= ================= ============================
+west  159    M4       0.048 um      0.912 um          y 22.332 to 233.436
+west  158    M6       0.064 um      0.768 um          y 22.352 to 233.424
+south 368    M5       0.048 um      0.192 um          x 267.036 to 355.020
+east  128    M4       0.048 um      0.912 um          y 112.572 to 233.436
+east  129    M6       0.064 um      0.768 um          y 111.824 to 233.424
+north 0
+===== ====== ======== ============= ================= ============================
+
+On the west edge the seed port lies lowest (y 22.3 to 66.3 um, by the seed
+FIFO), then the results (96.4 to 111.6 um) and the link bus input (111.8 to
+233.4 um). The bus and result pins sit at exactly the heights of tile 0's
+own pins, and ``bus_out`` on the east edge at the heights of tile 7's, so
+each bit runs straight through its edge stage. On the south edge the clock,
+reset and test pins are in the middle (x 297.0 to 303.0 um), the cell
+stream on both sides of them (267.0 to 333.0 um) and APB east of the stream
+(335.1 to 355.0 um).
+
+The CSV starts with a comment line, then the header
+``side,position,pin,direction,layer,x_um,y_um``, then one row per pin. The
+edges come in the order west, south, east. ``position`` counts from 0 along
+each edge, from south to north on the west and east edges and from west to
+east on the south edge. ``pin`` is the port name with its bit index,
+``direction`` is ``input`` or ``output``, and ``x_um`` and ``y_um`` are the
+pin's centre in um from the block's south-west corner, unrotated. For
+example, ``west,0,seed_valid,input,M4,0.096,22.332`` is the southernmost
+west pin. The M4 and M6 pins of an edge are spread separately over the same
+heights, so in height order the two layers mostly alternate, and an M4 pin
+and an M6 pin can sit at nearly the same y.
+
+The tile's ``eid_tile_pins.csv`` of the same run has the same form. It
+lists 290 west and 290 east pins (145 on M4 and 145 on M6 each, west and
+east partners at the same y) and 344 south pins on M5, at least 0.144 um
+apart.
+
+Power
+-----
+
+The supply pins are ``VDD`` and ``VSS``. On the top they are the M9 straps
+of the block's mesh, and the chip's grid must land on them, on M9 along the
+straps or from the Pad layer through V9. The straps run north to south from
+y = 1.071 to 236.529 um, so they stop 1.071 um short of both edges.
+
+===== ===== ===== ====== ========= ================================ ==================
+Level Net   Layer Straps Width     Place (um)                       Extent (um)
+===== ===== ===== ====== ========= ================================ ==================
+top   VSS   M9    30     1.6 um    west edges at x = 2.28 + 20k     y 1.071 to 236.529
+top   VDD   M9    30     1.6 um    west edges at x = 4.28 + 20k     y 1.071 to 236.529
+tile  VSS   M6    27     0.288 um  south edges at y = 1.179 + 5.4k  x 0.864 to 63.126
+tile  VDD   M6    27     0.288 um  south edges at y = 1.563 + 5.4k  x 0.864 to 63.126
+===== ===== ===== ====== ========= ================================ ==================
+
+On the top k runs from 0 to 29, so each 20 um holds one VSS and one VDD
+strap, 0.4 um apart. In the tile k runs from 0 to 26. Below the M9 straps
+the top's grid has M8 straps of the same width and pitch running east to
+west, sparse M7 straps (0.544 um wide every 20 um) that join M8 to M6, M5
+and M6 straps every 5.4 um in the strip, over the SRAMs and in the side
+margins, and M1 and M2 rails. Inside the tile row the tiles' own M6 pins
+take their supply from the M7 straps. These sizes are those of the top's and
+tile's power grid scripts, and the pin places are read from the two LEF
+files of the b10428e run.
+
+The requirement is a static drop of 3% per rail. It is shared as 2% for the
+top's grid, counted from its M9 pins, and 1% inside a tile, counted from its
+M6 pins. The figures take ideal supplies at the pins, so the drop of the
+chip's own grid down to the M9 pins comes on top.
+
+The requirement assumes 4 mW per SRAM. Sign-off adds these 4 mW to the
+SRAM's own power on the workload run, which was 3.15 mW from its typical
+view in the b10428e run, so the drop was computed with about 7.15 mW per
+SRAM. The tiles count with the 7.56 mW of their own run, and the top as a
+whole draws 150.6 mW at TT (estimate, because of the SRAMs).
+
+Measured static drop, ``make signoff`` of b10428e, at TT and 0.70 V with
+the workload run's activity in mode ``func``:
+
+========= ======== ================== ==================
+Level     Budget   VDD                VSS
+========= ======== ================== ==================
+top       2%       1.11% (7.74 mV)    1.18% (8.24 mV)
+tile      1%       0.61% (4.30 mV)    0.61% (4.26 mV)
+sum       3%       1.72%              1.79%
+========= ======== ================== ==================
+
+The top's figures are estimates because they rest on the SRAM's power. The
+sum adds the two levels' worst points, which do not lie at the same place,
+so it is an upper bound.
 
 Clocks
 ------
 
-The ``clk`` and ``pclk`` ports are near the centre of the south edge
-(x = 300.0 and 297.3 um). The block
-balances its own tree. The chip delivers ``clk`` to the port and sees the
-block's insertion delay in the timing models. In the build of the clean
-``make signoff`` run of commit b10428e (runs/make_signoff.rst) the ``clk``
-registers sit at a mean of 535 ps from the port at SS and 326 ps at FF, and
-the ``pclk`` registers at 262 ps and 143 ps.
+``clk`` (0.891 ns in mode ``func``) and ``pclk`` (10 ns) enter on M5 near
+the centre of the south edge, at x = 300.012 and 297.276 um. The block
+builds its own trees. From ``clk`` an H-tree runs to the eight tile clock
+pins, and each tile's strip registers and SRAM hang on that tile's branch.
+The chip delivers each clock to its port and needs no balancing inside the
+block.
 
-The port budgets of the interface description are counted from that mean
-arrival, not from the port. A chip-level path to a block input therefore has
-its budget plus the mean insertion delay before the block's register samples
-it.
+The top's Liberty views give the insertion delay of ``clk`` as its minimum
+and maximum clock tree path, for a rising edge at the pin. The measured
+figures come from the project's clock report (``scripts/clock_report.tcl``)
+and sign-off of the b10428e run, over both levels' final netlists and
+parasitics. They take each register's arrival midway between its early and
+late arrival and include the ``BUFx2_ASAP7_75t_R`` driver that the block's
+constraints put on the port, which the Liberty views leave out. The two
+are taken on different terms, so they do not match exactly, and a measured
+figure can lie above the Liberty maximum (the mean of ``pclk`` at SS, for
+example).
+
+==================================================== ================ ================
+Figure (ps)                                          SS               FF
+==================================================== ================ ================
+``clk``, Liberty, minimum clock tree path            465.6            276.3
+``clk``, Liberty, maximum clock tree path            596.2            384.1
+``clk``, top's own sinks, measured                   477.0 to 615.7   283.5 to 384.3
+``clk``, tile registers, measured                    515.4 to 586.1   319.3 to 368.4
+``clk``, mean over the top's registers (sign-off)    535.4            326.3
+``clk``, skew over both levels, measured (estimate)  138.7            100.9
+``pclk``, Liberty, minimum clock tree path           177.3            111.5
+``pclk``, Liberty, maximum clock tree path           231.2            152.5
+``pclk``, mean over its registers (sign-off)         261.9            142.7
+==================================================== ================ ================
+
+The top's own sinks include the SRAM clock pins, which come 60 ps ahead of
+the registers that drive them on purpose, so that the SRAM inputs meet the
+SRAM's 50 ps hold. The earliest sink at both corners is an SRAM clock pin,
+so the skew figures rest on the SRAM's typical view. The latest sink at SS
+is the scan lockup latch of chain 4 (615.7 ps against the 595 ps limit),
+because in this build the lockup latches of chains 4 and 5 take a gated
+clock. From commit 2ba9843 the latches hang on the ungated clock (section
+Test), and the next build will show the effect.
+
+The requirement allows 100 ps of skew over the registers of both levels,
+counted from the ``clk`` port. The block needs all of it and more (138.7 ps
+at SS and 100.9 ps at FF in this run), so nothing of that budget is left
+for the chip. The chip's own skew, between the ``clk`` ports of the four
+blocks and between a port and the chip flops that talk to the block, has to
+come out of the chip's side of the port budgets.
+
+``pclk`` is asynchronous to ``clk`` and must run at 10 ns, in either mode.
+Its phase to ``clk`` is free. Every path between the two clocks lies inside
+the block, where register values cross by toggle handshakes and weight
+accesses by a four-phase request and acknowledge, each through a two-flop
+synchronizer. The block's constraints bound those paths to one ``clk``
+period without a hold check, so the chip should treat ``clk`` and ``pclk``
+as asynchronous clock groups.
+
+Port budgets
+------------
+
+Every budget is an external delay counted from the mean clock arrival at the
+block's registers, not from the clock port. The constraints reference the
+register nearest that mean (in ``eid_top_func.sdc`` a ``clk`` register of
+weight server 0, and for ``pclk`` the last stage of its reset synchronizer).
+An input with a budget of 445 ps must therefore be at the pin at most 445 ps
+after the clock edge reaches that mean, which at SS in the b10428e run is
+535.4 + 445 = 980.4 ps after the edge at the ``clk`` port. Its minimum delay
+of 0 means that it may change only after that mean arrival, which at FF is
+326.3 ps after the port edge. An output budget of 355 ps is the time that
+the chip's path from the pin may take before the next edge, again taken at
+the mean arrival, and the minimum of 0 is the hold that the chip's capturing
+flop may need at that edge. The simplest way to meet both sides is to clock
+the chip's interface flops at the block's mean insertion delay.
+
+Every input was timed with a ``BUFx2_ASAP7_75t_R`` driving it and every
+output with a 4 fF load. The setup and hold arcs of the Liberty views are
+scalar, taken with an ideal transition at the pin, so the chip's driver
+should be at least as strong as that buffer, and a weaker one needs margin
+of its own. Only the output arcs are tables over the load. For example,
+``eid_top_slow.lib`` gives ``cs_data[0]`` a setup of -363.5 ps and a hold of
+398.2 ps against a rising edge at the ``clk`` pin, because the register
+that takes it sees the clock about half a nanosecond later. The table gives
+the maximum delays of the block's constraints, which are those of the
+interface description, section Top ports. One figure covers the inputs and
+the outputs of a group.
+
+============ ================================ ====== ======== ========= =======
+Group        Ports                            Clock  ``func`` ``shift`` Minimum
+============ ================================ ====== ======== ========= =======
+cell stream  ``cs_valid``, ``cs_sof``,        clk    445 ps   3,500 ps  0
+             ``cs_event``, ``cs_data`` in,
+             ``cs_ready`` out
+seeds        ``seed_valid``, ``seed_data``    clk    320 ps   3,500 ps  0
+             in, ``seed_ready`` out
+results      ``res_valid``, ``res_data`` out  clk    355 ps   3,500 ps  0
+bus input    ``bus_in_valid``,                clk    400 ps   3,500 ps  0
+             ``bus_in_data`` in
+bus output   ``bus_out_valid``,               clk    355 ps   3,500 ps  0
+             ``bus_out_data`` out
+APB          ``apb_psel``, ``apb_penable``,   pclk   4,000 ps 4,000 ps  0
+             ``apb_pwrite``, ``apb_paddr``,
+             ``apb_pwdata`` in,
+             ``apb_prdata``, ``apb_pready``,
+             ``apb_pslverr`` out
+scan, clk    ``scan_in[7:0]`` in,             clk    312 ps   3,500 ps  0
+             ``scan_out[7:0]`` out
+scan, pclk   ``scan_in[8]`` in,               pclk   3,500 ps 3,500 ps  0
+             ``scan_out[8]`` out
+test         ``scan_en``, ``test_mode`` in           held 0   held 1
+resets       ``rst_n``, ``presetn`` in        none   891 ps   891 ps    no hold
+============ ================================ ====== ======== ========= =======
+
+In mode ``shift`` every ``clk`` port gets 35% of the 10 ns period, and so
+do the scan ports in mode ``func`` (35% of 0.891 ns), where they carry no
+data because ``scan_en`` is held at 0. The reset pins are bounded to one
+``clk`` period from the pin to every register, ignoring clock latency and
+with no hold check, because their release passes a synchronizer.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each passes a
+three-flop synchronizer in its own domain, so the chip may assert and
+release them at any time. Every other flop has a synchronous reset, and the
+compute reset reaches each tile through two more pipeline flops. The
+minimum lengths and effects are those of the specification, section Resets.
+
+=========== ============= ========================================================
+Reset       Minimum       What it clears alone
+=========== ============= ========================================================
+``rst_n``   96 ``clk``    the whole ``clk`` domain: halves, FIFO, queues, tiles,
+            cycles        counters and shadows. The link bus keeps running and the
+                          APB registers keep their values.
+``presetn`` 4 ``pclk``    the APB registers and the ``pclk`` side of each crossing.
+            cycles        The compute domain keeps working.
+=========== ============= ========================================================
+
+The 96 cycles of ``rst_n`` cover 8 ``pclk`` periods, so that the APB side
+sees every compute reset. After ``rst_n`` the block reloads its
+configuration shadows, and ``cs_ready`` and ``seed_ready`` stay low until
+the reload has landed. Software waits for ``STATUS.COMPUTE_RESET`` to read
+0 before it writes ``WMEM_CMD``.
 
 Test
 ----
 
-In mode ``shift`` both ``scan_en`` and ``test_mode`` are held at 1 and ``clk``
-runs at 10 ns. The nine chains run from ``scan_in`` to ``scan_out`` at the south
-edge. Chain k (0 to 7) passes through tile k's four chains, and chain 8
-holds the ``pclk`` registers. The chain lengths are in the README.
+Scan is full at both levels. The scan ports are ``scan_en``, ``test_mode``,
+``scan_in[8:0]`` and ``scan_out[8:0]``, on M5 in the middle of the south
+edge. In mode ``shift`` both ``scan_en`` and ``test_mode`` are held at 1 and
+``clk`` and ``pclk`` both run at 10 ns. In mode ``func`` both test pins are
+held at 0.
 
-In mode ``func`` both test pins are held at 0. They are static in each mode
-and have no timing of their own in mode ``func``.
+``test_mode`` does two things. It bypasses the two reset synchronizers, so
+that ``rst_n`` and ``presetn`` reach the logic straight from the pins and
+the tester controls reset. It also sets the test enable of every clock gate
+(``scan_en | test_mode``), so every gated clock runs. In the tile it acts on
+the clock gates only, because the tile has no reset synchronizer.
+
+There are nine chains. Chain k (0 to 7) starts at ``scan_in[k]``, runs
+through a segment of the top's own ``clk`` flops, then a lockup latch, then
+tile k's four chains in turn, and ends at ``scan_out[k]``. Chain 8 holds the
+``pclk`` flops and shifts on ``pclk``. The reset synchronizers are left out
+of the chains. The scan input of every flop takes the previous flop's
+inverted output, so the data inverts at every flop, and a chain of odd
+length returns its input inverted.
+
+The lengths below are those of the scan shift simulation
+(``scripts/scan_shift.sh``) of the b10428e run, which shifted through all
+13 chains of tile and top and found 46,789 of 46,789 scan flops on them.
+The lockup latch adds no shift cycle. A tile's four chains hold 1,205,
+1,205, 1,205 and 1,206 flops, 4,821 in all.
+
+===== ================ ============ ================ ===========
+Chain Clock            Top flops    Tile flops       Shift cycles
+===== ================ ============ ================ ===========
+0     ``clk``          594          4,821 (tile 0)   5,415
+1     ``clk``          478          4,821 (tile 1)   5,299
+2     ``clk``          1,615        4,821 (tile 2)   6,436
+3     ``clk``          1,901        4,821 (tile 3)   6,722
+4     ``clk``          1,282        4,821 (tile 4)   6,103
+5     ``clk``          491          4,821 (tile 5)   5,312
+6     ``clk``          761          4,821 (tile 6)   5,582
+7     ``clk``          426          4,821 (tile 7)   5,247
+8     ``pclk``         673                           673
+===== ================ ============ ================ ===========
+
+In that build each top flop went to the chain of the nearest tile, which
+left the chains uneven, and the longest (6,722 cycles, 67.2 us at 10 ns)
+sets the shift time. Chains 0 to 7 are being rebalanced from commit 2ba9843
+on. The top's ``clk`` scan flops are sorted from west to east and cut into
+eight stripes of equal count, and chain k takes stripe k, which lies under
+tile k. A synchronizer's second stage goes to the stripe of its first stage,
+so the stripes can differ by a few flops. A target check added with that
+commit holds chains 0 to 7 within 5% of the longest. The exact lengths of
+the rebalanced chains will come with the scan shift report of the run that
+builds the next hand-off.
+
+Each lockup latch (``scan_lockup_0`` to ``scan_lockup_7``, a
+``DLLx1_ASAP7_75t_L``) sits just south of its tile's ``scan_in[0]`` pin,
+between the last top flop of the chain and the tile. It is open while
+``clk`` is low, so it holds the top flop's value through the high phase,
+and the tile's later clock cannot take the new value early. In the b10428e
+build each latch took the clock of the last top flop of its chain. From
+commit 2ba9843 every latch takes the ungated ``clk`` net.
+
+The two modes hold ``scan_en`` and ``test_mode`` constant, so neither
+hand-off SDC times the change of ``scan_en`` between shift and capture, and
+neither covers the capture cycle itself, with ``test_mode`` at 1 and
+``scan_en`` at 0. The block's flow times both pins with a 10 ns setup
+budget, that is with ``clk`` at the shift period, and keeps their hold
+checks.
