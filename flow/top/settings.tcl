@@ -15,8 +15,10 @@ set clock_root_buffer BUFx8_ASAP7_75t_L
 set port_buffer BUFx4_ASAP7_75t_L
 
 # An SRAM's pins need 50 ps of hold, so its clock comes this much ahead of
-# the registers that drive it (ps, at SS).
-set sram_clock_lead 50
+# the registers that drive it (ps, at SS). The lead counts in full against
+# the 100 ps skew, which the specification shares out in its clocking
+# section, and hold buffers on the SRAM inputs cover the rest at FF.
+set sram_clock_lead 45
 
 # The registers that take an input port come this much ahead of the tiles'
 # registers, so that the input's hold, counted from the mean arrival, is met
