@@ -3,8 +3,9 @@
 // event closes halves as records pass. A seed whose window both tiles of a
 // neighbouring pair hold waits in that pair's queue until one of the two tiles
 // is granted a start and takes it. Each server's four tiles start windows
-// round-robin, at most one start per server in 19 cycles, and a start may wait
-// in a busy reader.
+// round-robin, and a start may wait in a busy reader. A server grants its next
+// start only once the last one has made its first read, and first reads of one
+// server come at least 19 cycles apart.
 
 module eid_dispatch (
   input  logic         clk,
@@ -24,6 +25,7 @@ module eid_dispatch (
   output logic [191:0] start_info,
   input  logic [7:0]   reader_busy,
   input  logic [7:0]   reader_half,
+  input  logic [7:0]   reader_first,
   output logic         idle,
   output logic [31:0]  cnt_seeds,
   output logic [31:0]  cnt_dropped
@@ -38,8 +40,11 @@ module eid_dispatch (
   localparam int HALF_BIT = 20;
 
   // A 12-cycle weight burst, and up to 7 cycles by which a window's weight
-  // request can catch up with that of the window started before it
+  // request can catch up with that of the window read first before it
   localparam int START_GAP = 19;
+
+  // A grant's first read shows here 4 cycles after the grant at the earliest
+  localparam int FIRST_READ_SEEN = 4;
 
   logic [3:0]  seed_eta;
   logic [6:0]  seed_phi;
@@ -88,6 +93,8 @@ module eid_dispatch (
   logic [7:0]  use_high;
   logic [20:0] chosen [8];
   logic [1:0]  server_open;
+  logic [1:0]  server_waiting;
+  logic [7:0]  first_seen;
   logic [4:0]  gap_count [2];
   logic [7:0]  start_open;
   logic [7:0]  start_half;
@@ -304,6 +311,18 @@ module eid_dispatch (
         end
       end
     end
+
+    // A waiting entry's half stays complete and keeps the entry's event
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        for (int index = 0; index < DEPTH; index++) begin
+          if (slot_valid[index]) begin
+            assert (half_held[slot[index][HALF_BIT]] && half_complete[slot[index][HALF_BIT]]);
+            assert (half_event[4*slot[index][HALF_BIT] +: 4] == slot[index][9:6]);
+          end
+        end
+      end
+    end
   end
 
   // Window starts
@@ -314,13 +333,19 @@ module eid_dispatch (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_seen <= '0;
+      first_seen <= '0;
     end else begin
       ready_seen <= tile_ready;
+      first_seen <= reader_first;
     end
   end
 
+  // A server waits from a grant until that window's first read, because a
+  // start held in a busy reader can begin many cycles late and its window
+  // then meets writes that the next one misses. The gap is counted from the
+  // first read.
   for (genvar server = 0; server < 2; server++) begin : g_server
-    assign server_open[server] = (gap_count[server] == 5'd0);
+    assign server_open[server] = !server_waiting[server] & (gap_count[server] == 5'd0);
 
     eid_round_robin arbiter (
       .clk    (clk),
@@ -332,10 +357,14 @@ module eid_dispatch (
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        server_waiting[server] <= 1'b0;
         gap_count[server] <= '0;
       end else if (|grant[4*server +: 4]) begin
-        gap_count[server] <= 5'(START_GAP - 1);
-      end else if (!server_open[server]) begin
+        server_waiting[server] <= 1'b1;
+      end else if (server_waiting[server] & (|first_seen[4*server +: 4])) begin
+        server_waiting[server] <= 1'b0;
+        gap_count[server] <= 5'(START_GAP - FIRST_READ_SEEN - 1);
+      end else if (gap_count[server] != 5'd0) begin
         gap_count[server] <= gap_count[server] - 5'd1;
       end
     end
@@ -519,6 +548,20 @@ module eid_dispatch (
       assert ((start & start_open) == 8'h00);
       assert ((grant & ~(use_own | use_low | use_high)) == 8'h00);
       assert (!(grant[3] & use_high[3] & grant[4] & use_low[4]));
+    end
+  end
+
+  // So does the half of a start on its way to the reader
+  for (genvar queue = 0; queue < 8; queue++) begin : g_start_check
+    logic start_half_bit;
+
+    assign start_half_bit = start_info[24*queue + 23];
+
+    always_ff @(posedge clk) begin
+      if (rst_n && start[queue]) begin
+        assert (half_held[start_half_bit] && half_complete[start_half_bit]);
+        assert (half_event[4*start_half_bit +: 4] == start_info[24*queue + 6 +: 4]);
+      end
     end
   end
 

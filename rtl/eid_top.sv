@@ -61,6 +61,7 @@ module eid_top (
   logic [191:0] start_info;
   logic [7:0]   reader_busy;
   logic [7:0]   reader_half;
+  logic [7:0]   reader_first;
   logic [7:0]   strip_tile_ready;
 
   logic         acc_req;
@@ -214,6 +215,7 @@ module eid_top (
     .start_info   (start_info),
     .reader_busy  (reader_busy),
     .reader_half  (reader_half),
+    .reader_first (reader_first),
     .idle         (dispatch_idle),
     .cnt_seeds    (cnt_seeds),
     .cnt_dropped  (cnt_dropped)
@@ -254,6 +256,7 @@ module eid_top (
       .start_info   (start_info[24*tile +: 24]),
       .busy         (reader_busy[tile]),
       .half         (reader_half[tile]),
+      .first_read   (reader_first[tile]),
       .wr_valid     (wr_valid[tile]),
       .wr_addr      (wr_addr[8*tile +: 8]),
       .wr_data      (wr_data),

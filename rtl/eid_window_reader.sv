@@ -13,6 +13,7 @@ module eid_window_reader (
   input  logic [23:0]  start_info,
   output logic         busy,
   output logic         half,
+  output logic         first_read,
   input  logic         wr_valid,
   input  logic [7:0]   wr_addr,
   input  logic [127:0] wr_data,
@@ -154,18 +155,24 @@ module eid_window_reader (
     end
   end
 
+  // Registered first read of a window, for the dispatcher's start spacing
+  assign first_read = data_first;
+
   // The tile takes win_data only with win_valid, so the register loads
   // every cycle and needs no enable.
   always_ff @(posedge clk) begin
     win_data <= sram_rdata;
   end
 
-  // The dispatcher starts a server's tiles at least 18 cycles apart, which
+  // The dispatcher starts a server's tiles at least 19 cycles apart, which
   // covers the cycles before a start shows in the strip copy of tile_ready.
+  // The feeder never writes the half of a window being read or waiting.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(start && pending));
       assert (!(start && busy && !chain_ok));
+      assert (!(wr_valid && busy && (wr_addr[7] == half)));
+      assert (!(wr_valid && pending && (wr_addr[7] == pending_half)));
     end
   end
 
