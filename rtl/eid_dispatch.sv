@@ -62,6 +62,7 @@ module eid_dispatch (
   logic        event_closed;
   logic        event_writing;
   logic        event_coming;
+  logic        event_new;
   logic        event_waiting;
   logic        event_gone;
   logic        ready_half;
@@ -111,12 +112,12 @@ module eid_dispatch (
 
   // Rules at the FIFO head
   for (genvar half = 0; half < 2; half++) begin : g_match
-    logic [3:0] distance;
+    logic newer_match;
 
     assign event_match[half] = half_held[half] & (half_event[4*half +: 4] == seed_event);
     assign complete_match[half] = event_match[half] & half_complete[half];
-    assign distance = seed_event - half_event[4*half +: 4];
-    assign later_event[half] = half_held[half] & half_complete[half] & (distance != 4'd0) & !distance[3];
+    assign newer_match = event_match[1 - half] & (older_half == 1'(half));
+    assign later_event[half] = half_held[half] & half_complete[half] & (newer_match | event_new);
   end
 
   // A record that comes after its own event's last record finds the half
@@ -129,6 +130,7 @@ module eid_dispatch (
   assign ready_half = !open_match[0];
   assign event_writing = |(event_match & ~half_complete);
   assign event_coming = !any_started | ((ahead != 4'd0) & !ahead[3]);
+  assign event_new = event_coming & !(|event_match);
   assign event_waiting = !event_ready & !event_closed & (event_writing | event_coming);
   assign event_gone = !event_ready & !event_waiting;
 
@@ -163,7 +165,10 @@ module eid_dispatch (
 
   // Closing
   // A record of a later event at the head closes a complete half, because
-  // records arrive in event order. This also covers a lost last record.
+  // records arrive in event order. This also covers a lost last record. A
+  // later event is the one in the newer half, or one that has not started.
+  // Event numbers alone do not tell, because eight discarded events between
+  // two held ones bring the numbers round.
   for (genvar half = 0; half < 2; half++) begin : g_close
     assign close_now[half] = head_valid & (later_event[half] | (pop & seed_last & event_ready & (ready_half == 1'(half))));
   end
