@@ -54,6 +54,8 @@ module eid_top_tb;
   localparam logic [7:0] OP_LATE_CHECK = 8'h1A;
   localparam logic [7:0] OP_TIE_RECORD = 8'h1B;
   localparam logic [7:0] OP_TIE_CHECK = 8'h1C;
+  localparam logic [7:0] OP_ORDER_CHECK = 8'h20;
+  localparam logic [7:0] OP_TILE_INTERVAL = 8'h21;
 
   // Actions in the first pclk cycle after a compute reset
   localparam int FIRST_CTRL_WRITE = 1;
@@ -1076,6 +1078,58 @@ module eid_top_tb;
     end
   endtask
 
+  // Result a must arrive before result b
+  task automatic order_check(input int first, input int second);
+    if (expected_state[first] != 2 || expected_state[second] != 2) begin
+      error($sformatf("order: result %0d or %0d missing", first, second));
+    end else if (expected_cycle[second] < expected_cycle[first]) begin
+      error($sformatf("order: result %h came before result %h", expected_data[second],
+                      expected_data[first]));
+    end
+  endtask
+
+  // Mean cycles between the results of one tile in a stream item whose seeds all sit on
+  // their home tiles
+  task automatic tile_interval(input int group);
+    int first [8];
+    int last [8];
+    int count [8];
+    int tile;
+    real interval;
+    real total;
+    int tiles;
+    for (int i = 0; i < 8; i++) begin
+      count[i] = 0;
+    end
+    for (int i = 0; i < expected_count; i++) begin
+      if (expected_group[i] == group && expected_state[i] == 2) begin
+        tile = int'(expected_data[i][12:10]);
+        if (count[tile] == 0 || expected_cycle[i] < first[tile]) begin
+          first[tile] = expected_cycle[i];
+        end
+        if (count[tile] == 0 || expected_cycle[i] > last[tile]) begin
+          last[tile] = expected_cycle[i];
+        end
+        count[tile]++;
+      end
+    end
+    total = 0.0;
+    tiles = 0;
+    for (int i = 0; i < 8; i++) begin
+      if (count[i] > 1) begin
+        interval = real'(last[i] - first[i]) / real'(count[i] - 1);
+        $display("tile %0d: %0d results, one every %0.1f cycles", i, count[i], interval);
+        total += interval;
+        tiles++;
+      end
+    end
+    if (tiles == 0) begin
+      error($sformatf("tile interval: no tile has two results in stream item %0d", group));
+      return;
+    end
+    $display("FIGURE busy_tile_interval_cycles %0.1f", total / real'(tiles));
+  endtask
+
   // Seeds per 672 cycles between the last results of two stream items
   task automatic throughput(input int first, input int last, input int kind);
     int seeds;
@@ -1180,6 +1234,8 @@ module eid_top_tb;
         OP_LATE_CHECK: late_check(int'(a), int'(b), int'(c), int'(d));
         OP_TIE_RECORD: tie_record(int'(a), int'(b), int'(c), int'(d));
         OP_TIE_CHECK: tie_check(int'(a), int'(b));
+        OP_ORDER_CHECK: order_check(int'(a), int'(b));
+        OP_TILE_INTERVAL: tile_interval(int'(a));
         OP_READY_LOW: ready_low(int'(a));
         OP_WAIT_READY: wait_ready();
         default: fail($sformatf("unknown script operation %h at line %0d", op, pc));

@@ -47,6 +47,8 @@ OP_LATE_MARK = 0x19
 OP_LATE_CHECK = 0x1A
 OP_TIE_RECORD = 0x1B
 OP_TIE_CHECK = 0x1C
+OP_ORDER_CHECK = 0x20
+OP_TILE_INTERVAL = 0x21
 
 NONE = 0xFFFFFF
 TILE_FIELD = 0x7 << 10
@@ -736,6 +738,8 @@ def run_halves_weights(pool, images):
     script.op(OP_WAIT_RESULTS, NONE)
     script.op(OP_WAIT_IDLE)
     script.counters()
+
+    dispatch_cases(script, bounds, eta_bins)
     script.finish()
 
 
@@ -1048,6 +1052,162 @@ def run_reset_sweep(pool, images):
     script.op(OP_WAIT_IDLE)
     script.counters()
     script.finish()
+
+
+# Dispatcher cases. They start from a compute reset, so that the halves, the round-robin
+# pointers and WAIT0/WAIT1 start from their reset state whatever ran before.
+
+# A pair seed of the older event waits while both of its tiles finish that event's own
+# seeds and the newer event's seeds take three starts of each server. The delay puts the
+# newer records late enough that a half released at the end of those windows would be
+# rewritten before the pair seed is read.
+PAIR_HOLD_DELAY = 40
+
+# Start spacing: tiles 3 and 7 each read two seeds of the older event while the next event
+# streams in, and tiles 0 and 4 get one each, granted next. The offsets (beats of the
+# streaming event, then cycles) end the stream just after the second windows of tiles 3
+# and 7 have begun late in their busy readers.
+SPACING_TRIALS = ((200, 94), (204, 94), (209, 94))
+SPACING_PAIRS = ((3, 0), (7, 4))
+
+
+def own_phi(rng, tile):
+    return 8 * tile + rng.randint(5, 10)
+
+
+def pair_seed_hold(script, rng, event, bounds, eta_bins):
+    script.note("a pair seed of the older event keeps its half")
+    older = [(4, 31), (5, 39), (3, 35)]
+    newer = [(5, 7), (6, 15), (4, 23), (5, 47), (6, 55), (4, 63),
+             (6, 8), (5, 16), (3, 24), (7, 48), (4, 56), (8, 64)]
+    following = [(5, 20), (6, 44)]
+    plan = [(1, older), (2, newer), (3, following)]
+    items = [script.stream(pool_index, (event + k) % 16) for k, (pool_index, _) in enumerate(plan)]
+    script.op(OP_WAIT_BEATS, items[1], ALL_BEATS)
+    for k, (pool_index, positions) in enumerate(plan):
+        records = script.event_records(rng, positions, (event + k) % 16, eta_bins)
+        if k == 1:
+            script.op(OP_WAIT_CYCLES, PAIR_HOLD_DELAY)
+        script.send(records, items[k], gate=items[k] if k == 2 else None)
+        script.expect(records, items[k], pool_index, bounds)
+        script.tally(records)
+        script.counts["events"] += 1
+    script.op(OP_WAIT_RESULTS, NONE)
+    return (event + len(plan)) % 16
+
+
+def start_spacing(script, rng, event, bounds, eta_bins):
+    script.note("window starts held in a busy reader at the end of a stream")
+    for index, (beats, delay) in enumerate(SPACING_TRIALS):
+        pool_index = 4 + 2 * index
+        older = script.stream(pool_index, event)
+        script.op(OP_WAIT_BEATS, older, ALL_BEATS)
+        newer = script.stream(pool_index + 1, (event + 1) % 16)
+        script.op(OP_WAIT_BEATS, newer, beats)
+        first = [script.record(rng.randint(3, 8), own_phi(rng, tile), rng.choice(eta_bins), event)
+                 for tile, _ in SPACING_PAIRS for _ in range(2)]
+        second = [script.record(rng.randint(3, 8), own_phi(rng, tile), rng.choice(eta_bins), event)
+                  for _, tile in SPACING_PAIRS]
+        second[-1] |= 1 << 23
+        script.send(first, older)
+        script.op(OP_WAIT_CYCLES, delay)
+        script.send(second, older)
+        script.send([script.record(0, 0, 0, (event + 1) % 16, last=1, empty=1)], newer)
+        script.expect(first + second, older, pool_index, bounds)
+        script.tally(first + second)
+        script.counts["events"] += 2
+        script.op(OP_WAIT_RESULTS, NONE)
+        event = (event + 2) % 16
+    return event
+
+
+def busy_tiles(script, rng, event, bounds, eta_bins):
+    script.note("four busy tiles on each server, with no stream")
+    item = script.stream(10, event)
+    script.op(OP_WAIT_BEATS, item, ALL_BEATS)
+    positions = [(rng.randint(3, 8), own_phi(rng, tile)) for _ in range(4) for tile in range(8)]
+    records = script.event_records(rng, positions, event, eta_bins)
+    script.send(records, item)
+    script.expect(records, item, 10, bounds)
+    script.tally(records)
+    script.counts["events"] += 1
+    script.op(OP_WAIT_RESULTS, NONE)
+    script.op(OP_TILE_INTERVAL, item)
+
+    # Tile 2 takes its own seed first, so tile 3 takes the pair seed at phi 27. The seed of
+    # tile 6 repeats the pair seed's seed_id and is computed first.
+    script.note("a pair seed taken by the tile granted second, and a repeated seed_id")
+    event = (event + 1) % 16
+    item = script.stream(11, event)
+    own = script.record(5, 21, eta_bins[0], event)
+    shared = script.record(4, 27, eta_bins[-1], event)
+    repeat = model.make_seed_record(6, 53, eta_bins[0], (shared >> 13) & 0x3F, event, 1)
+    records = [own, shared, repeat]
+    script.send(records, item, gate=item)
+    script.expect(records, item, 11, bounds)
+    script.tally(records)
+    script.counts["events"] += 1
+    script.op(OP_WAIT_RESULTS, NONE)
+    return (event + 1) % 16
+
+
+def older_half(script, rng, event, discards, lose_last, bounds, eta_bins):
+    """Tile 2 reads an own seed of the older event, then chooses between a pair seed of
+    the older event and an own seed of the newer one, and must take the older."""
+    newer_event = (event + discards + 1) % 16
+    script.note("events %d and %d held%s" % (event, newer_event,
+                                            ", %d discarded between" % discards if discards else ""))
+    older = script.stream(12, event)
+    for index in range(discards):
+        script.stream(13, (event + 1 + index) % 16, beats=12)
+        script.counts["discarded"] += 1
+    newer = script.stream(14, newer_event)
+    script.op(OP_WAIT_BEATS, newer, ALL_BEATS)
+
+    # tile 3 keeps busy with two own seeds, so tile 2 is the one to choose
+    bin_low, bin_high = eta_bins[0], eta_bins[-1]
+    old_records = [script.record(5, 21, bin_low, event), script.record(4, 28, bin_high, event),
+                   script.record(6, 29, bin_low, event), script.record(3, 27, bin_high, event)]
+    if not lose_last:
+        old_records[-1] |= 1 << 23
+    new_records = [script.record(5, 22, bin_high, newer_event),
+                   script.record(7, 50, bin_low, newer_event, last=1)]
+    script.send(old_records, older)
+    script.send(new_records, newer)
+    pair = script.expected + 3
+    script.expect(old_records, older, 12, bounds)
+    script.expect(new_records, newer, 14, bounds)
+    script.tally(old_records + new_records)
+    script.counts["events"] += 2
+
+    # the next event needs the older half, so it starts only once that half is closed
+    following_event = (newer_event + 1) % 16
+    following = script.stream(0, following_event)
+    records = script.event_records(rng, [(5, 40), (6, 12)], following_event, eta_bins)
+    script.send(records, following, gate=following)
+    script.expect(records, following, 0, bounds)
+    script.tally(records)
+    script.counts["events"] += 1
+    script.op(OP_WAIT_RESULTS, NONE)
+    script.op(OP_ORDER_CHECK, pair, pair + 1)
+    return (following_event + 1) % 16
+
+
+def dispatch_cases(script, bounds, eta_bins):
+    rng = random.Random(31)
+    script.note("dispatcher cases from a compute reset")
+    script.op(OP_RESET_COMPUTE, NONE, 0, 0, 0)
+    script.clear_counts()
+    event = pair_seed_hold(script, rng, 4, bounds, eta_bins)
+    event = start_spacing(script, rng, event, bounds, eta_bins)
+    event = busy_tiles(script, rng, event, bounds, eta_bins)
+    older_half(script, rng, 15, 0, False, bounds, eta_bins)
+
+    # eight discarded events bring the numbers round, and the older event's last record is lost
+    older_half(script, rng, 3, 8, True, bounds, eta_bins)
+    script.op(OP_WAIT_IDLE)
+    script.op(OP_SERVER_WAITS, 1)
+    script.counters()
 
 
 # Shared data
