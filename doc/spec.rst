@@ -54,13 +54,16 @@ held       the half holds an event (from its first beat until release)
 event      the event number taken from ``cs_event`` with ``cs_sof``
 complete   all 270 beats were written
 closed     the event's seeds are over (see below)
-in use     a seed of this half waits in a tile queue or is being read
+in use     a seed of this half waits in a tile queue or a pair queue, has been
+           taken by a tile and waits in its window reader, or is being read
 ========== =====================================================================
 
 A half is released (``held`` cleared) in the cycle after it is complete,
-closed and not in use. The feeder writes events into the halves in turn. It
-keeps a write pointer that moves to the other half when an event completes, and
-it waits with ``cs_ready`` low until the half under the pointer is free.
+closed and not in use, so never before the last read of its last window. The
+feeder writes events into the halves in turn. It keeps a write pointer that
+moves to the other half when an event completes, and it waits with
+``cs_ready`` low until the half under the pointer is free. Of two held halves,
+the older is the one whose event started first.
 
 Stream rules
 ~~~~~~~~~~~~
@@ -103,7 +106,9 @@ tile's queue. The result names the tile that computed it.
 
 A tile that is granted a start takes one entry from the heads of three queues:
 its own and the queues of its pairs with tile k-1 and tile k+1. It takes the
-entry of the older event first. Within one event it takes its own entry before
+entry of the older half first. The dispatcher keeps one bit that names the
+older half, set whenever only one half is held, and compares no event numbers
+for this. Within one event it takes its own entry before
 a pair entry, and of two pair entries the one queued first. For example, if
 tile 2 has a seed of event 6 at the head of its own queue and a seed of event 5
 at the head of the queue it shares with tile 3, it takes the seed of event 5
@@ -141,9 +146,18 @@ first rule that applies:
 
 A half is closed when a record of its event that has ``last`` set leaves the
 FIFO, whatever happened to the record. It is also closed when a record of a
-later event (``(e - event) mod 16`` between 1 and 7) reaches the FIFO head while
-the half is complete, because records arrive in event order. The second rule
-keeps a lost ``last`` from holding the half for good.
+later event reaches the FIFO head while the half is complete, because records
+arrive in event order. A later event is the one held in the other half when
+this half is the older, or one that has not arrived yet (rule 3). The second
+rule keeps a lost ``last`` from holding the half for good.
+
+Neither the take order nor the closing rules compare the held events' numbers
+with each other, because eight discarded events in a row bring them round. For
+example, with event 3 complete in one half and events 4 to 11 cut short in the
+other, event 12 completes there and ``(3 - 12) mod 16`` is 7, yet event 3 is
+the older. Rules 3 and 4 compare ``e`` with ``L`` modulo 16 only. So a record
+whose event started nine or more events before ``L``, which needs as many
+discarded events in a row, is taken for one that has not arrived and waits.
 
 Capacity
 ~~~~~~~~
@@ -456,120 +470,41 @@ The ``clk`` port sits at the centre of the south edge. The top's tree is an
 H-tree to the eight tile clock pins, one at each tile's south edge centre. The
 strip registers and the SRAM that serve tile k hang on tile k's branch, delayed
 to match the tile's own insertion delay, so that they share most of their clock
-path with the tile they talk to. We aim at 20 ps between adjacent tiles' clock
-pins, at most 595 ps from the port to any register, and at most 100 ps of skew
-over all registers of both levels.
+path with the tile they talk to. The weight servers hang on the node above
+their four tiles and the shared logic on the node of the nearest pair. A
+branch whose registers spread over more than 100 um is cut into parts, each
+with its own delay line, because one tree from the node reached the far end
+of a 220 um branch about 110 ps late. A lockup latch takes the ungated
+``clk`` on the branch of the tile that it feeds, timed for its falling edge.
+We aim at 20 ps between adjacent tiles' clock pins, at most 595 ps from the
+port to any register, and at most 100 ps of skew over all registers of both
+levels.
 
-Two groups of sinks are clocked early on purpose. Each SRAM's clock pin comes
-60 ps ahead of the registers that drive it, so that its inputs meet the SRAM's
-50 ps hold without chains of hold buffers in the strip. The registers that take
-input ports come 20 ps ahead of the tiles' registers, so that an input's hold,
-counted from the mean arrival, is met. The SRAM lead counts in full against the
-100 ps skew aim, and the README gives the measured figure.
+Inside a tile the tree builder leaves the gated subtrees and the shallow
+paths of the free registers' tree early. Delay buffers ahead of the clock
+gates and leaves bring them up towards the latest group, which keeps the
+insertion delay and narrows the tile's own spread.
 
-Size
-----
+Two groups of sinks are clocked early on purpose. The registers that take
+input ports come 20 ps ahead of the tiles' registers, so that an input's
+hold, counted from the mean arrival, is met. Each SRAM's clock pin comes
+45 ps ahead of the registers that drive it, so that part of the SRAM's 50 ps
+input hold (55 ps with the 10% derate of its typical-only view) is covered
+by the clock. The lead counts in full against the skew, so it follows from
+the 100 ps budget at SS, taken from the tile's mean register arrival T:
 
-The plan estimated 27,000 cells for a tile and 16,000 for the top's own logic,
-which makes 232,000 for the block. Synthesis gives far more. The tables below
-count every unit in the ORFS synthesis of the RTL and settings of commit
-f6ad53a (``make synth-tile`` and ``make synth-top``), from the Yosys statistics
-of each module that the hierarchical synthesis keeps. A unit's cells include
-its clock gates and synchronizers. The arithmetic column (adders, comparators
-and multipliers) and the multiplexer column (multiplexers and shifters) come
-from two more runs of the same synthesis. In each, only that class of a unit's
-word-level cells was moved into a module of its own before mapping. ABC can
-then no longer optimize across that boundary, which makes the tile 4% and 7%
-larger and the top's own logic 2% and 15% larger (its dispatcher 32% in the
-multiplexer run). These two columns give the size of that logic when it is
-mapped on its own, so they do not add up to the cells.
+===================================================== ===============
+Share of the 100 ps                                    ps
+===================================================== ===============
+latest tile register above T (tile tree)               21
+spread of the tile clock pins (half the 20 ps aim)     10
+SRAM lead below T                                      45
+SRAM tap step (half a delay buffer)                    10
+margin for the step from estimated to extracted wires  14
+===================================================== ===============
 
-==================== ======= ====== =========== ========== ============
-Tile unit            Cells   Flops  Clock gates Arithmetic Multiplexers
-==================== ======= ====== =========== ========== ============
-input registers      706     327    0           0          0
-eid_ring_accum       6,749   587    6           1,880      1,634
-eid_recip            1,520   126    3           845        603
-eid_normalize        12,641  855    8           9,539      1,165
-eid_weight_buffer    3,105   1,516  12          6          0
-eid_hidden_mac       9,264   453    3           3,821      4,959
-eid_output_layer     1,705   115    1           1,349      222
-eid_backend, own     1,143   483    1           273        0
-eid_result_stage     446     102    0           11         145
-eid_bus_stage        514     257    0           0          0
-Tile                 37,793  4,821  34          17,724     8,728
-==================== ======= ====== =========== ========== ============
-
-The back end takes 29,378 of the tile's cells. Its largest parts are the ring
-normalization, with 9,539 cells of multipliers and adders when these are mapped
-alone, and the MAC, in which operand selection and the eight requantization
-shifters are multiplexers. The tile has 4,821 flops and nearly as many
-inverters, because the flop that synthesis maps to (DFFHQNx1) has only an
-inverted output. Of the tile's 4,895 inverters, 3,701 sit on a flop's output.
-The weight buffer is little more than flops and their inverters.
-
-===================== ======= ====== =========== ========== ============
-Top unit              Cells   Flops  Clock gates Arithmetic Multiplexers
-===================== ======= ====== =========== ========== ============
-eid_feeder            2,352   570    0           181        319
-eid_seed_fifo         2,315   446    0           56         1,113
-eid_dispatch          15,138  2,580  0           728        7,780
-eid_window_reader (8) 5,288   1,400  0           400        400
-eid_weight_server (2) 4,882   1,730  8           226        164
-eid_collector         490     97     0           148        0
-eid_apb_regs          6,781   1,264  0           2          448
-eid_bus_stage (2)     1,028   514    0           0          0
-eid_reset_sync (2)    16      6      0           0          6
-per-tile copies       851     401    0           0          0
-Top's own logic       39,141  9,008  8           1,741      10,230
-===================== ======= ====== =========== ========== ============
-
-The dispatcher takes 15,138 of the top's own cells, and about half of them map
-to multiplexers, mostly the write and read selection of its fifteen queues. It
-grew from 10,002 cells when the pair queues came in (commit 623bbf2). The
-per-tile copies are flops that the top keeps once for each strip, 384 of ET
-bounds and 16 of reset stages, and one status flop.
-
-Placement and routing add cells of their own. The scan step replaces every
-flop, except those of the reset synchronizers, by an SDFH scan flop of the same
-drive, which adds 0.073 um2 a flop but no cell. Repair at placement removes
-nearly all the buffers that synthesis left and adds its own. The clock trees,
-hold repair and the later repair add the rest. We counted the cells in the placed and final databases of the tile build
-and of the top's seventh build, whose final layouts the ``make signoff`` run of
-commit b10428e reproduced byte for byte (run record Both levels from a clean
-clone). Taps, fill and macros are left out, as in the flow's own reports. That
-top build has the RTL of commit 20ffe56, from before the dispatcher grew.
-
-============================================ ======== ========
-Step                                         Tile     Top
-============================================ ======== ========
-Synthesized                                  37,793   34,005
-Synthesized cells removed at placement       -1,984   -3,978
-Buffers added at placement                   +1,435   +3,258
-Tie cells and scan lockup latches            0        +74
-Placed                                       37,244   33,359
-Clock tree buffers and balancing loads       +1,162   +1,546
-Hold buffers                                 +1,672   +3,139
-Other repair buffers                         +698     +872
-Removed after placement                      -31      0
-Routed                                       40,745   38,916
-============================================ ======== ========
-
-The corrected planned size follows. The block is the top's own logic and eight
-tiles.
-
-========================= =========== ======= =======
-Level                     Synthesized Placed  Routed
-========================= =========== ======= =======
-Tile                      37,793      37,244  40,745
-Top's own logic, 20ffe56  34,005      33,359  38,916
-Block, 20ffe56            336,349     331,311 364,876
-Top's own logic, f6ad53a  39,141
-Block, f6ad53a            341,485
-========================= =========== ======= =======
-
-The built block places 1.43 times the 232,000 cells of the plan. The top with
-the present dispatcher has not been placed yet.
+At FF the lead shrinks with the cell delays to about 28 ps, and hold
+repair adds delay cells on the strip-to-SRAM inputs for the rest.
 
 Floorplan
 ---------
