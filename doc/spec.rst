@@ -506,6 +506,110 @@ margin for the step from estimated to extracted wires  14
 At FF the lead shrinks with the cell delays to about 28 ps, and hold
 repair adds delay cells on the strip-to-SRAM inputs for the rest.
 
+Size
+----
+
+The plan estimated 27,000 cells for a tile and 16,000 for the top's own logic,
+which makes 232,000 for the block. Synthesis gives far more. The tables below
+count every unit in the ORFS synthesis of the RTL and settings of commit
+f6ad53a (``make synth-tile`` and ``make synth-top``), from the Yosys statistics
+of each module that the hierarchical synthesis keeps. A unit's cells include
+its clock gates and synchronizers. The arithmetic column (adders, comparators
+and multipliers) and the multiplexer column (multiplexers and shifters) come
+from two more runs of the same synthesis. In each, only that class of a unit's
+word-level cells was moved into a module of its own before mapping. ABC can
+then no longer optimize across that boundary, which makes the tile 4% and 7%
+larger and the top's own logic 2% and 15% larger (its dispatcher 32% in the
+multiplexer run). These two columns give the size of that logic when it is
+mapped on its own, so they do not add up to the cells.
+
+==================== ======= ====== =========== ========== ============
+Tile unit            Cells   Flops  Clock gates Arithmetic Multiplexers
+==================== ======= ====== =========== ========== ============
+input registers      706     327    0           0          0
+eid_ring_accum       6,749   587    6           1,880      1,634
+eid_recip            1,520   126    3           845        603
+eid_normalize        12,641  855    8           9,539      1,165
+eid_weight_buffer    3,105   1,516  12          6          0
+eid_hidden_mac       9,264   453    3           3,821      4,959
+eid_output_layer     1,705   115    1           1,349      222
+eid_backend, own     1,143   483    1           273        0
+eid_result_stage     446     102    0           11         145
+eid_bus_stage        514     257    0           0          0
+Tile                 37,793  4,821  34          17,724     8,728
+==================== ======= ====== =========== ========== ============
+
+The back end takes 29,378 of the tile's cells. Its largest parts are the ring
+normalization, with 9,539 cells of multipliers and adders when these are mapped
+alone, and the MAC, in which operand selection and the eight requantization
+shifters are multiplexers. The tile has 4,821 flops and nearly as many
+inverters, because the flop that synthesis maps to (DFFHQNx1) has only an
+inverted output. Of the tile's 4,895 inverters, 3,701 sit on a flop's output.
+The weight buffer is little more than flops and their inverters.
+
+===================== ======= ====== =========== ========== ============
+Top unit              Cells   Flops  Clock gates Arithmetic Multiplexers
+===================== ======= ====== =========== ========== ============
+eid_feeder            2,352   570    0           181        319
+eid_seed_fifo         2,315   446    0           56         1,113
+eid_dispatch          15,138  2,580  0           728        7,780
+eid_window_reader (8) 5,288   1,400  0           400        400
+eid_weight_server (2) 4,882   1,730  8           226        164
+eid_collector         490     97     0           148        0
+eid_apb_regs          6,781   1,264  0           2          448
+eid_bus_stage (2)     1,028   514    0           0          0
+eid_reset_sync (2)    16      6      0           0          6
+per-tile copies       851     401    0           0          0
+Top's own logic       39,141  9,008  8           1,741      10,230
+===================== ======= ====== =========== ========== ============
+
+The dispatcher takes 15,138 of the top's own cells, and about half of them map
+to multiplexers, mostly the write and read selection of its fifteen queues. It
+grew from 10,002 cells when the pair queues came in (commit 623bbf2). The
+per-tile copies are flops that the top keeps once for each strip, 384 of ET
+bounds and 16 of reset stages, and one status flop.
+
+Placement and routing add cells of their own. The scan step replaces every
+flop, except those of the reset synchronizers, by an SDFH scan flop of the same
+drive, which adds 0.073 um2 a flop but no cell. Repair at placement removes
+nearly all the buffers that synthesis left and adds its own. The clock trees,
+hold repair and the later repair add the rest. We counted the cells in the placed and final databases of the tile build
+and of the top's seventh build, whose final layouts the ``make signoff`` run of
+commit b10428e reproduced byte for byte (run record Both levels from a clean
+clone). Taps, fill and macros are left out, as in the flow's own reports. That
+top build has the RTL of commit 20ffe56, from before the dispatcher grew.
+
+============================================ ======== ========
+Step                                         Tile     Top
+============================================ ======== ========
+Synthesized                                  37,793   34,005
+Synthesized cells removed at placement       -1,984   -3,978
+Buffers added at placement                   +1,435   +3,258
+Tie cells and scan lockup latches            0        +74
+Placed                                       37,244   33,359
+Clock tree buffers and balancing loads       +1,162   +1,546
+Hold buffers                                 +1,672   +3,139
+Other repair buffers                         +698     +872
+Removed after placement                      -31      0
+Routed                                       40,745   38,916
+============================================ ======== ========
+
+The corrected planned size follows. The block is the top's own logic and eight
+tiles.
+
+========================= =========== ======= =======
+Level                     Synthesized Placed  Routed
+========================= =========== ======= =======
+Tile                      37,793      37,244  40,745
+Top's own logic, 20ffe56  34,005      33,359  38,916
+Block, 20ffe56            336,349     331,311 364,876
+Top's own logic, f6ad53a  39,141
+Block, f6ad53a            341,485
+========================= =========== ======= =======
+
+The built block places 1.43 times the 232,000 cells of the plan. The top with
+the present dispatcher has not been placed yet.
+
 Floorplan
 ---------
 
