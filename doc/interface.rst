@@ -81,10 +81,12 @@ Results
 ~~~~~~~
 
 ``res_valid`` is high for one cycle per result, with no flow control. Results
-of different tiles come in any order, and the tag identifies each. A seed at
-local column 11 or 12 of its home tile, or 3 or 4, can be computed by the
-neighbouring tile that also holds its window. Which of the two computes it is
-free, and its ``tile`` field names that tile.
+of different tiles come in any order. A seed at local column 11 or 12 of its
+home tile, or 3 or 4, can be computed by the neighbouring tile that also holds
+its window. Which of the two computes it is free, and its ``tile`` field names
+that tile. A result is therefore found by its event and ``seed_id``. The block
+does not check ``seed_id``, so a source that gives two records of one event the
+same ``seed_id`` gets two results with the same tag, in either order.
 
 ============= ======= ==========================================================
 Field         Bits    Meaning
@@ -182,8 +184,9 @@ Offset Name           Type Reset   Fields
 0x00C  ET_BOUND2      RW   0       15:0 ``B2``
 0x010  STATUS         RO           0 COMPUTE_RESET: the compute domain is in reset;
                                    1 LOADED: the shadows were loaded since the last
-                                   compute reset; 2 IDLE: no half held, no seed in
-                                   the FIFO, queues or tiles
+                                   compute reset; 2 IDLE: no half held, the FIFO
+                                   empty, and no seed queued, waiting in a reader,
+                                   read or computed
 0x020  WMEM_ADDR      RW   0       7:0 weight word address (bin * 16 + word)
 0x024  WMEM_WDATA0    RW   0       31:0 write data bits 31:0
 0x028  WMEM_WDATA1    RW   0       write data bits 63:32
@@ -198,13 +201,14 @@ Offset Name           Type Reset   Fields
 0x04C  WMEM_RDATA3    RO   0       read data bits 127:96
 0x080  CNT_EVENTS     RO   0       events complete
 0x084  CNT_DISCARDED  RO   0       events discarded, runs of stray beats
-0x088  CNT_SEEDS      RO   0       seeds dispatched to tiles
+0x088  CNT_SEEDS      RO   0       seeds put into a tile or pair queue
 0x08C  CNT_DROPPED    RO   0       seeds dropped (out of range, event not held,
                                    or half already closed)
 0x090  CNT_RESULTS    RO   0       results sent
 0x094  CNT_ACCEPTS    RO   0       results with ``accept``
-0x098  WAIT0          RO   0       cycles that requests waited at server 0
-0x09C  WAIT1          RO   0       cycles that requests waited at server 1
+0x098  WAIT0          RO   0       cycles that requests waited at server 0 (stays
+                                   0 while no APB weight access is made)
+0x09C  WAIT1          RO   0       the same at server 1
 ====== ============== ==== ======= =================================================
 
 The counters count in the ``clk`` domain, wrap at 2^32 and clear on ``rst_n``.
@@ -247,10 +251,10 @@ two weight requests at a server   granted round-robin, the other waits 12 cycles
 two tiles of one server ready for the window starts go round-robin over the
 the next window start in one      server's four tiles, from its lowest tile after
 cycle                             ``rst_n``; the other tile waits for the next
-                                  start, at least 19 cycles later
-two neighbouring tiles ready for  the seed goes to the first of the two that is
-one seed that either can compute  granted a start; the ``tile`` field of the
-                                  result names it
+                                  start, whose first read comes at least 19
+                                  cycles after that of the start before
+two neighbouring tiles ready for  either tile may compute it (see Results)
+one seed that either can compute
 tiles 3 and 4 ready in one cycle  tile 4 leaves the seed to tile 3 whenever tile
 while a seed that either can      3 requests a start and server 0 can grant one
 compute waits                     in that cycle
@@ -261,8 +265,14 @@ started, or is being written
 a seed of an event that was       dropped and counted; with ``last`` its half
 discarded or released, or out of  (if held) is closed
 range, or of a closed half
-a record of a later event while   the earlier half is closed
-the earlier half is complete
+a record of the event in the      the older half is closed
+newer half while the older half
+is complete
+a record of an event that has not every complete half is closed, and the
+started                           record waits
+the next event's stream and a     ``cs_ready`` stays low until the last window of
+seed of the half it needs still   that half has been read
+queued, taken or being read
 ``cs_sof`` during an event        the event is discarded and counted, the new one
                                   starts in the same half
 beats with no event open          dropped, each run counted once

@@ -100,23 +100,25 @@ fits either tile with the same cells. We call it a pair seed (``c`` of 11 or 12
 with ``k < 7``, or ``c`` of 3 or 4 with ``k > 0``). The dispatcher keeps eight
 tile queues of eight entries and seven pair queues of four, one for each pair
 of neighbouring tiles. A pair seed waits in its pair's queue and is bound to a
-tile only when one of the two is granted a window start and takes it, so it
-goes to whichever tile gets ready first. Every other seed waits in its home
-tile's queue. The result names the tile that computed it.
+tile only when one of the two is granted a window start and takes it under the
+order below. Every other seed waits in its home tile's queue. Which of the two
+tiles computes a pair seed is free, and the result names the tile that
+computed it.
 
 A tile that is granted a start takes one entry from the heads of three queues:
 its own and the queues of its pairs with tile k-1 and tile k+1. It takes the
-entry of the older half first. The dispatcher keeps one bit that names the
-older half, set whenever only one half is held, and compares no event numbers
-for this. Within one event it takes its own entry before
-a pair entry, and of two pair entries the one queued first. For example, if
-tile 2 has a seed of event 6 at the head of its own queue and a seed of event 5
-at the head of the queue it shares with tile 3, it takes the seed of event 5
-and reads it at column 11 or 12. Taking the older event first matters because
-event N+2 can only be written once every window of event N has been read.
-Queue order between pair entries comes from a 5-bit stamp compared modulo 32,
-so two pair seeds queued 16 or more pair seeds apart may be taken in the other
-order. That costs time but loses nothing.
+entry of the older half first. Within one event it takes its own entry before
+a pair entry, and of two pair entries the one queued first. The dispatcher
+keeps one bit that names the older half, set whenever only one half is held,
+so the order needs no event numbers. For example, if tile 2 has a seed of event
+6 at the head of its own queue and a seed of event 5 at the head of the queue
+it shares with tile 3, it takes the seed of event 5 and reads it at column 11
+or 12. Had both seeds been of event 5, tile 2 would have taken its own, and
+tile 3, granted next, the pair seed. Taking the older event first matters
+because event N+2 can only be written once every window of event N has been
+read. Queue order between pair entries comes from a 5-bit stamp compared
+modulo 32, so two pair seeds queued 16 or more pair seeds apart may be taken in
+the other order. That costs time but loses nothing.
 
 Tiles 3 and 4 belong to different weight servers, so both can be granted in the
 same cycle, and both may want the head of their common pair queue. To avoid
@@ -167,25 +169,61 @@ per window. A feeder write takes the port first, and the read waits a cycle.
 While an event streams in, each SRAM is written in 2 of every 9 cycles, so a
 window read during the stream takes about 90 cycles.
 
-The dispatcher starts windows for the four tiles of one weight server at least
-19 cycles apart, so that their weight requests rarely meet. Any ready tile can
-take the next start of its server, in round-robin order. With all four tiles
-busy a tile then starts at most once every 76 cycles. That is 6 cycles more
-than a window of 70 reads, but only once the event's stream has ended, because
-a window read during the stream takes about 90 cycles.
+The dispatcher starts the windows of the four tiles of one weight server in
+round-robin order, and any ready tile can take the server's next start. The
+starts are spaced by their first reads. A server grants no new start until the
+window it granted last has made its first read, and two first reads of one
+server are at least 19 cycles apart. The spacing is counted from the first
+read and not from the grant because a start can wait in a busy reader.
 
-The gap follows from the weight requests. A tile sends its request a fixed
-time after the last word of its window, so two requests of one server are as
-far apart as the two windows' last words. These can come closer than the
-starts, because each feeder write to a window SRAM holds that window's read
-for a cycle. A start that arrives while the reader is still busy also begins
-only when the current window ends. When an event's stream stops between two
-windows of one server, the earlier window meets writes that the later one
-misses. The request of the later window then catches up by up to 7 cycles.
-The gap is the 12-cycle burst plus these 7 cycles, which gives 19. A trial
-build with 18 cycles counted 2 waiting cycles at server 1 on the workload run.
-The figures are in the run record Throughput of the workload run, section
-Binding at the take.
+The loop from one window of a tile to its next runs as below when no feeder
+write falls on the last words. Each feeder write to the tile's SRAM in these
+cycles delays the later steps by one cycle.
+
+====== ==================================================================
+Cycle  Step
+====== ==================================================================
+r      the reader reads word 61 of the current window
+r+2    word 61 is at the tile input
+r+4    ``tile_ready`` rises at the tile output
+r+5    the strip copy of ``tile_ready`` rises
+r+6    the dispatcher's copy rises, and the start is granted
+r+7    the start reaches the reader, which holds it while it reads
+r+8    last read of the current window (word 69)
+r+9    first read of the next window
+====== ==================================================================
+
+An idle reader makes its first read 2 cycles after the grant. The reader
+registers each first read and the dispatcher registers it again, so a server
+sees a first read 2 cycles late and grants again 17 cycles after it at the
+earliest.
+
+The spacing follows from the weight requests. A tile sends its request 7
+cycles after the last read of its window, so two requests of one server are as
+far apart as the two windows' last reads, and the later one waits unless they
+are at least 12 cycles apart, the length of a burst. Last reads can come closer
+than first reads, because each feeder write to a window SRAM holds that
+window's read for a cycle. When the stream stops while two windows of one
+server are read, the earlier window meets writes that the later one misses. A
+window SRAM is written in at most two consecutive cycles of every nine, and
+never in the cycle of a first read, so the earlier window meets at most 4
+writes in the 19 cycles before the later window's first read. After that the
+two SRAMs are written in turn, a pair of writes each per row, so their counts
+differ by at most 2. The later window thus catches up by at most 6 cycles, and
+its request comes at least 13 cycles after the earlier one. With no APB weight
+access, ``WAIT0`` and ``WAIT1`` therefore stay 0. The same count allows 18
+cycles but no fewer. A directed sweep over every ordered pair of tiles of both
+servers and the end of the stream found no more than 6 either. The figures are
+in the run record Throughput of the workload run, section Spacing from the
+first read.
+
+With all four tiles of a server busy and no stream, each tile starts a window
+every 76 cycles (4 times 19), which the top testbench prints as
+``busy_tile_interval_cycles``. A tile by itself takes a window every 70 cycles
+(``seed_interval_cycles`` of the tile testbench), the rate that the requirement
+sets for a tile. The top spends the 6 extra cycles on weight requests that
+never wait, and they cost time only once an event's stream has ended, because
+a window read during the stream takes about 90 cycles.
 
 The 56 seeds per event assume that seeds spread over the tiles at 7 per tile on
 average and at most 9 per tile in one event. A tile can run on into the next
@@ -373,8 +411,8 @@ eid_feeder        input register under the stream pins, one stream word a cycle
                   cycle), half state, discard rules
 eid_seed_fifo     16-entry FIFO behind ``seed_valid`` and ``seed_ready``
 eid_dispatch      the rules above, eight tile queues of eight entries, seven
-                  pair queues of four, window starts at least 19 cycles apart
-                  per server
+                  pair queues of four, first window reads of one server at
+                  least 19 cycles apart
 eid_window_reader one per tile: reads the 70 window words of a seed and sends
                   them to its tile, owns its SRAM port, the feeder's writes first
 eid_weight_server one per four tiles: round-robin grants, 12-word bursts, APB

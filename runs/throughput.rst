@@ -194,10 +194,75 @@ more flops. These are estimates. The top has not been synthesized, placed or tim
 with the change, and coverage and mutants were not run. In the model, tile
 queues of six entries gave the same figures, which would save about 340 flops.
 
+Spacing from the first read
+---------------------------
+
+The 19 cycles were counted from the grant. A start granted to a tile whose
+reader is still busy waits there until the current window ends, and if the
+stream stops at that moment, that window meets writes which the next tile's
+window, granted 19 cycles later to an idle reader, misses. We swept this with
+directed scripts of the top testbench, kept outside the repository. A tile gets
+two seeds of a complete event while the next event streams in, and a second
+tile of the same server one seed just after the first tile's second grant. The
+records start at every beat from 194 to 237 of the streaming event, with four
+delays for the second tile, for every ordered pair of tiles of both servers:
+48 runs and 4,224 pairs of windows that follow each other on one server. On
+the RTL of 623bbf2 the worst runs, tile 3 then tile 0 and tile 7 then tile 4,
+printed::
+
+    WAIT0 = 24, WAIT1 = 0
+    WAIT0 = 0, WAIT1 = 24
+
+In the worst trial of tile 3 and tile 0, tile 3's start waited in its reader
+and made its first read 7 cycles after the grant instead of 2, so the two
+first reads came 14 cycles apart. Tile 3's window then met 4 writes more than
+tile 0's, which left 10 cycles between the two weight requests.
+
+The dispatcher now waits after each grant until that window's first read,
+which the reader registers and sends back, and spaces first reads by 19 cycles
+(commit c772194). The closing rule changed too (commit 2a69afa), which moves no
+start. The workload and the draws come from Verilator runs of the top
+testbench at 2a69afa, and the sweep from c772194. The ``halves_weights`` run
+now holds three of the trials, with tiles 3 and 0 and tiles 7 and 4 in each.
+Built with the spacing counted from the grant, it fails::
+
+    WAIT0 = 5, WAIT1 = 3
+    ERROR at 58869.300 ns (cycle 65996): weight requests waited: WAIT0 5, WAIT1 3
+
+=================================== ========= =========== ======= =======
+Spacing counted from                grant, 19 first read, first   first
+                                              19          read,   read,
+                                                          18      17
+=================================== ========= =========== ======= =======
+fewest cycles between first reads   14        19          18      17
+fewest cycles between last reads    10        13          12      12
+largest catch-up by writes          6         6           6       6
+waiting cycles over the sweep       112       0           0       0
+``workload`` seeds per event        57.2      57.0        57.9    58.1
+``random_phi`` seeds per event      49.5      49.1        50.0    49.8
+13 draws, mean                      57.4      57.1        57.7    57.8
+13 draws, lowest (pool seed 6)      54.6      54.3        55.0    55.2
+``busy_tile_interval_cycles``       76.0      76.0        72.0    70.0
+=================================== ========= =========== ======= =======
+
+The 18- and 17-cycle columns are trial builds. Apart from the sweep on
+623bbf2, no draw, bench run or sweep counted a waiting cycle. A window SRAM is written
+in at most two cycles of every nine and never in the cycle of a first read, so
+the writes that the earlier window meets and the later one misses number at
+most 4 before the later first read and 2 after it, for any spacing up to 19
+cycles. That bound leaves 12 cycles between the requests at 18 cycles, exactly
+one burst, and 11 at 17, which the sweep did not reach. We kept 19 cycles, one
+cycle clear of the burst, at a cost of 0.9 seeds per event on the workload
+against 18. The last column of the table comes from a case of the
+``halves_weights`` run in which every tile holds four seeds of one event and
+the stream has ended.
+
 Result
 ------
 
-Binding at the take brings the workload to 57.2 seeds per event with no weight
-waits, against the requirement of 56. The thirteen draws average 57.4, and the
-lowest gives 54.6. Figures of the first three attempts are from Verilator runs
-of the top testbench at commit 1278f85, and those of the fifth at 623bbf2.
+Binding at the take, with window starts spaced from their first reads, brings
+the workload to 57.0 seeds per event with no weight waits, against the
+requirement of 56. The thirteen draws average 57.1, and the lowest gives 54.3.
+Figures of the first three attempts are from Verilator runs of the top
+testbench at commit 1278f85, those of the fifth at 623bbf2, and the last at
+2a69afa.
