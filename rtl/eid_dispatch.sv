@@ -224,7 +224,7 @@ module eid_dispatch (
     localparam int WIDTH = (queue < 8) ? 21 : ENTRY_BITS;
     localparam int KEY_BITS = WIDTH - HALF_BIT;
 
-    logic [DEPTH-1:0][WIDTH-1:0] slot;
+    logic [DEPTH*WIDTH-1:0] slot;
     logic [DEPTH-1:0] slot_valid;
     logic [INDEX_BITS-1:0] write_index;
     logic [INDEX_BITS-1:0] read_index;
@@ -260,11 +260,11 @@ module eid_dispatch (
     // Full and non-empty come from a count, not through the slot multiplexer
     assign queue_full[queue] = occupancy[INDEX_BITS];
     assign queue_nonempty[queue] = (occupancy != '0);
-    assign queue_head[queue] = slot[read_index][20:0];
+    assign queue_head[queue] = slot[WIDTH*read_index +: 21];
 
     always_ff @(posedge clk) begin
       if (slot_load) begin
-        slot[write_index] <= WIDTH'(entry);
+        slot[WIDTH*write_index +: WIDTH] <= WIDTH'(entry);
       end
     end
 
@@ -295,8 +295,8 @@ module eid_dispatch (
     // slot_load rather than the push, because without a push that slot stays
     // empty and its key is not read.
     assign next_index = read_index + INDEX_BITS'(1);
-    assign key_now = (slot_load & (write_index == read_index)) ? entry[WIDTH-1:HALF_BIT] : slot[read_index][WIDTH-1:HALF_BIT];
-    assign key_after = (slot_load & (write_index == next_index)) ? entry[WIDTH-1:HALF_BIT] : slot[next_index][WIDTH-1:HALF_BIT];
+    assign key_now = (slot_load & (write_index == read_index)) ? entry[WIDTH-1:HALF_BIT] : slot[WIDTH*read_index + HALF_BIT +: KEY_BITS];
+    assign key_after = (slot_load & (write_index == next_index)) ? entry[WIDTH-1:HALF_BIT] : slot[WIDTH*next_index + HALF_BIT +: KEY_BITS];
     assign queue_key[queue] = 6'(head_key);
 
     always_ff @(posedge clk) begin
@@ -312,7 +312,7 @@ module eid_dispatch (
       queued_half[queue] = '0;
       for (int index = 0; index < DEPTH; index++) begin
         if (slot_valid[index]) begin
-          queued_half[queue][slot[index][HALF_BIT]] = 1'b1;
+          queued_half[queue][slot[WIDTH*index + HALF_BIT]] = 1'b1;
         end
       end
     end
@@ -322,8 +322,8 @@ module eid_dispatch (
       if (rst_n) begin
         for (int index = 0; index < DEPTH; index++) begin
           if (slot_valid[index]) begin
-            assert (half_held[slot[index][HALF_BIT]] && half_complete[slot[index][HALF_BIT]]);
-            assert (half_event[4*slot[index][HALF_BIT] +: 4] == slot[index][9:6]);
+            assert (half_held[slot[WIDTH*index + HALF_BIT]] && half_complete[slot[WIDTH*index + HALF_BIT]]);
+            assert (half_event[4*slot[WIDTH*index + HALF_BIT] +: 4] == slot[WIDTH*index + 6 +: 4]);
           end
         end
       end
