@@ -61,7 +61,7 @@ First review
    * - 8
      - High
      - All tiles asked one weight server at once, so half the seeds missed the 51-cycle bound.
-     - Window starts of one server's tiles are at least 18 cycles apart; the tile requests as soon as the bin is known into a 12-word buffer; the server counts waiting cycles
+     - Window starts of one server's tiles are spaced apart (18 cycles in the plan, 19 from the first read since row 21); the tile requests as soon as the bin is known into a 12-word buffer; the server counts waiting cycles
      - ``eid_top_tb`` run ``workload`` reads ``WAIT0`` and ``WAIT1``; ``eid_tile_tb`` run ``latency`` includes the server's round trip
    * - 9
      - Medium
@@ -99,7 +99,7 @@ Second review
    * - 13
      - High
      - Fixed 18-cycle slots gave each tile one start per 72 cycles and missed slots while the stream slowed reads, about 40 seeds per event.
-     - Any ready tile takes the next start of its server, at least 18 cycles after the last
+     - Any ready tile takes the next start of its server, at least 18 cycles after the last (19 cycles after the last first read since row 21)
      - ``eid_top_tb`` runs ``workload`` and ``random_phi``
    * - 14
      - High
@@ -136,7 +136,7 @@ through the specification.
    * - 17
      - High
      - With the stated spread a tile that gets 9 seeds in two events running holds the stream, and a cycle model with no dispatch overhead at all reaches only 56.8 seeds per event on the workload draw, 53.3 to 58.3 over other draws.
-     - A seed at local column 11 of a tile, or 4, also fits the neighbouring tile with the same cells. The dispatcher sends it to the less loaded of the two, so a quarter of the seeds even out the loads.
+     - A seed at local column 11 of a tile, or 4, also fits the neighbouring tile with the same cells. The dispatcher sent it to the less loaded of the two when it was queued. Since the change reviewed below it waits in a queue of its own until one of the two tiles takes it.
      - ``eid_top_tb`` runs ``workload`` and ``random_phi``; the bench accepts either tile for such seeds
    * - 18
      - Medium
@@ -146,5 +146,53 @@ through the specification.
    * - 19
      - High
      - Even with balancing the workload reached 55.2 seeds per event, because a window's 70 reads and the stream's 120 writes fill 91% of each SRAM port and leave little for the spread of seeds over tiles.
-     - Not fixed. Reading only one word of each row for seeds whose seven columns lie in one word (35 words) was tried and gave 55.7, but windows of two lengths send their weight requests at uneven times, and the servers then made requests wait up to 17 cycles (592 and 554 waiting cycles over the run). Spacing the predicted window ends instead cut throughput to about 42. The 70-word window stays, and the shortfall is listed as open.
+     - Reading only one word of each row for seeds whose seven columns lie in one word was tried twice and not kept, because windows of two lengths made weight requests wait. A seed of a shared column is now bound to a tile only when one of its two tiles takes it, with window starts 19 cycles apart, which gave 57.2 seeds per event (57.0 after row 21).
      - ``eid_top_tb`` run ``workload`` (``FIGURE seeds_per_event``); run record of the throughput work
+
+Review of the dispatcher change
+-------------------------------
+
+Binding a shared seed when a tile takes it changes the dispatcher's queues,
+its take order and the release of the halves, so the changed specification
+was reviewed again in the same way, by a reviewer who had no part in the
+change and was given only the requirements and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 29
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 20
+     - Critical
+     - The halves table counted only the tile queues as holding a half. A shared seed of the older event that waits past both tiles' windows would let the half be released and overwritten, and its window would then read the next event's cells.
+     - The RTL already counted the shared queues and the starts held in the readers. The specification now says so, and assertions in the dispatcher and the window reader check that no queued, started or read seed loses its half.
+     - ``eid_top_tb +test=halves_weights``: a shared seed of the older event keeps its half while the newer event's records arrive 40 cycles late
+   * - 21
+     - Medium
+     - The 19-cycle spacing was counted from the grants. A start held in a busy reader while the stream ended brought two first reads of one server 14 cycles apart and made weight requests wait up to 24 cycles.
+     - A server's next grant waits for the first read of the previous window and comes at least 19 cycles after it. The specification gives the dispatch loop cycle by cycle and derives the 6-cycle bound on the catch-up by writes.
+     - ``eid_top_tb +test=halves_weights``: starts held in busy readers as the stream ends, ``WAIT0`` and ``WAIT1`` stay 0
+   * - 22
+     - Medium
+     - With four busy tiles a server starts each tile every 76 cycles, against the requirement's 70 cycles per seed.
+     - The 70 cycles are the tile's own rate, which the tile bench measures. The top spends 6 cycles per window to keep weight requests from waiting, and the 56 seeds per event are measured at the top.
+     - ``eid_tile_tb +test=interval``; ``eid_top_tb +test=halves_weights`` (``FIGURE busy_tile_interval_cycles``)
+   * - 23
+     - Low
+     - The interface row said a shared seed goes to the first of its two tiles granted a start, but a tile granted first may take its own seed of the same event instead.
+     - One rule under Results: either tile may compute a shared seed.
+     - ``eid_top_tb +test=halves_weights``: a shared seed taken by the tile granted second
+   * - 24
+     - Low
+     - The older of two held events was not defined, and after eight discarded events in a row the closing rule, which compared event numbers, closed the newer half on the older event's records and dropped its seeds.
+     - The older half is the one whose event started first. The closing rule now closes a complete half on a record of the event in the newer half or of an event not yet started.
+     - ``eid_top_tb +test=halves_weights``: events 15 and 0, and events 3 and 12 after eight discarded events with a lost ``last`` record
+   * - 25
+     - Low
+     - Two records of one event with the same ``seed_id`` could not be matched to their results, since results of different tiles come in any order.
+     - The interface says that ``seed_id`` is not checked and that results with equal tags may come in either order.
+     - ``eid_top_tb +test=halves_weights``: a repeated ``seed_id``
