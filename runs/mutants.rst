@@ -1,0 +1,291 @@
+Mutant survivors of the tile and top benches
+============================================
+
+The sign-off mutation check draws 30 mutants over all modules and 20 more in
+control logic at each level, and every bench run is tried against each. The
+sign-off runs before this work left three survivors at the tile (28 of 30 and
+19 of 20 caught) and seven at the top (26 of 30 and 17 of 20). We read each
+one against the RTL to find out whether it changes anything at the level's
+ports, and added a test where it does.
+
+Every survivor was also run by hand. The RTL was copied to a scratch folder
+and changed there, and the bench was built with Verilator as the check builds
+it and run with every plusargs entry of the design file, with
+``+verilator+seed+1 +verilator+rand+reset+1`` as the check passes them.
+Assertions were switched off, because the check simulates a mutated netlist
+that has none. Where the check mutates one instance (tile 0's weight buffer,
+tile 3's result stage, weight server 0), the copy changed every instance of
+the module, which is the stronger test. The round-robin pointer was changed in
+dispatcher server 1 alone, as drawn, and in server 0 alone as a cross-check.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 5 8 36 45
+
+   * - Level
+     - No.
+     - Draw
+     - Change
+     - Verdict
+   * - tile
+     - 4
+     - all
+     - ``bias_load`` in the hidden layer becomes ``step == 0`` without
+       ``issue``
+     - not observable
+   * - tile
+     - 8
+     - all
+     - test enable of the output layer's clock gate tied to 0
+     - not observable in ``func``, test pin only
+   * - tile
+     - 90
+     - control
+     - reset value of the hidden layer's ``step`` is 16 instead of 0
+     - not observable
+   * - top
+     - 4
+     - all
+     - ``read_hold`` of the weight memory crossing loads in every cycle
+       with ``acc_write`` low, not only on the answer
+     - not observable
+   * - top
+     - 11
+     - all
+     - bit 0 of the round-robin pointer of dispatcher server 1 stuck at 0
+     - caught by ``stream_rules`` (window-start ties)
+   * - top
+     - 19
+     - all
+     - bit 207 of the status copy (``WAIT0`` bit 13) falls to 0 between
+       copies
+     - miss, observable but not reached
+   * - top
+     - 20
+     - all
+     - tile 0's weight word count saturates at 14 instead of 12
+     - not observable
+   * - top
+     - 100
+     - control
+     - tile 3's ``own_ready`` stuck at 1
+     - not observable at the top, caught by the tile bench
+   * - top
+     - 101
+     - control
+     - bit 0 of ``check_count`` in the weight memory crossing stuck at 1
+     - only a shift of ``apb_pready`` that the interface allows
+   * - top
+     - 107
+     - control
+     - weight server 0 never marks the APB access as taken
+     - miss, observable but not reached
+
+Tile 4. The extra loads happen only while ``step`` is 0 and step 0 has not
+issued, that is between a seed's start and its first issue. Each load puts
+the biases into accumulators that the load at step 0's issue overwrites. No
+add is in flight then, because the back end starts a new seed only after the
+previous one has been requantized, which follows its last add. The
+accumulators are read only at requantization.
+
+Tile 8. The tile drives every gate's test enable from ``scan_en | test_mode``,
+which is 0 in ``func``, the only mode in which the RTL shows anything. In
+``shift`` the RTL has no chains (``scan_out`` is tied to 0 until the chains
+are stitched after synthesis), so no port can see the gate. Whether the test
+enable reaches every gate is the job of the scan shift simulation on the
+stitched netlist.
+
+Tile 90. ``step`` is read only while ``issuing`` is set, and every seed
+begins with ``start``, which loads 0 before its first issue. Between reset
+and the first start it feeds ``op_last``, which stays 0 for 16 as for 0
+(the last step at 8 lanes is 19), and the selects of operand registers whose
+clock is gated off.
+
+Top 4. The ``pclk`` side copies ``read_hold`` into ``WMEM_RDATA`` only when a
+read has been acknowledged. Server 0 loads ``acc_rdata`` only in the data
+cycle of an access, and no access is taken between the acknowledge and that
+copy, because the request must fall first. A ``read_hold`` that follows
+``acc_rdata`` therefore holds the same word when it is copied. A write sets
+``acc_write`` and stops the loads, and a compute reset leaves ``acc_rdata``
+as it was.
+
+Top 11. This one changes the order of window starts, which the interface
+fixes (section Meeting requests): the starts go round-robin over a server's
+four tiles. With bit 0 stuck, the pointer stays on tile 4 or 6 after that
+tile starts, so it wins a tie with the next tile. No run made two
+tiles of one server ready in the same cycle, so the bench never saw it. The
+new test is described below.
+
+Top 19. Between two copies from the ``clk`` side, bit 13 of ``WAIT0`` reads 0.
+The bit is set only after 8,192 waiting cycles at server 0, and no run has a
+single one (``WAIT0`` and ``WAIT1`` read 0 wherever the bench prints them).
+The dispatcher spaces the starts of one server so that weight requests do not
+meet, and reaching the bit would take thousands of cycles of requests that
+do. This survivor stays, and it is a miss.
+
+Top 20. Every burst is exactly 12 words and answers the tile's own request,
+which follows the start that clears the count. The tile takes its next seed
+only after requantization, which needs all 12 words, so the count never
+passes 12 and a limit of 12 or 14 behaves the same. A compute reset reaches
+the servers two cycles before the tiles, so no word of a cut burst arrives
+after a tile's reset.
+
+Top 100. A tile's queue holds a second own result only if results from the
+east fill the chain for the whole time between two of its own results, which
+is at least one window of 70 cycles. Tiles 4 to 7 hold at most three results
+each (two queued, one in the back end), so they can fill the chain for about
+12 cycles. ``own_ready`` is therefore always 1 at the top. The tile bench
+drives ``res_in_valid`` freely, and the same change made by hand in the tile
+fails ``test=chain +seed=3`` and ``test=chain +seed=7 +cases=mixed``.
+
+Top 101. The ``clk`` side waits four cycles after taking a weight access
+before it starts it, and drops the copy if ``presetn`` shows meanwhile. The
+mutant waits two. A copy can be stale only if the ``pclk`` reset synchronizer
+had already fallen before the edge that cleared the registers, and the
+two-flop synchronizer then shows it within two ``clk`` edges of the take, so
+both versions drop the same copies in simulation. What remains is that the
+access ends two ``clk`` cycles sooner, which can bring ``apb_pready`` of a
+``WMEM_CMD`` write one ``pclk`` cycle earlier. The interface gives that time
+as about 4 ``pclk`` cycles, so no test written from it can tell the two
+apart. The two spare cycles are margin for a synchronizer that resolves late,
+which RTL simulation does not model.
+
+Top 107. Server 0 repeats the same access in every free cycle until the
+crossing drops ``acc_req``, and keeps holding back the grant at the last word
+of a burst. The repeats carry the same address and data, and ``acc_done``
+comes as before. A tile request that is pending at the end of a burst while
+the access still waits for server 1 is granted one cycle later and counted as
+one more waiting cycle. The tile's weight buffer absorbs the cycle, so only
+``WAIT0`` shows it, and only under weight-request contention during an APB
+weight access. The bench has no contention at all (see top 19), so this is a
+miss.
+
+Window-start ties
+-----------------
+
+The ``stream_rules`` run now ends with a sweep over 13 offsets. In each step a
+tile k starts a window with a second seed of its own queued behind it. The
+first seed of the next tile of the same server (k+1, or the lowest for the
+highest) is sent a set number of cycles after the event's last beat, from 63
+to 75. Both servers run a pair in every step, and each of the eight tiles is k
+once per offset, so the sweep streams 52 events. All seeds sit at local column
+7, so none can move to a neighbour.
+
+At one offset, k's second window and the other tile's first window become
+ready in the same cycle. Round-robin then starts the other tile, because k
+started last. So for every tile the other tile's result comes first up to
+that offset, and its own from there on, and the offset is the same for all
+eight tiles. The bench checks this and does not need to know the offset. With the RTL as it is::
+
+    ties: tile 0 ooooooTTTTTTT over offsets 63 to 75 (o: the other tile first, T: tile 0)
+    ...
+    ties: tile 7 ooooooTTTTTTT over offsets 63 to 75 (o: the other tile first, T: tile 7)
+
+and with bit 0 of server 1's pointer stuck at 0::
+
+    ties: tile 4 oooooTTTTTTTT over offsets 63 to 75 (o: the other tile first, T: tile 4)
+    ties: tile 6 oooooTTTTTTTT over offsets 63 to 75 (o: the other tile first, T: tile 6)
+    ERROR at 58637.404 ns (cycle 65736): ties: tiles 0 to 7 go first from offsets 69 69 69 69 68 69 68 69
+
+The same change in server 0 moves tiles 0 and 2 instead. The tie falls at
+offset 69, six offsets from either end of the sweep. A change of the reader or
+dispatcher timing by more than six cycles moves it out, and the run then
+fails and says which tiles never changed order. The run's wall time went from
+0.46 s to 1.0 to 1.3 s in the re-runs, and the other runs are unchanged.
+
+Re-run
+------
+
+Both levels were run again after commit c65c1c5. The draw is fixed
+by the configuration and taken from each expression's own text, so it stays
+where the RTL is unchanged. The tile's sources did not change, and the same
+three survivors came back::
+
+    taskset -c 13,14 signoff run signoff/eid_tile.toml --only bench,mutants -j 2 --out build/mutants_work/tile
+    PASS  bench        15 of 15 items passed, 52 s
+    PASS  mutants      2 of 2 items passed, 151 s
+    SIGNOFF PARTIAL eid_tile (not signed off): 2 passed
+
+The dispatcher was rewritten while the top ran (pair queues and binding at
+the take, commit 623bbf2, then the start spacing and the closing rule), so the
+top was run at two commits, each time with every source and test file as
+committed there::
+
+    taskset -c 13,14 signoff run signoff/eid_top.toml --only bench,mutants -j 2 --out build/mutants_work/top
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Before
+     - After
+     - Commit of the re-run
+   * - tile
+     - all
+     - 28 of 30
+     - 28 of 30
+     - c65c1c5
+   * - tile
+     - control
+     - 19 of 20
+     - 19 of 20
+     - c65c1c5
+   * - top
+     - all
+     - 26 of 30
+     - 27 of 30
+     - 2ba9843
+   * - top
+     - control
+     - 17 of 20
+     - 15 of 20
+     - 2ba9843
+   * - top
+     - all
+     - 26 of 30
+     - 26 of 30
+     - e81d1a3
+   * - top
+     - control
+     - 17 of 20
+     - 15 of 20
+     - e81d1a3
+
+At both commits mutant 11 is drawn again and caught by ``stream_rules``::
+
+    11,all,caught,test=stream_rules,"rtl/eid_round_robin.sv:33: dispatch.g_server[1].arbiter.first[0] stuck at 0"
+
+Tops 4, 19, 20, 100 and 101 survive as above (numbered 5, 19, 20, 104 and 105
+now). Top 107 survives at 2ba9843 (as 111) and is not drawn at e81d1a3. The
+rest of the change comes from the new dispatcher, whose text moved the draw:
+
+- At 2ba9843 the control draw holds two new survivors in the dispatcher's
+  choice between a tile's own queue and its pair queues: ``low_older`` of
+  tile 4 with its half compare inverted, and ``high_older`` of tile 0 with
+  its half compare stuck at 1.
+- At e81d1a3 the same two survive, and the all draw holds a third in the
+  dispatcher (a constant of ``server_waiting`` inverted, in the logic of
+  ``gap_count``), which takes it back to 26 of 30. The control draw also lists
+  ``!acc_write`` stuck at 1 in weight server 0's ``port_access_read``. The
+  earlier runs proved that one equivalent, and here the proof did not finish.
+
+We did not examine the three dispatcher survivors. They belong to the
+rewrite, which was still going on, and commit 4ada488 has changed the
+dispatcher's text again since, so the draw may move once more. Both draws
+pass the bars (85% and 70%). A first top run read a working copy of the
+dispatcher in the middle of an edit and was discarded (it gave 25 of 30).
+The bench at 45530c7 still passes ``stream_rules`` with the tie at offset 69,
+and still catches mutant 11 by hand.
+
+Not checked
+-----------
+
+The verdicts "not observable" rest on reading the RTL and on the hand runs,
+in which every one of them survived. None was proved. The weight servers'
+round-robin among tile requests and their waiting-cycle counters are never
+exercised at the top, since no run makes two weight requests of one server
+meet, so mutants there can only be caught when they disturb an idle server.
