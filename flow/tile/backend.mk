@@ -62,4 +62,4 @@ $(T)/views/eid_tile.lef: $(T)/6_final.odb $(call src,flow/tile/views.tcl) $(TILE
 $(T)/views/eid_tile_%.lib: $(T)/views/eid_tile.lef ;
 
 signoff-tile: $(T)/6_final.gds
-	taskset -c $(CPUS) signoff run signoff/eid_tile.toml -j $(THREADS) --out $(BUILD)/signoff/eid_tile
+	taskset -c $(CPUS) signoff run signoff/eid_tile.toml -j $(THREADS) --record --out $(BUILD)/signoff/eid_tile

@@ -70,4 +70,4 @@ $(P)/views/eid_top.lef: $(P)/6_final.odb $(call src,flow/top/views.tcl) $(TOP_BA
 $(P)/views/eid_top_%.lib: $(P)/views/eid_top.lef ;
 
 signoff-top: $(P)/6_final.gds
-	taskset -c $(CPUS) signoff run signoff/eid_top.toml -j $(THREADS) --out $(BUILD)/signoff/eid_top
+	taskset -c $(CPUS) signoff run signoff/eid_top.toml -j $(THREADS) --record --out $(BUILD)/signoff/eid_top
