@@ -56,6 +56,7 @@ module eid_top_tb;
   localparam logic [7:0] OP_TIE_CHECK = 8'h1C;
   localparam logic [7:0] OP_ORDER_CHECK = 8'h20;
   localparam logic [7:0] OP_TILE_INTERVAL = 8'h21;
+  localparam logic [7:0] OP_OWN_FIRST = 8'h22;
 
   // Actions in the first pclk cycle after a compute reset
   localparam int FIRST_CTRL_WRITE = 1;
@@ -191,6 +192,7 @@ module eid_top_tb;
   int neighbour_results = 0;
   int group_seen [MAX_ITEMS];
   int expected_cycle [MAX_EXPECTED];
+  int expected_tile_seen [MAX_EXPECTED];
   int results_since_reset = 0;
   int accepts_since_reset = 0;
 
@@ -393,6 +395,7 @@ module eid_top_tb;
     if (found >= 0) begin
       expected_state[found] = 2;
       expected_cycle[found] = cycle;
+      expected_tile_seen[found] = int'(res_data[12:10]);
       group_seen[expected_group[found]]++;
       group_last_cycle[expected_group[found]] = cycle;
       group_last_ns[expected_group[found]] = $realtime;
@@ -1088,6 +1091,45 @@ module eid_top_tb;
     end
   endtask
 
+  // A tile takes its own entries of an event before its pair entries. The script queues
+  // every own seed of the stream item ahead of the pair seeds, so no tile may compute an
+  // own seed after a pair seed.
+  task automatic own_first(input int group);
+    int last_own [8];
+    int first_pair [8];
+    int own_count [8];
+    int pair_count [8];
+    int tile;
+    for (int i = 0; i < 8; i++) begin
+      own_count[i] = 0;
+      pair_count[i] = 0;
+    end
+    for (int i = 0; i < expected_count; i++) begin
+      if (expected_group[i] != group || expected_state[i] != 2) begin
+        continue;
+      end
+      tile = expected_tile_seen[i];
+      if ($countones(expected_tiles[i]) == 1) begin
+        if (own_count[tile] == 0 || expected_cycle[i] > last_own[tile]) begin
+          last_own[tile] = expected_cycle[i];
+        end
+        own_count[tile]++;
+      end else begin
+        if (pair_count[tile] == 0 || expected_cycle[i] < first_pair[tile]) begin
+          first_pair[tile] = expected_cycle[i];
+        end
+        pair_count[tile]++;
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      $display("own first: tile %0d computed %0d own and %0d pair seeds", i, own_count[i],
+               pair_count[i]);
+      if (own_count[i] > 0 && pair_count[i] > 0 && first_pair[i] < last_own[i]) begin
+        error($sformatf("own first: tile %0d computed a pair seed before its own seeds", i));
+      end
+    end
+  endtask
+
   // Mean cycles between the results of one tile in a stream item whose seeds all sit on
   // their home tiles
   task automatic tile_interval(input int group);
@@ -1236,6 +1278,7 @@ module eid_top_tb;
         OP_TIE_CHECK: tie_check(int'(a), int'(b));
         OP_ORDER_CHECK: order_check(int'(a), int'(b));
         OP_TILE_INTERVAL: tile_interval(int'(a));
+        OP_OWN_FIRST: own_first(int'(a));
         OP_READY_LOW: ready_low(int'(a));
         OP_WAIT_READY: wait_ready();
         default: fail($sformatf("unknown script operation %h at line %0d", op, pc));

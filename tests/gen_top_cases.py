@@ -49,6 +49,7 @@ OP_TIE_RECORD = 0x1B
 OP_TIE_CHECK = 0x1C
 OP_ORDER_CHECK = 0x20
 OP_TILE_INTERVAL = 0x21
+OP_OWN_FIRST = 0x22
 
 NONE = 0xFFFFFF
 TILE_FIELD = 0x7 << 10
@@ -1193,6 +1194,24 @@ def older_half(script, rng, event, discards, lose_last, bounds, eta_bins):
     return (following_event + 1) % 16
 
 
+def own_before_pair(script, rng, event, bounds, eta_bins):
+    """Every tile has three own seeds queued ahead of a pair seed on each side, all of one
+    event, so each tile must compute its own seeds before any pair seed it takes."""
+    script.note("own seeds before pair seeds of the same event")
+    item = script.stream(9, event)
+    script.op(OP_WAIT_BEATS, item, ALL_BEATS)
+    own = [(rng.randint(3, 8), own_phi(rng, tile)) for _ in range(3) for tile in range(8)]
+    shared = [(rng.randint(3, 8), 8 * upper + rng.choice((3, 4))) for upper in range(1, 8)]
+    records = script.event_records(rng, own + shared, event, eta_bins)
+    script.send(records, item)
+    script.expect(records, item, 9, bounds)
+    script.tally(records)
+    script.counts["events"] += 1
+    script.op(OP_WAIT_RESULTS, NONE)
+    script.op(OP_OWN_FIRST, item)
+    return (event + 1) % 16
+
+
 def dispatch_cases(script, bounds, eta_bins):
     rng = random.Random(31)
     script.note("dispatcher cases from a compute reset")
@@ -1204,7 +1223,8 @@ def dispatch_cases(script, bounds, eta_bins):
     older_half(script, rng, 15, 0, False, bounds, eta_bins)
 
     # eight discarded events bring the numbers round, and the older event's last record is lost
-    older_half(script, rng, 3, 8, True, bounds, eta_bins)
+    event = older_half(script, rng, 3, 8, True, bounds, eta_bins)
+    own_before_pair(script, random.Random(32), event, bounds, eta_bins)
     script.op(OP_WAIT_IDLE)
     script.op(OP_SERVER_WAITS, 1)
     script.counters()
