@@ -3,8 +3,8 @@ Mutant survivors of the tile and top benches
 
 The sign-off mutation check draws 30 mutants over all modules and 20 more in
 control logic at each level, and every bench run is tried against each. The
-sign-off runs before this work left three survivors at the tile (28 of 30 and
-19 of 20 caught) and seven at the top (26 of 30 and 17 of 20). We read each
+sign-off runs before commit c65c1c5 left three survivors at the tile (28 of 30
+and 19 of 20 caught) and seven at the top (26 of 30 and 17 of 20). We read each
 one against the RTL to find out whether it changes anything at the level's
 ports, and added a test where it does.
 
@@ -18,8 +18,8 @@ tile 3's result stage, weight server 0), the copy changed every instance of
 the module, which is the stronger test. The round-robin pointer was changed in
 dispatcher server 1 alone, as drawn, and in server 0 alone as a cross-check.
 
-Verdicts
---------
+Verdicts up to commit e81d1a3
+-----------------------------
 
 .. list-table::
    :header-rows: 1
@@ -221,8 +221,8 @@ committed there::
 
    * - Level
      - Draw
-     - Before
-     - After
+     - Before c65c1c5
+     - Re-run
      - Commit of the re-run
    * - tile
      - all
@@ -289,3 +289,233 @@ in which every one of them survived. None was proved. The weight servers'
 round-robin among tile requests and their waiting-cycle counters are never
 exercised at the top, since no run makes two weight requests of one server
 meet, so mutants there can only be caught when they disturb an idle server.
+
+Dispatcher survivors at d2e9c66
+-------------------------------
+
+At e81d1a3 four survivors were left unexamined: 27 in the all draw (a
+constant in the logic of ``gap_count``) and 91, 93 and 99 in the control draw
+(``low_older`` of tile 4, weight server 0's ``!acc_write`` and ``high_older``
+of tile 0). The dispatcher then changed once more (commit 4ada488, queue slots
+in one flat vector), so we ran the top's check again at d2e9c66.
+
+The check at d2e9c66
+~~~~~~~~~~~~~~~~~~~~
+
+The check stopped before it tried a single mutant::
+
+    taskset -c 13,14 signoff run signoff/eid_top.toml --only bench,mutants -j 2 --out build/mutants_work2/top
+    PASS  bench        13 of 13 items passed, 181 s
+    ERROR mutants      0 of 1 items passed, 190 s
+            error run: with no mutant on, run test=workload of eid_top_tb does not pass on the RTL as Yosys reads it: BENCH FAIL, after: ERROR at 30013.347 ns (cycle 33647): result 02e5e54d from tile 1 for seed 14d, expected 0017814d from tile 5; ...
+    SIGNOFF FAIL eid_top (not signed off): 1 passed; failed: mutants; ...
+
+All nine runs fail on that netlist, not only ``workload``, while the same runs
+pass on the RTL. The check simulates the design as Yosys reads it, written
+back as word-level Verilog and built with Verilator. Yosys reads the slot write
+``slot[WIDTH*write_index +: WIDTH] <= WIDTH'(entry)`` as the entry shifted up
+by ``WIDTH*write_index``, and its Verilog writer gives that shift as a
+part-select that starts below bit 0 of the entry (``entry[$signed(-offset) +:
+168]`` in a tile queue). Verilator returns zeros for such a part-select, so in
+this simulation every entry written to a slot other than 0 reads as zero. The
+packed array of slots at e81d1a3 is written out differently and simulates
+correctly.
+
+To confirm this, we ran the dispatcher alone against its Yosys reading (the
+same passes as the check) for 200,000 cycles of random records, halves,
+``tile_ready`` and first reads, and counted the cycles in which an output
+differs:
+
+======================================== =========== ========= ===========
+Dispatcher netlist                        start_info  start     cnt_seeds
+======================================== =========== ========= ===========
+d2e9c66, word-level Verilog               16,322      1,205     197,373
+e81d1a3, word-level Verilog               0           0         0
+d2e9c66, mapped to gates by Yosys synth   0           0         0
+======================================== =========== ========= ===========
+
+``start_info`` is counted only in cycles with a start. The other outputs of
+the d2e9c66 netlist differ as well. The mapped netlist agrees, so what
+synthesis builds is right, and it is the check's own simulation that fails.
+The check still fails, and with it the top's function run of CI, which
+includes ``mutants``. A cure needs either a dispatcher text whose slot writes
+build no shifted entry (for example a write of each slot under a compare of
+``write_index`` with its constant index) or an open item for the tool's limit.
+Neither is made here, because both touch the RTL or the sign-off
+configuration.
+
+The draw
+~~~~~~~~
+
+Since the check wrote no ``mutants.csv``, we read the draw from the mutated
+netlist that it leaves, and compared its mutation points, in order of number,
+with those of the e81d1a3 run. They agree except for three new candidates,
+which move the later ones up by one. In the all draw, 26 is new, and 27 to 31
+are e81d1a3's 26 to 30, so the ``gap_count`` constant is now 28. In the control
+draw, 90 and 107 are new, e81d1a3's 90 to 105 are now 91 to 106, and its 106
+to 108 are 108 to 110. Its 109 and 110, both caught before, fall out. We
+traced the new candidates through the netlist:
+
+- 26 sets bit 31 of the negative slot offset (minus 26 times ``write_index``)
+  in the write of pair queue 10, between tiles 2 and 3, to 0.
+- 90 inverts the half bit of tile queue 1's next head key where it is read from
+  the slot, that is in every cycle without a pop and without a bypass.
+- 107 inverts bit 75 of tile queue 0's write mask, which is bit 12 (column
+  bit 0) of slot 3.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 8 36 42
+
+   * - No. at d2e9c66
+     - No. at e81d1a3
+     - Draw
+     - Change
+     - Verdict
+   * - 26
+     - new
+     - all
+     - writes to slots 1 to 3 of pair queue 10 fall out of range
+     - caught by the stand-in (``workload`` and five other runs)
+   * - 28
+     - 27
+     - all
+     - server 0's ``gap_count`` loads 14 at every grant
+     - not observable
+   * - 90
+     - new
+     - control
+     - tile 1 sees its own head entry in the other half
+     - caught by ``halves_weights`` (own seeds first), missed before
+   * - 92
+     - 91
+     - control
+     - tile 4's ``low_older`` with its half compare inverted
+     - caught by ``halves_weights`` (own seeds first), missed before
+   * - 94
+     - 93
+     - control
+     - weight server 0 loads ``acc_rdata`` after a write access too
+     - not observable
+   * - 100
+     - 99
+     - control
+     - tile 0's ``high_older`` with its half compare stuck at 1
+     - caught by ``halves_weights`` (own seeds first), missed before
+   * - 107
+     - new
+     - control
+     - slot 3 of tile queue 0 keeps column bit 0 on its own writes and takes
+       an undefined bit on writes to other slots
+     - caught by the stand-ins (``workload`` and two to five other runs)
+
+The hand runs were made as for the earlier survivors, on RTL copies at
+d2e9c66 with the bench of c21e429, and for 90, 92 and 100 also with that of
+d2e9c66, in which all three survive. Mutant 28 was made in
+server 0 as drawn and 94 in both weight servers. Candidates 26 and 107 exist
+only in the shift logic of the netlist, so we ran stand-ins of them. In the
+stand-in of 26, pair queue 10 writes zeros to slots 1 to 3. The stand-in of
+107 keeps bit 75 on writes to slot 3 and writes 0, and in a second build 1,
+to it on writes to the other slots. Without a mutant all nine runs pass with
+both benches.
+
+Mutant 28. A grant closes the server until that window's first read, because
+``server_waiting`` rises, and ``server_open`` stays low while it is set,
+whatever ``gap_count`` holds. The wait ends only on a first read, which loads
+14 in the RTL and in the mutant alike, and a compute reset clears both
+registers. ``gap_count`` is read nowhere else, so every grant comes in the same
+cycle. It survived all nine runs.
+
+Mutant 94. ``acc_rdata`` is read only by the crossing's ``read_hold``, which
+loads it on the answer of a read. Every read loads ``acc_rdata`` from its own
+SRAM word in the cycle in which ``acc_done`` rises, before that answer, and
+``acc_write`` holds from the take to the answer. A word left in ``acc_rdata``
+by a write is therefore never copied. Earlier runs proved this mutant
+equivalent, and at e81d1a3 the proof did not finish. It survived all nine
+runs.
+
+Mutants 90, 92 and 100. They change only which entry a tile takes. The same
+seeds are computed, each by a tile that may compute it, so results and
+counters stay the same. A tile's results come out in the order of its takes,
+though, and the specification (section Seeds) fixes that order: the older
+half first, and within one event the tile's own entries before pair entries.
+With 92, tile 4 takes a pair entry ahead of its own entries when both belong
+to the older half, and no longer takes a pair entry of the older half ahead of
+an own entry of the newer one. With 100, tile 0
+takes a pair entry of the older half ahead of its own entries of the same
+event. With 90, tile 1 compares a wrong half for its own head and also takes
+the pair entry first. The bench checked the older-half rule for tile 2 only,
+and the rule within one event not at all.
+
+Candidates 26 and 107. Both lose queue data. In 26 a pair seed at phi 27 or 28
+that lands in slots 1 to 3 is read back with a wrong event, ``seed_id`` and
+column. In 107 a seed of tile 0 in slot 3 can come back with the wrong column.
+Any run with enough seeds shows it. Both sit in the shift logic that the
+check's simulation gets wrong, and they will move or disappear with any
+rewrite of the slot writes.
+
+Own seeds before pair seeds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dispatcher cases of ``halves_weights`` now end with one more event (commit
+c21e429). Every tile gets three own seeds, and one pair seed follows at each of
+the seven tile boundaries, all sent after the event's stream and behind the
+own seeds. Records reach the queues in the order sent, so a tile that takes a
+pair seed has none of its own left to come. The bench checks that no tile
+computes an own seed after a pair seed of that event. Each pair seed goes to a
+different tile, and tile 3 takes none::
+
+    own first: tile 0 computed 3 own and 1 pair seeds
+    own first: tile 1 computed 3 own and 1 pair seeds
+    own first: tile 2 computed 3 own and 1 pair seeds
+    own first: tile 3 computed 3 own and 0 pair seeds
+    own first: tile 4 computed 3 own and 1 pair seeds
+    ...
+
+and with tile 4's ``low_older`` inverted::
+
+    ERROR at 59658.744 ns (cycle 66881): own first: tile 4 computed a pair seed before its own seeds
+
+The run grows from 66,721 to 67,674 cycles, and no other run changes.
+
+Re-runs
+~~~~~~~
+
+The check failed in the same way at c21e429, with the new test in::
+
+    taskset -c 13,14 signoff run signoff/eid_top.toml --only bench,mutants -j 2 --out build/mutants_work2/top_final
+    PASS  bench        13 of 13 items passed, 177 s
+    ERROR mutants      0 of 1 items passed, 182 s
+    SIGNOFF FAIL eid_top (not signed off): 1 passed; failed: mutants; ...
+
+To see the new test under the check itself, we also ran it on a copy of the
+tree of c21e429 whose dispatcher is that of e81d1a3. Commit 4ada488 records
+the two dispatchers as equivalent under Yosys ``equiv_induct``. The command
+was the same, with ``--out build/top`` in the copy. This gives the draw of
+e81d1a3 with the bench of c21e429:
+
+======= ======= ========================== ========== ====================
+Level   Draw    RTL and bench               Caught     Survivors
+======= ======= ========================== ========== ====================
+top     all     e81d1a3                     26 of 30   5, 19, 20, 27
+top     control e81d1a3                     15 of 20   91, 93, 99, 104, 105
+top     all     e81d1a3 RTL, c21e429 bench  26 of 30   5, 19, 20, 27
+top     control e81d1a3 RTL, c21e429 bench  17 of 20   93, 104, 105
+top     both    d2e9c66, c21e429            none       check fails
+======= ======= ========================== ========== ====================
+
+Mutants 91 and 99 are now caught by ``halves_weights``. Mutant 93 survived
+again, with its proof undecided, and the two proven mutants of e81d1a3 (26 in
+the reciprocal, 101 in the output layer) were proven again.
+
+Not checked at d2e9c66
+~~~~~~~~~~~~~~~~~~~~~~
+
+The check has given no figure for d2e9c66 or later. The draw there was read
+from the netlist and not from the check's list, and its verdicts come from
+hand runs, for 26 and 107 of stand-ins. Mutants 28 and 94 are not observable
+by our reading and survived every hand run, but neither was proved. The
+older-half rule is still checked for tile 2 only.
