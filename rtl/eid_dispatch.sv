@@ -238,6 +238,8 @@ module eid_dispatch (
     logic [KEY_BITS-1:0] key_now;
     logic [KEY_BITS-1:0] key_after;
     logic [KEY_BITS-1:0] head_key;
+    logic [WIDTH-1:0] read_slot;
+    logic [WIDTH-1:0] next_slot;
 
     // A pair entry keeps the lower tile's column, 11 or 12
     if (queue < 8) begin : g_tile
@@ -260,11 +262,30 @@ module eid_dispatch (
     // Full and non-empty come from a count, not through the slot multiplexer
     assign queue_full[queue] = occupancy[INDEX_BITS];
     assign queue_nonempty[queue] = (occupancy != '0);
-    assign queue_head[queue] = slot[WIDTH*read_index +: 21];
+    assign queue_head[queue] = read_slot[20:0];
 
+    // Slots are selected by comparing each constant index. Icarus rejects a
+    // variable select of this packed array, and a variable part-select comes
+    // out of Yosys as a shift that the sign-off simulation reads as zero
+    // beyond slot 0.
     always_ff @(posedge clk) begin
-      if (slot_load) begin
-        slot[WIDTH*write_index +: WIDTH] <= WIDTH'(entry);
+      for (int index = 0; index < DEPTH; index++) begin
+        if (slot_load && (write_index == INDEX_BITS'(index))) begin
+          slot[WIDTH*index +: WIDTH] <= WIDTH'(entry);
+        end
+      end
+    end
+
+    always_comb begin
+      read_slot = '0;
+      next_slot = '0;
+      for (int index = 0; index < DEPTH; index++) begin
+        if (read_index == INDEX_BITS'(index)) begin
+          read_slot = slot[WIDTH*index +: WIDTH];
+        end
+        if (next_index == INDEX_BITS'(index)) begin
+          next_slot = slot[WIDTH*index +: WIDTH];
+        end
       end
     end
 
@@ -295,8 +316,8 @@ module eid_dispatch (
     // slot_load rather than the push, because without a push that slot stays
     // empty and its key is not read.
     assign next_index = read_index + INDEX_BITS'(1);
-    assign key_now = (slot_load & (write_index == read_index)) ? entry[WIDTH-1:HALF_BIT] : slot[WIDTH*read_index + HALF_BIT +: KEY_BITS];
-    assign key_after = (slot_load & (write_index == next_index)) ? entry[WIDTH-1:HALF_BIT] : slot[WIDTH*next_index + HALF_BIT +: KEY_BITS];
+    assign key_now = (slot_load & (write_index == read_index)) ? entry[WIDTH-1:HALF_BIT] : read_slot[WIDTH-1:HALF_BIT];
+    assign key_after = (slot_load & (write_index == next_index)) ? entry[WIDTH-1:HALF_BIT] : next_slot[WIDTH-1:HALF_BIT];
     assign queue_key[queue] = 6'(head_key);
 
     always_ff @(posedge clk) begin

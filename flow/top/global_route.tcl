@@ -12,8 +12,12 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 
+# The router's resistance-aware mode keeps the H-tree on M6 and M7. Without
+# it the crowded strip gap sent the tiles 4 to 7 half of the tree down to M4
+# and M5 with detours, 37 to 44 ps a segment against 4 to 11, and the tile
+# clock pins came out 315 to 417 ps apart instead of 289 to 296 ps.
 pin_access
-global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose -resistance_aware
 
 # Clock
 # The global router takes parts of the H-tree down to lower layers or around
