@@ -519,3 +519,29 @@ from the netlist and not from the check's list, and its verdicts come from
 hand runs, for 26 and 107 of stand-ins. Mutants 28 and 94 are not observable
 by our reading and survived every hand run, but neither was proved. The
 older-half rule is still checked for tile 2 only.
+
+At commit ab964b1
+~~~~~~~~~~~~~~~~~
+
+Commit ab964b1 writes and reads the dispatcher's slots by comparing constant
+indices, proven equivalent to the two-dimensional module of e81d1a3, and the
+check runs again::
+
+    taskset -c 12-14 signoff run signoff/eid_top.toml --only design,bench,mutants -j 3 --out build/disp_check/top
+    PASS  design       14 of 14 items passed, 32 s
+    PASS  bench        13 of 13 items passed, 102 s
+    PASS  mutants      2 of 2 items passed, 796 s
+
+======= ======= ========== =======================================
+Level   Draw    Caught     Survivors
+======= ======= ========== =======================================
+top     all     26 of 30   5, 19, 20, 27
+top     control 18 of 20   105, 106
+======= ======= ========== =======================================
+
+Every survivor is one of those read above. Mutants 5 (``read_hold``), 20
+(the weight buffer's word count seen from the top), 27 (``gap_count``), 105
+(``own_ready`` of tile 3) and 106 (``check_count``) cannot change what the
+ports show, for the reasons given in the sections above. Mutant 19, bit 13
+of ``WAIT0``, is observable but stays a miss, because no run makes weight
+requests wait at all.
