@@ -1,0 +1,116 @@
+Clock trees of both levels, second pass
+=======================================
+
+The first full pass left the clock report over both levels at 138.7 ps of
+skew at SS and 615.7 ps of insertion delay (runs/make_signoff.rst). The tile
+registers alone spanned 515.4 to 586.1 ps at SS, 71 ps of the 100 ps, and
+the top added SRAM clock pins 45 to 60 ps ahead, lockup latches on a gated
+clock, and registers far from their branch. This record covers the trials
+that decided the changes of commit 2ba9843 and the build that followed.
+
+Tile tree
+---------
+
+The tile's tree builder leaves two kinds of group early: the registers behind
+the 34 clock gates, whose subtrees it does not balance against the free
+registers' tree, and the free registers on three-level paths of a tree whose
+other paths have four. We read the tree of the signed-off tile with its SS
+extraction::
+
+    hist 250 g1 d7 317     (5 ps bins: gated, 7 cells from the port)
+    hist 260 g1 d7 920
+    hist 270 g1 d8 515
+    hist 285 g0 d8 143     (free registers, 8 cells)
+    hist 295 g0 d8 161
+    hist 300 g0 d8 77
+
+Each trial ran the tree step alone on the scan-stitched tile at two threads
+and read the registers' arrival at SS on the placement estimate:
+
+===== ============================================== ================ ======
+Trial Change                                         Arrival (ps)      Spread
+===== ============================================== ================ ======
+A     the committed step                             274.9 to 334.9    60.0
+B     ``-balance_levels``                            274.9 to 334.9    60.0
+C     late leaves moved one level up                 268.7 to 385.7   117.0
+D     ``-sink_clustering_size 20``                   274.9 to 335.4    60.5
+E     ``-sink_clustering_max_diameter 30``           275.0 to 345.2    70.2
+F     ``-sink_clustering_levels 2``                  274.9 to 334.9    60.0
+G     delay buffers, target taken again each pass    361.1 to 408.5    47.4
+I     delay buffers towards the 80th percentile      282.0 to 334.9    52.9
+J     delay buffers towards the 86th percentile      282.0 to 334.9    52.9
+K     90th percentile, 22 ps a buffer                294.6 to 343.4    48.8
+===== ============================================== ================ ======
+
+Moving late leaves up (C) made them later still, because a dozen leaves then
+loaded each grandparent net. The builder's own options changed nothing or
+made it worse. Delay buffers ahead of the early clock gates and then ahead
+of the early leaves (J: 23 ahead of gates, 16 ahead of leaves) bring the
+gated groups up to the free registers and keep the latest group where it
+was, so the insertion delay does not grow. G and K overshoot, because a
+buffer ahead of a clock gate adds more than a buffer ahead of a leaf. J is
+committed. The earliest registers left are the link bus and result edge
+stages, whose leaves hang one level up for their port budget.
+
+Top tree
+--------
+
+Scratch builds ran the new top steps on the previous netlist and tile views
+at three threads. At the tree step, on the placement estimate:
+
+================================================ ================= =====
+Top tree                                         Arrival at SS     Skew
+================================================ ================= =====
+committed step (seventh build)                   495.0 to 634.4    139.5
+trial changes, strip bounds, split tree buffers  486.2 to 603.6    117.4
+and wide branches cut into parts                 505.1 to 579.4     74.3
+================================================ ================= =====
+
+The branches of weight server 1 and of the shared logic spread over 130 to
+220 um of the strip. Splitting the builder's spread buffers alone sent some
+paths 170 um west and back east, so weight server 1's registers still
+spanned 482.9 to 600.5 ps. Cutting each such branch by x into parts of equal
+count, each with its own delay line and tree, brought every part within
+about 30 ps.
+
+Two other changes were tried and not kept. The placer's own regions for
+the strips (``odb::dbRegion_create`` with each strip's cells as a group)
+kept the shared logic out of the regions, and its placement did not
+converge (overflow 0.85 after 2,700 iterations), so each strip's cells are
+now moved into their tile's span after global placement. In the scratch
+build that moved 833 of 5,304 strip cells, the farthest by 211.7 um, and
+legalization then moved no cell more than 17.3 um. A BUFx24 trunk in place
+of BUFx12 brought the tile clock pins 4 ps earlier at SS but 13 ps later at
+FF, so the H-tree stays as it was.
+
+The scan segments of chains 0 to 7 are now stripes of equal count from west
+to east, 943 or 944 top flops each in the scratch build, where the nearest
+tile had given 426 to 1,901.
+
+H-tree on the routes
+--------------------
+
+The first top build of these changes (commits 2ba9843 to 13f2cb1, with the
+new dispatcher) read the tile clock pins at 319 to 327 ps at the tree step.
+Global routing then put them at 315 to 417 ps, and the stage evened them by
+adding up to five lag buffers ahead of the early tiles, which would have
+raised every register's clock by about 90 ps. We stopped that build in its
+global route and routed the tree step's database again on its own, to read
+each H-tree net's guides and wire delay at SS:
+
+======================= =================== =================== ==============
+Net                     Stock router        Resistance-aware    NDR, 2x width
+======================= =================== =================== ==============
+tiles 4 to 7, repeater  37.1 ps, M4 to M7   9.3 ps, M6          48.1 ps, M4/M5
+tiles 4 to 7            44.2 ps, M4 to M6   11.1 ps, M6         44.2 ps, M4/M5
+tiles 0 to 3            21.0 ps, M4 to M6   9.9 ps, M6          25.9 ps, M4
+tile clock pins         315.5 to 416.8 ps   288.9 to 295.9 ps   328.3 to 429.6
+======================= =================== =================== ==============
+
+The strip gap under the tiles is crowded by the new dispatcher's wires, and
+the stock router took the horizontal H-tree segments of the east half down
+to M4 and M5 with detours (114 um of M5, a vertical layer, on one horizontal
+segment). A non-default rule of double width and spacing made no
+difference. ``global_route -resistance_aware`` keeps every H-tree segment on
+M6 and M7 and brings the tile clock pins within 7 ps of each other and 20
+to 120 ps earlier, so the top's global route step now uses it.
