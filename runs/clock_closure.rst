@@ -107,7 +107,8 @@ tiles 0 to 3            21.0 ps, M4 to M6   9.9 ps, M6          25.9 ps, M4
 tile clock pins         315.5 to 416.8 ps   288.9 to 295.9 ps   328.3 to 429.6
 ======================= =================== =================== ==============
 
-The strip gap under the tiles is crowded by the new dispatcher's wires, and
+The strip gap under the tiles is crowded (a scratch build on the earlier
+netlist had already read the pins 25 ps apart after global routing), and
 the stock router took the horizontal H-tree segments of the east half down
 to M4 and M5 with detours (114 um of M5, a vertical layer, on one horizontal
 segment). A non-default rule of double width and spacing made no
