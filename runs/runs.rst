@@ -309,6 +309,46 @@ estimated wires, so their figures are estimates.
      - 0
      - n/a
      - top_clock_balance_trial.rst
+   * - tile
+     - 2ba9843
+     - tree step trials J (delay buffers), placement estimate
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - clock_closure.rst
+   * - tile
+     - 2ba9843
+     - final, extracted; sign-off run, full, SIGNOFF PASS
+     - +25.2
+     - 0
+     - +3.1 FF, +19.6 SS
+     - 0
+     - 0
+     - 5,582
+     - clock_closure.rst
+   * - top
+     - 13f2cb1
+     - global route, stock router (stopped)
+     - -132.6
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - clock_closure.rst
+   * - top
+     - ab964b1
+     - global route, resistance-aware
+     - +10.2
+     - 0
+     - +10.0 FF, +10.4 SS
+     - 0
+     - n/a
+     - n/a
+     - clock_closure.rst
 
 Hold is not repaired before the clock tree, so the hold figures of placement
 runs only show what the tree stage has to mend. DRC is counted after detailed
