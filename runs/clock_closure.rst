@@ -115,3 +115,25 @@ segment). A non-default rule of double width and spacing made no
 difference. ``global_route -resistance_aware`` keeps every H-tree segment on
 M6 and M7 and brings the tile clock pins within 7 ps of each other and 20
 to 120 ps earlier, so the top's global route step now uses it.
+
+Build of ab964b1
+----------------
+
+``make -j2 signoff`` then ran in the working tree at eight threads a stage,
+from the rebuilt tile's views and the top's synthesis of the settled
+dispatcher. The stages' own reports on the top's registers (the top's own
+``clk`` registers, SRAM clock pins and latches, at SS unless marked):
+
+================== ================ ===== ============================ ===============
+Stage              Arrival (ps)     Skew  Tile clock pins (ps)         Setup / hold
+================== ================ ===== ============================ ===============
+tree step          520.3 to 589.6   69.3  319.0 to 324.5               +12.1 / +5.5 FF
+global route       479.6 to 557.6   78.0  287.6 to 294.2               +10.2 / +10.0 FF
+ECO 1, extracted   465.3 to 556.7   91.4  299.4 to 309.0               +13.4 / -9.8 FF
+================== ================ ===== ============================ ===============
+
+The placement and tree step figures are on estimated wires, the ECO's on
+the extracted routes. On the extracted wires the first ECO round found 15
+branches 3 to 38 ps early against their tiles' registers, added one or two
+buffers to each line, and left the tile clock pins without lag buffers.
+Scan chains 0 to 7 took 1,042 or 1,043 of the top's flops each.
