@@ -16,38 +16,28 @@ red, and the top's own cells coloured by unit. It is drawn by
 `scripts/layout_picture.py` from the DEF of the top's routed database of the
 current build, with the routing left out.
 
-The design is **not signed off**. One `make signoff` from a clean clone of
-commit b10428e rebuilt both levels to GDS and ran `signoff` at each level and
-the project's own checks (runs/make_signoff.rst). The Makefile of that commit
-stopped at the clock report's miss, so the four-state simulation and the
-tile's comparison with the locked limits ran by hand on the same results.
-The tile ends SIGNOFF PASS with 27 checks passing.
-The top ends SIGNOFF OPEN with 29 checks passing, and the one open item is
-throughput, 55.2 of 56 seeds per event. Setup is met by 36.2 ps at SS and
-hold by 10.3 ps at SS and 8.4 ps at FF, and slew, load, clock-pin slew, port
-skew, equivalence with the RTL, DRC, LVS, gate-level simulation, crossings,
-static IR drop, routing and the comparison with the locked limits pass.
-Of the project's own checks, the targets, SLVT share, flat timing across the
-hierarchy, scan shift and the four-state simulation pass, and the clock
-report misses clock skew over both levels and insertion delay. The final
-layouts and netlists of that run equal byte for byte those of the tile build
-with the ECO stage (runs/tile_signoff.rst) and of the top's seventh build
-(runs/top_clock_eco.rst).
+The design is **not signed off**. The table below comes from the last
+`make signoff` from a clean clone, of commit b10428e (runs/make_signoff.rst),
+where the tile ended SIGNOFF PASS and the top SIGNOFF OPEN on throughput,
+and the own clock report missed skew and insertion delay over both levels.
 
-The top's tree step has a known fault, found in a scratch trial after that
-run (runs/top_clock_balance_trial.rst). It measures the tile branches'
-targets after it has rebuilt the other branches' delay lines, whose nets
-then have no parasitics, so it aims the strip registers about 37 ps early.
-Global routing evens most of that on its own estimate, and on the extracted
-wires strip 0's registers still sit 39 ps ahead of tile 0's. The build
-above has the fault, and the fix waits for the next top build.
+Since then the dispatcher binds a seed of a shared column to a tile only
+when one of its two tiles takes it, which raises the workload to 57.0 seeds
+per event, 57.1 over thirteen draws, with no weight waits (runs/throughput.rst,
+reviewed again in doc/design_review.rst, rows 20 to 25). Both clock trees
+were reworked, the top's scan chains balanced and the top's H-tree routed
+on M6 and M7 (runs/clock_closure.rst). A `make signoff` of commit ab964b1
+in the working tree rebuilt the tile from its tree step, and it ends
+SIGNOFF PASS with its die area goal, at +25.2 ps of setup and +3.1 ps of
+hold at FF. The top's build of that commit had reached its ECO rounds when
+this was written: on the extracted routes its own registers spanned 465.3
+to 556.7 ps at SS and the tile clock pins 299.4 to 309.0 ps, against 477.0
+to 615.7 ps and 310.8 to 323.9 ps in the table's run. Its sign-off verdict,
+the own checks and one clean `make signoff` of one commit are still to come.
 
-The RTL froze at commit 96e6838. Two changes followed, each called for by a
-check: the top's arrays became packed and its per-tile register copies are
-kept through synthesis (commit 665d30d, from the top's `rtl` check), and one
-expression in the dispatcher took a form that Icarus accepts (commit
-20ffe56, from the four-state check). The tile's RTL has not changed since
-the freeze, which now stands at commit 20ffe56.
+The tile's timing views read up to 78 ps of setup and 40 ps of hold slack
+above flat timing (runs/model_check.rst), which `scripts/model_check.tcl`
+now checks in `make signoff`. That miss stands in `signoff/pending`.
 
 ## Targets and results
 
