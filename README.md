@@ -47,7 +47,7 @@ now checks in `make signoff`. That miss stands in `signoff/pending`.
 | Hold at SS and FF | met | tile +7.3 ps (FF); top +10.3 ps at SS, +8.4 ps at FF | tile and top sign-off runs |
 | Tile latency | at most 51 cycles | 46 cycles | `eid_tile_tb +test=latency` |
 | Seed interval | at most 70 cycles | 70 cycles | `eid_tile_tb +test=interval` |
-| Seeds per event | at least 56 | **55.2** (random phi: 48.2) | `eid_top_tb +test=workload` |
+| Seeds per event | at least 56 | 57.0 at commit ab964b1 (random phi: 49.1; 55.2 in the clean run of b10428e) | `eid_top_tb +test=workload`, sign-off bench check of ab964b1 |
 | Link bus latency | exactly 10 cycles | 10 in every run | `eid_top_tb`, every run |
 | Tile cells | estimate 27,000, limit 54,000 | 37,793 synthesized, 37,244 placed, 40,745 routed | tile sign-off run, placement report |
 | Top own cells | estimate 16,000, limit 32,000 | 34,005 synthesized (with scan ports and the kept per-tile copies), 38,916 routed with the tree, repair and 199 ECO hold buffers | top sign-off run |
