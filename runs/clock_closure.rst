@@ -130,6 +130,7 @@ Stage              Arrival (ps)     Skew  Tile clock pins (ps)         Setup / h
 tree step          520.3 to 589.6   69.3  319.0 to 324.5               +12.1 / +5.5 FF
 global route       479.6 to 557.6   78.0  287.6 to 294.2               +10.2 / +10.0 FF
 ECO 1, extracted   465.3 to 556.7   91.4  299.4 to 309.0               +13.4 / -9.8 FF
+ECO 2, extracted   506.6 to 610.0  103.4  306.8 to 323.5               +19.6 / -11.0 FF
 ================== ================ ===== ============================ ===============
 
 The placement and tree step figures are on estimated wires, the ECO's on
@@ -137,3 +138,11 @@ the extracted routes. On the extracted wires the first ECO round found 15
 branches 3 to 38 ps early against their tiles' registers, added one or two
 buffers to each line, and left the tile clock pins without lag buffers.
 Scan chains 0 to 7 took 1,042 or 1,043 of the top's flops each.
+
+The second round read the routes that the first had left. Its branch moves
+had edited delay lines that hang on the H-tree's node nets, and the ECO's
+incremental router, which is not resistance-aware, routed those node nets
+again: tiles 4 and 5 came 15 ps later than the others (323.5 against 306.8
+ps), and weight server 1's first part, moved two buffers later, overshot to
+575.4 ps on average against its 547.3 ps target. The second round takes one
+buffer out of that line and adds one to the next part.
