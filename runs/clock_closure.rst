@@ -146,3 +146,37 @@ again: tiles 4 and 5 came 15 ps later than the others (323.5 against 306.8
 ps), and weight server 1's first part, moved two buffers later, overshot to
 575.4 ps on average against its 547.3 ps target. The second round takes one
 buffer out of that line and adds one to the next part.
+
+The clock report on the final routes
+------------------------------------
+
+The project's clock report ran on the top's sign-off netlist and
+extraction of this build, with the rebuilt tile's, while the top's sign-off
+run went on (``sta -no_init -no_splash -exit scripts/clock_report.tcl``)::
+
+    top        slow    8360 registers, latency  499.0 to  590.0 ps
+    g_tile[0]  slow    4821 registers, latency  515.2 to  568.7 ps
+    g_tile[2]  slow    4821 registers, latency  522.9 to  576.4 ps
+    PASS  skew/slow: 91.1 ps (limit 100.0), g_strip[6].window_sram/macro/clk at 499.0, g_weights[1].weight_server/g_output[3].tile_data[79]$_DFF_P_/CLK at 590.0
+    PASS  insertion/slow: 590.0 ps (limit 595.0) at g_weights[1].weight_server/g_output[3].tile_data[79]$_DFF_P_/CLK
+    PASS  skew/fast: 83.6 ps (limit 100.0), feeder/beat_data[20]$_DFFE_PN_/CLK at 285.2, g_weights[1].weight_server/cnt_wait[13]$_SDFF_PN0_/CLK at 368.8
+    PASS  spread/slow: 9.0 ps between g_tile[1].tile_instance and g_tile[2].tile_instance (limit 20.0)
+    clock report: PASS
+
+===================================== ================ =============
+Clock over both levels                Clean run b10428e Build ab964b1
+===================================== ================ =============
+skew at SS                            138.7 ps         91.1 ps
+skew at FF                            100.9 ps         83.6 ps
+insertion delay at SS                 615.7 ps         590.0 ps
+tile registers at SS                  515.4 to 586.1   513.6 to 576.4
+tile clock pins at SS                 310.8 to 323.9   305.7 to 314.7
+adjacent tile clock pins, SS          6.2 ps           9.0 ps
+===================================== ================ =============
+
+The check passes, but with less margin than we aimed for: skew stays above
+90 ps and the latest register above 580 ps. Both ends are set by the top's
+own sinks, an SRAM clock pin 45 ps ahead by design and weight server 1's
+output registers, whose branch the ECO's incremental routing moved. The
+tile's spread is 53.5 ps, of which its edge stages now take about 37 ps
+ahead of the mean instead of the 20 ps their budget needs.
