@@ -180,3 +180,37 @@ own sinks, an SRAM clock pin 45 ps ahead by design and weight server 1's
 output registers, whose branch the ECO's incremental routing moved. The
 tile's spread is 53.5 ps, of which its edge stages now take about 37 ps
 ahead of the mean instead of the 20 ps their budget needs.
+
+Sign-off of the build
+---------------------
+
+The tile's sign-off run of this build ends ``SIGNOFF PASS eid_tile: 27
+passed``, with setup +25.2 ps at SS, hold +3.1 ps at FF, a port skew of
+37.1 ps, clock-pin slew 28.4 ps, IR drop 0.62% and 28 of 30 mutants caught.
+
+The top's final database reads setup +2.6 ps at SS and hold +3.6 ps at SS
+and +2.6 ps at FF in its own report, and flat timing in mode ``func`` passes
+(setup +2.6 ps at SS, hold +2.4 ps at SS and +1.6 ps at FF, every tile, edge
+and strip group). The top's sign-off run passes slack, corners, LVS, DRC,
+routing, IR drop, gatesim, equivalence with the synthesized netlist,
+crossings and mutants, and fails three groups::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 36 pins over; worst place6278/A 0.5325 ns (at most 0.32), g_strip[6].window_reader/_660_/A1 0.4937 ns (at most 0.32)
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 72.557 ps (at most 60), apb_regs/u_wmem_crossing/wmem_rdata[36]$_SDFFE_PN0P_/CLK; 1 of 9026 pins over
+    FAIL  rtl          5 of 6 items passed
+            fail registers: 7 of 8854 registers' next states differ from the RTL: dispatch.start_info[114], dispatch.start_info[138], ...
+            note: 28 registers of the RTL have no partner: dispatch.g_queue[8].slot[93], dispatch.g_queue[8].slot[67], ...
+
+The slew misses sit on nets of window readers 6 and 7 and of the
+dispatcher, whose cells the strip bounds moved after global placement
+(1,115 cells, up to 155 um), and which the two ECO rounds left 33 short at
+the start of the second. One ``pclk`` register's clock pin reads 72.6 ps of
+slew at TT. The ``rtl`` miss comes from the pair queues of the new
+dispatcher: bit 3 of a shared seed's column is always 1 (columns 11 and
+12), so synthesis keeps no register for it in the seven pair queues (28
+registers), and the check, which starts the RTL's copy of that bit free,
+finds seven ``start_info`` bits that could differ. The gate-level
+simulation of the same netlist passes every bench run. These are the next
+work, with the clean ``make signoff`` that the closure asks for.
