@@ -26,14 +26,19 @@ when one of its two tiles takes it, which raises the workload to 57.0 seeds
 per event, 57.1 over thirteen draws, with no weight waits (runs/throughput.rst,
 reviewed again in doc/design_review.rst, rows 20 to 25). Both clock trees
 were reworked, the top's scan chains balanced and the top's H-tree routed
-on M6 and M7 (runs/clock_closure.rst). A `make signoff` of commit ab964b1
-in the working tree rebuilt the tile from its tree step, and it ends
-SIGNOFF PASS with its die area goal, at +25.2 ps of setup and +3.1 ps of
-hold at FF. The top's build of that commit had reached its ECO rounds when
-this was written: on the extracted routes its own registers spanned 465.3
-to 556.7 ps at SS and the tile clock pins 299.4 to 309.0 ps, against 477.0
-to 615.7 ps and 310.8 to 323.9 ps in the table's run. Its sign-off verdict,
-the own checks and one clean `make signoff` of one commit are still to come.
+on M6 and M7 (runs/clock_closure.rst). A `make signoff` of commit ab964b1 in the working tree rebuilt the tile
+from its tree step and the top from synthesis (runs/clock_closure.rst). The
+tile ends SIGNOFF PASS with its die area goal, at +25.2 ps of setup and
++3.1 ps of hold at FF. On the top, the project's clock report now passes
+over both levels: skew 91.1 ps at SS and 83.6 ps at FF, insertion delay
+590.0 ps at SS, adjacent tile clock pins 9.0 ps apart. Flat timing in mode
+`func` passes at +2.6 ps of setup and +1.6 ps of hold at FF, and the scan
+chains 0 to 7 hold 5,866 or 5,867 flops each. The top's sign-off run of that
+build fails three groups, which stand in `signoff/pending`: slew on 36 pins
+at SS in the strip, one `pclk` clock pin at 72.6 ps of slew at TT, and the
+`rtl` comparison of seven dispatcher registers that read a pair-queue bit
+which synthesis keeps as a constant. One clean `make signoff` of one commit
+is still to come.
 
 The tile's timing views read up to 78 ps of setup and 40 ps of hold slack
 above flat timing (runs/model_check.rst), which `scripts/model_check.tcl`
