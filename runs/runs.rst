@@ -349,6 +349,16 @@ estimated wires, so their figures are estimates.
      - n/a
      - n/a
      - clock_closure.rst
+   * - top
+     - ab964b1
+     - final, extracted; sign-off run fails electrical (slew), clocks (one pclk pin) and rtl
+     - +2.6
+     - 0
+     - +2.6 FF, +3.6 SS
+     - 0
+     - 0
+     - n/a
+     - clock_closure.rst
 
 Hold is not repaired before the clock tree, so the hold figures of placement
 runs only show what the tree stage has to mend. DRC is counted after detailed
