@@ -214,3 +214,17 @@ registers), and the check, which starts the RTL's copy of that bit free,
 finds seven ``start_info`` bits that could differ. The gate-level
 simulation of the same netlist passes every bench run. These are the next
 work, with the clean ``make signoff`` that the closure asks for.
+
+The scan shift simulation of the same build passes through all nine chains
+(``bash scripts/scan_shift.sh``)::
+
+    PASS  eid_top chain 0: 5863 cycles, inverted, 6121 bits in order; netlist: 5863 scan flops and 1 lockup latch
+    PASS  eid_top chain 7: 5864 cycles, true, 6120 bits in order; netlist: 5864 scan flops and 1 lockup latch
+    PASS  eid_top coverage: 47580 of 47580 scan flops on the chains, 32 of 32 tile chains joined
+    eid_top: 11984 shift cycles in 443 s
+
+Chains 0 to 7 are 5,863 or 5,864 flops long, against 5,247 to 6,722 in the
+clean run of b10428e, so a full shift takes 11,984 cycles instead of
+13,700. The target check gives the same balance on the routed top
+(``scan_balance: chains 0 to 7 hold 5866 to 5867 flops``, counting each
+tile as its 4,821 flops plus the path through it, 0.0% apart).
