@@ -228,3 +228,18 @@ clean run of b10428e, so a full shift takes 11,984 cycles instead of
 13,700. The target check gives the same balance on the routed top
 (``scan_balance: chains 0 to 7 hold 5866 to 5867 flops``, counting each
 tile as its 4,821 flops plus the path through it, 0.0% apart).
+
+The top's sign-off run ended::
+
+    SIGNOFF FAIL eid_top (not signed off): 26 passed; failed: rtl, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+It read ``signoff/pending`` when it started, before the three misses were
+listed there. Its figures: setup +2.6 ps at SS, hold +3.6 ps at SS and
++2.6 ps at FF, port skew 38.7 ps, IR drop 1.16%, power 151.8 mW, 43,070
+placed cells, 57.0 seeds per event and a 10-cycle bus latency in its bench
+and gate-level runs, and 26 of 30 and 18 of 20 mutants caught. ``make``
+stopped at that verdict, so the hand-off and the own checks did not run
+from it. The clock report, flat timing in mode ``func``, the target check
+and the scan shift simulation above were run by hand on the same results.
+Flat timing in mode ``shift``, the model check and the four-state run on
+this build were not run.

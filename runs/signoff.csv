@@ -14,20 +14,21 @@ eid_tile,synth_cells,37793
 eid_tile,timed_endpoints,19872
 eid_tile,wire_length_um,180506
 eid_top,bench_bus_latency_cycles,10
-eid_top,bench_random_phi_seeds_per_event,48.2
-eid_top,bench_seeds_per_event,55.2
-eid_top,bench_steady_end_ns,36496
-eid_top,bench_steady_start_ns,31630
-eid_top,cell_area_um2,5811.33
+eid_top,bench_busy_tile_interval_cycles,76
+eid_top,bench_random_phi_seeds_per_event,49.1
+eid_top,bench_seeds_per_event,57
+eid_top,bench_steady_end_ns,36354
+eid_top,bench_steady_start_ns,31639
+eid_top,cell_area_um2,6347.53
 eid_top,core_area_um2,140767
 eid_top,die_area_um2,142575
-eid_top,excepted_endpoints,5892
+eid_top,excepted_endpoints,6030
 eid_top,exceptions,8
-eid_top,hold_slack_ns,0.008437
+eid_top,hold_slack_ns,0.002579
 eid_top,max_delays_ns,0.891
 eid_top,period_ns,0.891
-eid_top,power_mw,150.638
-eid_top,setup_slack_ns,0.036221
-eid_top,synth_cells,34005
-eid_top,timed_endpoints,46238
-eid_top,wire_length_um,610688
+eid_top,power_mw,151.797
+eid_top,setup_slack_ns,0.00262
+eid_top,synth_cells,38744
+eid_top,timed_endpoints,49402
+eid_top,wire_length_um,694656
