@@ -241,5 +241,6 @@ and gate-level runs, and 26 of 30 and 18 of 20 mutants caught. ``make``
 stopped at that verdict, so the hand-off and the own checks did not run
 from it. The clock report, flat timing in mode ``func``, the target check
 and the scan shift simulation above were run by hand on the same results.
-Flat timing in mode ``shift``, the model check and the four-state run on
-this build were not run.
+Flat timing in mode ``shift`` and the model check were not run on this
+build. The four-state simulation, which reads the RTL, passed 46 of 46 on
+the RTL of ab964b1 before the build started.
