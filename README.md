@@ -14,7 +14,7 @@ The picture shows the eight tiles with their 8 um channels along the north
 edge, the window and weight SRAMs along the south edge with their pin edges in
 red, and the top's own cells coloured by unit. It is drawn by
 `scripts/layout_picture.py` from the DEF of the top's routed database of the
-current build, with the routing left out.
+build of commit ab964b1 (runs/clock_closure.rst), with the routing left out.
 
 The design is **not signed off**. The table below comes from the last
 `make signoff` from a clean clone, of commit b10428e (runs/make_signoff.rst),
