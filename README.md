@@ -31,9 +31,9 @@ from its tree step and the top from synthesis (runs/clock_closure.rst). The
 tile ends SIGNOFF PASS with its die area goal, at +25.2 ps of setup and
 +3.1 ps of hold at FF. On the top, the project's clock report now passes
 over both levels: skew 91.1 ps at SS and 83.6 ps at FF, insertion delay
-590.0 ps at SS, adjacent tile clock pins 9.0 ps apart. Flat timing in mode
-`func` passes at +2.6 ps of setup and +1.6 ps of hold at FF, and the scan
-chains 0 to 7 hold 5,866 or 5,867 flops each. The top's sign-off run of that
+590.0 ps at SS, adjacent tile clock pins 9.0 ps apart. Flat timing passes in
+both modes, at +2.6 ps of setup and +1.6 ps of hold at FF, and the scan
+shift simulation passes with chains 0 to 7 at 5,863 or 5,864 flops each. The top's sign-off run of that
 build fails three groups, which stand in `signoff/pending`: slew on 36 pins
 at SS in the strip, one `pclk` clock pin at 72.6 ps of slew at TT, and the
 `rtl` comparison of seven dispatcher registers that read a pair-queue bit
