@@ -253,11 +253,16 @@ handoff: $(HANDOFF)/eid_tile/eid_tile_pins.csv $(HANDOFF)/eid_top/eid_top_pins.c
 
 # Sign-off
 # Every level from a clean checkout to GDS, the sign-off command at each
-# level, then the project's own checks, which read sign-off's netlists and
-# parasitics. The four-state simulation runs even when an own check misses,
-# and either one fails the target.
-signoff: signoff-tile signoff-top handoff
-	status=0; scripts/own_checks.sh || status=1; \
+# level, the hand-off, then the project's own checks, which read sign-off's
+# netlists and parasitics. Each step runs even when one before it fails, so
+# that one run gives every verdict, and any failure fails the target. The
+# top is built while the tile's sign-off runs.
+signoff:
+	status=0; \
+	$(MAKE) -k signoff-tile $(P)/6_final.gds || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) handoff || status=1; \
+	scripts/own_checks.sh || status=1; \
 	bash scripts/four_state.sh || status=1; \
 	exit $$status
 

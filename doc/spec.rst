@@ -99,7 +99,9 @@ Columns 11 and 12 of tile k are columns 3 and 4 of tile k+1, so a seed there
 fits either tile with the same cells. We call it a pair seed (``c`` of 11 or 12
 with ``k < 7``, or ``c`` of 3 or 4 with ``k > 0``). The dispatcher keeps eight
 tile queues of eight entries and seven pair queues of four, one for each pair
-of neighbouring tiles. A pair seed waits in its pair's queue and is bound to a
+of neighbouring tiles. A pair entry keeps the lower tile's column, 11 or 12;
+bit 3 of that column is always 1 and is set when the entry is read rather than
+stored. A pair seed waits in its pair's queue and is bound to a
 tile only when one of the two is granted a window start and takes it under the
 order below. Every other seed waits in its home tile's queue. Which of the two
 tiles computes a pair seed is free, and the result names the tile that

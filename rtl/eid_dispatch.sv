@@ -262,7 +262,12 @@ module eid_dispatch (
     // Full and non-empty come from a count, not through the slot multiplexer
     assign queue_full[queue] = occupancy[INDEX_BITS];
     assign queue_nonempty[queue] = (occupancy != '0);
-    assign queue_head[queue] = read_slot[20:0];
+    // A pair entry's column is 11 or 12, so bit 3 of it (record bit 15) is
+    // always 1 and is not read back from the slot. Synthesis keeps no
+    // register for a bit written only with 1; read this way, the RTL keeps
+    // none either, and the two compare register for register.
+    localparam logic [20:0] HEAD_ONES = (queue < 8) ? 21'd0 : 21'd1 << 15;
+    assign queue_head[queue] = read_slot[20:0] | HEAD_ONES;
 
     // Slots are selected by comparing each constant index. Icarus rejects a
     // variable select of this packed array, and a variable part-select comes

@@ -243,7 +243,16 @@ dict for {driver loads} $slow_loads {
 
     set master [[$inst getMaster] getName]
     set action "kept $master"
-    if {[dict exists $stronger $master]} {
+    # A driver that is BUFx12 or stronger has been upsized already, in an
+    # earlier round or by the tree builder. In one build a pclk leaf went
+    # from BUFx8 to BUFx12 and then BUFx16f over the two rounds, and its one
+    # slow pin went only from 87.6 to 79.1 ps at SS, 72.6 ps at TT against
+    # 60 ps. Its slow pins then take a buffer of their own at any distance.
+    set far_limit 60
+    if {$master in {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}} {
+        set far_limit 0
+    }
+    if {$far_limit > 0 && [dict exists $stronger $master]} {
         $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
         $inst setPlacementStatus PLACED
         set action "now [dict get $stronger $master]"
@@ -256,7 +265,7 @@ dict for {driver loads} $slow_loads {
     set far_y 0.0
     foreach iterm $slow {
         lassign [$iterm getAvgXY] found x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > 60 * $dbu} {
+        if {abs($x - $driver_x) + abs($y - $driver_y) >= $far_limit * $dbu} {
             lappend far $iterm
             set far_x [expr {$far_x + $x}]
             set far_y [expr {$far_y + $y}]
@@ -374,7 +383,70 @@ foreach net [$block getNets] {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental -congestion_report_file $build/reports/congestion_$::env(STAGE_OUT).rpt
+global_route -end_incremental
+
+# The routes in memory now cover only the nets that were routed again, and a
+# repair on them stops where they end (RSZ-0074, a route to 1 of 7 pins in
+# one trial). Every net is therefore routed again, with the settings of the
+# global routing stage, for the repair below. The clock nets keep their wires.
+global_route -congestion_report_file $build/reports/congestion_$::env(STAGE_OUT).rpt -resistance_aware
+
+# Slew and load on the new global routes
+# The router takes some nets around the crowded band of strip cells under
+# the tiles, by the die's south edge: in one build a scan enable net whose
+# pins lay 60 um apart went 130 um along M6 and left 480 ps at SS, and the
+# repairs above saw it only as a placement estimate. The routes are
+# estimated and repaired before detailed routing, again while the new
+# routes still break a limit, three times at most. The slew margin is 20%,
+# for the step from global routes to extracted wires. The cells placed before
+# stay where they are, except those that a repair resizes, and the clock
+# nets of those lose their wires, to be routed again.
+for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "ECO global routes, pass $pass: $over slew and load misses"
+    if {$pass > 1 && $over == 0} break
+    set masters_before [dict create]
+    set placed {}
+    foreach inst [$block getInsts] {
+        dict set masters_before [$inst getName] [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend placed $inst
+        }
+    }
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 10
+    set late {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters_before $name]} {
+            lappend late $inst
+        } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
+            lappend late $inst
+        }
+    }
+    detailed_placement
+    foreach inst $placed {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    foreach inst $late {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    puts "ECO global routes, pass $pass: [llength $late] cells added or resized"
+}
+check_placement -verbose
+global_connect
 
 # Kept clock nets drop their guides, so that the router leaves them alone,
 # and their non-default rule. The router reads their wires back without the
