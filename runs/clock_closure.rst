@@ -245,3 +245,82 @@ Flat timing in mode ``shift`` passed too, by hand after the run (setup
 +187.1 ps at SS, hold +2.4 ps at SS and +1.6 ps at FF, every group). The
 model check was not run on this build. The four-state simulation, which reads the RTL, passed 46 of 46 on
 the RTL of ab964b1 before the build started.
+
+The three misses of the build, read at their causes
+---------------------------------------------------
+
+Slew. The sign-off run's slew report (``timing/func/SS/max_slew.rpt``) and
+the final database were read net by net. The worst pins sit on a few nets
+of window readers 6 and 7, weight server 1 and the dispatcher, and every
+one of them read had a route far longer than its pins' spread:
+
+- ``tile_seed_param[27]``, two loads 86 um apart, driven by an ``INVx2``,
+  46.4 fF of wire, 532.5 ps at SS. Its route runs from the tile row's south
+  edge down M3 to the die's south edge at y = 0.4 um, along M2 there, and
+  back up, with a 35 um run of M1.
+- ``net11779``, a scan enable net of six pins 130 um apart, driven by a
+  ``BUFx8``, 44.5 fF of wire, 480.1 ps. Its global route guides already go
+  down to y = 3 um and along M6 by the die's south edge, and back up to
+  y = 90 um.
+
+The global router takes these nets around the crowded band of strip cells
+under the tiles. The ECO repaired slew on the extracted wires of the round
+before it and then on placement estimates, and each round takes every
+signal wire off and routes the signals again, so the nets that the new
+routes sent round the band were never seen on a route. The first round
+started with 183 pins over, the second with 33, and sign-off read 36.
+
+The ECO (``flow/top/eco.tcl``, commit b523bc7) now routes every net
+globally again after its rip-up, estimates the new routes and repairs slew
+and load on them with a 20% margin, up to three passes, before detailed
+routing. A first form that repaired on the incremental routes alone
+stopped with ``RSZ-0074`` (a route to 1 of 7 pins), since the routes in
+memory covered only the nets routed again.
+
+It was judged as the second ECO round on the first round's database of
+the ab964b1 build (scratch, four threads), extracted with
+``flow/extract.tcl`` and timed with the ECO's own corners:
+
+=============================== ============ ============== ==============
+Second ECO round                Slew misses  Setup, SS      Hold, SS / FF
+=============================== ============ ============== ==============
+as in the ab964b1 build         36 (sign-off) +2.6 ps       +3.6 / +2.6 ps
+repair on fresh global routes   3            -3.9 ps        -9.3 / -7.7 ps
+=============================== ============ ============== ==============
+
+On the fresh global routes 154 pins were over the limit, and the repair put
+in 267 buffers and resized 21 cells on 187 nets; one pin stayed over. The
+worst pin left was ``place6711/A`` at 348.7 ps. The repair came after the
+ECO's timing repair, and each of the two timing misses is one endpoint
+(``g_weights[1]`` ``tile_data[51]`` for hold, window reader 6's
+``win_valid`` for setup), with the next at +2.1 and +10.4 ps.
+
+Two ways of repairing timing on the same routes were tried and stopped:
+
+- Timing repair in the same passes, on the estimate. The clock nets keep
+  their wires, which the global router leaves out (``EST-0350``, no route
+  to their pins), so the estimate read hold at -79.2 ps and setup at
+  -45.0 ps before any repair, and the repair changed 741 cells against
+  that picture. Stopped in its second pass.
+- The same, with the clock nets' parasitics read back from the extracted
+  file after each estimate. Reading that file dropped the signal nets'
+  estimates in the timer (0 slew misses, setup +121.7 ps, hold -82.8 ps),
+  so it was stopped before its timing repair.
+
+The clean run of b523bc7 (runs/make_signoff.rst) runs the committed form,
+the repair on fresh global routes after the timing repair, in both ECO
+rounds.
+
+Clock-pin slew. The slow ``pclk`` pin's leaf went from ``BUFx8`` to
+``BUFx12`` in the first ECO round and to ``BUFx16f`` in the second, and the
+pin went only from 87.6 to 79.1 ps at SS. A leaf already at ``BUFx12`` or
+stronger now gives its slow pins a buffer of their own at any distance,
+not only beyond 60 um. In the same scratch round the pin went behind
+``clock_far_buffer_1``.
+
+``rtl``. Bit 3 of a pair entry's column is always 1, so synthesis keeps no
+register for it, while the RTL kept one that the check starts free. The
+dispatcher now sets that bit when the entry is read (``rtl/eid_dispatch.sv``),
+so neither side has the register. The bench passes 13 of 13 on the
+changed RTL, coverage 3 of 3, and the mutants give the same survivors
+(26 of 30 and 18 of 20); the four-state simulation passes 46 of 46.

@@ -1,6 +1,67 @@
 Both levels from a clean clone
 ==============================
 
+One ``make signoff``, commit b523bc7
+------------------------------------
+
+A fresh clone of commit b523bc7 ran ``make -j2 THREADS=8 CPUS=0-9 signoff``
+once, with ``build/`` empty, from 11:31. The make target now runs every
+step even when one before it fails: the tile's sign-off beside the top's
+build, then the top's sign-off, the hand-off, the own checks and the
+four-state simulation.
+
+Tile
+~~~~
+
+The tile took 1 h 49 min to GDS, beside the top's synthesis and placement
+on the same ten cores. Up to the end of placement (``3_5_scan_chains``) its
+databases equal those of the ab964b1 build byte for byte. The clock tree
+stage's databases differ: its legalization ended 0.1 um of wire apart
+(150,889.8 against 150,889.7 um) and a few clock arrivals by 0.1 ps, with
+the same thread count and a different set of cores. From there the routes
+part. The tile's sign-off ended::
+
+    SIGNOFF FAIL eid_tile (not signed off): 26 passed; failed: electrical;
+      not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/FF: 23 pins over; worst backend/hidden_mac/_13082_/B 0.3253 ns (at most 0.32), backend/hidden_mac/_13124_/B 0.3252 ns (at most 0.32)
+
+The 23 pins are loads of one net of the hidden layer, ``net1604``, which a
+``BUFx10`` drives to 96 pins. On the routed database before the ECO
+(``5_2_route``, extracted by the flow) that pin read 285.2 ps, inside the
+ECO's 10% margin, so the ECO left it. The ECO then takes every signal wire
+off and routes the design again, and on the new routes the same pin read
+325.4 ps, the figure that sign-off found. In the ab964b1 build it was
+298.2 ps. The flow's extraction and sign-off's agree on the final
+database. Setting the platform's via resistances on the cut layers before
+extraction changed no figure, so the kit's extraction rules already count
+the vias.
+
+Every other figure passes: setup +25.2 ps at SS, hold +2.8 ps at FF,
++21.4 ps at SS, port skew 37.4 ps, clock-pin slew 27.6 ps, IR drop 0.62%,
+7.53 mW, 28 of 30 mutants, die area 9,158.4 um2 within its goal, latency
+46 cycles and interval 70 in the bench and gate-level runs.
+
+The tile's ECO now repairs slew with a 20% margin, for the step to the
+routes that follow the repair, and keeps 5 ps of hold, since a tile's hold
+paths read 4 to 6 ps less in flat timing than alone. Rerun as a scratch ECO
+on this clone's routed tile (``5_2_route``, four threads), then extracted
+and timed by the flow:
+
+=========================== =========== ============ ============
+Tile ECO                    Slew misses Setup, SS    Hold, FF
+=========================== =========== ============ ============
+as in the clean run         23          +25.5 ps     +1.6 ps
+slew margin 20%             0           +24.1 ps     +1.0 ps
+and a hold margin of 5 ps   0           +25.3 ps     +4.8 ps
+=========================== =========== ============ ============
+
+The hold repair reached +3.3 ps before routing and could not meet the
+margin at one output port, ``bus_out_data[118]``. These are the flow's
+figures; sign-off of the clean run read hold at FF 1.2 ps above the flow's
+on the same database (+2.8 against +1.6 ps).
+
 One ``make signoff``, commit b10428e
 ------------------------------------
 

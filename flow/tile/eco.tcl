@@ -32,13 +32,17 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# The slew margin covers the change from the extracted wires to the
-# sign-off extraction. Timing is repaired only where it fails, since every
-# added cell means another route.
+# The slew margin covers the change from the extracted wires to the routes
+# that follow: every signal is routed again below, and in one build that
+# took a 96-load net of the hidden layer from 285 to 325 ps against the
+# 320 ps limit, past a 10% margin. Setup is repaired only where it fails,
+# since every added cell means another route. Hold keeps 5 ps, because a
+# tile's hold paths read 4 to 6 ps less in flat timing across the top than
+# in the tile alone, and the tile alone came out at +1.0 to +2.8 ps at FF.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0 -skip_gate_cloning
-repair_timing -hold -hold_margin 0 -setup_margin 0
+repair_timing -hold -hold_margin 5 -setup_margin 0
 
 # A resized cell can overlap its locked neighbour, so resized cells are
 # released to the legalizer too.
