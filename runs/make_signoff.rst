@@ -62,6 +62,66 @@ margin at one output port, ``bus_out_data[118]``. These are the flow's
 figures; sign-off of the clean run read hold at FF 1.2 ps above the flow's
 on the same database (+2.8 against +1.6 ps).
 
+Top
+~~~
+
+The top's synthesis and placement ran beside the tile. Its first ECO round
+started with 269 pins over the slew limit on the extracted wires, and on
+the fresh global routes after its rip-up 116 were over; the repair changed
+222 cells, and the second pass found none. The second round started with
+none over the slew or load limits, and with hold at -17.3 ps at SS and
+-14.5 ps at FF, which its 46 hold buffers mended; on its fresh global routes
+74 pins were over, and its repair changed 176 cells. The final stage's
+report on the flow's extraction::
+
+    Cells               43794 (0.2% SLVT)
+    Cell area           6518.3 um2
+    Setup WNS (SS)      15.4 ps
+    Hold WNS (SS)       6.0 ps
+    Hold WNS (FF)       0.5 ps
+    clk  arrival (SS)   495.8 to 596.1 ps, mean 538.6, skew 100.3 ps over 8350 registers
+    Tile clock pins (SS) 299.7 297.5 295.9 294.7 305.7 304.1 307.8 306.3 ps, spread 13.1, adjacent 10.9 ps
+
+The top's sign-off ran at 16:44 and ended::
+
+    SIGNOFF FAIL eid_top (not signed off): 28 passed; failed: levels;
+      not applicable: frozen, antenna, rebuilt, faults, record
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail eid_tile: build/signoff/eid_tile/report.json says FAIL
+
+Every check of the top itself passes, the three groups that failed on the
+ab964b1 build included: ``electrical`` 13 of 13 (worst slew 313.4 ps at
+SS), ``clocks`` 16 of 16 (clock-pin slew 33.1 ps at TT) and ``rtl`` 7 of 7.
+The one failure is the tile's verdict.
+
+===================== ================ ================ ==========
+Check                 Tile             Top              Limit
+===================== ================ ================ ==========
+verdict               FAIL             FAIL (levels)
+setup, SS             +25.2 ps         +15.4 ps         0
+hold, SS, TT, FF      +21.4, +9.9,     +4.3, +5.3,      0
+                      +2.8 ps          +0.5 ps
+slew                  325.3 ps (FF,    313.4 ps (SS)    320 ps
+                      **miss**)
+clock-pin slew, TT    27.6 ps          33.1 ps          60 ps
+port skew             37.4 ps          32.1 ps          44.6 ps
+static IR drop        0.62%            1.12%            1% and 2%
+power                 7.53 mW          151.9 mW
+placed cells          40,671           43,794
+mutants               28 of 30,        26 of 30,        85% and
+                      19 of 20         18 of 20         70%
+DRC, LVS, routing     pass             pass
+seeds per event                        57.0             56
+bus latency                            10 cycles        10
+===================== ================ ================ ==========
+
+The bench and the gate-level simulation of the final netlists ran in the
+same sign-off runs: the tile's latency is 46 cycles and its interval 70 in
+every run (``final/test=latency`` and ``final/test=interval`` pass on the
+final netlist), and the top's bus latency is 10 cycles. The figures went to
+runs/signoff.csv with ``--record``.
+
 One ``make signoff``, commit b10428e
 ------------------------------------
 

@@ -359,6 +359,36 @@ estimated wires, so their figures are estimates.
      - 0
      - n/a
      - clock_closure.rst
+   * - tile
+     - b523bc7
+     - final, clean clone; sign-off fails electrical (slew at FF, 23 pins up to 325.3 ps)
+     - +25.2
+     - 0
+     - +2.8 FF, +21.4 SS
+     - 0
+     - 0
+     - 5,582.9
+     - make_signoff.rst
+   * - tile
+     - a4b6500
+     - scratch ECO on the b523bc7 clone's routed tile, slew margin 20%, hold margin 5 ps (flow's timing)
+     - +25.3
+     - 0
+     - +4.8 FF, +22.1 SS
+     - 0
+     - 0
+     - n/a
+     - make_signoff.rst
+   * - top
+     - b523bc7
+     - final, clean clone, flow's extraction
+     - +15.4
+     - 0
+     - +0.5 FF, +6.0 SS
+     - 0
+     - 0
+     - 6,518.3
+     - make_signoff.rst
 
 Hold is not repaired before the clock tree, so the hold figures of placement
 runs only show what the tree stage has to mend. DRC is counted after detailed
