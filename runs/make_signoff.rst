@@ -13,7 +13,7 @@ four-state simulation.
 Tile
 ~~~~
 
-The tile took 1 h 49 min to GDS, beside the top's synthesis and placement
+The tile took 1 h 32 min to GDS (13:03), beside the top's synthesis and placement
 on the same ten cores. Up to the end of placement (``3_5_scan_chains``) its
 databases equal those of the ab964b1 build byte for byte. The clock tree
 stage's databases differ: its legalization ended 0.1 um of wire apart
@@ -82,7 +82,8 @@ report on the flow's extraction::
     clk  arrival (SS)   495.8 to 596.1 ps, mean 538.6, skew 100.3 ps over 8350 registers
     Tile clock pins (SS) 299.7 297.5 295.9 294.7 305.7 304.1 307.8 306.3 ps, spread 13.1, adjacent 10.9 ps
 
-The top's sign-off ran at 16:44 and ended::
+The top reached GDS at 16:21, and its sign-off ended at 16:55, 5 h 24 min
+after the start::
 
     SIGNOFF FAIL eid_top (not signed off): 28 passed; failed: levels;
       not applicable: frozen, antenna, rebuilt, faults, record

@@ -100,7 +100,7 @@ SLVT share, flat timing across the hierarchy in both modes, clock skew and
 insertion delay over both levels with the spread between adjacent tiles'
 clock pins, and the scan shift simulation through every chain.
 `scripts/four_state.sh` runs last. The run from a clean clone of commit
-b523bc7 took 5 h 13 min to the top's verdict at eight threads with
+b523bc7 took 5 h 24 min to the top's verdict at eight threads with
 `make -j2` on ten cores (runs/make_signoff.rst).
 
 | Target | What it builds |
