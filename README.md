@@ -14,7 +14,8 @@ The picture shows the eight tiles with their 8 um channels along the north
 edge, the window and weight SRAMs along the south edge with their pin edges in
 red, and the top's own cells coloured by unit. It is drawn by
 `scripts/layout_picture.py` from the DEF of the top's routed database of the
-build of commit ab964b1 (runs/clock_closure.rst), with the routing left out.
+clean `make signoff` of commit b523bc7 (runs/make_signoff.rst), with the
+routing left out.
 
 The design is **not signed off**. The last `make signoff` from a clean
 clone, of commit b523bc7 (runs/make_signoff.rst), ended SIGNOFF FAIL at both
