@@ -123,6 +123,60 @@ every run (``final/test=latency`` and ``final/test=interval`` pass on the
 final netlist), and the top's bus latency is 10 cycles. The figures went to
 runs/signoff.csv with ``--record``.
 
+Own checks
+~~~~~~~~~~
+
+The project's own checks followed in the same ``make``, on the clone's
+results:
+
+- pass: targets on the placed tile (9 of 9, utilization 59.1%), the routed
+  tile and the routed top (channels 8.00 um, scan balance 5,866 to 5,867
+  flops, 0.0% apart); SLVT share (tile 0.94%, top 0.19%); flat timing in
+  mode ``func`` (setup +16.3 ps at SS, hold +6.3 ps at SS and +1.4 ps at
+  FF, every group) and in mode ``shift`` (hold +1.4 ps at FF)
+- miss: the model check, views optimistic by up to 92.1 ps of setup (south
+  edge, SS) and 39.5 ps of hold (bus, SS), 75.7 and 23.2 ps at FF, the row
+  in ``signoff/pending`` (runs/model_check.rst)
+- miss: the clock report::
+
+    FAIL  skew/slow: 115.1 ps (limit 100.0), g_strip[3].window_sram/macro/clk at 481.1, g_weights[1].weight_server/g_output[3].tile_data[63]$_DFF_P_/CLK at 596.1
+    FAIL  insertion/slow: 596.1 ps (limit 595.0) at g_weights[1].weight_server/g_output[3].tile_data[63]$_DFF_P_/CLK
+    PASS  skew/fast: 71.9 ps (limit 100.0)
+    PASS  spread/slow: 11.0 ps between g_tile[3].tile_instance and g_tile[4].tile_instance (limit 20.0)
+
+  Against the ab964b1 build (91.1 ps, 590.0 ps), the earliest SRAM clock
+  pin is 17.9 ps earlier (481.1 against 499.0 ps) and the latest register,
+  on weight server 1's branch, 6.1 ps later. Their causes in this build have
+  not been read yet.
+- pass: the scan shift simulation through all 13 chains (tile chains of
+  1,205 and 1,206 flops, top chains 0 to 7 of 5,863 or 5,864 flops and one
+  lockup latch each, chain 8 of 673; 47,580 of 47,580 scan flops, 32 of 32
+  tile chains joined)
+
+``make handoff`` ran in between and wrote both levels' folders (924 tile
+pins and 942 top pins in the pin order). The four-state reset simulation
+ran last and passed 46 of 46. ``make`` then ended with ``Error 1``, from
+the tile's and the top's verdicts and the two missed own checks.
+
+The tile's ECO of commit a4b6500
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second clone, of commit b2fc466 (whose tile files are those of a4b6500),
+took the clean clone's tile build and stamps and ran ``make THREADS=8
+CPUS=2-9 signoff-tile``. Make rebuilt the tile from its ECO stage on,
+since only ``flow/tile/eco.tcl`` had changed, and the sign-off ended::
+
+    SIGNOFF PASS eid_tile: 27 passed; not applicable: frozen, macros,
+      antenna, rebuilt, levels, faults, record
+
+with setup +25.0 ps at SS, hold +3.9 ps at FF and +21.9 ps at SS, no pin
+over the slew limit at any corner (worst 243.4 ps at SS), port skew 36.9 ps, clock-pin slew 28.8 ps, IR drop
+0.62%, 40,676 placed cells, the die area goal met and 28 of 30 mutants.
+It is not a clean run: the stages before the ECO come from the clone of
+b523bc7, and the tile's clock tree stage has been seen to differ by 0.1 um
+between two runs on different cores. The top was not rebuilt on these
+views.
+
 One ``make signoff``, commit b10428e
 ------------------------------------
 

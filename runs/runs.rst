@@ -379,6 +379,16 @@ estimated wires, so their figures are estimates.
      - 0
      - n/a
      - make_signoff.rst
+   * - tile
+     - a4b6500
+     - final from the b523bc7 clone's routed tile; SIGNOFF PASS
+     - +25.0
+     - 0
+     - +3.9 FF, +21.9 SS
+     - 0
+     - 0
+     - n/a
+     - make_signoff.rst
    * - top
      - b523bc7
      - final, clean clone, flow's extraction

@@ -29,11 +29,17 @@ levels, on one miss:
 - The top passes every one of its own checks, slew, clock-pin slew and the
   RTL comparison included, and fails only `levels`, because the tile's
   verdict is FAIL.
+- Of the project's own checks, targets, SLVT share and flat timing in both
+  modes pass. The clock report misses at SS: skew 115.1 ps against 100 ps
+  and insertion delay 596.1 ps against 595 ps, from SRAM clock pins that
+  arrive 18 ps earlier than in the build of ab964b1 and a weight server 1
+  register 6 ps later. The model check misses as listed below.
 
 The tile's ECO now repairs slew with a 20% margin and keeps 5 ps of hold
-(commit a4b6500). A scratch ECO on that run's routed tile gives 0 slew
-misses, setup +25.3 ps and hold +4.8 ps at FF in the flow's timing. It has
-not yet been through a clean `make signoff`.
+(commit a4b6500). Rebuilt from that run's routed tile with these files,
+the tile ends SIGNOFF PASS (27 passed; setup +25.0 ps, hold +3.9 ps at FF,
+no slew over the limit). That is not a clean run, and the top has not been
+rebuilt on its views.
 
 Since the clean run of b10428e the dispatcher binds a seed of a shared
 column to a tile only when one of its two tiles takes it, which raises the
@@ -64,21 +70,18 @@ row.
 | Tile utilization | 58% | 59.1% after placement | target check, b523bc7 |
 | Channels between tiles | at most 10 um | 8 um | target check, b523bc7 |
 | Inter-tile pin facing | within one track | 290 of 290 pairs | target check, b523bc7 |
-| Scan chains | 4 per tile, 9 at the top | 1,205 or 1,206 flops a tile chain; top chains 0 to 7 at 5,866 or 5,867 flops with the tiles they pass through (0.0% apart), chain 8 at 673 | target check, b523bc7; shift simulation of ab964b1 |
+| Scan chains | 4 per tile, 9 at the top | all 13 shift through, 1,205 or 1,206 flops a tile chain; top chains 0 to 7 at 5,863 or 5,864 flops with the tiles they pass through, chain 8 at 673 (47,580 of 47,580 scan flops) | `scripts/scan_shift.sh` and target check, b523bc7 |
 | SLVT share | at most 32% | tile 0.94%, top 0.19% | `scripts/slvt_share.tcl`, b523bc7 |
-| Clock skew | 100 ps over both levels | 91.1 ps at SS, 83.6 ps at FF | `scripts/clock_report.tcl`, build of ab964b1 |
-| Insertion delay | at most 595 ps | 590.0 ps at SS | `scripts/clock_report.tcl`, build of ab964b1 |
-| Adjacent tile clock pins | 20 ps aimed at | 9.0 ps at SS | `scripts/clock_report.tcl`, build of ab964b1 |
-| Flat timing across the hierarchy | met | setup +2.6 ps at SS, hold +1.6 ps at FF, every group, both modes | `scripts/flat_timing.tcl`, build of ab964b1 |
+| Clock skew | 100 ps over both levels | 115.1 ps at SS (**miss**), 71.9 ps at FF; 91.1 ps at SS in the build of ab964b1 | `scripts/clock_report.tcl`, b523bc7 |
+| Insertion delay | at most 595 ps | 596.1 ps at SS (**miss**); 590.0 ps in the build of ab964b1 | `scripts/clock_report.tcl`, b523bc7 |
+| Adjacent tile clock pins | 20 ps aimed at | 11.0 ps at SS, 9.3 ps at FF | `scripts/clock_report.tcl`, b523bc7 |
+| Flat timing across the hierarchy | met | setup +16.3 ps at SS, hold +1.4 ps at FF, every group, both modes | `scripts/flat_timing.tcl`, b523bc7 |
 | Port-register skew | at most 44.6 ps | tile 37.4 ps, top 32.1 ps | sign-off, b523bc7 |
 | Static IR drop | 1% tile, 2% top | tile 0.62%; top 1.12% (SRAMs at 4 mW, an estimate) | sign-off, b523bc7 |
 
 The rows named b523bc7 come from the clean `make signoff` of that commit
-(runs/make_signoff.rst). The own checks of that run were still running
-when this table was written; the clock report, flat timing and scan shift
-rows come from the build of ab964b1 in the working tree
-(runs/clock_closure.rst). The run records are in `runs/`, with one table of
-all runs in runs/runs.rst.
+and the own checks in the same `make` (runs/make_signoff.rst). The
+run records are in `runs/`, with one table of all runs in runs/runs.rst.
 
 ## Building and testing
 
