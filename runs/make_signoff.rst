@@ -146,8 +146,32 @@ results:
 
   Against the ab964b1 build (91.1 ps, 590.0 ps), the earliest SRAM clock
   pin is 17.9 ps earlier (481.1 against 499.0 ps) and the latest register,
-  on weight server 1's branch, 6.1 ps later. Their causes in this build have
-  not been read yet.
+  on weight server 1's branch, 6.1 ps later. The SRAM clock pins were read
+  at SS on both final databases with the flow's extraction (a scratch
+  ``sta`` session on each, with ``clock_arrival`` of
+  ``flow/top/clock_figures.tcl``):
+
+  ======================== ========= =========
+  SRAM clock pin (ps, SS)  ab964b1   b523bc7
+  ======================== ========= =========
+  window 0                 513.1     506.7
+  window 1                 513.9     506.4
+  window 2                 522.2     503.6
+  window 3                 515.0     482.1
+  window 4                 519.3     512.2
+  window 5                 521.5     514.4
+  window 6                 500.0     520.7
+  window 7                 513.3     484.6
+  weight 0                 525.5     494.2
+  weight 1                 532.6     531.6
+  ======================== ========= =========
+
+  The SRAM pins moved by up to 33 ps between the two builds, in both
+  directions, while the register mean stayed near 539 ps. Their aim is the
+  mean less the 45 ps lead, about 494 ps, and nothing in the ECO holds them
+  to it: its branch moves on the extracted wires cover the registers'
+  branches only. Holding each SRAM's leaf to that aim in the same step is
+  the next fix.
 - pass: the scan shift simulation through all 13 chains (tile chains of
   1,205 and 1,206 flops, top chains 0 to 7 of 5,863 or 5,864 flops and one
   lockup latch each, chain 8 of 673; 47,580 of 47,580 scan flops, 32 of 32
