@@ -168,10 +168,11 @@ results:
 
   The SRAM pins moved by up to 33 ps between the two builds, in both
   directions, while the register mean stayed near 539 ps. Their aim is the
-  mean less the 45 ps lead, about 494 ps, and nothing in the ECO holds them
-  to it: its branch moves on the extracted wires cover the registers'
-  branches only. Holding each SRAM's leaf to that aim in the same step is
-  the next fix.
+  mean less the 45 ps lead, about 494 ps. The ECO's branch moves on the
+  extracted wires (``branch_moves`` in ``flow/top/clock_balance.tcl``) set
+  each branch by its registers' mean and not by its SRAM pins, so nothing
+  after the tree step holds the SRAM pins to their aim. Holding each SRAM's
+  leaf to it in the same step is the next fix.
 - pass: the scan shift simulation through all 13 chains (tile chains of
   1,205 and 1,206 flops, top chains 0 to 7 of 5,863 or 5,864 flops and one
   lockup latch each, chain 8 of 673; 47,580 of 47,580 scan flops, 32 of 32
