@@ -19,7 +19,7 @@ routing left out.
 
 The design is **not signed off**. The last `make signoff` from a clean
 clone, of commit b523bc7 (runs/make_signoff.rst), ended SIGNOFF FAIL at both
-levels, on one miss:
+levels, both from one sign-off miss in the tile:
 
 - The tile fails `electrical`: 23 pins of one 96-load net of the hidden
   layer read up to 325.3 ps of slew at FF against 320 ps. Before its ECO
@@ -29,8 +29,8 @@ levels, on one miss:
 - The top passes every one of its own checks, slew, clock-pin slew and the
   RTL comparison included, and fails only `levels`, because the tile's
   verdict is FAIL.
-- Of the project's own checks, targets, SLVT share and flat timing in both
-  modes pass. The clock report misses at SS: skew 115.1 ps against 100 ps
+- Of the project's own checks, targets, SLVT share, flat timing in both
+  modes, the scan shift simulation and the four-state simulation pass. The clock report misses at SS: skew 115.1 ps against 100 ps
   and insertion delay 596.1 ps against 595 ps, from SRAM clock pins that
   arrive 18 ps earlier than in the build of ab964b1 and a weight server 1
   register 6 ps later. The model check misses as listed below.
@@ -49,9 +49,9 @@ waits (runs/throughput.rst, reviewed again in doc/design_review.rst, rows
 its H-tree routed on M6 and M7 (runs/clock_closure.rst), and its ECO now
 repairs slew on fresh global routes before detailed routing.
 
-The tile's timing views read up to 78 ps of setup and 40 ps of hold slack
-above flat timing (runs/model_check.rst), which `scripts/model_check.tcl`
-checks in `make signoff`. That miss stands in `signoff/pending`, its only
+The tile's timing views read up to 92 ps of setup and 40 ps of hold slack
+above flat timing in that run (runs/model_check.rst), which
+`scripts/model_check.tcl` checks in `make signoff`. That miss stands in `signoff/pending`, its only
 row.
 
 ## Targets and results
