@@ -215,38 +215,56 @@ proc bypass {inst} {
 # Branches
 # Each branch moves as a whole, taps too, by buffers added at the start of
 # its delay line or taken from it, until its registers' mean arrival at SS
-# is within half a buffer of its tiles' registers (less the lead of the
+# is within 0.7 of a buffer of its tiles' registers (less the lead of the
 # registers that take input ports). The head's own driver always stays.
 proc shift_branches {} {
     return [move_branches [branch_moves 20.0]]
 }
 
-proc branch_moves {step} {
-    global port_clock_lead
-    set block [ord::get_db_block]
-    set tiles [tile_instances]
-    set insertion [tile_insertion slow]
-    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
-    foreach {pin by_corner} $latencies {
-        dict set arrival [[sta::sta_to_db_inst [$pin instance]] getName] [sta::time_sta_ui [dict get $by_corner slow]]
-    }
+# Branch heads, as a list of name and net
+proc branch_heads {} {
     set heads {}
-    foreach net [$block getNets] {
+    foreach net [[ord::get_db_block] getNets] {
         if {[regexp {^clock_(shared\d(?:_\d)?|stream|server\d(?:_\d)?|tile\d|west|east)$} [$net getName] -> branch]} {
             lappend heads $branch $net
         }
     }
+    return $heads
+}
+
+# Aim of a branch's registers at SS: its tiles' mean clock pin plus the
+# tile's own insertion, less the port lead where the branch takes input ports
+proc branch_target {branch tiles insertion} {
+    global port_clock_lead
+    set target $insertion
+    foreach index [branch_tiles $branch] {
+        set target [expr {$target + [pin_arrival [lindex $tiles $index] clk] / [llength [branch_tiles $branch]]}]
+    }
+    if {$branch in {west stream}} {
+        set target [expr {$target - $port_clock_lead}]
+    }
+    return $target
+}
+
+# Registers' clock arrivals at SS by instance name
+proc register_arrivals {} {
+    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+    set arrival [dict create]
+    foreach {pin by_corner} $latencies {
+        dict set arrival [[sta::sta_to_db_inst [$pin instance]] getName] [sta::time_sta_ui [dict get $by_corner slow]]
+    }
+    return $arrival
+}
+
+proc branch_moves {step} {
+    set tiles [tile_instances]
+    set insertion [tile_insertion slow]
+    set arrival [register_arrivals]
     # Every branch is measured before any moves, because an edit leaves the
     # nets around it without parasitics until they are routed again.
     set moves {}
-    foreach {branch net} $heads {
-        set target $insertion
-        foreach index [branch_tiles $branch] {
-            set target [expr {$target + [pin_arrival [lindex $tiles $index] clk] / [llength [branch_tiles $branch]]}]
-        }
-        if {$branch in {west stream}} {
-            set target [expr {$target - $port_clock_lead}]
-        }
+    foreach {branch net} [branch_heads] {
+        set target [branch_target $branch $tiles $insertion]
         set times [lmap name [branch_registers $net] {dict get $arrival $name}]
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         set count [expr {int(round(($target - $mean) / $step))}]
@@ -259,6 +277,174 @@ proc branch_moves {step} {
         }
     }
     return $moves
+}
+
+# Nets of a branch's delay line, from the node that feeds it (position 0)
+# to its head
+proc line_nets {branch} {
+    set net [[ord::get_db_block] findNet clock_$branch]
+    set nets [list $net]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {![regexp "^clock_${branch}_(delay|shift)_\\d+\$" [$inst getName]]} break
+        set net [[$inst findITerm A] getNet]
+        set nets [linsert $nets 0 $net]
+    }
+    return $nets
+}
+
+# Delay of one buffer of the delay lines at SS, the mean over the lines'
+# buffers ahead of each head's own driver, which is a stronger cell
+proc line_step {} {
+    set total 0.0
+    set count 0
+    foreach {branch net} [branch_heads] {
+        set nets [line_nets $branch]
+        if {[llength $nets] < 4} continue
+        set first [[[lindex $nets 1] getFirstOutput] getInst]
+        set last [[[lindex $nets end-1] getFirstOutput] getInst]
+        set total [expr {$total + [pin_arrival $last Y] - [pin_arrival $first A]}]
+        incr count [expr {[llength $nets] - 2}]
+    }
+    if {$count == 0} {
+        error "no delay line long enough to measure its step"
+    }
+    return [expr {$total / $count}]
+}
+
+# Taps
+# A clock gate or SRAM takes its clock from a tap buffer on its branch's
+# delay line, or beyond the head on buffers of its own (extension). A
+# branch move carries its taps along, and nothing else holds them, so
+# their pins drifted between builds by up to 33 ps (SRAMs) and 55 ps (a
+# clock gate's registers). Each tap is measured here with the branch's
+# move counted in: a clock gate's registers aim at the branch's target, an
+# SRAM at the target less its lead. Lockup latches keep their taps.
+proc branch_taps {branch} {
+    set taps {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^clock_${branch}_tap_\\d+\$" [$inst getName]]} {
+            lappend taps $inst
+        }
+    }
+    return $taps
+}
+
+# The clock pin that a tap buffer feeds, through a buffer beside a far pin
+proc tap_sink {tap} {
+    set net [[$tap findITerm Y] getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set next [[[$iterm getInst] findITerm Y] getNet]
+            } else {
+                return $iterm
+            }
+        }
+        if {$next eq ""} break
+        set net $next
+    }
+    error "tap [$tap getName] drives no clock pin"
+}
+
+# Position of a tap on its line and its extension buffers, head first
+proc tap_position {branch tap lines} {
+    set net [[$tap findITerm A] getNet]
+    set extension {}
+    while {[set index [lsearch -exact $lines [$net getName]]] < 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp "^clock_${branch}_tap_\\d+_\\d+\$" [[$driver getInst] getName]]} {
+            error "tap [$tap getName] is not on the delay line of $branch"
+        }
+        set extension [linsert $extension 0 [$driver getInst]]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [list [expr {$index + [llength $extension]}] $extension]
+}
+
+proc tap_moves {step branch_moves} {
+    global sram_clock_lead
+    set tiles [tile_instances]
+    set insertion [tile_insertion slow]
+    set arrival [register_arrivals]
+    set moves {}
+    foreach {branch net} [branch_heads] {
+        set target [branch_target $branch $tiles $insertion]
+        set shift 0
+        if {[dict exists $branch_moves $branch]} {
+            set shift [dict get $branch_moves $branch]
+        }
+        foreach tap [branch_taps $branch] {
+            set sink [tap_sink $tap]
+            set inst [$sink getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                set times [lmap name [branch_registers [[$inst findITerm GCLK] getNet]] {dict get $arrival $name}]
+                set now [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+                set wanted $target
+            } elseif {[string match fakeram* $master]} {
+                set now [pin_arrival $inst clk]
+                set wanted [expr {$target - $sram_clock_lead}]
+            } else {
+                continue
+            }
+            set error [expr {$now + $shift * $step - $wanted}]
+            set count [expr {-int(round($error / $step))}]
+            if {abs($error) < 0.7 * $step} {
+                set count 0
+            }
+            puts [format "Tap %-20s %-50s at %.1f ps, aim %.1f ps, branch %+d, %+d buffers" \
+                      [$tap getName] [$inst getName] $now $wanted $shift $count]
+            if {$count != 0} {
+                lappend moves [list $branch [$tap getName] $count]
+            }
+        }
+    }
+    return $moves
+}
+
+# A tap moves along its line, and beyond the head onto buffers of its own.
+# It never takes the node that feeds the line.
+proc move_taps {moves} {
+    global delay_buffer
+    set block [ord::get_db_block]
+    set moved 0
+    foreach entry $moves {
+        lassign $entry branch name count
+        set tap [$block findInst $name]
+        set lines [lmap net [line_nets $branch] {$net getName}]
+        lassign [tap_position $branch $tap $lines] position extension
+        set head [expr {[llength $lines] - 1}]
+        set wanted [expr {max(1, $position + $count)}]
+        if {$wanted == $position} continue
+        foreach inst $extension {
+            bypass $inst
+        }
+        set input [$tap findITerm A]
+        $input disconnect
+        if {$wanted <= $head} {
+            $input connect [$block findNet [lindex $lines $wanted]]
+        } else {
+            set net [$block findNet [lindex $lines end]]
+            lassign [centre [$tap getBBox]] x y
+            for {set index 1} {$index <= $wanted - $head} {incr index} {
+                set buffer_name ${name}_$index
+                if {[$block findInst $buffer_name] ne "NULL"} {
+                    error "$buffer_name exists already"
+                }
+                set output [odb::dbNet_create $block $buffer_name]
+                $output setSigType CLOCK
+                place_near [add_buffer $buffer_name $delay_buffer $net $output $x $y] $x $y
+                set net $output
+            }
+            $input connect $net
+        }
+        puts "Tap $name moved from position $position to $wanted (head at $head)"
+        incr moved
+    }
+    return $moved
 }
 
 proc move_branches {moves} {

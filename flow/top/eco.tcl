@@ -92,7 +92,12 @@ foreach tile [tile_instances] {
     }
     dict set tile_lags $index [list $leaf $lags [expr {[pin_arrival $tile clk] - $chain}]]
 }
-set lag_delay 19.0
+# The delay lines' buffers are the lag buffers' cell, so their step on the
+# extracted wires stands in where no tile has lags. The branch moves took a
+# fixed 19 ps before, and one build's branch moved 54 ps for two buffers.
+set line_step [line_step]
+puts [format "Delay line step %.1f ps at SS" $line_step]
+set lag_delay $line_step
 if {[llength $lag_delays]} {
     set lag_delay [expr {[tcl::mathop::+ {*}$lag_delays] / [llength $lag_delays]}]
 }
@@ -107,18 +112,19 @@ dict for {index entry} $tile_lags {
     }
 }
 
-# Branches on the extracted wires
-set moves [branch_moves $lag_delay]
+# Branches and their taps on the extracted wires
+set moves [branch_moves $line_step]
+set taps [tap_moves $line_step $moves]
 
 # Nothing to mend
 # Setup, hold, slew and load are judged with no margin, as sign-off judges
 # them.
-set misses [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [dict size $slow_loads] $tile_lag_changes [expr {[llength $moves] / 2}]]
+set misses [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [dict size $slow_loads] $tile_lag_changes [expr {[llength $moves] / 2}] [llength $taps]]
 foreach corner $corners {
     lappend misses [expr {[worst_slack -min -corner $corner] < 0}]
 }
 lappend misses [expr {[worst_slack -max -corner slow] < 0}]
-puts "ECO misses (slew, load, clock drivers, tile lags, branches, hold by corner, setup): $misses"
+puts "ECO misses (slew, load, clock drivers, tile lags, branches, taps, hold by corner, setup): $misses"
 if {[tcl::mathop::+ {*}$misses] == 0} {
     write_db $build/$::env(STAGE_OUT).odb
     exit
@@ -314,6 +320,7 @@ dict for {index entry} $tile_lags {
 }
 
 puts "Branches moved: [move_branches $moves]"
+puts "Taps moved: [move_taps $taps]"
 
 # Repair
 # The margins cover the routes of the new nets, which the repairs see only
