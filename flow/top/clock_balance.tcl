@@ -213,10 +213,11 @@ proc bypass {inst} {
 }
 
 # Branches
-# Each branch moves as a whole, taps too, by buffers added at the start of
-# its delay line or taken from it, until its registers' mean arrival at SS
-# is within 0.7 of a buffer of its tiles' registers (less the lead of the
-# registers that take input ports). The head's own driver always stays.
+# Each branch moves as a whole, with the taps past its line's first buffer,
+# by buffers added to its delay line or taken from it, until its registers'
+# mean arrival at SS is within 0.7 of a buffer of its tiles' registers (less
+# the lead of the registers that take input ports). The line's first buffer
+# and the head's own driver always stay.
 proc shift_branches {} {
     return [move_branches [branch_moves 20.0]]
 }
@@ -376,6 +377,7 @@ proc tap_moves {step branch_moves} {
         if {[dict exists $branch_moves $branch]} {
             set shift [dict get $branch_moves $branch]
         }
+        set lines [lmap line [line_nets $branch] {$line getName}]
         foreach tap [branch_taps $branch] {
             set sink [tap_sink $tap]
             set inst [$sink getInst]
@@ -390,13 +392,19 @@ proc tap_moves {step branch_moves} {
             } else {
                 continue
             }
-            set error [expr {$now + $shift * $step - $wanted}]
+            # A move adds or takes buffers after the line's first buffer, so
+            # a tap at the first buffer's output stays where it is.
+            set carried $shift
+            if {[lindex [tap_position $branch $tap $lines] 0] < 2} {
+                set carried 0
+            }
+            set error [expr {$now + $carried * $step - $wanted}]
             set count [expr {-int(round($error / $step))}]
             if {abs($error) < 0.7 * $step} {
                 set count 0
             }
             puts [format "Tap %-20s %-50s at %.1f ps, aim %.1f ps, branch %+d, %+d buffers" \
-                      [$tap getName] [$inst getName] $now $wanted $shift $count]
+                      [$tap getName] [$inst getName] $now $wanted $carried $count]
             if {$count != 0} {
                 lappend moves [list $branch [$tap getName] $count]
             }
@@ -447,19 +455,48 @@ proc move_taps {moves} {
     return $moved
 }
 
+# A move never edits the node net that feeds the line. That net belongs to
+# the H-tree, and an edited net goes to the incremental router, which is not
+# resistance-aware: in one build a shift buffer took the first line buffer's
+# place on the net to tiles 4 to 7, the net was routed again partly on M2
+# and M3, and tiles 4 and 5 came 51.5 ps after their neighbours. So buffers
+# are added after the line's first buffer, and taken from between it and
+# the head's driver.
 proc move_branches {moves} {
-    global delay_buffer
+    global delay_buffer clock_root_buffer
     set block [ord::get_db_block]
 
     set moved 0
     foreach {branch count} $moves {
-        for {set index 1} {[$block findInst clock_${branch}_delay_$index] eq "NULL"} {incr index} {}
-        set first [$block findInst clock_${branch}_delay_$index]
+        set lines [line_nets $branch]
+        if {$count > 0 && [llength $lines] < 3} {
+            # A line of one buffer: that buffer now drives the added ones,
+            # and the last of them, a root buffer, drives the head.
+            set driver [[[lindex $lines 1] getFirstOutput] getInst]
+            set output [$driver findITerm Y]
+            $output disconnect
+            set line [odb::dbNet_create $block [free_name clock_${branch}_shift]_input]
+            $output connect $line
+            lassign [centre [$driver getBBox]] x y
+            for {set step 1} {$step <= $count} {incr step} {
+                set name [free_name clock_${branch}_shift]
+                if {$step == $count} {
+                    place_near [add_buffer $name $clock_root_buffer $line [lindex $lines 1] $x $y] $x $y
+                } else {
+                    set next_line [odb::dbNet_create $block $name]
+                    place_near [add_buffer $name $delay_buffer $line $next_line $x $y] $x $y
+                    set line $next_line
+                }
+            }
+            incr moved
+            continue
+        }
         if {$count > 0} {
-            set input [$first findITerm A]
+            set next [[[lindex $lines 2] getFirstOutput] getInst]
+            set input [$next findITerm A]
             set line [$input getNet]
             $input disconnect
-            lassign [centre [$first getBBox]] x y
+            lassign [centre [$next getBBox]] x y
             for {set step 1} {$step <= $count} {incr step} {
                 set name [free_name clock_${branch}_shift]
                 set output [odb::dbNet_create $block $name]
@@ -471,17 +508,18 @@ proc move_branches {moves} {
             continue
         }
         for {set step 1} {$step <= -$count} {incr step} {
-            set driver [[[$first findITerm A] getNet] getFirstOutput]
-            if {$driver ne "NULL" && [string match clock_${branch}_shift_* [[$driver getInst] getName]]} {
-                bypass [$driver getInst]
-                incr moved
-                continue
+            set lines [line_nets $branch]
+            set inner [lmap net [lrange $lines 2 end-1] {[$net getFirstOutput] getInst}]
+            if {![llength $inner]} break
+            set taken [lindex $inner 0]
+            foreach inst $inner {
+                if {[string match clock_${branch}_shift_* [$inst getName]]} {
+                    set taken $inst
+                    break
+                }
             }
-            if {[[[$first findITerm Y] getNet] getName] eq "clock_$branch"} break
-            bypass $first
+            bypass $taken
             incr moved
-            incr index
-            set first [$block findInst clock_${branch}_delay_$index]
         }
     }
     return $moved
