@@ -324,3 +324,65 @@ dispatcher now sets that bit when the entry is read (``rtl/eid_dispatch.sv``),
 so neither side has the register. The bench passes 13 of 13 on the
 changed RTL, coverage 3 of 3, and the mutants give the same survivors
 (26 of 30 and 18 of 20); the four-state simulation passes 46 of 46.
+
+Taps and line edits, commits c243306 and 9fb4529
+------------------------------------------------
+
+The clock report of the b523bc7 clean run missed at SS with a skew of
+115.1 ps and an insertion of 596.1 ps. We read every top clock pin of that
+run's final layout at SS (SPEF of ``6_final``). The top's own 8,342 flops
+spread over 495.8 to 596.1 ps, and the late end was one group: 384
+registers behind three of weight server 1's clock gates (``tile_data`` of
+outputs 1 to 3, 586.6, 594.2 and 594.0 ps on average). The SRAM clock pins
+lay between 482.1 and 531.6 ps, where their aim is the branch's target
+less the 45 ps lead, about 490 to 500 ps.
+
+The cause is in the ECO's branch moves. A branch moves by buffers at the
+start of its delay line, which carries every tap further down the line with
+it, and nothing set the taps again. Weight server 1's registers read
+505.8 ps against a target of 540.2 ps in the first ECO round, so its line
+took two buffers. Its clock gates and its SRAM, already late, moved with it.
+The ECO also turned an error into buffers at a fixed 19 ps, while the line
+buffers measure 20.2 ps on the b523bc7 route (server 1 moved 54 ps for two).
+
+Commit c243306 gives the ECO a tap step. After the branches are measured,
+each clock gate tap aims its registers' mean at the branch's target, and
+each SRAM tap aims at the target less the lead, with the branch's own move
+counted in. A tap that misses by 0.7 of a step or more moves along its line,
+or past the head on buffers of its own. The step for both is now the mean
+buffer delay of the lines themselves. On the b523bc7 route
+(``5_2_route``), the first ECO round asked for 12 branch moves and 10 tap
+moves, among them::
+
+    Tap clock_server1_tap_2  g_weights\[1\].weight_server/g_output\[2\].data_gate/icg at 564.1 ps, aim 540.2 ps, branch +2, -3 buffers
+    Tap clock_server1_tap_5  g_weights\[1\].weight_sram/macro                   at 503.7 ps, aim 495.2 ps, branch +2, -2 buffers
+    Tap clock_tile6_tap_1    g_strip\[6\].window_sram/macro                     at 492.3 ps, aim 490.0 ps, branch +1, -1 buffers
+
+A scratch first ECO round of c243306 on that route (three threads) was
+extracted and read in the same way:
+
+================================ ====================== ===================
+Top clock pins at SS             b523bc7, final         c243306, ECO round 1
+================================ ====================== ===================
+flops                            495.8 to 596.1 ps      497.8 to 565.3 ps
+SRAMs                            482.1 to 531.6 ps      482.5 to 511.7 ps
+weight server 1 gated groups     543.5 to 594.2 ps      518.2 to 562.6 ps
+================================ ====================== ===================
+
+The second ECO round, which measures again, was not run on the scratch
+database.
+
+The first clean build of c243306 showed a second fault, at global routing.
+Its tile clock pins read 294.0 to 308.8 ps except tiles 4 and 5, at 352.1 and
+351.6 ps (adjacent spread 51.5 ps, against 6.8 ps in the b523bc7 build).
+The route guides of ``clock_tiles_4_7``, the H-tree net to tiles 4 to 7,
+held 51.9 um on M2, 51.3 um on M3 and 34.8 um on M4, where the b523bc7
+build had under 4 um on each. Server 1's delay line starts on that net.
+Moving the branch put a shift buffer in place of the line's first buffer
+on the net, so the net went to the incremental router, which is not
+resistance-aware. Commit 9fb4529 adds and takes buffers only after a
+line's first buffer, so no branch move edits an H-tree net. A line of a
+single buffer (west, which starts on tile 0's leaf) gets a new root buffer
+as its head's driver instead. On the b523bc7 route the same moves changed
+the pins of no node net. That build was stopped after global routing, and
+the clean run of 9fb4529 (runs/make_signoff.rst) replaced it.
