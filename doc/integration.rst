@@ -10,14 +10,20 @@ and registers are in the interface description, and the floorplan and
 clocking in the specification.
 
 The views and figures below come from one ``make signoff`` run from a clean
-clone of commit b10428e (run record Both levels from a clean clone, section
-One make signoff, commit b10428e), unless a figure says otherwise. Its
-layouts carry the RTL of commit 20ffe56. The dispatcher has changed since
-(commit 623bbf2), so the next hand-off will carry a different top netlist
-and layout behind the same ports and pin scripts. The block is not signed
-off. In that run the top ended SIGNOFF OPEN with throughput the one open
-item, and the project's clock report missed skew and insertion delay
-(section Clocks).
+clone of commit b523bc7 (run record Both levels from a clean clone, section
+One make signoff, commit b523bc7), unless a figure says otherwise. Its
+layouts carry the RTL of that commit. The tile's ECO (commit a4b6500) and
+the clock balancing in the top's ECO (commits c243306 and 9fb4529) have
+changed since, so the next hand-off will carry other netlists and layouts
+of both levels behind the same ports, constraints and pin scripts.
+
+The block is not signed off. In that run the tile ended SIGNOFF FAIL on
+slew, with 23 pins over the limit at FF, the worst at 325.3 ps against
+320 ps on a net of the hidden-layer MAC. The top passed every check of its
+own and failed only on the tile's verdict. Of the project's own checks, the clock report missed
+skew and insertion delay at SS (section Clocks) and the comparison of the
+tile's timing views with flat timing failed (section Timing views). The
+hand-off holds the tile of that run.
 
 Hand-off views
 --------------
@@ -25,59 +31,100 @@ Hand-off views
 ``make handoff`` writes ``build/handoff/eid_top`` and
 ``build/handoff/eid_tile``. The top's GDS already holds the tile's layout,
 but the top's netlist and SPEF stop at the tile instances, whose own netlist
-and SPEF are in the tile's folder. The folders of the b10428e run were
-written by ``make handoff`` at commit 20976ac from that run's results,
-without rebuilding any stage. Commit 20976ac adds the hand-off target and
-its scripts to b10428e and changes no stage of the build, and the hand-off
-scripts have not changed since.
+and SPEF are in the tile's folder. In the b523bc7 run ``make signoff`` ran
+``make handoff`` right after the top's sign-off. It copied the final GDS,
+netlist and SPEF of both levels, wrote the top's LEF and Liberty views, and
+wrote the SDC files and pin order of both levels.
 
 ========================= ================================================= ==================
 File                      Contents                                          Made by
 ========================= ================================================= ==================
 ``eid_top.gds``           layout, with the kit's cell layouts and the       ``make signoff``,
-                          tile's GDS merged in. Each SRAM is an empty cell  b10428e
+                          tile's GDS merged in. Each SRAM is an empty cell  b523bc7
                           ``fakeram_256x128``, because the kit has no
                           layout for it.
 ``eid_top.lef``           abstract, with M1 to M9 obstructed from the       ``make handoff``,
-                          south edge up to y = 236.543 um, 1.057 um short   20976ac
+                          south edge up to y = 236.543 um, 1.057 um short   b523bc7
                           of the north edge
 ``eid_top_slow.lib``      timing model at SS, 0.63 V, 100 C                 ``make handoff``,
-                                                                            20976ac
+                                                                            b523bc7
 ``eid_top_fast.lib``      timing model at FF, 0.77 V, 0 C                   ``make handoff``,
-                                                                            20976ac
+                                                                            b523bc7
 ``eid_top_typical.lib``   timing model at TT, 0.70 V, 25 C                  ``make handoff``,
-                                                                            20976ac
+                                                                            b523bc7
 ``eid_top.v``             flat netlist of the top's own cells, with the     ``make signoff``,
-                          eight tiles and ten SRAMs as instances, without   b10428e
-                          tap and filler cells
+                          eight tiles and ten SRAMs as instances, and the   b523bc7
+                          tap and filler cells as instances without
+                          connections
 ``eid_top.spef``          extracted parasitics of the top's own nets, one   ``make signoff``,
-                          RC corner (the kit's extraction rules)            b10428e
+                          RC corner (the kit's extraction rules)            b523bc7
 ``eid_top_func.sdc``      constraints of mode ``func``, as sign-off reads   ``make handoff``,
-                          them                                              20976ac
+                          them                                              b523bc7
 ``eid_top_shift.sdc``     constraints of mode ``shift``                     ``make handoff``,
-                                                                            20976ac
+                                                                            b523bc7
 ``eid_top_pins.csv``      pin order, edge by edge                           ``make handoff``,
-                                                                            20976ac
+                                                                            b523bc7
 ========================= ================================================= ==================
 
 The tile's folder holds the same set under the name ``eid_tile``. Its GDS,
-netlist, SPEF and LEF come from the ``make signoff`` run of b10428e. Its
-three Liberty files were written by that run too, then deleted by ``make``
-as intermediate files, and written again with ``make views-tile`` on the
-same results, byte-identical.
+netlist, SPEF, LEF and three Liberty files come from the tile's build in the
+same ``make signoff`` run, and ``make handoff`` copied them unchanged. Its
+SDC files and pin order were written by ``make handoff``.
 
-Each timing model is written in a session of its own corner, from the final
-layout and its extracted parasitics with a propagated clock, so the block's
-clock insertion delay is inside every arc. The port drivers of the block's
-constraints are left out of the models, and the chip's own drivers take
-their place. The SDC files are the block's constraints after they have been
-read on the final layout, so the reference register of every port budget
-(section Port budgets) is written out by name.
+The top's final stage asks ``write_verilog`` to leave the tap and filler
+cells out, but the netlist of this run still lists them: 10,534
+``TAPCELL_ASAP7_75t_L`` and 968,214 filler cells, none with a connection.
+They carry no logic and can be dropped by a netlist reader. The tile's
+netlist holds none.
+
+Timing views
+------------
+
+Each Liberty view is written by ``write_timing_model`` in a session of its
+own corner, from the final layout and its extracted parasitics with a
+propagated clock, so the block's clock insertion delay is inside every arc.
+The port drivers of the block's constraints are left out of the views, and
+the chip's own drivers take their place. The top's session times each tile
+instance through the tile's views of the same run. The SDC files are the
+block's constraints after they have been read on the final layout, so the
+reference register of every port budget (section Port budgets) is written
+out by name.
 
 The SRAM has only a typical timing view. It is used at every corner, with
 a derate of 10% instead of 5% in the block's constraints, so every timing
 figure that involves an SRAM is an estimate. The same holds for the SRAM's
 power and for the top's IR drop.
+
+The project's model check (``scripts/model_check.tcl``) compares the tile's
+views with flat timing of both levels, at SS and FF in both modes and port
+group by port group. A line fails where the view reads more than 5 ps more
+slack than flat timing. In the b523bc7 run it failed on all 28 lines, with
+the views optimistic on every group. The largest gains of the view over
+flat timing, in ps:
+
+========== ============ ============ ============ ============
+Group      Setup, SS    Hold, SS     Setup, FF    Hold, FF
+========== ============ ============ ============ ============
+bus        20.2         39.5         11.3         23.2
+result     19.2         34.6         11.4         19.9
+south      92.1         26.3         75.7         13.7
+scan       21.6         39.4         12.3         22.4
+========== ============ ============ ============ ============
+
+The scan group is timed in mode ``shift`` only, and the other groups read
+the same in both modes. Every flat slack was positive, so in this build the
+views hide no failing path, but they show more margin than the layout has.
+The run record Tile timing views against flat timing gives the causes. The
+miss stands as an open item in ``signoff/pending``. The top's views were
+written with the tiles timed through these views, and no check of this run
+compared the top's views with flat timing.
+
+Flat timing of both levels (``scripts/flat_timing.tcl``) passed in both
+modes in the same run. In mode ``func`` the worst setup slack was +16.3 ps
+at SS and the worst hold slack +6.3 ps at SS and +1.4 ps at FF. The FF
+figure ends at an SRAM input, so it is an estimate. Chip timing that must
+not rely on the views for paths through the tiles can read both levels'
+netlists and SPEF and time the block flat in the same way.
 
 Pin order
 ---------
@@ -87,9 +134,9 @@ no pins. The west and east pins use the horizontal layers M4 and M6, the
 south pins the vertical layer M5. Each pin is a rectangle of its layer's
 minimum width, 0.192 um deep from the die edge, centred on a routing track.
 
-The table counts the pins of ``eid_top_pins.csv`` from the b10428e run. The
-track pitches are the kit's track definitions, which the floorplan scripts
-use. Pins are spread over the tracks that the supply straps leave free, so
+The table counts the pins of ``eid_top_pins.csv`` from the b523bc7 run. The
+track pitches are the kit's track definitions, as the final DEF of the same
+run gives them. Pins are spread over the tracks that the supply straps leave free, so
 the pin spacing is a whole number of tracks.
 
 ===== ====== ======== ============= ================= ============================
@@ -154,7 +201,7 @@ and M6 straps every 5.4 um in the strip, over the SRAMs and in the side
 margins, and M1 and M2 rails. Inside the tile row the tiles' own M6 pins
 take their supply from the M7 straps. These sizes are those of the top's and
 tile's power grid scripts, and the pin places are read from the two LEF
-files of the b10428e run.
+files of the b523bc7 run.
 
 The requirement is a static drop of 3% per rail. It is shared as 2% for the
 top's grid, counted from its M9 pins, and 1% inside a tile, counted from its
@@ -162,20 +209,22 @@ M6 pins. The figures take ideal supplies at the pins, so the drop of the
 chip's own grid down to the M9 pins comes on top.
 
 The requirement assumes 4 mW per SRAM. Sign-off adds these 4 mW to the
-SRAM's own power on the workload run, which was 3.15 mW from its typical
-view in the b10428e run, so the drop was computed with about 7.15 mW per
-SRAM. The tiles count with the 7.56 mW of their own run, and the top as a
-whole draws 150.6 mW at TT (estimate, because of the SRAMs).
+SRAM's own power on the workload run, which was 3.15 to 3.16 mW from its
+typical view in the b523bc7 run, so the drop was computed with about
+7.16 mW per SRAM. The tiles count with the 7.53 mW of their own bench run,
+and the top as a whole draws 151.9 mW at TT (estimate, because of the
+SRAMs).
 
-Measured static drop, ``make signoff`` of b10428e, at TT and 0.70 V with
-the workload run's activity in mode ``func``:
+Measured static drop, ``make signoff`` of b523bc7, at TT and 0.70 V in mode
+``func``, with the activity of the top's workload run and of the tile's own
+run:
 
 ========= ======== ================== ==================
 Level     Budget   VDD                VSS
 ========= ======== ================== ==================
-top       2%       1.11% (7.74 mV)    1.18% (8.24 mV)
-tile      1%       0.61% (4.30 mV)    0.61% (4.26 mV)
-sum       3%       1.72%              1.79%
+top       2%       1.12% (7.82 mV)    1.11% (7.77 mV)
+tile      1%       0.62% (4.31 mV)    0.61% (4.28 mV)
+sum       3%       1.73%              1.72%
 ========= ======== ================== ==================
 
 The top's figures are estimates because they rest on the SRAM's power. The
@@ -195,7 +244,7 @@ block.
 The top's Liberty views give the insertion delay of ``clk`` as its minimum
 and maximum clock tree path, for a rising edge at the pin. The measured
 figures come from the project's clock report (``scripts/clock_report.tcl``)
-and sign-off of the b10428e run, over both levels' final netlists and
+and sign-off of the b523bc7 run, over both levels' final netlists and
 parasitics. They take each register's arrival midway between its early and
 late arrival and include the ``BUFx2_ASAP7_75t_R`` driver that the block's
 constraints put on the port, which the Liberty views leave out. The two
@@ -206,32 +255,37 @@ example).
 ==================================================== ================ ================
 Figure (ps)                                          SS               FF
 ==================================================== ================ ================
-``clk``, Liberty, minimum clock tree path            465.6            276.3
-``clk``, Liberty, maximum clock tree path            596.2            384.1
-``clk``, top's own sinks, measured                   477.0 to 615.7   283.5 to 384.3
-``clk``, tile registers, measured                    515.4 to 586.1   319.3 to 368.4
-``clk``, mean over the top's registers (sign-off)    535.4            326.3
-``clk``, skew over both levels, measured (estimate)  138.7            100.9
-``pclk``, Liberty, minimum clock tree path           177.3            111.5
-``pclk``, Liberty, maximum clock tree path           231.2            152.5
-``pclk``, mean over its registers (sign-off)         261.9            142.7
+``clk``, Liberty, minimum clock tree path            463.9            275.0
+``clk``, Liberty, maximum clock tree path            595.3            353.1
+``clk``, top's own sinks, measured                   481.1 to 596.1   282.2 to 353.7
+``clk``, tile registers, measured                    503.8 to 572.3   303.4 to 354.1
+``clk``, mean over the top's registers (sign-off)    538.6            316.6
+``clk``, skew over both levels, measured (estimate)  115.1            71.9
+``pclk``, Liberty, minimum clock tree path           179.8            113.1
+``pclk``, Liberty, maximum clock tree path           213.5            139.0
+``pclk``, mean over its registers (sign-off)         277.6            150.3
 ==================================================== ================ ================
 
-The top's own sinks include the SRAM clock pins, which come 60 ps ahead of
-the registers that drive them on purpose, so that the SRAM inputs meet the
-SRAM's 50 ps hold. The earliest sink at both corners is an SRAM clock pin,
-so the skew figures rest on the SRAM's typical view. The latest sink at SS
-is the scan lockup latch of chain 4 (615.7 ps against the 595 ps limit),
-because in this build the lockup latches of chains 4 and 5 take a gated
-clock. From commit 2ba9843 the latches hang on the ungated clock (section
-Test), and the next build will show the effect.
+The clock report of this run failed at SS. The skew over both levels was
+115.1 ps against 100 ps, from the clock pin of window SRAM 3 at 481.1 ps to
+a register of weight server 1 at 596.1 ps, and that register's insertion
+delay was 1.1 ps over the 595 ps limit. At FF the skew (71.9 ps) and the
+insertion delay (354.1 ps) passed. The run record traces the SS miss to
+SRAM clock pins that the ECO does not hold to their aim.
+
+The top's own sinks include the SRAM clock pins, which the tree aims to
+place 45 ps ahead of the registers that drive them at SS, so that part of
+the SRAM's 50 ps input hold is covered by the clock. The earliest sink at
+both corners is an SRAM clock pin (window SRAM 3 at SS, weight SRAM 0 at
+FF), so the skew figures rest on the SRAM's typical view.
 
 The requirement allows 100 ps of skew over the registers of both levels,
-counted from the ``clk`` port. The block needs all of it and more (138.7 ps
-at SS and 100.9 ps at FF in this run), so nothing of that budget is left
-for the chip. The chip's own skew, between the ``clk`` ports of the four
-blocks and between a port and the chip flops that talk to the block, has to
-come out of the chip's side of the port budgets.
+counted from the ``clk`` port. At SS the block alone took 115.1 ps in this
+run, 15.1 ps more than the budget, so nothing of it is left for the chip.
+At FF it took 71.9 ps, which would leave 28.1 ps. The chip's own skew,
+between the ``clk`` ports of the four blocks and between a port and the
+chip flops that talk to the block, has to come out of the chip's side of
+the port budgets.
 
 ``pclk`` is asynchronous to ``clk`` and must run at 10 ns, in either mode.
 Its phase to ``clk`` is free. Every path between the two clocks lies inside
@@ -245,30 +299,33 @@ Port budgets
 ------------
 
 Every budget is an external delay counted from the mean clock arrival at the
-block's registers, not from the clock port. The constraints reference the
-register nearest that mean (in ``eid_top_func.sdc`` a ``clk`` register of
-weight server 0, and for ``pclk`` the last stage of its reset synchronizer).
-An input with a budget of 445 ps must therefore be at the pin at most 445 ps
-after the clock edge reaches that mean, which at SS in the b10428e run is
-535.4 + 445 = 980.4 ps after the edge at the ``clk`` port. Its minimum delay
-of 0 means that it may change only after that mean arrival, which at FF is
-326.3 ps after the port edge. An output budget of 355 ps is the time that
-the chip's path from the pin may take before the next edge, again taken at
-the mean arrival, and the minimum of 0 is the hold that the chip's capturing
-flop may need at that edge. The simplest way to meet both sides is to clock
-the chip's interface flops at the block's mean insertion delay.
+block's registers, not from the clock port. The constraints reference a
+register near that mean. In ``eid_top_func.sdc`` of the b523bc7 run this is
+``dispatch/g_queue[11].slot[28]`` for ``clk`` and
+``apb_regs/u_wmem_crossing/wmem_rdata[17]`` for ``pclk``, and
+``eid_top_shift.sdc`` names another register of the same dispatcher queues
+for ``clk``. An input with a budget of 445 ps must therefore be at the pin
+at most 445 ps after the clock edge reaches that mean, which at SS in the
+b523bc7 run is 538.6 + 445 = 983.6 ps after the edge at the ``clk`` port.
+Its minimum delay of 0 means that it may change only after that mean
+arrival, which at FF is 316.6 ps after the port edge. An output budget of
+355 ps is the time that the chip's path from the pin may take before the
+next edge, again taken at the mean arrival, and the minimum of 0 is the
+hold that the chip's capturing flop may need at that edge. The simplest way
+to meet both sides is to clock the chip's interface flops at the block's
+mean insertion delay.
 
 Every input was timed with a ``BUFx2_ASAP7_75t_R`` driving it and every
 output with a 4 fF load. The setup and hold arcs of the Liberty views are
 scalar, taken with an ideal transition at the pin, so the chip's driver
 should be at least as strong as that buffer, and a weaker one needs margin
 of its own. Only the output arcs are tables over the load. For example,
-``eid_top_slow.lib`` gives ``cs_data[0]`` a setup of -363.5 ps and a hold of
-398.2 ps against a rising edge at the ``clk`` pin, because the register
-that takes it sees the clock about half a nanosecond later. The table gives
-the maximum delays of the block's constraints, which are those of the
-interface description, section Top ports. One figure covers the inputs and
-the outputs of a group.
+``eid_top_slow.lib`` of the b523bc7 run gives a rising ``cs_data[0]`` a
+setup of -366.4 ps and a hold of 399.3 ps against a rising edge at the
+``clk`` pin, because the register that takes it sees the clock about half a
+nanosecond later. The table gives the maximum delays of the hand-off SDC
+files, which are those of the interface description, section Top ports.
+One figure covers the inputs and the outputs of a group.
 
 ============ ================================ ====== ======== ========= =======
 Group        Ports                            Clock  ``func`` ``shift`` Minimum
@@ -327,6 +384,12 @@ configuration shadows, and ``cs_ready`` and ``seed_ready`` stay low until
 the reload has landed. Software waits for ``STATUS.COMPUTE_RESET`` to read
 0 before it writes ``WMEM_CMD``.
 
+In the b523bc7 run the top's bench applied each reset alone, both
+together, and a compute reset moved cycle by cycle past the write that
+enables the block, on the RTL and on the final netlist, and every run
+passed. The four-state simulation of the RTL (``scripts/four_state.sh``)
+reported no unknown sample after reset and passed 46 of 46 checks.
+
 Test
 ----
 
@@ -350,44 +413,43 @@ of the chains. The scan input of every flop takes the previous flop's
 inverted output, so the data inverts at every flop, and a chain of odd
 length returns its input inverted.
 
-The lengths below are those of the scan shift simulation
-(``scripts/scan_shift.sh``) of the b10428e run, which shifted through all
-13 chains of tile and top and found 46,789 of 46,789 scan flops on them.
-The lockup latch adds no shift cycle. A tile's four chains hold 1,205,
-1,205, 1,205 and 1,206 flops, 4,821 in all.
-
-===== ================ ============ ================ ===========
-Chain Clock            Top flops    Tile flops       Shift cycles
-===== ================ ============ ================ ===========
-0     ``clk``          594          4,821 (tile 0)   5,415
-1     ``clk``          478          4,821 (tile 1)   5,299
-2     ``clk``          1,615        4,821 (tile 2)   6,436
-3     ``clk``          1,901        4,821 (tile 3)   6,722
-4     ``clk``          1,282        4,821 (tile 4)   6,103
-5     ``clk``          491          4,821 (tile 5)   5,312
-6     ``clk``          761          4,821 (tile 6)   5,582
-7     ``clk``          426          4,821 (tile 7)   5,247
-8     ``pclk``         673                           673
-===== ================ ============ ================ ===========
-
-In that build each top flop went to the chain of the nearest tile, which
-left the chains uneven, and the longest (6,722 cycles, 67.2 us at 10 ns)
-sets the shift time. Chains 0 to 7 are being rebalanced from commit 2ba9843
-on. The top's ``clk`` scan flops are sorted from west to east and cut into
+The top's ``clk`` scan flops are sorted from west to east and cut into
 eight stripes of equal count, and chain k takes stripe k, which lies under
 tile k. A synchronizer's second stage goes to the stripe of its first stage,
-so the stripes can differ by a few flops. A target check added with that
-commit holds chains 0 to 7 within 5% of the longest. The exact lengths of
-the rebalanced chains will come with the scan shift report of the run that
-builds the next hand-off.
+so the stripes can differ by a few flops. The floorplan target check holds
+chains 0 to 7 within 5% of the longest, and it passed in this run.
+
+The lengths below are those of the scan shift simulation
+(``scripts/scan_shift.sh``) of the b523bc7 run, which shifted through all
+13 chains of tile and top and found 47,580 of 47,580 scan flops on them,
+with all 32 tile chains joined. The lockup latch adds no shift cycle. A
+tile's four chains hold 1,205, 1,205, 1,205 and 1,206 flops, 4,821 in all.
+
+===== ================ ============ ================ ============ ========
+Chain Clock            Top flops    Tile flops       Shift cycles Output
+===== ================ ============ ================ ============ ========
+0     ``clk``          1,042        4,821 (tile 0)   5,863        inverted
+1     ``clk``          1,042        4,821 (tile 1)   5,863        inverted
+2     ``clk``          1,043        4,821 (tile 2)   5,864        true
+3     ``clk``          1,042        4,821 (tile 3)   5,863        inverted
+4     ``clk``          1,042        4,821 (tile 4)   5,863        inverted
+5     ``clk``          1,043        4,821 (tile 5)   5,864        true
+6     ``clk``          1,042        4,821 (tile 6)   5,863        inverted
+7     ``clk``          1,043        4,821 (tile 7)   5,864        true
+8     ``pclk``         673                           673          inverted
+===== ================ ============ ================ ============ ========
+
+The last column says whether a chain returns its input inverted or true.
+Chains 0 to 7 differ by one flop in this build, and the longest (5,864
+cycles, 58.6 us at 10 ns) sets the shift time.
 
 Each lockup latch (``scan_lockup_0`` to ``scan_lockup_7``, a
 ``DLLx1_ASAP7_75t_L``) sits just south of its tile's ``scan_in[0]`` pin,
 between the last top flop of the chain and the tile. It is open while
 ``clk`` is low, so it holds the top flop's value through the high phase,
-and the tile's later clock cannot take the new value early. In the b10428e
-build each latch took the clock of the last top flop of its chain. From
-commit 2ba9843 every latch takes the ungated ``clk`` net.
+and the tile's later clock cannot take the new value early. Every latch
+takes the ungated ``clk`` from a tap on the branch of the tile that it
+feeds (``clock_tile0_tap_2`` for tile 0 in the netlist of this run).
 
 The two modes hold ``scan_en`` and ``test_mode`` constant, so neither
 hand-off SDC times the change of ``scan_en`` between shift and capture, and
