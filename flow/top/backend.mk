@@ -9,7 +9,7 @@ TOP_BACKEND := $(TOP_STAGES) $(call src,flow/top/settings.tcl flow/top/clock_fig
 cts-top: $(P)/4_1_cts.odb
 grt-top: $(P)/5_1_grt.odb
 route-top: $(P)/5_2_route.odb
-eco-top: $(P)/5_4_eco.odb
+eco-top: $(P)/5_5_hold.odb
 final-top: $(P)/6_final.odb
 gds-top: $(P)/6_final.gds
 views-top: $(P)/views/eid_top.lef
@@ -35,9 +35,13 @@ $(P)/5_3_eco.odb: $(P)/5_2_route.odb $(P)/objects/5_2_route.spef $(call src,flow
 $(P)/5_4_eco.odb: $(P)/5_3_eco.odb $(P)/objects/5_3_eco.spef $(call src,flow/top/eco.tcl) $(TOP_BACKEND)
 	$(call stage,eid_top,top/eco.tcl,5_4_eco,5_3_eco)
 
+# Hold on the second round's extracted wires, with every other wire kept
+$(P)/5_5_hold.odb: $(P)/5_4_eco.odb $(P)/objects/5_4_eco.spef $(call src,flow/top/eco_hold.tcl) $(TOP_BACKEND)
+	$(call stage,eid_top,top/eco_hold.tcl,5_5_hold,5_4_eco)
+
 # The final stage also writes 6_final.def, 6_final.v and 6_final.spef
-$(P)/6_final.odb: $(P)/5_4_eco.odb $(call src,flow/top/finish.tcl) $(TOP_BACKEND)
-	$(call stage,eid_top,top/finish.tcl,6_final,5_4_eco)
+$(P)/6_final.odb: $(P)/5_5_hold.odb $(call src,flow/top/finish.tcl) $(TOP_BACKEND)
+	$(call stage,eid_top,top/finish.tcl,6_final,5_5_hold)
 
 # GDS
 # The cells stay instances of the kit's GDS and each tile is the tile's own

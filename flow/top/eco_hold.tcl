@@ -1,0 +1,119 @@
+# Top hold ECO on the routed database: hold buffers on the extracted wires
+# and routes for any net left without one, with every other wire kept
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/top/clock_figures.tcl
+read_db $build/$::env(STAGE_IN).odb
+prepare_design
+source $::env(FLOW_DIR)/top/settings.tcl
+set block [ord::get_db_block]
+
+foreach corner $corners {
+    read_spef -corner $corner $build/objects/$::env(STAGE_IN).spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+top_clock_figures $::env(STAGE_OUT)_start
+
+# Nets without a route
+# In one build the ECO's last slew pass resized a flop, took the wires off
+# its clock net to route it again, and the global router left that net
+# without guides, so detailed routing never saw it (sign-off read it open).
+proc unrouted_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+set open [unrouted_nets]
+puts "Nets without a route: [llength $open] [lmap net $open {$net getName}]"
+
+# Hold misses on the extracted wires
+# The ECO repairs hold before its last slew pass and its routing of every
+# signal again, which took 13.8 ps from an SRAM input in one build (a 10 ps
+# margin ended at -3.8 ps at FF). Here only the new buffers' nets are routed,
+# so the margin covers little more than their own wires.
+set misses 0
+foreach corner $corners {
+    if {[worst_slack -min -corner $corner] < $eco_hold_margin} {
+        incr misses
+    }
+}
+puts "Hold ECO: [llength $open] nets without a route, $misses corners under the $eco_hold_margin ps margin"
+if {![llength $open] && !$misses} {
+    write_db $build/$::env(STAGE_OUT).odb
+    exit
+}
+
+# Cells as routed
+global_route -start_incremental
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 5 -skip_gate_cloning
+
+# New cells and the nets they touch
+set touched [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+global_connect
+puts "Hold ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added"
+
+# An unrouted net joins the router's list only through an edit, so one of
+# its pins is taken off and put back.
+foreach net $open {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    dict set touched [$net getName] $net
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+
+# Kept nets drop their guides and clock rules, so that the router leaves
+# their wires alone, as in the ECO.
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]} {
+        $net clearGuides
+        if {[$net getSigType] eq "CLOCK"} {
+            $net setNonDefaultRule NULL
+        }
+    }
+}
+detailed_route -output_drc $build/reports/$::env(STAGE_OUT)_drc.rpt -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $build/reports/$::env(STAGE_OUT)_antennas.txt
+
+set open [unrouted_nets]
+if {[llength $open]} {
+    error "nets still without a route: [lmap net $open {$net getName}]"
+}
+write_db $build/$::env(STAGE_OUT).odb
