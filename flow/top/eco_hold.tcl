@@ -39,6 +39,7 @@ puts "Nets without a route: [llength $open] [lmap net $open {$net getName}]"
 # signal again, which took 13.8 ps from an SRAM input in one build (a 10 ps
 # margin ended at -3.8 ps at FF). Here only the new buffers' nets are routed,
 # so the margin covers little more than their own wires.
+set eco_hold_margin 5
 set misses 0
 foreach corner $corners {
     if {[worst_slack -min -corner $corner] < $eco_hold_margin} {

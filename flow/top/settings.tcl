@@ -44,7 +44,6 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 set setup_margin 10
 set hold_margin 10
-set eco_hold_margin 5
 
 # Fill
 # Each gap takes the threshold flavour of its neighbours, so both flavours
