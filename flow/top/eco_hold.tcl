@@ -85,6 +85,36 @@ check_placement -verbose
 global_connect
 puts "Hold ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added"
 
+# Local nets over the new cells
+# With their wires kept and no guides, the router could not move them off
+# the new cells' pins, and the violations on M1 to M4 grew from 7 to 239 over
+# 33 iterations. A signal net whose pins span at most 30 um and whose pin
+# box comes within 1 um of a new cell is routed again.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reach [expr {1 * $dbu}]
+set boxes {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                       [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set nearby 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
+    set pins [$net getTermBBox]
+    if {[$pins dx] + [$pins dy] > 30 * $dbu} continue
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$pins xMin] <= $x1 && [$pins xMax] >= $x0 && [$pins yMin] <= $y1 && [$pins yMax] >= $y0} {
+            dict set touched [$net getName] $net
+            incr nearby
+            break
+        }
+    }
+}
+puts "Hold ECO: $nearby local nets near the new cells routed again"
+
 # An unrouted net joins the router's list only through an edit, so one of
 # its pins is taken off and put back.
 foreach net $open {
@@ -116,5 +146,11 @@ check_antennas -report_file $build/reports/$::env(STAGE_OUT)_antennas.txt
 set open [unrouted_nets]
 if {[llength $open]} {
     error "nets still without a route: [lmap net $open {$net getName}]"
+}
+set report [open $build/reports/$::env(STAGE_OUT)_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+if {$violations} {
+    error "detailed routing left $violations violations"
 }
 write_db $build/$::env(STAGE_OUT).odb
