@@ -84,10 +84,13 @@ foreach corner {slow fast} {
     }
 }
 
-# A file read onto the wrong instance leaves its nets bare without an error.
-# Outputs that drive nothing (the tree's dummy loads, unused bits) carry no
-# parasitics and are not counted. A few nets that leave a tile and come back
-# into it are only partly joined, hence the small allowance.
+# A file read onto the wrong instance leaves its nets bare without an error,
+# and so does a net that routing left open. Outputs that drive nothing (the
+# tree's dummy loads, unused bits) carry no parasitics and are not counted.
+# A few nets that leave a tile and come back into it are only partly joined,
+# hence the small allowance for partial ones. A loaded driver with no
+# parasitics at all fails: in one build an open clock net of 13 flops passed
+# the clock report under the old shared allowance.
 set cells [llength [get_cells -hierarchical *]]
 set allowed [expr {$cells / 1000}]
 foreach corner {slow fast} {
@@ -120,8 +123,8 @@ foreach corner {slow fast} {
         $pins finish
     }
     set line "$bare loaded drivers without parasitics and $partial with some loads missing at $corner"
-    if {$bare + $partial > $allowed} {
-        puts "FAIL  parasitics: $line, $allowed allowed"
+    if {$bare > 0 || $partial > $allowed} {
+        puts "FAIL  parasitics: $line (none allowed without, $allowed partial allowed)"
         exit 1
     }
     puts "parasitics: $line, of $cells cells"
