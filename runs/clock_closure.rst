@@ -124,14 +124,14 @@ from the rebuilt tile's views and the top's synthesis of the settled
 dispatcher. The stages' own reports on the top's registers (the top's own
 ``clk`` registers, SRAM clock pins and latches, at SS unless marked):
 
-================== ================ ===== ============================ ===============
-Stage              Arrival (ps)     Skew  Tile clock pins (ps)         Setup / hold
-================== ================ ===== ============================ ===============
-tree step          520.3 to 589.6   69.3  319.0 to 324.5               +12.1 / +5.5 FF
-global route       479.6 to 557.6   78.0  287.6 to 294.2               +10.2 / +10.0 FF
-ECO 1, extracted   465.3 to 556.7   91.4  299.4 to 309.0               +13.4 / -9.8 FF
-ECO 2, extracted   506.6 to 610.0  103.4  306.8 to 323.5               +19.6 / -11.0 FF
-================== ================ ===== ============================ ===============
+================== ================ ====== ============================ ================
+Stage              Arrival (ps)     Skew   Tile clock pins (ps)         Setup / hold
+================== ================ ====== ============================ ================
+tree step          520.3 to 589.6   69.3   319.0 to 324.5               +12.1 / +5.5 FF
+global route       479.6 to 557.6   78.0   287.6 to 294.2               +10.2 / +10.0 FF
+ECO 1, extracted   465.3 to 556.7   91.4   299.4 to 309.0               +13.4 / -9.8 FF
+ECO 2, extracted   506.6 to 610.0   103.4  306.8 to 323.5               +19.6 / -11.0 FF
+================== ================ ====== ============================ ================
 
 The placement and tree step figures are on estimated wires, the ECO's on
 the extracted routes. On the extracted wires the first ECO round found 15
@@ -163,16 +163,16 @@ run went on (``sta -no_init -no_splash -exit scripts/clock_report.tcl``)::
     PASS  spread/slow: 9.0 ps between g_tile[1].tile_instance and g_tile[2].tile_instance (limit 20.0)
     clock report: PASS
 
-===================================== ================ =============
-Clock over both levels                Clean run b10428e Build ab964b1
-===================================== ================ =============
-skew at SS                            138.7 ps         91.1 ps
-skew at FF                            100.9 ps         83.6 ps
-insertion delay at SS                 615.7 ps         590.0 ps
-tile registers at SS                  515.4 to 586.1   513.6 to 576.4
-tile clock pins at SS                 310.8 to 323.9   305.7 to 314.7
-adjacent tile clock pins, SS          6.2 ps           9.0 ps
-===================================== ================ =============
+===================================== ================== ================
+Clock over both levels                Clean run b10428e  Build ab964b1
+===================================== ================== ================
+skew at SS                            138.7 ps           91.1 ps
+skew at FF                            100.9 ps           83.6 ps
+insertion delay at SS                 615.7 ps           590.0 ps
+tile registers at SS                  515.4 to 586.1     513.6 to 576.4
+tile clock pins at SS                 310.8 to 323.9     305.7 to 314.7
+adjacent tile clock pins, SS          6.2 ps             9.0 ps
+===================================== ================== ================
 
 The check passes, but with less margin than we aimed for: skew stays above
 90 ps and the latest register above 580 ps. Both ends are set by the top's
@@ -281,12 +281,12 @@ It was judged as the second ECO round on the first round's database of
 the ab964b1 build (scratch, four threads), extracted with
 ``flow/extract.tcl`` and timed with the ECO's own corners:
 
-=============================== ============ ============== ==============
-Second ECO round                Slew misses  Setup, SS      Hold, SS / FF
-=============================== ============ ============== ==============
-as in the ab964b1 build         36 (sign-off) +2.6 ps       +3.6 / +2.6 ps
-repair on fresh global routes   3            -3.9 ps        -9.3 / -7.7 ps
-=============================== ============ ============== ==============
+=============================== ============== ============== ==============
+Second ECO round                Slew misses    Setup, SS      Hold, SS / FF
+=============================== ============== ============== ==============
+as in the ab964b1 build         36 (sign-off)  +2.6 ps        +3.6 / +2.6 ps
+repair on fresh global routes   3              -3.9 ps        -9.3 / -7.7 ps
+=============================== ============== ============== ==============
 
 On the fresh global routes 154 pins were over the limit, and the repair put
 in 267 buffers and resized 21 cells on 187 nets; one pin stayed over. The

@@ -1,6 +1,93 @@
 Both levels from a clean clone
 ==============================
 
+One ``make signoff``, commit 9fb4529
+------------------------------------
+
+A fresh clone of commit 9fb4529 ran ``make -j2 THREADS=10 CPUS=0-11
+signoff`` with ``build/`` empty, from 19:48. Against b523bc7 it carries the
+tile ECO's 20% slew margin and 5 ps hold margin (a4b6500) and the top ECO's
+tap and line edits (c243306, 9fb4529, runs/clock_closure.rst). A first clean
+build of c243306 was stopped after its global routing, for the H-tree fault
+that 9fb4529 fixes.
+
+The tile reached GDS at 20:37 and its sign-off ended at 20:42::
+
+    SIGNOFF PASS eid_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The top's floorplan started at 20:38, and its stages ended at 20:48 (clock
+tree), 21:06 (global route), 21:36 (detailed route), 22:12 and 22:52 (ECO
+rounds) and 22:55 (GDS). Its sign-off ended at 23:22::
+
+    SIGNOFF FAIL eid_top (not signed off): 25 passed; failed: routing, lvs, parasitics, slack;
+      not applicable: frozen, antenna, rebuilt, faults, record
+
+    FAIL  parasitics   0 of 3 items passed
+            fail SS: 1 of 47892 loaded nets have no or partial parasitics (unrouted or open?): clock_shared2_leaf_126_net
+    FAIL  slack        40 of 42 items passed
+            fail hold/func/FF: -0.00377 ns (at least 0), feeder/wr_data[7]$_DFF_P_/QN to g_strip[4].window_sram/macro/wd_in[7]; 3 of 24359 endpoints miss, by 0.007036 ns in all
+    FAIL  lvs          6 of 7 items passed
+            fail opens: 1 of 47897 nets open: clock_shared2_leaf_126_net (dispatch/g_queue[5].slot[0]$_DFFE_PP_/CLK on M1 at 355.752 66.740 um does not reach clock_shared2_leaf_126/Y)
+    FAIL  routing      5 of 6 items passed
+            fail opens: 1 of 47895 signal nets open: clock_shared2_leaf_126_net
+
+Two faults cause all four. One clock net, ``clock_shared2_leaf_126_net``
+(13 dispatcher flops), has no wire, no guides and no non-default rule in the
+second ECO round's database, where the first round's database routes it.
+A flop on it (``ready_seen[7]``) went from ``SDFHx1`` to ``SDFHx2`` in that
+round. The ECO takes the wires off the clock nets of cells that its last
+slew pass resizes, and the global router did not give this net guides
+again, so detailed routing never saw it. Second, three SRAM inputs of
+``g_strip[4]`` miss hold at FF by up to 3.8 ps. The ECO's hold repair had
+ended at +10.0 ps on its own estimate, and the slew pass after it and the
+routing of every signal again took the rest. The flow's extraction of the
+second round gives the same -3.8 ps.
+
+Every other check of the top passes: setup +31.3 ps at SS, hold +7.1 ps at
+SS, port skew 34.6 ps, clock-pin slew 36.4 ps, IR drop 1.18%, 151.8 mW,
+43,785 cells, 57.0 seeds per event, bus latency 10 cycles on RTL and the
+final netlist, DRC, electrical and 26 of 30 mutants.
+
+Own checks of the same ``make``:
+
+- Pass: targets (scan balance 0.0%), SLVT share (tile 0.94%, top 0.15%)
+  and the clock report. At SS the skew is 94.1 ps (``g_weights[0]``'s SRAM
+  at 483.9 ps to a tile 4 register at 578.0 ps) and the insertion 578.0 ps.
+  At FF the skew is 86.6 ps, and adjacent tile clock pins lie 14.0 ps apart
+  at SS. The clock report read the 13 flops of the open net without wire
+  delay, under an allowance of bare drivers in ``scripts/flat_design.tcl``
+  that has since been removed (commit 8311fff); rerun with that change on
+  this run's databases, the clock report fails on the open net.
+- Miss: flat timing in both modes, hold -2.8 ps at FF on the same SRAM
+  path. Every other group passes (setup +21.2 ps at SS).
+- Miss: the model check. Its view sessions stopped on the open net's
+  missing parasitics, so it compared nothing in this run.
+
+======================== =================== ===================
+Figure                   b523bc7             9fb4529
+======================== =================== ===================
+tile verdict             FAIL (slew 325.3)   PASS
+top verdict              FAIL (levels)       FAIL (open, hold)
+top setup, SS            +15.4 ps            +31.3 ps
+top hold, FF             +0.5 ps             -3.8 ps
+clock skew, SS           115.1 ps            94.1 ps
+insertion, SS            596.1 ps            578.0 ps
+clock skew, FF           71.9 ps             86.6 ps
+======================== =================== ===================
+
+The hold ECO stage
+~~~~~~~~~~~~~~~~~~
+
+A new stage, ``5_5_hold`` (``flow/top/eco_hold.tcl``, commits c423f8e to
+ad1a6e0), reads the second ECO round's extracted database, mends hold on it
+with a 5 ps margin, and routes only the new buffers' nets, any net left
+without a route, and the local nets near the new cells, keeping every other
+wire. It fails when a net stays unrouted or detailed routing leaves a
+violation. It was run in a second clone that took this run's ``build/`` and
+ran ``make signoff-top``, which rebuilt from the stage on. In its first form,
+with every other wire kept, 15 hold buffers went in, and detailed routing
+did not converge (7 violations at the 5th iteration, 239 at the 33rd, short
+local nets over the new cells' pins), so it was stopped.
 One ``make signoff``, commit b523bc7
 ------------------------------------
 

@@ -399,6 +399,36 @@ estimated wires, so their figures are estimates.
      - 0
      - 6,518.3
      - make_signoff.rst
+   * - top
+     - c243306
+     - global route of a clean clone, stopped: tiles 4 and 5 at 352 ps, the others 294 to 309 ps
+     - -0.7
+     - -0.7
+     - -5.4 FF, +4.6 SS
+     - 0
+     - n/a
+     - n/a
+     - clock_closure.rst
+   * - tile
+     - 9fb4529
+     - final, clean clone; SIGNOFF PASS
+     - +25.0
+     - 0
+     - +3.9 FF, +21.9 SS
+     - 0
+     - 0
+     - 5,583.5
+     - make_signoff.rst
+   * - top
+     - 9fb4529
+     - final, clean clone; sign-off fails one open clock net and hold at FF
+     - +31.3
+     - 0
+     - -3.8 FF, +7.1 SS
+     - 0
+     - 0
+     - 6,521.4
+     - make_signoff.rst
 
 Hold is not repaired before the clock tree, so the hold figures of placement
 runs only show what the tree stage has to mend. DRC is counted after detailed

@@ -1,34 +1,34 @@
 name,figure,value
 eid_tile,bench_seed_interval_cycles,70
 eid_tile,bench_tile_latency_cycles,46
-eid_tile,cell_area_um2,5582.87
+eid_tile,cell_area_um2,5583.45
 eid_tile,core_area_um2,8808.83
 eid_tile,die_area_um2,9158.4
 eid_tile,excepted_endpoints,0
 eid_tile,exceptions,2
-eid_tile,hold_slack_ns,0.002794
+eid_tile,hold_slack_ns,0.003897
 eid_tile,period_ns,0.891
 eid_tile,power_mw,7.52847
-eid_tile,setup_slack_ns,0.025173
+eid_tile,setup_slack_ns,0.025021
 eid_tile,synth_cells,37793
 eid_tile,timed_endpoints,19872
-eid_tile,wire_length_um,180474
+eid_tile,wire_length_um,180502
 eid_top,bench_bus_latency_cycles,10
 eid_top,bench_busy_tile_interval_cycles,76
 eid_top,bench_random_phi_seeds_per_event,49.1
 eid_top,bench_seeds_per_event,57
 eid_top,bench_steady_end_ns,36354
 eid_top,bench_steady_start_ns,31639
-eid_top,cell_area_um2,6518.27
+eid_top,cell_area_um2,6521.37
 eid_top,core_area_um2,140767
 eid_top,die_area_um2,142575
 eid_top,excepted_endpoints,6030
 eid_top,exceptions,8
-eid_top,hold_slack_ns,0.000465
+eid_top,hold_slack_ns,-0.00377
 eid_top,max_delays_ns,0.891
 eid_top,period_ns,0.891
-eid_top,power_mw,151.86
-eid_top,setup_slack_ns,0.015375
+eid_top,power_mw,151.784
+eid_top,setup_slack_ns,0.031252
 eid_top,synth_cells,38640
 eid_top,timed_endpoints,49402
-eid_top,wire_length_um,694062
+eid_top,wire_length_um,694618

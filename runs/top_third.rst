@@ -1,5 +1,5 @@
 Top, third build: leaf clusters, the clock kept on its routes, ECO stage
-=======================================================================
+========================================================================
 
 This build took the top from synthesis to GDS with the scripts of commit
 3379e43 and the tile views of the tile's ECO build (runs/tile_signoff.rst).
