@@ -14,72 +14,68 @@ The picture shows the eight tiles with their 8 um channels along the north
 edge, the window and weight SRAMs along the south edge with their pin edges in
 red, and the top's own cells coloured by unit. It is drawn by
 `scripts/layout_picture.py` from the DEF of the top's routed database of the
-clean `make signoff` of commit b523bc7 (runs/make_signoff.rst), with the
+clean `make signoff` of commit 9fb4529 (runs/make_signoff.rst), with the
 routing left out.
 
 The design is **not signed off**. The last `make signoff` from a clean
-clone, of commit b523bc7 (runs/make_signoff.rst), ended SIGNOFF FAIL at both
-levels, both from one sign-off miss in the tile:
+clone, of commit 9fb4529 (runs/make_signoff.rst), ended SIGNOFF PASS at the
+tile and SIGNOFF FAIL at the top:
 
-- The tile fails `electrical`: 23 pins of one 96-load net of the hidden
-  layer read up to 325.3 ps of slew at FF against 320 ps. Before its ECO
-  the net read 285.2 ps, inside the ECO's 10% margin, and the ECO's
-  routing of every signal again lengthened it. Every other tile check
-  passes, the die area goal included (9,158.4 um2).
-- The top passes every one of its own checks, slew, clock-pin slew and the
-  RTL comparison included, and fails only `levels`, because the tile's
-  verdict is FAIL.
-- Of the project's own checks, targets, SLVT share, flat timing in both
-  modes, the scan shift simulation and the four-state simulation pass. The clock report misses at SS: skew 115.1 ps against 100 ps
-  and insertion delay 596.1 ps against 595 ps, from SRAM clock pins that
-  arrive 18 ps earlier than in the build of ab964b1 and a weight server 1
-  register 6 ps later. The model check misses as listed below.
+- The tile passes all 27 checks, the die area goal included (9,158.4 um2):
+  setup +25.0 ps, hold +3.9 ps at FF, no slew over the limit.
+- The top fails `routing`, `lvs`, `parasitics` and `slack`, from two faults
+  of its second ECO round. One clock net of 13 dispatcher flops was left
+  without a route after a flop on it was resized in the ECO's last slew
+  pass. Three inputs of window SRAM 4 miss hold at FF by up to 3.8 ps,
+  after that pass and the routing of every signal again took the ECO's
+  10 ps margin. Every other top check passes (setup +31.3 ps, DRC,
+  electrical, clocks, IR drop 1.18%, 57.0 seeds per event).
+- Own checks: targets, SLVT share, the scan shift simulation, the
+  four-state simulation and the clock report pass. The clock report reads
+  94.1 ps of skew and 578.0 ps of insertion delay at SS (115.1 and 596.1 ps
+  at b523bc7), since the ECO now holds the SRAM and clock gate taps to
+  their aims. Flat timing misses on the same SRAM hold path (-2.8 ps at
+  FF), and the model check could not compare anything, because its view
+  sessions stop on the open net's missing parasitics.
 
-The tile's ECO now repairs slew with a 20% margin and keeps 5 ps of hold
-(commit a4b6500). Rebuilt from that run's routed tile with these files,
-the tile ends SIGNOFF PASS (27 passed; setup +25.0 ps, hold +3.9 ps at FF,
-no slew over the limit). That is not a clean run, and the top has not been
-rebuilt on its views.
-
-Since the clean run of b10428e the dispatcher binds a seed of a shared
-column to a tile only when one of its two tiles takes it, which raises the
-workload to 57.0 seeds per event, 57.1 over thirteen draws, with no weight
-waits (runs/throughput.rst, reviewed again in doc/design_review.rst, rows
-20 to 25). Both clock trees were reworked, the top's scan chains balanced,
-its H-tree routed on M6 and M7 (runs/clock_closure.rst), and its ECO now
-repairs slew on fresh global routes before detailed routing.
+A hold ECO stage on the second round's routed database (`5_5_hold`,
+commits c423f8e to ad1a6e0) mends hold on the extracted wires and routes
+the new buffers' nets, any net left unrouted and the local nets near the
+new cells, keeping every other wire. It has not yet been through a clean
+run (runs/make_signoff.rst says what was tried on the 9fb4529 databases).
 
 The tile's timing views read up to 92 ps of setup and 40 ps of hold slack
-above flat timing in that run (runs/model_check.rst), which
-`scripts/model_check.tcl` checks in `make signoff`. That miss stands in `signoff/pending`, its only
-row.
+above flat timing in the b523bc7 run (runs/model_check.rst), which
+`scripts/model_check.tcl` checks in `make signoff`. That miss stands in
+`signoff/pending`, its only row.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Compute clock, setup at SS | 0.891 ns | tile +25.2 ps; top +15.4 ps | sign-off, b523bc7 |
-| Hold at SS and FF | met | tile +21.4 ps at SS, +2.8 ps at FF; top +4.3 ps at SS, +0.5 ps at FF | sign-off, b523bc7 |
-| Slew | at most 320 ps | tile 325.3 ps at FF (**miss**, 23 pins); top 313.4 ps at SS | sign-off, b523bc7 |
-| Tile latency | at most 51 cycles | 46 cycles, RTL and final netlist | `eid_tile_tb +test=latency`, bench and gate-level runs of the tile's sign-off, b523bc7 |
+| Compute clock, setup at SS | 0.891 ns | tile +25.0 ps; top +31.3 ps | sign-off, 9fb4529 |
+| Hold at SS and FF | met | tile +21.9 ps at SS, +3.9 ps at FF; top +7.1 ps at SS, -3.8 ps at FF (**miss**, 3 SRAM inputs) | sign-off, 9fb4529 |
+| Slew | at most 320 ps | tile 243.4 ps at SS; top 300.7 ps at SS | sign-off, 9fb4529 |
+| Routing and LVS | no opens | tile clean; top one open clock net (**miss**) | sign-off, 9fb4529 |
+| Tile latency | at most 51 cycles | 46 cycles, RTL and final netlist | `eid_tile_tb +test=latency`, bench and gate-level runs of the tile's sign-off, 9fb4529 |
 | Seed interval | at most 70 cycles | 70 cycles, RTL and final netlist | `eid_tile_tb +test=interval`, same runs |
-| Seeds per event | at least 56 | 57.0 (random phi: 49.1) | `eid_top_tb +test=workload`, sign-off bench check, b523bc7 |
-| Link bus latency | exactly 10 cycles | 10 in every run, RTL and final netlist | `eid_top_tb`, bench and gate-level runs of the top's sign-off, b523bc7 |
-| Tile cells | estimate 27,000, `cells` 54,000 | 37,793 synthesized, 37,244 placed, 40,671 routed | tile sign-off, b523bc7; placement report |
-| Top own cells | estimate 16,000, `cells` 32,000 | 34,222 without buffers and ties (sign-off's size check passes it against 48,000), 38,640 synthesized, 43,794 routed with the tree, repair and ECO buffers | top sign-off, b523bc7 |
-| Tile utilization | 58% | 59.1% after placement | target check, b523bc7 |
-| Channels between tiles | at most 10 um | 8 um | target check, b523bc7 |
-| Inter-tile pin facing | within one track | 290 of 290 pairs | target check, b523bc7 |
-| Scan chains | 4 per tile, 9 at the top | all 13 shift through, 1,205 or 1,206 flops a tile chain; top chains 0 to 7 at 5,863 or 5,864 flops with the tiles they pass through, chain 8 at 673 (47,580 of 47,580 scan flops) | `scripts/scan_shift.sh` and target check, b523bc7 |
-| SLVT share | at most 32% | tile 0.94%, top 0.19% | `scripts/slvt_share.tcl`, b523bc7 |
-| Clock skew | 100 ps over both levels | 115.1 ps at SS (**miss**), 71.9 ps at FF; 91.1 ps at SS in the build of ab964b1 | `scripts/clock_report.tcl`, b523bc7 |
-| Insertion delay | at most 595 ps | 596.1 ps at SS (**miss**); 590.0 ps in the build of ab964b1 | `scripts/clock_report.tcl`, b523bc7 |
-| Adjacent tile clock pins | 20 ps aimed at | 11.0 ps at SS, 9.3 ps at FF | `scripts/clock_report.tcl`, b523bc7 |
-| Flat timing across the hierarchy | met | setup +16.3 ps at SS, hold +1.4 ps at FF, every group, both modes | `scripts/flat_timing.tcl`, b523bc7 |
-| Port-register skew | at most 44.6 ps | tile 37.4 ps, top 32.1 ps | sign-off, b523bc7 |
-| Static IR drop | 1% tile, 2% top | tile 0.62%; top 1.12% (SRAMs at 4 mW, an estimate) | sign-off, b523bc7 |
+| Seeds per event | at least 56 | 57.0 (random phi: 49.1) | `eid_top_tb +test=workload`, sign-off bench check, 9fb4529 |
+| Link bus latency | exactly 10 cycles | 10 in every run, RTL and final netlist | `eid_top_tb`, bench and gate-level runs of the top's sign-off, 9fb4529 |
+| Tile cells | estimate 27,000, `cells` 54,000 | 37,793 synthesized, 40,676 routed | tile sign-off, 9fb4529 |
+| Top own cells | estimate 16,000, `cells` 32,000 | 34,222 without buffers and ties (sign-off's size check passes it against 48,000), 38,640 synthesized, 43,785 routed with the tree, repair and ECO buffers | top sign-off, 9fb4529 |
+| Tile utilization | 58% | 59.1% after placement | target check, 9fb4529 |
+| Channels between tiles | at most 10 um | 8 um | target check, 9fb4529 |
+| Inter-tile pin facing | within one track | 290 of 290 pairs | target check, 9fb4529 |
+| Scan chains | 4 per tile, 9 at the top | all 13 shift through, 1,205 or 1,206 flops a tile chain; top chains 0 to 7 at 5,863 or 5,864 flops with the tiles they pass through, chain 8 at 673 (47,580 of 47,580 scan flops) | `scripts/scan_shift.sh` and target check, 9fb4529 |
+| SLVT share | at most 32% | tile 0.94%, top 0.15% | `scripts/slvt_share.tcl`, 9fb4529 |
+| Clock skew | 100 ps over both levels | 94.1 ps at SS, 86.6 ps at FF (115.1 ps at SS at b523bc7) | `scripts/clock_report.tcl`, 9fb4529 |
+| Insertion delay | at most 595 ps | 578.0 ps at SS (596.1 ps at b523bc7) | `scripts/clock_report.tcl`, 9fb4529 |
+| Adjacent tile clock pins | 20 ps aimed at | 14.0 ps at SS, 13.3 ps at FF | `scripts/clock_report.tcl`, 9fb4529 |
+| Flat timing across the hierarchy | met | setup +21.2 ps at SS; hold -2.8 ps at FF on the SRAM path above (**miss**), every other group met, both modes | `scripts/flat_timing.tcl`, 9fb4529 |
+| Port-register skew | at most 44.6 ps | tile 36.9 ps, top 34.6 ps | sign-off, 9fb4529 |
+| Static IR drop | 1% tile, 2% top | tile 0.62%; top 1.18% (SRAMs at 4 mW, an estimate) | sign-off, 9fb4529 |
 
-The rows named b523bc7 come from the clean `make signoff` of that commit
+The rows named 9fb4529 come from the clean `make signoff` of that commit
 and the own checks in the same `make` (runs/make_signoff.rst). The
 run records are in `runs/`, with one table of all runs in runs/runs.rst.
 
@@ -92,8 +88,9 @@ gate that stops on unconstrained endpoints, unmatched constraints, illegal
 macros and open supplies, synthesizes the top, runs `signoff --early` on the
 placed tile and the top's netlist, holds the placed tile to the floorplan and
 scan targets, and runs the four-state reset simulation. A clean clone with an
-empty HOME passed it in 20.4 minutes at eight threads (commit e942336), and
-in 29.3 minutes on four cores (commit b523bc7).
+empty HOME passed it in 20.4 minutes at eight threads (commit e942336), in
+29.3 minutes on four cores (commit b523bc7), and in 25.8 minutes on three
+cores (commit 7e0b974).
 
 `make signoff` builds every level to GDS, runs `signoff` at each, gathers the
 hand-off views and then runs the project's own checks (`scripts/own_checks.sh`).
@@ -102,10 +99,11 @@ target. The own checks are
 the floorplan and scan targets on the placed tile and both routed levels,
 SLVT share, flat timing across the hierarchy in both modes, clock skew and
 insertion delay over both levels with the spread between adjacent tiles'
-clock pins, and the scan shift simulation through every chain.
+clock pins, the tile's timing views against flat timing, and the scan
+shift simulation through every chain.
 `scripts/four_state.sh` runs last. The run from a clean clone of commit
-b523bc7 took 5 h 24 min to the top's verdict at eight threads with
-`make -j2` on ten cores (runs/make_signoff.rst).
+9fb4529 took 3 h 34 min to the top's verdict and 4 h 18 min in all, at ten
+threads with `make -j2` on twelve cores (runs/make_signoff.rst).
 
 | Target | What it builds |
 |---|---|
