@@ -53,7 +53,6 @@ if {![llength $open] && !$misses} {
 }
 
 # Cells as routed
-global_route -start_incremental
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
@@ -115,12 +114,11 @@ foreach net [$block getNets] {
 }
 puts "Hold ECO: $nearby local nets near the new cells routed again"
 
-# An unrouted net joins the router's list only through an edit, so one of
-# its pins is taken off and put back.
+# The incremental router never took up the open clock net, not even after
+# one of its pins was taken off and put back, so every net is routed
+# globally again, as in the ECO, and only the nets without wires keep the
+# new guides.
 foreach net $open {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
     dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
@@ -128,7 +126,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental
+global_route -congestion_report_file $build/reports/congestion_$::env(STAGE_OUT).rpt -resistance_aware
 
 # Kept nets drop their guides and clock rules, so that the router leaves
 # their wires alone, as in the ECO.
