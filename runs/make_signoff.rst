@@ -87,7 +87,17 @@ violation. It was run in a second clone that took this run's ``build/`` and
 ran ``make signoff-top``, which rebuilt from the stage on. In its first form,
 with every other wire kept, 15 hold buffers went in, and detailed routing
 did not converge (7 violations at the 5th iteration, 239 at the 33rd, short
-local nets over the new cells' pins), so it was stopped.
+local nets over the new cells' pins), so it was stopped. In its second form
+(ad1a6e0) the 571 local signal nets whose pins span at most 30 um and come
+within 1 um of a new cell were routed again as well, and detailed routing
+ended clean after 11 iterations (1,450, 66, 32, 3 and then 0 violations).
+The stage then stopped on its own check, because the open clock net still
+had no route. A test on the second round's database showed why: the
+incremental global router gave that net no guides, even after one of its
+pins was taken off and put back, while a full global route gives guides to
+every net. The third form (3855214) routes every net globally again after
+the edits, as the ECO does, and keeps the new guides only on the nets
+without wires.
 One ``make signoff``, commit b523bc7
 ------------------------------------
 
