@@ -12,10 +12,14 @@ clocking in the specification.
 The views and figures below come from one ``make signoff`` run from a clean
 clone of commit b523bc7 (run record Both levels from a clean clone, section
 One make signoff, commit b523bc7), unless a figure says otherwise. Its
-layouts carry the RTL of that commit. The tile's ECO (commit a4b6500) and
-the clock balancing in the top's ECO (commits c243306 and 9fb4529) have
-changed since, so the next hand-off will carry other netlists and layouts
-of both levels behind the same ports, constraints and pin scripts.
+layouts carry the RTL of that commit. The tile's ECO (commit a4b6500), the
+clock balancing in the top's ECO (commits c243306 and 9fb4529) and a hold
+ECO stage at the top (commits c423f8e to 3855214) have changed since, so
+the next hand-off will carry other netlists and layouts of both levels
+behind the same ports, constraints and pin scripts. The clean run of
+9fb4529 is not used here, because its top has one open clock net (run
+record Both levels from a clean clone, section One make signoff, commit
+9fb4529).
 
 The block is not signed off. In that run the tile ended SIGNOFF FAIL on
 slew, with 23 pins over the limit at FF, the worst at 325.3 ps against
