@@ -128,14 +128,15 @@ dict for {name net} $touched {
 }
 global_route -congestion_report_file $build/reports/congestion_$::env(STAGE_OUT).rpt -resistance_aware
 
-# Kept nets drop their guides and clock rules, so that the router leaves
-# their wires alone, as in the ECO.
+# Kept clock nets drop their guides and clock rules, so that the router
+# leaves their wires alone, as in the ECO. Kept signal nets keep their new
+# guides, so that the router can move them where a new cell's pins need the
+# room: without guides, a net passing over a hold buffer's pin on M1 stayed
+# shorted to it, and the violations grew again after the 10th iteration.
 foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]} {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]} {
         $net clearGuides
-        if {[$net getSigType] eq "CLOCK"} {
-            $net setNonDefaultRule NULL
-        }
+        $net setNonDefaultRule NULL
     }
 }
 detailed_route -output_drc $build/reports/$::env(STAGE_OUT)_drc.rpt -drc_report_iter_step 5 -verbose 1
