@@ -97,7 +97,14 @@ incremental global router gave that net no guides, even after one of its
 pins was taken off and put back, while a full global route gives guides to
 every net. The third form (3855214) routes every net globally again after
 the edits, as the ECO does, and keeps the new guides only on the nets
-without wires.
+without wires. Its detailed routing stalled at 3 violations (a kept net
+over a hold buffer's pin on M1, where the second form had been lucky) and
+then grew to 118, so it was stopped. The fourth form (f700434) lets the
+kept signal nets keep their new guides, so that the router can move them,
+and clears guides and rules only on the kept clock nets. It took 14 min 42 s
+at twelve threads: 15 hold buffers, 571 local nets routed again, detailed
+routing clean after four iterations (1,259, 85, 34, 0 violations), no net
+without a route.
 One ``make signoff``, commit b523bc7
 ------------------------------------
 

@@ -1,5 +1,5 @@
 # Top hold ECO on the routed database: hold buffers on the extracted wires
-# and routes for any net left without one, with every other wire kept
+# and routes for any net left without one, with the other wires kept
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/top/clock_figures.tcl
@@ -37,8 +37,9 @@ puts "Nets without a route: [llength $open] [lmap net $open {$net getName}]"
 # Hold misses on the extracted wires
 # The ECO repairs hold before its last slew pass and its routing of every
 # signal again, which took 13.8 ps from an SRAM input in one build (a 10 ps
-# margin ended at -3.8 ps at FF). Here only the new buffers' nets are routed,
-# so the margin covers little more than their own wires.
+# margin ended at -3.8 ps at FF). Here only the new buffers' nets and the
+# local nets around them are routed again, so the margin covers little more
+# than their own wires.
 set eco_hold_margin 5
 set misses 0
 foreach corner $corners {
