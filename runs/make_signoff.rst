@@ -104,7 +104,15 @@ kept signal nets keep their new guides, so that the router can move them,
 and clears guides and rules only on the kept clock nets. It took 14 min 42 s
 at twelve threads: 15 hold buffers, 571 local nets routed again, detailed
 routing clean after four iterations (1,259, 85, 34, 0 violations), no net
-without a route.
+without a route. ``make signoff-top`` then built the final stage and GDS
+and ran the top's sign-off in that clone. The open net and the hold miss
+are gone: setup +31.7 ps at SS, hold +6.7 ps at SS and +4.9 ps at FF, and
+``routing``, ``lvs``, ``parasitics`` and ``slack`` failed only on their
+``signoff/pending`` rows, under which nothing failed any more
+(``nothing fails under the pending row eid_top:lvs:opens: remove the
+row``). Those rows are removed. This is not a clean run: the tile and the
+top's stages up to the second ECO round are those of the 9fb4529 run, and
+flat timing and the other own checks were not run on this top.
 One ``make signoff``, commit b523bc7
 ------------------------------------
 

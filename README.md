@@ -39,10 +39,13 @@ tile and SIGNOFF FAIL at the top:
   sessions stop on the open net's missing parasitics.
 
 A hold ECO stage on the second round's routed database (`5_5_hold`,
-commits c423f8e to ad1a6e0) mends hold on the extracted wires and routes
+commits c423f8e to d92bf1c) mends hold on the extracted wires and routes
 the new buffers' nets, any net left unrouted and the local nets near the
-new cells, keeping every other wire. It has not yet been through a clean
-run (runs/make_signoff.rst says what was tried on the 9fb4529 databases).
+new cells. Rebuilt from the 9fb4529 run's second ECO round in a second
+clone, it added 15 hold buffers, routed clean and left no open net, and
+the top's sign-off then read setup +31.7 ps, hold +6.7 ps at SS and +4.9 ps
+at FF, with routing, LVS, parasitics and slack passing. That is not a
+clean run (runs/make_signoff.rst), and flat timing was not rerun on it.
 
 The tile's timing views read up to 92 ps of setup and 40 ps of hold slack
 above flat timing in the b523bc7 run (runs/model_check.rst), which
