@@ -19,7 +19,10 @@ check_power_grid -net VSS
 # They are written ahead of extraction, which drops the router's patches.
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog -remove_cells [get_lib_cells {TAPCELL* FILLER*}] $build/6_final.v
+# The cells go by master name, as in the tile. Given as Liberty cells, the
+# tap and filler masters matched nothing, and the netlist kept 978,748
+# unconnected instances.
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fill_cells] $build/6_final.v
 
 # Extracted parasitics, read for each corner before the constraints, so
 # that the port budgets count from the extracted tree as sign-off does
