@@ -79,7 +79,8 @@ The top's final stage asks ``write_verilog`` to leave the tap and filler
 cells out, but the netlist of this run still lists them: 10,534
 ``TAPCELL_ASAP7_75t_L`` and 968,214 filler cells, none with a connection.
 They carry no logic and can be dropped by a netlist reader. The tile's
-netlist holds none.
+netlist holds none, and the top's final stage leaves them out from commit
+f9583e8 on.
 
 Timing views
 ------------
