@@ -110,9 +110,18 @@ are gone: setup +31.7 ps at SS, hold +6.7 ps at SS and +4.9 ps at FF, and
 ``routing``, ``lvs``, ``parasitics`` and ``slack`` failed only on their
 ``signoff/pending`` rows, under which nothing failed any more
 (``nothing fails under the pending row eid_top:lvs:opens: remove the
-row``). Those rows are removed. This is not a clean run: the tile and the
-top's stages up to the second ECO round are those of the 9fb4529 run, and
-flat timing and the other own checks were not run on this top.
+row``). DRC passed, and the verdict was ``SIGNOFF FAIL eid_top``, 25
+passed, failed on those four rows alone. The rows are removed, and a run of
+``signoff run --only routing,lvs,parasitics,slack,levels`` with its own
+``--out`` on the same files then passed all five (``SIGNOFF PARTIAL
+eid_top: 5 passed``). With the other 25 checks of the full run passed, the
+top of this second clone meets every sign-off check. Flat timing in mode ``func`` passed on this top
+(setup +21.2 ps at SS, hold +4.9 ps at FF). Its first run in mode ``shift``
+ran beside the ``func`` run and stopped on a syntax error in the mended
+Liberty copy that both write (``build/own_checks/liberty``), so it was run
+again alone. This is not a clean run: the tile and the top's stages up to
+the second ECO round are those of the 9fb4529 run, and the other own checks
+were not run on this top.
 One ``make signoff``, commit b523bc7
 ------------------------------------
 

@@ -44,8 +44,10 @@ the new buffers' nets, any net left unrouted and the local nets near the
 new cells. Rebuilt from the 9fb4529 run's second ECO round in a second
 clone, it added 15 hold buffers, routed clean and left no open net, and
 the top's sign-off then read setup +31.7 ps, hold +6.7 ps at SS and +4.9 ps
-at FF, with routing, LVS, parasitics and slack passing. That is not a
-clean run (runs/make_signoff.rst), and flat timing was not rerun on it.
+at FF, with routing, LVS, parasitics and slack passing and every other
+check passed in the same run. Flat timing in mode `func` passes on it
+(hold +4.9 ps at FF). That is not a clean run (runs/make_signoff.rst), and
+the next clean `make signoff` is the one that can sign the block off.
 
 The tile's timing views read up to 92 ps of setup and 40 ps of hold slack
 above flat timing in the b523bc7 run (runs/model_check.rst), which
