@@ -429,6 +429,16 @@ estimated wires, so their figures are estimates.
      - 0
      - 6,521.4
      - make_signoff.rst
+   * - top
+     - f700434
+     - hold ECO stage and final from the 9fb4529 clone's second ECO round (second clone, not clean); sign-off checks pass
+     - +31.7
+     - 0
+     - +4.9 FF, +6.7 SS
+     - 0
+     - 0
+     - n/a
+     - make_signoff.rst
 
 Hold is not repaired before the clock tree, so the hold figures of placement
 runs only show what the tree stage has to mend. DRC is counted after detailed
