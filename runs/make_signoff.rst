@@ -119,8 +119,9 @@ top of this second clone meets every sign-off check. Flat timing in mode ``func`
 (setup +21.2 ps at SS, hold +4.9 ps at FF). Its first run in mode ``shift``
 ran beside the ``func`` run and stopped on a syntax error in the mended
 Liberty copy that both write (``build/own_checks/liberty``), so it was run
-again alone. This is not a clean run: the tile and the top's stages up to
-the second ECO round are those of the 9fb4529 run, and the other own checks
+again alone and passed (hold +4.9 ps at FF). Its ``signoff/pending`` row is
+removed. This is not a clean run: the tile and the top's stages up to the
+second ECO round are those of the 9fb4529 run, and the other own checks
 were not run on this top.
 One ``make signoff``, commit b523bc7
 ------------------------------------

@@ -45,7 +45,7 @@ new cells. Rebuilt from the 9fb4529 run's second ECO round in a second
 clone, it added 15 hold buffers, routed clean and left no open net, and
 the top's sign-off then read setup +31.7 ps, hold +6.7 ps at SS and +4.9 ps
 at FF, with routing, LVS, parasitics and slack passing and every other
-check passed in the same run. Flat timing in mode `func` passes on it
+check passed in the same run. Flat timing passes on it in both modes
 (hold +4.9 ps at FF). That is not a clean run (runs/make_signoff.rst), and
 the next clean `make signoff` is the one that can sign the block off.
 
