@@ -145,3 +145,66 @@ Not checked
 - The view session reads the mended SEQ Liberty copies that the flat
   session writes into ``build/own_checks/liberty``, so the flat session
   must run first, as it does in the check.
+
+Trial: views with derated, slew-indexed arcs
+--------------------------------------------
+
+To find out how much of the optimism the view format can remove, we wrote
+the tile's port arcs ourselves and put them into the views that
+``write_timing_model`` gives. The scripts are kept in
+``runs/model_check_trial``. They are not part of the flow, and no build has
+used the views that they write.
+
+``view_arcs.tcl`` runs in one OpenROAD session per corner on the tile's
+final database and SPEF with the tile's SDC, as the views stage does. It
+times every input alone from a virtual clock with the SDC's derates and
+takes the setup and hold margin as ``write_timing_model`` takes it (data
+delay less clock delay plus the library check). It does so at five input
+transitions (1 to 300 ps) and three clock pin transitions (1, 20 and 40 ps).
+For every output it then takes the late and the early launch from a tile
+register, without derates, at eight loads (0.72 to 92.16 fF) and the same
+three clock pin transitions. ``view_arcs.py`` writes these as two-way tables
+into the view. The check arcs are indexed by the data and clock pin
+transitions. Every output keeps the late launch arc and gains an early one,
+which OpenSTA takes for hold. The early arc carries ``when : "clk"``,
+because the Liberty reader keeps only one of two arcs that are otherwise
+equal. A first form shifted the view's own launch table by the
+early-to-late spread instead of measuring the early launch. That form
+left the bus hold gain at 23.2 ps at SS, because the view's table rises
+with load about 4.5 ps faster than flat timing shows at the small loads
+of a channel.
+
+We ran the check on the hold ECO stage's build of the 9fb4529 run (the
+second clone of runs/make_signoff.rst, section The hold ECO stage), first
+with its own views and then with the trial's views in their place
+(``TILE_VIEW_SLOW`` and ``TILE_VIEW_FAST``). The flat sessions are the same
+in both. Each pass took about 20 minutes on one core, and the arc sessions
+about 33 minutes a corner. Largest gain of the view over flat timing, in
+ps, the same in modes ``func`` and ``shift``:
+
+========== ============== ============== ============== ==============
+Group      Setup, SS      Hold, SS       Setup, FF      Hold, FF
+========== ============== ============== ============== ==============
+bus        21.3 / -4.6    39.4 / 5.9     12.0 / -2.4    22.6 / 2.8
+result     18.5 / 0.8     34.5 / 7.5     11.3 / 1.1     19.8 / 3.6
+south      112.0 / 1.4    26.2 / 12.6    79.2 / 0.2     11.9 / 1.7
+scan       21.8 / 0.6     39.5 / 6.2     12.4 / -0.6    22.5 / 3.2
+========== ============== ============== ============== ==============
+
+The first figure is the stock view, which failed on 28 lines as in the
+b523bc7 run. The second is the trial's, which failed on 7 lines, all of
+them hold at SS. Every setup line and every FF line passes. The south setup
+gain of 112.0 ps was the slow ``wgt_valid`` transition described above,
+which the stock check arcs cannot see.
+
+What is left is hold at SS on paths that a tile output launches. The worst
+is tile 5's ``wgt_bin[3]`` into weight server 1's ``pending_bin``
+(view 83.3 ps, flat 70.7 ps). We read this as the early launch arc
+measured with a lumped load, while the top drives a long resistive net
+from the tile to the strip. The receiving paths into tile inputs now agree
+to within 4 ps at FF.
+
+The views that the flow writes are unchanged, so the release keeps the
+stock views and this check stays open in ``signoff/pending``. Taking the
+trial into the views stage would change the top's inputs and needs a new
+build of the top.
