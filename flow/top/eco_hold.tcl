@@ -47,8 +47,19 @@ foreach corner $corners {
         incr misses
     }
 }
+
+# Slew on the extracted wires
+# In one clean build the ECO's last global route sent the test_mode nets to
+# tiles 5 to 7 the long way, and the buffer driving them read 329.7 ps
+# against 320 ps, which the ECO's estimate had not shown. Slew within 5% of
+# the limit is repaired here, the last edit of the layout.
+set eco_slew_margin 5
+set slew_ratio [sta::max_slew_check_slack_limit]
+set slew_tight [expr {$slew_ratio < $eco_slew_margin / 100.0}]
+puts [format "Hold ECO: worst slew slack %.1f%% of its limit" [expr {100 * $slew_ratio}]]
+
 puts "Hold ECO: [llength $open] nets without a route, $misses corners under the $eco_hold_margin ps margin"
-if {![llength $open] && !$misses} {
+if {![llength $open] && !$misses && !$slew_tight} {
     write_db $build/$::env(STAGE_OUT).odb
     exit
 }
@@ -56,18 +67,28 @@ if {![llength $open] && !$misses} {
 # Cells as routed
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
+    dict set before [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
 }
 
+if {$slew_tight} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin 0
+}
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 5 -skip_gate_cloning
 
-# New cells and the nets they touch
+# New and resized cells and the nets they touch
+# A resized cell may grow, so it is free to move in placement.
 set touched [dict create]
+set resized 0
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} continue
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        if {[dict get $before $name] eq [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus PLACED
+        incr resized
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -83,7 +104,7 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 global_connect
-puts "Hold ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added"
+puts "Hold ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $resized resized"
 
 # Local nets over the new cells
 # With their wires kept and no guides, the router could not move them off
