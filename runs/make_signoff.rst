@@ -1,6 +1,107 @@
 Both levels from a clean clone
 ==============================
 
+One ``make signoff``, commit c0c2e12
+------------------------------------
+
+A fresh clone of commit c0c2e12 ran ``make -j2 THREADS=10 CPUS=0-11
+signoff`` with ``build/`` empty, from 02:00. Against 9fb4529 it carries the
+hold ECO stage ``5_5_hold`` and the top netlist without tap and filler
+instances (f9583e8).
+
+The tile reached GDS at 02:49 and its sign-off ended at 02:54, with the
+same figures as at 9fb4529 (setup +25.0 ps, hold +3.9 ps at FF, worst slew
+243.4 ps, die area 9,158.4 um2)::
+
+    SIGNOFF PASS eid_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The top's floorplan started at 02:50, and its stages ended at 02:59 (clock
+tree), 03:19 (global route), 03:50 (detailed route), 04:27 and 05:07 (ECO
+rounds), 05:24 (hold ECO) and 05:27 (GDS). The hold stage found no net
+without a route and two corners under its 5 ps margin. It added 9 hold
+buffers, routed 302 local nets near them again, and detailed routing ended
+clean after six passes (596, 37, 12, 1, 1 and 0 violations) in 13 min 54 s.
+The top's sign-off ended at 05:53::
+
+    FAIL  electrical   11 of 13 items passed, 447 s
+            fail slew/func/SS: 1 pins over; worst place7726/Y 0.3297 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst place7726/Y 0.3297 ns (at most 0.32)
+    SIGNOFF FAIL eid_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Routing, LVS and parasitics pass, so the hold stage closed the open clock
+net of 9fb4529, and hold passes at every corner (+4.3 ps at SS, +2.9 ps at
+FF). The one failure is the buffer ``place7726`` (``BUFx2``), which drives
+``test_mode`` from the port's buffer to tiles 5, 6 and 7 through 46.9 fF.
+It read 300.7 ps at 9fb4529. The top of this build differs from the
+9fb4529 build by the end of its ECO rounds, although the scripts up to
+the hold stage are the same. Here the two ``test_mode`` nets came out of
+the ECO longer (37.0 and 46.9 fF, against 22.9 and 42.7 fF in the 9fb4529
+build), and nothing after the ECO's own estimate looked at slew again. The hold stage is the last edit of the layout and reads the
+extracted wires, so it now repairs slew within 5% of the limit there as
+well (commit be7b265).
+
+Every other check of the top passes: setup +21.2 ps at SS, port skew
+35.1 ps, clock-pin slew 39.1 ps, IR drop 1.17%, 151.8 mW, 43,790 cells,
+57.0 seeds per event (49.1 at random phi), bus latency 10 cycles on RTL and
+the final netlist, DRC, and 26 of 30 mutants.
+
+Own checks of the same ``make``, which ended at 06:38:
+
+- Pass: targets (scan balance 0.0%), SLVT share (tile 0.94%, top 0.14%),
+  flat timing in both modes (setup +4.2 ps at SS from a window reader's
+  ``seed_param`` into tile 7, hold +3.1 ps at SS and +1.9 ps at FF), the
+  clock report (skew 91.5 ps and insertion 571.5 ps at SS, skew 75.0 ps at
+  FF, adjacent tile clock pins 8.5 ps apart at SS and 5.9 ps at FF), the
+  scan shift simulation (47,580 of 47,580 scan flops on 13 chains) and the
+  four-state simulation (46 of 46).
+- Miss: the model check, on all 28 lines. The views gain up to 124.5 ps of
+  setup slack (south edge, SS) and 39.6 ps of hold slack (scan, SS) over
+  flat timing, where every flat slack is positive. The trial views of
+  runs/model_check.rst were not part of this build.
+
+======================== =================== =================== ===================
+Figure                   b523bc7             9fb4529             c0c2e12
+======================== =================== =================== ===================
+tile verdict             FAIL (slew 325.3)   PASS                PASS
+top verdict              FAIL (levels)       FAIL (open, hold)   FAIL (slew 329.7)
+top setup, SS            +15.4 ps            +31.3 ps            +21.2 ps
+top hold, FF             +0.5 ps             -3.8 ps             +2.9 ps
+clock skew, SS           115.1 ps            94.1 ps             91.5 ps
+insertion, SS            596.1 ps            578.0 ps            571.5 ps
+clock skew, FF           71.9 ps             86.6 ps             75.0 ps
+flat timing              pass                miss (hold)         pass
+======================== =================== =================== ===================
+
+Slew repair in the hold ECO stage, commit be7b265
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second clone of be7b265 took this run's ``build/`` and ran ``make
+signoff-top`` at eight threads, which rebuilt from the hold stage on. The
+stage read the same slew as sign-off on the extracted wires (``worst slew
+slack -3.0% of its limit``) and ran ``repair_design`` with a 5% margin
+before the hold repair::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+    [INFO RSZ-0034] Found 3 slew violations.
+    [INFO RSZ-0038] Inserted 2 buffers in 3 nets.
+
+It then added the same 9 hold buffers, routed 396 local nets again, and
+detailed routing ended clean after six passes (982, 59, 27, 1, 1 and 0
+violations) in 17 min 12 s. The top's sign-off gave the same verdict on the
+same pin::
+
+    fail slew/func/SS: 1 pins over; worst place7726/Y 0.3297 ns (at most 0.32)
+    SIGNOFF FAIL eid_top (not signed off): 28 passed; failed: electrical; ...
+
+The repair did mend the two other nets within 5% of the limit (the worst
+slew at TT and FF fell from 304.3 and 308.8 ps to 277.9 and 268.8 ps), but
+not the ``test_mode`` buffer. The resizer sized its changes on wire load
+models, not on the extracted wires, so the long route of that net did not
+show, and every existing cell is locked in the stage, so the buffer could
+not be resized either. Setup (+21.2 ps) and hold (+4.3 ps at SS, +2.9 ps
+at FF) were unchanged. The next attempt must size the drivers that the
+extracted wires show over the margin directly, and free them to move.
+
 One ``make signoff``, commit 9fb4529
 ------------------------------------
 

@@ -439,6 +439,26 @@ estimated wires, so their figures are estimates.
      - 0
      - n/a
      - make_signoff.rst
+   * - tile
+     - c0c2e12
+     - final, clean clone; SIGNOFF PASS
+     - +25.0
+     - 0
+     - +3.9 FF, +21.9 SS
+     - 0
+     - 0
+     - 5,583.5
+     - make_signoff.rst
+   * - top
+     - c0c2e12
+     - final, clean clone with the hold ECO stage; sign-off fails one pin's slew at SS (329.7 ps)
+     - +21.2
+     - 0
+     - +2.9 FF, +4.3 SS
+     - 0
+     - 0
+     - 6,521.4
+     - make_signoff.rst
 
 Hold is not repaired before the clock tree, so the hold figures of placement
 runs only show what the tree stage has to mend. DRC is counted after detailed

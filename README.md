@@ -14,73 +14,75 @@ The picture shows the eight tiles with their 8 um channels along the north
 edge, the window and weight SRAMs along the south edge with their pin edges in
 red, and the top's own cells coloured by unit. It is drawn by
 `scripts/layout_picture.py` from the DEF of the top's routed database of the
-clean `make signoff` of commit 9fb4529 (runs/make_signoff.rst), with the
+clean `make signoff` of commit c0c2e12 (runs/make_signoff.rst), with the
 routing left out.
 
 The design is **not signed off**. The last `make signoff` from a clean
-clone, of commit 9fb4529 (runs/make_signoff.rst), ended SIGNOFF PASS at the
-tile and SIGNOFF FAIL at the top:
+clone, of commit c0c2e12 (runs/make_signoff.rst), ended SIGNOFF PASS at the
+tile and SIGNOFF FAIL at the top, on one pin:
 
 - The tile passes all 27 checks, the die area goal included (9,158.4 um2):
-  setup +25.0 ps, hold +3.9 ps at FF, no slew over the limit.
-- The top fails `routing`, `lvs`, `parasitics` and `slack`, from two faults
-  of its second ECO round. One clock net of 13 dispatcher flops was left
-  without a route after a flop on it was resized in the ECO's last slew
-  pass. Three inputs of window SRAM 4 miss hold at FF by up to 3.8 ps,
-  after that pass and the routing of every signal again took the ECO's
-  10 ps margin. Every other top check passes (setup +31.3 ps, DRC,
-  electrical, clocks, IR drop 1.18%, 57.0 seeds per event).
-- Own checks: targets, SLVT share, the scan shift simulation, the
-  four-state simulation and the clock report pass. The clock report reads
-  94.1 ps of skew and 578.0 ps of insertion delay at SS (115.1 and 596.1 ps
-  at b523bc7), since the ECO now holds the SRAM and clock gate taps to
-  their aims. Flat timing misses on the same SRAM hold path (-2.8 ps at
-  FF), and the model check could not compare anything, because its view
-  sessions stop on the open net's missing parasitics.
+  setup +25.0 ps, hold +3.9 ps at FF, worst slew 243.4 ps.
+- The top passes 28 checks and fails `electrical` at SS on one pin. The
+  buffer that drives `test_mode` to tiles 5 to 7 (`place7726`, `BUFx2`,
+  46.9 fF) reads 329.7 ps against 320 ps. This build's ECO rounds routed the
+  `test_mode` nets longer than the 9fb4529 build did (300.7 ps there), and
+  nothing after the ECO's estimate looked at slew again. The hold ECO stage
+  closed the 9fb4529 run's open clock net and its hold miss: routing, LVS
+  and parasitics pass, and hold is +4.3 ps at SS and +2.9 ps at FF, with
+  setup +21.2 ps, IR drop 1.17%, 57.0 seeds per event and the bus latency
+  of 10 cycles.
+- Own checks of the same `make`: targets (scan balance 0.0%), SLVT share
+  (tile 0.94%, top 0.14%), flat timing in both modes (setup +4.2 ps at SS,
+  hold +1.9 ps at FF) and the clock report (skew 91.5 ps and insertion
+  571.5 ps at SS, 75.0 ps at FF, adjacent tile clock pins 8.5 ps apart)
+  pass, as do the scan shift simulation through all 13 chains (47,580 of
+  47,580 scan flops) and the four-state simulation (46 of 46).
+- The model check fails. The tile's timing views read up to 124.5 ps of
+  setup and 39.6 ps of hold slack above flat timing
+  (runs/model_check.rst), because `write_timing_model` leaves the derates
+  out of its check arcs, times the early launch from the late arrival and
+  writes scalar checks for ideal edges. Views with derated check arcs
+  indexed by the data and clock pin transitions and a measured early
+  launch arc, written as a trial outside the flow, leave 7 hold lines at
+  SS, the worst 12.6 ps.
 
-A hold ECO stage on the second round's routed database (`5_5_hold`,
-commits c423f8e to d92bf1c) mends hold on the extracted wires and routes
-the new buffers' nets, any net left unrouted and the local nets near the
-new cells. Rebuilt from the 9fb4529 run's second ECO round in a second
-clone, it added 15 hold buffers, routed clean and left no open net, and
-the top's sign-off then read setup +31.7 ps, hold +6.7 ps at SS and +4.9 ps
-at FF, with routing, LVS, parasitics and slack passing and every other
-check passed in the same run. Flat timing passes on it in both modes
-(hold +4.9 ps at FF). That is not a clean run (runs/make_signoff.rst), and
-the next clean `make signoff` is the one that can sign the block off.
+The hold ECO stage now also runs the resizer's slew repair with a 5% margin
+(commit be7b265). Rebuilt from that stage on this run's database, it
+mended two other nets near the limit but not the `test_mode` buffer, which
+still reads 329.7 ps, because the resizer judged it on wire load models and
+the stage locks every existing cell (runs/make_signoff.rst).
 
-The tile's timing views read up to 92 ps of setup and 40 ps of hold slack
-above flat timing in the b523bc7 run (runs/model_check.rst), which
-`scripts/model_check.tcl` checks in `make signoff`. That miss stands in
-`signoff/pending`, its only row.
+Both misses stand in `signoff/pending`. The release run waits for a clean
+`make signoff` that passes at both levels.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Compute clock, setup at SS | 0.891 ns | tile +25.0 ps; top +31.3 ps | sign-off, 9fb4529 |
-| Hold at SS and FF | met | tile +21.9 ps at SS, +3.9 ps at FF; top +7.1 ps at SS, -3.8 ps at FF (**miss**, 3 SRAM inputs) | sign-off, 9fb4529 |
-| Slew | at most 320 ps | tile 243.4 ps at SS; top 300.7 ps at SS | sign-off, 9fb4529 |
-| Routing and LVS | no opens | tile clean; top one open clock net (**miss**) | sign-off, 9fb4529 |
-| Tile latency | at most 51 cycles | 46 cycles, RTL and final netlist | `eid_tile_tb +test=latency`, bench and gate-level runs of the tile's sign-off, 9fb4529 |
+| Compute clock, setup at SS | 0.891 ns | tile +25.0 ps; top +21.2 ps | sign-off, c0c2e12 |
+| Hold at SS and FF | met | tile +21.9 ps at SS, +3.9 ps at FF; top +4.3 ps at SS, +2.9 ps at FF | sign-off, c0c2e12 |
+| Slew | at most 320 ps | tile 243.4 ps at SS; top 329.7 ps at SS on one pin (**miss**), every other pin at most 320 ps | sign-off, c0c2e12 |
+| Routing and LVS | no opens | tile and top clean | sign-off, c0c2e12 |
+| Tile latency | at most 51 cycles | 46 cycles, RTL and final netlist | `eid_tile_tb +test=latency`, bench and gate-level runs of the tile's sign-off, c0c2e12 |
 | Seed interval | at most 70 cycles | 70 cycles, RTL and final netlist | `eid_tile_tb +test=interval`, same runs |
-| Seeds per event | at least 56 | 57.0 (random phi: 49.1) | `eid_top_tb +test=workload`, sign-off bench check, 9fb4529 |
-| Link bus latency | exactly 10 cycles | 10 in every run, RTL and final netlist | `eid_top_tb`, bench and gate-level runs of the top's sign-off, 9fb4529 |
-| Tile cells | estimate 27,000, `cells` 54,000 | 37,793 synthesized, 40,676 routed | tile sign-off, 9fb4529 |
-| Top own cells | estimate 16,000, `cells` 32,000 | 34,222 without buffers and ties (sign-off's size check passes it against 48,000), 38,640 synthesized, 43,785 routed with the tree, repair and ECO buffers | top sign-off, 9fb4529 |
-| Tile utilization | 58% | 59.1% after placement | target check, 9fb4529 |
-| Channels between tiles | at most 10 um | 8 um | target check, 9fb4529 |
-| Inter-tile pin facing | within one track | 290 of 290 pairs | target check, 9fb4529 |
-| Scan chains | 4 per tile, 9 at the top | all 13 shift through, 1,205 or 1,206 flops a tile chain; top chains 0 to 7 at 5,863 or 5,864 flops with the tiles they pass through, chain 8 at 673 (47,580 of 47,580 scan flops) | `scripts/scan_shift.sh` and target check, 9fb4529 |
-| SLVT share | at most 32% | tile 0.94%, top 0.15% | `scripts/slvt_share.tcl`, 9fb4529 |
-| Clock skew | 100 ps over both levels | 94.1 ps at SS, 86.6 ps at FF (115.1 ps at SS at b523bc7) | `scripts/clock_report.tcl`, 9fb4529 |
-| Insertion delay | at most 595 ps | 578.0 ps at SS (596.1 ps at b523bc7) | `scripts/clock_report.tcl`, 9fb4529 |
-| Adjacent tile clock pins | 20 ps aimed at | 14.0 ps at SS, 13.3 ps at FF | `scripts/clock_report.tcl`, 9fb4529 |
-| Flat timing across the hierarchy | met | setup +21.2 ps at SS; hold -2.8 ps at FF on the SRAM path above (**miss**), every other group met, both modes | `scripts/flat_timing.tcl`, 9fb4529 |
-| Port-register skew | at most 44.6 ps | tile 36.9 ps, top 34.6 ps | sign-off, 9fb4529 |
-| Static IR drop | 1% tile, 2% top | tile 0.62%; top 1.18% (SRAMs at 4 mW, an estimate) | sign-off, 9fb4529 |
+| Seeds per event | at least 56 | 57.0 (random phi: 49.1) | `eid_top_tb +test=workload`, sign-off bench check, c0c2e12 |
+| Link bus latency | exactly 10 cycles | 10 in every run, RTL and final netlist | `eid_top_tb`, bench and gate-level runs of the top's sign-off, c0c2e12 |
+| Tile cells | estimate 27,000, `cells` 54,000 | 37,793 synthesized, 40,676 routed | tile sign-off, c0c2e12 |
+| Top own cells | estimate 16,000, `cells` 32,000 | 34,222 without buffers and ties (sign-off's size check passes it against 48,000), 38,640 synthesized, 43,790 routed with the tree, repair and ECO buffers | top sign-off, c0c2e12 |
+| Tile utilization | 58% | 59.1% after placement | target check, c0c2e12 |
+| Channels between tiles | at most 10 um | 8 um | target check, c0c2e12 |
+| Inter-tile pin facing | within one track | 290 of 290 pairs | target check, c0c2e12 |
+| Scan chains | 4 per tile, 9 at the top | all 13 shift through, 1,205 or 1,206 flops a tile chain; top chains 0 to 7 at 5,863 or 5,864 flops with the tiles they pass through, chain 8 at 673 (47,580 of 47,580 scan flops) | `scripts/scan_shift.sh` and target check, c0c2e12 |
+| SLVT share | at most 32% | tile 0.94%, top 0.14% | `scripts/slvt_share.tcl`, c0c2e12 |
+| Clock skew | 100 ps over both levels | 91.5 ps at SS, 75.0 ps at FF | `scripts/clock_report.tcl`, c0c2e12 |
+| Insertion delay | at most 595 ps | 571.5 ps at SS | `scripts/clock_report.tcl`, c0c2e12 |
+| Adjacent tile clock pins | 20 ps aimed at | 8.5 ps at SS, 5.9 ps at FF | `scripts/clock_report.tcl`, c0c2e12 |
+| Flat timing across the hierarchy | met | setup +4.2 ps at SS, hold +1.9 ps at FF, both modes | `scripts/flat_timing.tcl`, c0c2e12 |
+| Port-register skew | at most 44.6 ps | tile 36.9 ps, top 35.1 ps | sign-off, c0c2e12 |
+| Static IR drop | 1% tile, 2% top | tile 0.62%; top 1.17% (SRAMs at 4 mW, an estimate) | sign-off, c0c2e12 |
 
-The rows named 9fb4529 come from the clean `make signoff` of that commit
+The rows named c0c2e12 come from the clean `make signoff` of that commit
 and the own checks in the same `make` (runs/make_signoff.rst). The
 run records are in `runs/`, with one table of all runs in runs/runs.rst.
 
@@ -107,7 +109,7 @@ insertion delay over both levels with the spread between adjacent tiles'
 clock pins, the tile's timing views against flat timing, and the scan
 shift simulation through every chain.
 `scripts/four_state.sh` runs last. The run from a clean clone of commit
-9fb4529 took 3 h 34 min to the top's verdict and 4 h 18 min in all, at ten
+c0c2e12 took 3 h 53 min to the top's verdict and 4 h 38 min in all, at ten
 threads with `make -j2` on twelve cores (runs/make_signoff.rst).
 
 | Target | What it builds |
