@@ -34,6 +34,43 @@ proc unrouted_nets {} {
 set open [unrouted_nets]
 puts "Nets without a route: [llength $open] [lmap net $open {$net getName}]"
 
+# Drivers of the pins whose slew on the extracted wires exceeds the share of
+# their limit
+proc slow_drivers {share} {
+    set drivers [dict create]
+    set limit [sta::max_slew_check_limit]
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] ne "output"} continue
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew < $share * $limit} continue
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst ne "NULL"} {
+            dict set drivers [$inst getName] $inst
+        }
+    }
+    return [dict values $drivers]
+}
+
+# Next drive strength of the same family and threshold voltage
+proc stronger_master {master} {
+    if {![regexp {^(.+)x(\d+)(f?)_(ASAP7_75t_\w+)$} [$master getName] -> family drive finger vt]} {
+        return ""
+    }
+    set best ""
+    set best_drive 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            if {![regexp {^(.+)x(\d+)(f?)_(ASAP7_75t_\w+)$} [$candidate getName] -> other other_drive other_finger other_vt]} continue
+            if {$other ne $family || $other_vt ne $vt || $other_drive <= $drive} continue
+            if {$best eq "" || $other_drive < $best_drive} {
+                set best $candidate
+                set best_drive $other_drive
+            }
+        }
+    }
+    return $best
+}
+
 # Hold misses on the extracted wires
 # The ECO repairs hold before its last slew pass and its routing of every
 # signal again, which took 13.8 ps from an SRAM input in one build (a 10 ps
@@ -73,8 +110,19 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The resizer sizes on wire load models here, where the long test_mode route
+# did not show, so the drivers of the pins that the extracted wires put within
+# the margin take the next drive strength of their family directly. They are
+# free to move, because a stronger cell can be wider.
 if {$slew_tight} {
     repair_design -slew_margin $eco_slew_margin -cap_margin 0
+    foreach inst [slow_drivers [expr {1.0 - $eco_slew_margin / 100.0}]] {
+        set master [stronger_master [$inst getMaster]]
+        if {$master eq ""} continue
+        puts "Hold ECO: [$inst getName] from [[$inst getMaster] getName] to [$master getName]"
+        $inst swapMaster $master
+        $inst setPlacementStatus PLACED
+    }
 }
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 5 -skip_gate_cloning
 
