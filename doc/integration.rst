@@ -14,10 +14,10 @@ clone of commit c0c2e12 (run record Both levels from a clean clone, section
 One make signoff, commit c0c2e12), unless a figure says otherwise. Its
 layouts carry the RTL of commit b523bc7, the latest change to the RTL. In
 this run the top's routed database passes through the hold ECO stage
-``5_5_hold`` (``flow/top/eco_hold.tcl``) before the final stage. That stage
-has changed since (commit be7b265), so the next hand-off will carry another
-netlist and layout of the top behind the same ports, constraints and pin
-scripts.
+``5_5_hold`` (``flow/top/eco_hold.tcl``) before the final stage. That
+stage has changed since (commits be7b265 and 05f6c12), so the next hand-off
+will carry another netlist and layout of the top behind the same ports,
+constraints and pin scripts.
 
 The block is not signed off, because the top failed one check in this run.
 The tile ended SIGNOFF PASS with 27 checks passed. The top ended SIGNOFF

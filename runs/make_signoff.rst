@@ -99,8 +99,45 @@ not the ``test_mode`` buffer. The resizer sized its changes on wire load
 models, not on the extracted wires, so the long route of that net did not
 show, and every existing cell is locked in the stage, so the buffer could
 not be resized either. Setup (+21.2 ps) and hold (+4.3 ps at SS, +2.9 ps
-at FF) were unchanged. The next attempt must size the drivers that the
-extracted wires show over the margin directly, and free them to move.
+at FF) were unchanged.
+
+Sizing the slow drivers directly, commit 05f6c12
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the resizer's pass, the stage now reads the slew of every output pin
+on the extracted wires and gives each driver within 5% of the limit the
+next drive strength of its family and threshold voltage, freed to move in
+placement and with its nets routed again. The same second clone pulled the
+commit and ran ``make signoff-top`` again from the stage on::
+
+    Hold ECO: worst slew slack -3.0% of its limit
+    Hold ECO: place7726 from BUFx2_ASAP7_75t_L to BUFx3_ASAP7_75t_L
+    Hold ECO: 11 cells added, 1 resized
+
+Detailed routing ended clean after six passes (997, 60, 40, 5, 5 and 0
+violations) in 17 min 21 s. The top's sign-off then failed only on the
+pending row of the old miss::
+
+    pass slew/func/SS 0 pins over; worst g_weights[1].weight_server/g_output[0].tile_data[3]$_DFF_P_/D 0.2965 ns (at most 0.32)
+    fail pending/slew/*/SS nothing fails under the pending row eid_top:electrical:slew/*/SS: remove the row
+
+The worst slew of the top is now 296.5 ps at SS, 278.6 ps at TT and
+269.5 ps at FF. Setup is +21.4 ps at SS and hold +4.5 ps at SS and +3.0 ps
+at FF. The row was removed, and ``signoff run --only electrical,levels`` with its
+own ``--out`` on the same files passed both (``PASS  electrical   13 of 13
+items passed``). With the other 28 checks of the full run passed, this top
+meets every sign-off check. That is not a clean run, and the own checks
+were not run on this top.
+
+========================= ============== ============== ==============
+Top, from the hold stage  c0c2e12        be7b265        05f6c12
+========================= ============== ============== ==============
+``place7726/Y`` at SS     329.7 ps       329.7 ps       BUFx3, below 296.5 ps
+worst slew, TT and FF     304.3, 308.8   277.9, 268.8   278.6, 269.5
+setup, SS                 +21.2 ps       +21.2 ps       +21.4 ps
+hold, SS and FF           +4.3, +2.9     +4.3, +2.9     +4.5, +3.0
+verdict                   FAIL           FAIL           electrical passes
+========================= ============== ============== ==============
 
 One ``make signoff``, commit 9fb4529
 ------------------------------------

@@ -459,6 +459,16 @@ estimated wires, so their figures are estimates.
      - 0
      - 6,521.4
      - make_signoff.rst
+   * - top
+     - 05f6c12
+     - hold ECO stage with driver sizing and final from the c0c2e12 clone's second ECO round (second clone, not clean); slew passes
+     - +21.4
+     - 0
+     - +3.0 FF, +4.5 SS
+     - 0
+     - 0
+     - n/a
+     - make_signoff.rst
 
 Hold is not repaired before the clock tree, so the hold figures of placement
 runs only show what the tree stage has to mend. DRC is counted after detailed

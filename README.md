@@ -47,14 +47,16 @@ tile and SIGNOFF FAIL at the top, on one pin:
   launch arc, written as a trial outside the flow, leave 7 hold lines at
   SS, the worst 12.6 ps.
 
-The hold ECO stage now also runs the resizer's slew repair with a 5% margin
-(commit be7b265). Rebuilt from that stage on this run's database, it
-mended two other nets near the limit but not the `test_mode` buffer, which
-still reads 329.7 ps, because the resizer judged it on wire load models and
-the stage locks every existing cell (runs/make_signoff.rst).
+The hold ECO stage now sizes up the drivers that the extracted wires put
+within 5% of the slew limit (commits be7b265 and 05f6c12). Rebuilt from
+that stage on this run's database in a second clone, it turned `place7726`
+into a `BUFx3`, and the top's sign-off then failed only on the pending row
+of the old miss: worst slew 296.5 ps at SS, setup +21.4 ps, hold +3.0 ps at
+FF (runs/make_signoff.rst). That row is removed. This is not a clean run,
+so the block stays unsigned until the next clean `make signoff`.
 
-Both misses stand in `signoff/pending`. The release run waits for a clean
-`make signoff` that passes at both levels.
+The model check's miss stands in `signoff/pending`, its only row. The
+release run waits for a clean `make signoff` that passes at both levels.
 
 ## Targets and results
 
@@ -62,7 +64,7 @@ Both misses stand in `signoff/pending`. The release run waits for a clean
 |---|---|---|---|
 | Compute clock, setup at SS | 0.891 ns | tile +25.0 ps; top +21.2 ps | sign-off, c0c2e12 |
 | Hold at SS and FF | met | tile +21.9 ps at SS, +3.9 ps at FF; top +4.3 ps at SS, +2.9 ps at FF | sign-off, c0c2e12 |
-| Slew | at most 320 ps | tile 243.4 ps at SS; top 329.7 ps at SS on one pin (**miss**), every other pin at most 320 ps | sign-off, c0c2e12 |
+| Slew | at most 320 ps | tile 243.4 ps at SS; top 329.7 ps at SS on one pin (**miss**), every other pin at most 320 ps; 296.5 ps with the driver sizing of 05f6c12, from the hold stage on (not a clean run) | sign-off, c0c2e12 |
 | Routing and LVS | no opens | tile and top clean | sign-off, c0c2e12 |
 | Tile latency | at most 51 cycles | 46 cycles, RTL and final netlist | `eid_tile_tb +test=latency`, bench and gate-level runs of the tile's sign-off, c0c2e12 |
 | Seed interval | at most 70 cycles | 70 cycles, RTL and final netlist | `eid_tile_tb +test=interval`, same runs |
