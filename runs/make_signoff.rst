@@ -1,6 +1,88 @@
 Both levels from a clean clone
 ==============================
 
+One ``make signoff``, commit 55f8512
+------------------------------------
+
+A fresh clone of commit 55f8512 ran ``make -j2 THREADS=10 CPUS=0-11
+signoff`` with ``build/`` empty, from 08:57. Against c0c2e12 it carries the
+hold ECO stage's slew repair and driver sizing (be7b265, 05f6c12).
+
+The tile's sign-off passed with the same figures as at c0c2e12 (setup
++25.0 ps, hold +3.9 ps at FF, die area 9,158.4 um2, latency 46 cycles,
+interval 70)::
+
+    SIGNOFF PASS eid_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The top's stages ended at 09:56 (clock tree), 10:17 (global route), 10:48
+(detailed route), 11:27 and 12:06 (ECO rounds), 12:23 (hold ECO) and 12:25
+(final). The hold stage read a worst slew slack of 11.8% of the limit on the
+extracted wires, so neither the resizer's slew pass nor the driver sizing
+had anything to do. It found no net without a route and one corner under
+its 5 ps margin, added 2 hold buffers and routed 41 local nets again. The
+top's sign-off passed::
+
+    PASS  electrical   13 of 13 items passed, 427 s
+    PASS  slack        42 of 42 items passed, 429 s
+    SIGNOFF PASS eid_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +13.0 ps at SS (a window reader's ``busy`` into the
+dispatcher), hold +7.5 ps at SS and +5.1 ps at FF, worst slew 282.3 ps at SS
+(``place7726/Y``, the ``test_mode`` buffer that failed at c0c2e12), port
+skew 40.3 ps, IR drop 1.17%, 151.8 mW, 34,222 cells against the size check's
+48,000 (buffers and ties aside), 57.0 seeds per event (49.1 at random phi)
+and a bus latency of 10 cycles on RTL and the final netlist.
+
+Own checks of the same ``make``, which ended at 13:40, with the four-state
+simulation after them:
+
+- Pass: targets (scan balance 0.0%, chains 0 to 7 at 5,866 to 5,867 flops),
+  SLVT share (tile 0.94%, top 0.13%), flat timing in both modes (setup
+  +7.2 ps at SS from a window reader's ``seed_param`` into tile 7, hold
+  +7.2 ps at SS and +5.2 ps at FF), the clock report (skew 94.8 ps and
+  insertion 577.8 ps at SS, skew 83.0 ps at FF, adjacent tile clock pins
+  6.8 ps apart at SS and 5.0 ps at FF), the scan shift simulation through
+  all 13 chains and the four-state simulation (46 passed, 0 failed).
+- Miss: the model check, on all 28 lines. The views gain up to 139.2 ps of
+  setup slack (south edge, SS) and 39.6 ps of hold slack (scan, SS) over
+  flat timing, and up to 99.1 and 22.5 ps at FF. Every flat slack is
+  positive. This stays the only row of ``signoff/pending``.
+
+``make`` ends with an error because of that miss, as its target is meant to.
+
+======================== =================== =================== ===================
+Figure                   9fb4529             c0c2e12             55f8512
+======================== =================== =================== ===================
+tile verdict             PASS                PASS                PASS
+top verdict              FAIL (open, hold)   FAIL (slew 329.7)   PASS
+top setup, SS            +31.3 ps            +21.2 ps            +13.0 ps
+top hold, FF             -3.8 ps             +2.9 ps             +5.1 ps
+top worst slew, SS       below 320 ps        329.7 ps            282.3 ps
+clock skew, SS           94.1 ps             91.5 ps             94.8 ps
+insertion, SS            578.0 ps            571.5 ps            577.8 ps
+clock skew, FF           86.6 ps             75.0 ps             83.0 ps
+flat timing              miss (hold)         pass                pass
+======================== =================== =================== ===================
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run --release`` ran at both levels in the same clone, on the files
+of this run, each with its own ``--out``. A trial of the same command on
+the c0c2e12 clone, before this run's top was built, showed what the release
+adds (a wider mutant draw, which took 60 min of the top's 85 min on three
+cores) and gave ``SIGNOFF PASS eid_tile: 28 passed`` and, for the old top,
+``SIGNOFF FAIL eid_top: 29 passed; failed: electrical`` on the known pin.
+
+At 55f8512::
+
+    taskset -c 12-14 signoff run signoff/eid_tile.toml -j 3 --release --out build/signoff/eid_tile_release
+    SIGNOFF PASS eid_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The tile's release draw left three survivors (4 and 8 in the all draw, 90
+in the control draw), each read in runs/mutants.rst. The top's release run
+is recorded below once it has ended.
+
 One ``make signoff``, commit c0c2e12
 ------------------------------------
 

@@ -474,3 +474,23 @@ Hold is not repaired before the clock tree, so the hold figures of placement
 runs only show what the tree stage has to mend. DRC is counted after detailed
 routing. The bench runs that decided the throughput work are in
 throughput.rst.
+   * - tile
+     - 55f8512
+     - final, clean clone; SIGNOFF PASS, and PASS with ``--release``
+     - +25.0
+     - 0
+     - +3.9 FF, +21.9 SS
+     - 0
+     - 0
+     - 5,583.5
+     - make_signoff.rst
+   * - top
+     - 55f8512
+     - final, clean clone with the hold ECO stage; SIGNOFF PASS
+     - +13.0
+     - 0
+     - +5.1 FF, +7.5 SS
+     - 0
+     - 0
+     - 6,525.6
+     - make_signoff.rst

@@ -19,16 +19,16 @@ eid_top,bench_random_phi_seeds_per_event,49.1
 eid_top,bench_seeds_per_event,57
 eid_top,bench_steady_end_ns,36354
 eid_top,bench_steady_start_ns,31639
-eid_top,cell_area_um2,6521.44
+eid_top,cell_area_um2,6525.56
 eid_top,core_area_um2,140767
 eid_top,die_area_um2,142575
 eid_top,excepted_endpoints,6030
 eid_top,exceptions,8
-eid_top,hold_slack_ns,0.002898
+eid_top,hold_slack_ns,0.00514
 eid_top,max_delays_ns,0.891
 eid_top,period_ns,0.891
-eid_top,power_mw,151.787
-eid_top,setup_slack_ns,0.021167
+eid_top,power_mw,151.801
+eid_top,setup_slack_ns,0.01296
 eid_top,synth_cells,38640
 eid_top,timed_endpoints,49402
-eid_top,wire_length_um,694563
+eid_top,wire_length_um,693773

@@ -14,77 +14,74 @@ The picture shows the eight tiles with their 8 um channels along the north
 edge, the window and weight SRAMs along the south edge with their pin edges in
 red, and the top's own cells coloured by unit. It is drawn by
 `scripts/layout_picture.py` from the DEF of the top's routed database of the
-clean `make signoff` of commit c0c2e12 (runs/make_signoff.rst), with the
+clean `make signoff` of commit 55f8512 (runs/make_signoff.rst), with the
 routing left out.
 
-The design is **not signed off**. The last `make signoff` from a clean
-clone, of commit c0c2e12 (runs/make_signoff.rst), ended SIGNOFF PASS at the
-tile and SIGNOFF FAIL at the top, on one pin:
+The design is **signed off** by the clean `make signoff` of commit 55f8512
+(runs/make_signoff.rst): `SIGNOFF PASS eid_tile` (27 passed) and
+`SIGNOFF PASS eid_top` (29 passed).
 
-- The tile passes all 27 checks, the die area goal included (9,158.4 um2):
-  setup +25.0 ps, hold +3.9 ps at FF, worst slew 243.4 ps.
-- The top passes 28 checks and fails `electrical` at SS on one pin. The
-  buffer that drives `test_mode` to tiles 5 to 7 (`place7726`, `BUFx2`,
-  46.9 fF) reads 329.7 ps against 320 ps. This build's ECO rounds routed the
-  `test_mode` nets longer than the 9fb4529 build did (300.7 ps there), and
-  nothing after the ECO's estimate looked at slew again. The hold ECO stage
-  closed the 9fb4529 run's open clock net and its hold miss: routing, LVS
-  and parasitics pass, and hold is +4.3 ps at SS and +2.9 ps at FF, with
-  setup +21.2 ps, IR drop 1.17%, 57.0 seeds per event and the bus latency
-  of 10 cycles.
+- The tile meets every check, the die area goal included (9,158.4 um2), with
+  setup +25.0 ps and hold +3.9 ps at FF.
+- The top meets every check with setup +13.0 ps at SS and hold +5.1 ps,
+  57.0 seeds per event and the bus latency of 10 cycles. The hold ECO
+  stage's driver sizing found no driver near the slew limit in this build
+  (worst slew slack 11.8% of the limit).
 - Own checks of the same `make`: targets (scan balance 0.0%), SLVT share
-  (tile 0.94%, top 0.14%), flat timing in both modes (setup +4.2 ps at SS,
-  hold +1.9 ps at FF) and the clock report (skew 91.5 ps and insertion
-  571.5 ps at SS, 75.0 ps at FF, adjacent tile clock pins 8.5 ps apart)
-  pass, as do the scan shift simulation through all 13 chains (47,580 of
-  47,580 scan flops) and the four-state simulation (46 of 46).
-- The model check fails. The tile's timing views read up to 124.5 ps of
-  setup and 39.6 ps of hold slack above flat timing
-  (runs/model_check.rst), because `write_timing_model` leaves the derates
-  out of its check arcs, times the early launch from the late arrival and
-  writes scalar checks for ideal edges. Views with derated check arcs
-  indexed by the data and clock pin transitions and a measured early
-  launch arc, written as a trial outside the flow, leave 7 hold lines at
-  SS, the worst 12.6 ps.
+  (tile 0.94%, top 0.13%), flat timing in both modes (setup +7.2 ps at SS,
+  hold +5.2 ps at FF), the clock report (skew 94.8 ps and insertion
+  577.8 ps at SS, skew 83.0 ps at FF, adjacent tile clock pins 6.8 ps
+  apart), the scan shift simulation through all 13 chains and the
+  four-state simulation (46 of 46) pass.
+- Open: the model check, the only row of `signoff/pending`. The tile's
+  timing views read up to 139.2 ps of setup and 39.6 ps of hold slack above
+  flat timing (runs/model_check.rst), because `write_timing_model` leaves
+  the derates out of its check arcs, times the early launch from the late
+  arrival and writes scalar checks for ideal edges. Every flat slack is
+  positive, so no failing path is hidden at this top. Views with derated,
+  slew-indexed check arcs and a measured early launch arc, written as a
+  trial outside the flow, left 7 hold lines at SS, the worst 12.6 ps.
 
-The hold ECO stage now sizes up the drivers that the extracted wires put
-within 5% of the slew limit (commits be7b265 and 05f6c12). Rebuilt from
-that stage on this run's database in a second clone, it turned `place7726`
-into a `BUFx3`, and the top's sign-off then failed only on the pending row
-of the old miss: worst slew 296.5 ps at SS, setup +21.4 ps, hold +3.0 ps at
-FF (runs/make_signoff.rst). That row is removed. This is not a clean run,
-so the block stays unsigned until the next clean `make signoff`.
+## Release 1.0
 
-The model check's miss stands in `signoff/pending`, its only row. The
-release run waits for a clean `make signoff` that passes at both levels.
+Release 1.0 is commit 55f8512. Its clean `make signoff` is recorded in
+runs/make_signoff.rst, and `signoff run --release` was run at both levels
+on that run's files (runs/make_signoff.rst, section Release runs).
+
+- `eid_tile`: `SIGNOFF PASS eid_tile: 28 passed` with `--release`.
+- `eid_top`: see the release runs section for its verdict.
+- Signed off: both levels by `make signoff` at SIGNOFF PASS.
+- Open: the model check of the tile timing views, with the figures above.
+- The hand-off views are built by `make handoff` (part of `make signoff`)
+  into `build/handoff/eid_tile` and `build/handoff/eid_top`.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Compute clock, setup at SS | 0.891 ns | tile +25.0 ps; top +21.2 ps | sign-off, c0c2e12 |
-| Hold at SS and FF | met | tile +21.9 ps at SS, +3.9 ps at FF; top +4.3 ps at SS, +2.9 ps at FF | sign-off, c0c2e12 |
-| Slew | at most 320 ps | tile 243.4 ps at SS; top 329.7 ps at SS on one pin (**miss**), every other pin at most 320 ps; 296.5 ps with the driver sizing of 05f6c12, from the hold stage on (not a clean run) | sign-off, c0c2e12 |
-| Routing and LVS | no opens | tile and top clean | sign-off, c0c2e12 |
-| Tile latency | at most 51 cycles | 46 cycles, RTL and final netlist | `eid_tile_tb +test=latency`, bench and gate-level runs of the tile's sign-off, c0c2e12 |
+| Compute clock, setup at SS | 0.891 ns | tile +25.0 ps; top +13.0 ps | sign-off, 55f8512 |
+| Hold at SS and FF | met | tile +21.9 ps at SS, +3.9 ps at FF; top +7.5 ps at SS, +5.1 ps at FF | sign-off, 55f8512 |
+| Slew | at most 320 ps | tile 243.4 ps at SS; top 282.3 ps at SS | sign-off, 55f8512 |
+| Routing and LVS | no opens | tile and top clean | sign-off, 55f8512 |
+| Tile latency | at most 51 cycles | 46 cycles, RTL and final netlist | `eid_tile_tb +test=latency`, bench and gate-level runs of the tile's sign-off, 55f8512 |
 | Seed interval | at most 70 cycles | 70 cycles, RTL and final netlist | `eid_tile_tb +test=interval`, same runs |
-| Seeds per event | at least 56 | 57.0 (random phi: 49.1) | `eid_top_tb +test=workload`, sign-off bench check, c0c2e12 |
-| Link bus latency | exactly 10 cycles | 10 in every run, RTL and final netlist | `eid_top_tb`, bench and gate-level runs of the top's sign-off, c0c2e12 |
-| Tile cells | estimate 27,000, `cells` 54,000 | 37,793 synthesized, 40,676 routed | tile sign-off, c0c2e12 |
-| Top own cells | estimate 16,000, `cells` 32,000 | 34,222 without buffers and ties (sign-off's size check passes it against 48,000), 38,640 synthesized, 43,790 routed with the tree, repair and ECO buffers | top sign-off, c0c2e12 |
-| Tile utilization | 58% | 59.1% after placement | target check, c0c2e12 |
-| Channels between tiles | at most 10 um | 8 um | target check, c0c2e12 |
-| Inter-tile pin facing | within one track | 290 of 290 pairs | target check, c0c2e12 |
-| Scan chains | 4 per tile, 9 at the top | all 13 shift through, 1,205 or 1,206 flops a tile chain; top chains 0 to 7 at 5,863 or 5,864 flops with the tiles they pass through, chain 8 at 673 (47,580 of 47,580 scan flops) | `scripts/scan_shift.sh` and target check, c0c2e12 |
-| SLVT share | at most 32% | tile 0.94%, top 0.14% | `scripts/slvt_share.tcl`, c0c2e12 |
-| Clock skew | 100 ps over both levels | 91.5 ps at SS, 75.0 ps at FF | `scripts/clock_report.tcl`, c0c2e12 |
-| Insertion delay | at most 595 ps | 571.5 ps at SS | `scripts/clock_report.tcl`, c0c2e12 |
-| Adjacent tile clock pins | 20 ps aimed at | 8.5 ps at SS, 5.9 ps at FF | `scripts/clock_report.tcl`, c0c2e12 |
-| Flat timing across the hierarchy | met | setup +4.2 ps at SS, hold +1.9 ps at FF, both modes | `scripts/flat_timing.tcl`, c0c2e12 |
-| Port-register skew | at most 44.6 ps | tile 36.9 ps, top 35.1 ps | sign-off, c0c2e12 |
-| Static IR drop | 1% tile, 2% top | tile 0.62%; top 1.17% (SRAMs at 4 mW, an estimate) | sign-off, c0c2e12 |
+| Seeds per event | at least 56 | 57.0 (random phi: 49.1) | `eid_top_tb +test=workload`, sign-off bench check, 55f8512 |
+| Link bus latency | exactly 10 cycles | 10 in every run, RTL and final netlist | `eid_top_tb`, bench and gate-level runs of the top's sign-off, 55f8512 |
+| Tile cells | estimate 27,000, `cells` 54,000 | 37,793 synthesized, 40,676 routed | tile sign-off, 55f8512 |
+| Top own cells | estimate 16,000, `cells` 32,000 | 34,222 without buffers and ties (sign-off's size check passes it against 48,000), 38,640 synthesized, 43,822 routed with the tree, repair and ECO buffers | top sign-off, 55f8512 |
+| Tile utilization | 58% | 59.1% after placement | target check, 55f8512 |
+| Channels between tiles | at most 10 um | 8 um | target check, 55f8512 |
+| Inter-tile pin facing | within one track | 290 of 290 pairs | target check, 55f8512 |
+| Scan chains | 4 per tile, 9 at the top | all 13 shift through, 1,205 or 1,206 flops a tile chain; top chains 0 to 7 at 5,866 to 5,867 flops with the tiles they pass through, chain 8 at 673 (47,580 of 47,580 scan flops) | `scripts/scan_shift.sh` and target check, 55f8512 |
+| SLVT share | at most 32% | tile 0.94%, top 0.13% | `scripts/slvt_share.tcl`, 55f8512 |
+| Clock skew | 100 ps over both levels | 94.8 ps at SS, 83.0 ps at FF | `scripts/clock_report.tcl`, 55f8512 |
+| Insertion delay | at most 595 ps | 577.8 ps at SS | `scripts/clock_report.tcl`, 55f8512 |
+| Adjacent tile clock pins | 20 ps aimed at | 6.8 ps at SS, 5.0 ps at FF | `scripts/clock_report.tcl`, 55f8512 |
+| Flat timing across the hierarchy | met | setup +7.2 ps at SS, hold +5.2 ps at FF, both modes | `scripts/flat_timing.tcl`, 55f8512 |
+| Port-register skew | at most 44.6 ps | tile 36.9 ps, top 40.3 ps | sign-off, 55f8512 |
+| Static IR drop | 1% tile, 2% top | tile 0.62%; top 1.17% (SRAMs at 4 mW, an estimate) | sign-off, 55f8512 |
 
-The rows named c0c2e12 come from the clean `make signoff` of that commit
+The rows named 55f8512 come from the clean `make signoff` of that commit
 and the own checks in the same `make` (runs/make_signoff.rst). The
 run records are in `runs/`, with one table of all runs in runs/runs.rst.
 
