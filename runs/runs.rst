@@ -469,11 +469,6 @@ estimated wires, so their figures are estimates.
      - 0
      - n/a
      - make_signoff.rst
-
-Hold is not repaired before the clock tree, so the hold figures of placement
-runs only show what the tree stage has to mend. DRC is counted after detailed
-routing. The bench runs that decided the throughput work are in
-throughput.rst.
    * - tile
      - 55f8512
      - final, clean clone; SIGNOFF PASS, and PASS with ``--release``
@@ -494,3 +489,8 @@ throughput.rst.
      - 0
      - 6,525.6
      - make_signoff.rst
+
+Hold is not repaired before the clock tree, so the hold figures of placement
+runs only show what the tree stage has to mend. DRC is counted after detailed
+routing. The bench runs that decided the throughput work are in
+throughput.rst.
