@@ -10,24 +10,29 @@ and registers are in the interface description, and the floorplan and
 clocking in the specification.
 
 The views and figures below come from one ``make signoff`` run from a clean
-clone of commit c0c2e12 (run record Both levels from a clean clone, section
-One make signoff, commit c0c2e12), unless a figure says otherwise. Its
-layouts carry the RTL of commit b523bc7, the latest change to the RTL. In
-this run the top's routed database passes through the hold ECO stage
-``5_5_hold`` (``flow/top/eco_hold.tcl``) before the final stage. That
-stage has changed since (commits be7b265 and 05f6c12), so the next hand-off
-will carry another netlist and layout of the top behind the same ports,
-constraints and pin scripts.
+clone of commit 55f8512 (run record Both levels from a clean clone, section
+One make signoff, commit 55f8512), unless a figure says otherwise. Its
+layouts carry the RTL of commit b523bc7, the latest change to the RTL.
 
-The block is not signed off, because the top failed one check in this run.
-The tile ended SIGNOFF PASS with 27 checks passed. The top ended SIGNOFF
-FAIL with 28 checks passed and one failed, the electrical check, because one
-pin (``place7726/Y``) read a slew of 329.7 ps at SS against the 320 ps
-limit, in both modes. ``place7726`` is the ``BUFx2`` that carries
-``test_mode`` from the port's buffer to tiles 5, 6 and 7. Of the project's
-own checks, flat timing, the clock report, the scan shift simulation and the
-four-state simulation passed, and only the comparison of the tile's timing
-views with flat timing failed (section Timing views).
+The block is signed off by this run. The tile ended SIGNOFF PASS with 27
+checks passed, and the top ended SIGNOFF PASS with 29 checks passed. The
+tile's release run (``signoff run --release``), made in the same clone on
+the files of this run, ended ``SIGNOFF PASS eid_tile: 28 passed``. Of the
+project's own checks, flat timing, the clock report, the scan shift
+simulation and the four-state simulation passed. Only the comparison of the
+tile's timing views with flat timing failed, and it stays an open item
+(section Timing views).
+
+The top's routed database passes through the hold ECO stage ``5_5_hold``
+(``flow/top/eco_hold.tcl``) before the final stage. Besides adding hold
+buffers, the stage gives the next drive strength to every driver that the
+extracted wires put within 5% of the slew limit. In this run the worst slew
+slack on the extracted wires was 11.8% of the limit, so the stage resized no
+driver and added 2 hold buffers. The top's worst slew at sign-off was
+282.3 ps at SS against the 320 ps limit, in both modes, at ``place7726/Y``.
+``place7726`` is the ``BUFx2`` that carries ``test_mode`` from the port's
+buffer to tiles 5, 6 and 7, and the pin that failed the electrical check in
+the earlier clean run of commit c0c2e12 (329.7 ps).
 
 Hand-off views
 --------------
@@ -35,7 +40,7 @@ Hand-off views
 ``make handoff`` writes ``build/handoff/eid_top`` and
 ``build/handoff/eid_tile``. The top's GDS already holds the tile's layout,
 but the top's netlist and SPEF stop at the tile instances, whose own netlist
-and SPEF are in the tile's folder. In the c0c2e12 run ``make signoff`` ran
+and SPEF are in the tile's folder. In the 55f8512 run ``make signoff`` ran
 ``make handoff`` right after the top's sign-off. It copied the final GDS,
 netlist and SPEF of both levels, wrote the top's LEF and Liberty views, and
 wrote the SDC files and pin order of both levels. The top's final stage
@@ -46,28 +51,28 @@ include the hold buffers of that stage.
 File                      Contents                                          Made by
 ========================= ================================================= ==================
 ``eid_top.gds``           layout, with the kit's cell layouts and the       ``make signoff``,
-                          tile's GDS merged in. Each SRAM is an empty cell  c0c2e12
+                          tile's GDS merged in. Each SRAM is an empty cell  55f8512
                           ``fakeram_256x128``, because the kit has no
                           layout for it.
 ``eid_top.lef``           abstract, with M1 to M9 obstructed from the       ``make handoff``,
-                          south edge up to y = 236.543 um, 1.057 um short   c0c2e12
+                          south edge up to y = 236.543 um, 1.057 um short   55f8512
                           of the north edge
 ``eid_top_slow.lib``      timing model at SS, 0.63 V, 100 C                 ``make handoff``,
-                                                                            c0c2e12
+                                                                            55f8512
 ``eid_top_fast.lib``      timing model at FF, 0.77 V, 0 C                   ``make handoff``,
-                                                                            c0c2e12
+                                                                            55f8512
 ``eid_top_typical.lib``   timing model at TT, 0.70 V, 25 C                  ``make handoff``,
-                                                                            c0c2e12
+                                                                            55f8512
 ``eid_top.v``             flat netlist of the top's own cells, with the     ``make signoff``,
-                          eight tiles and ten SRAMs as instances            c0c2e12
+                          eight tiles and ten SRAMs as instances            55f8512
 ``eid_top.spef``          extracted parasitics of the top's own nets, one   ``make signoff``,
-                          RC corner (the kit's extraction rules)            c0c2e12
+                          RC corner (the kit's extraction rules)            55f8512
 ``eid_top_func.sdc``      constraints of mode ``func``, as sign-off reads   ``make handoff``,
-                          them                                              c0c2e12
+                          them                                              55f8512
 ``eid_top_shift.sdc``     constraints of mode ``shift``                     ``make handoff``,
-                                                                            c0c2e12
+                                                                            55f8512
 ``eid_top_pins.csv``      pin order, edge by edge                           ``make handoff``,
-                                                                            c0c2e12
+                                                                            55f8512
 ========================= ================================================= ==================
 
 The tile's folder holds the same set under the name ``eid_tile``. Its GDS,
@@ -101,37 +106,38 @@ power and for the top's IR drop.
 The project's model check (``scripts/model_check.tcl``) compares the tile's
 views with flat timing of both levels, at SS and FF in both modes and port
 group by port group. A line fails where the view reads more than 5 ps more
-slack than flat timing. In the c0c2e12 run it failed on all 28 lines, with
+slack than flat timing. In the 55f8512 run it failed on all 28 lines, with
 the views optimistic on every group. The largest gains of the view over
 flat timing, in ps:
 
 ========== ============ ============ ============ ============
 Group      Setup, SS    Hold, SS     Setup, FF    Hold, FF
 ========== ============ ============ ============ ============
-bus        21.5         39.5         12.3         22.6
-result     18.4         34.6         11.3         19.8
-south      124.5        26.3         91.5         11.6
-scan       21.8         39.6         12.5         22.6
+bus        23.0         39.3         12.0         22.4
+result     18.4         34.5         11.3         19.7
+south      139.2        26.3         99.1         13.9
+scan       21.9         39.6         12.5         22.5
 ========== ============ ============ ============ ============
 
 The scan group is timed in mode ``shift`` only, and the other groups read
 the same in both modes. Every flat slack was positive, the smallest being
-4.2 ps (south edge, setup at SS, tile 7), so in this build the views hide no
-failing path, but they show more margin than the layout has. The south edge
-at SS is the case to watch, where tile 0's view reads 172.2 ps of setup
-slack and flat timing 47.7 ps. The run record Tile timing views against flat
-timing gives the causes. The miss stands as an open item in
-``signoff/pending``. The top's views were written with the tiles timed
-through these views, and no check of this run compared the top's views with
-flat timing.
+5.5 ps (bus group, hold at FF, from tile 7 into the east bus stage), so in
+this build the views hide no failing path, but they show more margin than
+the layout has. The south edge at SS is the case to watch, where tile 0's
+view reads 191.1 ps of setup slack and flat timing 51.9 ps. The run record
+Tile timing views against flat timing gives the causes. The miss stands as
+an open item in ``signoff/pending``. The top's views were written with the
+tiles timed through these views, and no check of this run compared the
+top's views with flat timing.
 
 Flat timing of both levels (``scripts/flat_timing.tcl``) passed in both
-modes in the same run. In mode ``func`` the worst setup slack was +4.2 ps
-at SS, on the path from window reader 7 into tile 7, and the worst hold
-slack +3.1 ps at SS and +1.9 ps at FF, at a scan input in weight server 0.
-None of these paths passes through an SRAM. Chip timing that must
-not rely on the views for paths through the tiles can read both levels'
-netlists and SPEF and time the block flat in the same way.
+modes in the same run. In mode ``func`` the worst setup slack was +7.2 ps
+at SS, on the path from window reader 7 into tile 7. The worst hold slack
+was +7.2 ps at SS and +5.2 ps at FF, from ``scan_in[8]`` to the scan input
+of a flop in the weight memory crossing of the APB registers. None of these
+paths passes through an SRAM. Chip timing that must not rely on the views
+for paths through the tiles can read both levels' netlists and SPEF and
+time the block flat in the same way.
 
 Pin order
 ---------
@@ -141,7 +147,7 @@ no pins. The west and east pins use the horizontal layers M4 and M6, the
 south pins the vertical layer M5. Each pin is a rectangle of its layer's
 minimum width, 0.192 um deep from the die edge, centred on a routing track.
 
-The table counts the pins of ``eid_top_pins.csv`` from the c0c2e12 run. The
+The table counts the pins of ``eid_top_pins.csv`` from the 55f8512 run. The
 track pitches are the kit's track definitions, as the final DEF of the same
 run gives them. Pins are spread over the tracks that the supply straps leave free, so
 the pin spacing is a whole number of tracks.
@@ -208,7 +214,7 @@ and M6 straps every 5.4 um in the strip, over the SRAMs and in the side
 margins, and M1 and M2 rails. Inside the tile row the tiles' own M6 pins
 take their supply from the M7 straps. These sizes are those of the top's and
 tile's power grid scripts, and the pin places are read from the two LEF
-files of the c0c2e12 run.
+files of the 55f8512 run.
 
 The requirement is a static drop of 3% per rail. It is shared as 2% for the
 top's grid, counted from its M9 pins, and 1% inside a tile, counted from its
@@ -217,19 +223,19 @@ chip's own grid down to the M9 pins comes on top.
 
 The requirement assumes 4 mW per SRAM. Sign-off adds these 4 mW to the
 SRAM's own power on the workload run, which was 3.15 to 3.16 mW from its
-typical view in the c0c2e12 run, so the drop was computed with about
+typical view in the 55f8512 run, so the drop was computed with about
 7.16 mW per SRAM. The tiles count with the 7.53 mW of their own bench run,
 and the top as a whole draws 151.8 mW at TT (estimate, because of the
 SRAMs).
 
-Measured static drop, ``make signoff`` of c0c2e12, at TT and 0.70 V in mode
+Measured static drop, ``make signoff`` of 55f8512, at TT and 0.70 V in mode
 ``func``, with the activity of the top's workload run and of the tile's own
 run:
 
 ========= ======== ================== ==================
 Level     Budget   VDD                VSS
 ========= ======== ================== ==================
-top       2%       1.17% (8.21 mV)    1.12% (7.87 mV)
+top       2%       1.17% (8.21 mV)    1.12% (7.83 mV)
 tile      1%       0.62% (4.31 mV)    0.61% (4.28 mV)
 sum       3%       1.79%              1.73%
 ========= ======== ================== ==================
@@ -251,7 +257,7 @@ block.
 The top's Liberty views give the insertion delay of ``clk`` as its minimum
 and maximum clock tree path, for a rising edge at the pin. The measured
 figures come from the project's clock report (``scripts/clock_report.tcl``)
-and sign-off of the c0c2e12 run, over both levels' final netlists and
+and sign-off of the 55f8512 run, over both levels' final netlists and
 parasitics. They take each register's arrival midway between its early and
 late arrival and include the ``BUFx2_ASAP7_75t_R`` driver that the block's
 constraints put on the port, which the Liberty views leave out. The two
@@ -262,43 +268,47 @@ example).
 ==================================================== ================ ================
 Figure (ps)                                          SS               FF
 ==================================================== ================ ================
-``clk``, Liberty, minimum clock tree path            467.7            273.0
-``clk``, Liberty, maximum clock tree path            566.8            187.5
-``clk``, top's own sinks, measured                   480.1 to 568.9   280.1 to 341.8
-``clk``, tile registers, measured                    506.4 to 571.5   307.1 to 355.1
-``clk``, tile clock pins, measured                   298.1 to 308.6   182.7 to 191.8
-``clk``, adjacent tile clock pins, largest spread    8.5              5.9
-``clk``, mean over the top's registers (sign-off)    534.8            315.1
-``clk``, skew over both levels, measured (estimate)  91.5             75.0
-``pclk``, Liberty, minimum clock tree path           175.2            112.5
-``pclk``, Liberty, maximum clock tree path           212.2            137.7
-``pclk``, mean over its registers (sign-off)         278.7            150.7
+``clk``, Liberty, minimum clock tree path            468.4            268.7
+``clk``, Liberty, maximum clock tree path            570.6            191.0
+``clk``, top's own sinks, measured                   483.0 to 572.1   275.4 to 344.2
+``clk``, tile registers, measured                    513.8 to 577.8   312.8 to 358.4
+``clk``, tile clock pins, measured                   305.4 to 315.0   188.5 to 195.4
+``clk``, adjacent tile clock pins, largest spread    6.8              5.0
+``clk``, mean over the top's registers (sign-off)    540.7            318.5
+``clk``, skew over both levels, measured (estimate)  94.8             83.0
+``pclk``, Liberty, minimum clock tree path           173.4            111.6
+``pclk``, Liberty, maximum clock tree path           219.6            143.8
+``pclk``, mean over its registers (sign-off)         271.3            147.9
 ==================================================== ================ ================
 
-The maximum clock tree path of ``clk`` in ``eid_top_fast.lib`` of this run
-(187.5 ps) lies below the minimum of the same view and below every measured
-sink, so it cannot be the insertion delay of any register. Until the view is
-mended, chip timing should take the ``clk`` insertion delay at FF from the
-measured figures above.
+At FF and TT the maximum clock tree path of ``clk`` lies below the minimum
+of the same view (191.0 against 268.7 ps at FF, 233.1 against 340.8 ps at
+TT). ``write_timing_model`` of OpenSTA takes the maximum from the sink of
+the largest latency, which is a tile clock pin whose latency includes the
+tile's own tree from the tile's Liberty view, but it writes only the
+arrival at that pin. The top's latest register clock is that figure plus
+the tile's own maximum clock tree path (165.4 ps in the tile's fast view),
+at FF 191.0 + 165.4 = 356.4 ps, against 358.4 ps measured. Chip timing should therefore take the ``clk``
+insertion delay from the measured figures above.
 
 The clock report of this run passed at both corners. At SS the skew over
-both levels was 91.5 ps against 100 ps, from the clock pin of window SRAM 6
-at 480.1 ps to a result stage register of tile 0 at 571.5 ps, and that
+both levels was 94.8 ps against 100 ps, from the clock pin of weight SRAM 1
+at 483.0 ps to a result stage register of tile 0 at 577.8 ps, and that
 register's insertion delay is the largest, within the 595 ps limit. At FF
-the skew was 75.0 ps and the largest insertion delay 355.1 ps. Adjacent
-tiles' clock pins differ by at most 8.5 ps at SS and 5.9 ps at FF (tiles 5
-and 6), against the 20 ps aim of the specification.
+the skew was 83.0 ps and the largest insertion delay 358.4 ps, between the
+same two pins. Adjacent tiles' clock pins differ by at most 6.8 ps at SS and
+5.0 ps at FF (tiles 1 and 2), against the 20 ps aim of the specification.
 
 The top's own sinks include the SRAM clock pins, which the tree aims to
 place 45 ps ahead of the registers that drive them at SS, so that part of
 the SRAM's 50 ps input hold is covered by the clock. The earliest sink at
-both corners is an SRAM clock pin (window SRAM 6 at SS, weight SRAM 1 at
-FF), so the skew figures rest on the SRAM's typical view.
+both corners is the clock pin of weight SRAM 1, so the skew figures rest on
+the SRAM's typical view.
 
 The requirement allows 100 ps of skew over the registers of both levels,
-counted from the ``clk`` port. In this run the block alone took 91.5 ps at
-SS, which leaves 8.5 ps for the chip, and 75.0 ps at FF, which leaves
-25.0 ps. The chip's own skew, between the ``clk`` ports of the four blocks
+counted from the ``clk`` port. In this run the block alone took 94.8 ps at
+SS, which leaves 5.2 ps for the chip, and 83.0 ps at FF, which leaves
+17.0 ps. The chip's own skew, between the ``clk`` ports of the four blocks
 and between a port and the chip flops that talk to the block, has to come
 out of the chip's side of the port budgets.
 
@@ -315,15 +325,16 @@ Port budgets
 
 Every budget is an external delay counted from the mean clock arrival at the
 block's registers, not from the clock port. The constraints reference a
-register near that mean. In ``eid_top_func.sdc`` of the c0c2e12 run this is
-``g_weights[1].weight_server/word_data[113]`` for ``clk`` and
-``apb_regs/wmem_wdata[63]`` for ``pclk``, and ``eid_top_shift.sdc`` names
-another bit of the same weight server word (``word_data[119]``) for
-``clk``. An input with a budget of 445 ps must therefore be at the pin
-at most 445 ps after the clock edge reaches that mean, which at SS in the
-c0c2e12 run is 534.8 + 445 = 979.8 ps after the edge at the ``clk`` port.
-Its minimum delay of 0 means that it may change only after that mean
-arrival, which at FF is 315.1 ps after the port edge. An output budget of
+register near that mean. In ``eid_top_func.sdc`` of the 55f8512 run this is
+``g_weights[0].weight_server/g_output[0].tile_data[81]`` for ``clk`` and
+``apb_regs/u_status_crossing/pclk_status[70]`` for ``pclk``.
+``eid_top_shift.sdc`` names the same ``pclk`` register and a seed FIFO
+register (``seed_fifo/store[276]``) for ``clk``. An input with a budget of
+445 ps must therefore be at the pin at most 445 ps after the clock edge
+reaches that mean, which at SS in the 55f8512 run is 540.7 + 445 = 985.7 ps
+after the edge at the ``clk`` port. Its minimum delay of 0 means that it may
+change only after that mean arrival, which at FF is 318.5 ps after the port
+edge. An output budget of
 355 ps is the time that the chip's path from the pin may take before the
 next edge, again taken at the mean arrival, and the minimum of 0 is the
 hold that the chip's capturing flop may need at that edge. The simplest way
@@ -335,8 +346,8 @@ output with a 4 fF load. The setup and hold arcs of the Liberty views are
 scalar, taken with an ideal transition at the pin, so the chip's driver
 should be at least as strong as that buffer, and a weaker one needs margin
 of its own. Only the output arcs are tables over the load. For example,
-``eid_top_slow.lib`` of the c0c2e12 run gives a rising ``cs_data[0]`` a
-setup of -350.2 ps and a hold of 382.7 ps against a rising edge at the
+``eid_top_slow.lib`` of the 55f8512 run gives a rising ``cs_data[0]`` a
+setup of -350.0 ps and a hold of 382.5 ps against a rising edge at the
 ``clk`` pin, because the register that takes it sees the clock about half a
 nanosecond later. The table gives the maximum delays of the hand-off SDC
 files, which are those of the interface description, section Top ports.
@@ -399,7 +410,7 @@ configuration shadows, and ``cs_ready`` and ``seed_ready`` stay low until
 the reload has landed. Software waits for ``STATUS.COMPUTE_RESET`` to read
 0 before it writes ``WMEM_CMD``.
 
-In the c0c2e12 run the top's bench applied each reset alone, both
+In the 55f8512 run the top's bench applied each reset alone, both
 together, and a compute reset moved cycle by cycle past the write that
 enables the block, on the RTL and on the final netlist, and every run
 passed. The four-state simulation of the RTL (``scripts/four_state.sh``)
@@ -435,7 +446,7 @@ so the stripes can differ by a few flops. The floorplan target check holds
 chains 0 to 7 within 5% of the longest, and it passed in this run.
 
 The lengths below are those of the scan shift simulation
-(``scripts/scan_shift.sh``) of the c0c2e12 run, which shifted through all
+(``scripts/scan_shift.sh``) of the 55f8512 run, which shifted through all
 13 chains of tile and top and found 47,580 of 47,580 scan flops on them,
 with all 32 tile chains joined. The lockup latch adds no shift cycle. A
 tile's four chains hold 1,205, 1,205, 1,205 and 1,206 flops, 4,821 in all.
