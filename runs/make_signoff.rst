@@ -79,9 +79,17 @@ At 55f8512::
     taskset -c 12-14 signoff run signoff/eid_tile.toml -j 3 --release --out build/signoff/eid_tile_release
     SIGNOFF PASS eid_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The tile's release draw left three survivors (4 and 8 in the all draw, 90
-in the control draw), each read in runs/mutants.rst. The top's release run
-is recorded below once it has ended.
+    taskset -c 0-13 signoff run signoff/eid_top.toml -j 14 --release --out build/signoff/eid_top_release
+    PASS  mutants      2 of 2 items passed, 462 s
+    PASS  drc          3 of 3 items passed, 1302 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS eid_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's run took 21 min 49 s. The tile's release draw left three
+survivors (4 and 8 in the all draw, 90 in the control draw) and the top's
+six (5, 19, 20 and 27 in the all draw, 105 and 106 in the control draw),
+each read in runs/mutants.rst. Top 19, bit 13 of ``WAIT0``, is observable
+and stays a listed miss there.
 
 One ``make signoff``, commit c0c2e12
 ------------------------------------

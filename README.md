@@ -49,8 +49,8 @@ runs/make_signoff.rst, and `signoff run --release` was run at both levels
 on that run's files (runs/make_signoff.rst, section Release runs).
 
 - `eid_tile`: `SIGNOFF PASS eid_tile: 28 passed` with `--release`.
-- `eid_top`: see the release runs section for its verdict.
-- Signed off: both levels by `make signoff` at SIGNOFF PASS.
+- `eid_top`: `SIGNOFF PASS eid_top: 30 passed` with `--release`.
+- Signed off: both levels, by `make signoff` and by `signoff run --release`, every check of the sign-off command.
 - Open: the model check of the tile timing views, with the figures above.
 - The hand-off views are built by `make handoff` (part of `make signoff`)
   into `build/handoff/eid_tile` and `build/handoff/eid_top`.
