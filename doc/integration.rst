@@ -16,8 +16,9 @@ layouts carry the RTL of commit b523bc7, the latest change to the RTL.
 
 The block is signed off by this run. The tile ended SIGNOFF PASS with 27
 checks passed, and the top ended SIGNOFF PASS with 29 checks passed. The
-tile's release run (``signoff run --release``), made in the same clone on
-the files of this run, ended ``SIGNOFF PASS eid_tile: 28 passed``. Of the
+release runs (``signoff run --release``), made in the same clone on the
+files of this run, ended ``SIGNOFF PASS eid_tile: 28 passed`` and
+``SIGNOFF PASS eid_top: 30 passed``. Of the
 project's own checks, flat timing, the clock report, the scan shift
 simulation and the four-state simulation passed. Only the comparison of the
 tile's timing views with flat timing failed, and it stays an open item
