@@ -5,7 +5,8 @@
 # check and fails (exit 1) on any miss, or if a check finds nothing to judge.
 # A miss whose key (targets_LEVEL_CHECK) stands in signoff/pending is printed
 # as open and does not fail. Seen to fail on 2_5_scan.odb (chains not yet
-# stitched), and with settings that do not set the routing layers.
+# stitched), with settings that do not set the routing layers, and on a copy
+# of the top whose tile 0 skips its chain 1.
 
 set level $::env(LEVEL)
 read_db $::env(ODB)
@@ -158,7 +159,8 @@ verdict [expr {$scan_flops > 0 && [llength $scan_enable_open] == 0}] scan_enable
 # Each scan_out port is traced back to its scan_in port through the one
 # driver of each net: QN to SI of a scan flop, scan_out to scan_in of a tile,
 # and the input of a buffer, hold buffer, inverter or lockup latch. Walking
-# back never takes a functional branch, which a forward walk can.
+# back never takes a functional branch, which a forward walk can. Chains 0 to
+# 7 of the top must pass tile chains 0 to 3 in order, and no other chain any.
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -166,12 +168,14 @@ proc net_driver {net} {
     return ""
 }
 set chain_count [expr {$level eq "eid_tile" ? 4 : 9}]
-set chain_lengths {}
+set chain_flops {}
+set chain_segments {}
 set broken {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port [$block findBTerm "scan_out\[$chain\]"]
     set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
-    set length 0
+    set flops 0
+    set segments {}
     set ended 0
     set visited {}
     while {$net ne "NULL" && ![dict exists $visited [$net getName]]} {
@@ -186,10 +190,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set master [[$inst getMaster] getName]
         set pin [[$driver getMTerm] getName]
         if {[string match SDFH* $master] && $pin eq "QN"} {
-            incr length
+            incr flops
             set net [[$inst findITerm SI] getNet]
         } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_out\[(\d+)\]$} $pin -> tile_chain]} {
-            incr length
+            set segments [linsert $segments 0 $tile_chain]
             set net [[$inst findITerm "scan_in\[$tile_chain\]"] getNet]
         } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
             set net [[$inst findITerm A] getNet]
@@ -199,36 +203,58 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             break
         }
     }
-    lappend chain_lengths $length
-    if {!$ended || $length == 0} { lappend broken $chain }
+    lappend chain_flops $flops
+    lappend chain_segments $segments
+    set tile_chains [expr {$level eq "eid_top" && $chain < 8 ? {0 1 2 3} : {}}]
+    if {!$ended || $flops + [llength $segments] == 0 || $segments ne $tile_chains} { lappend broken $chain }
 }
-verdict [expr {[llength $broken] == 0}] scan_chains "$chain_count chains of $chain_lengths scan flops (a tile counts as one); broken: $broken"
+if {$level eq "eid_tile"} {
+    verdict [expr {[llength $broken] == 0}] scan_chains "$chain_count chains of $chain_flops scan flops; broken: $broken"
+} else {
+    verdict [expr {[llength $broken] == 0}] scan_chains \
+        "$chain_count chains of $chain_flops top scan flops, through [lmap segments $chain_segments {llength $segments}] tile chains; broken: $broken"
+}
 
 # Chain balance
-# Chains 0 to 7 of the top each pass through one tile, whose four chains the
-# tile's own scan report lists. The longest sets the shift time, so the eight
-# may differ by at most 5% of it.
+# The walk sees a tile chain only as a pin pair, so its flops are taken from
+# the tile's own scan report. The longest chain sets the shift time, so the
+# eight may differ by at most 5% of it.
 if {$level eq "eid_top"} {
     set tile_report build/eid_tile/reports/scan_chains.txt
     if {[info exists ::env(TILE_SCAN_REPORT)]} {
         set tile_report $::env(TILE_SCAN_REPORT)
     }
-    set tile_flops 0
+    set tile_chain_flops {}
     if {[file readable $tile_report]} {
         set file [open $tile_report]
         foreach line [split [read $file] \n] {
-            if {[regexp {^\d+ \d+ } $line]} {
-                incr tile_flops
+            if {[regexp {^(\d+) \d+ } $line -> tile_chain]} {
+                dict incr tile_chain_flops $tile_chain
             }
         }
         close $file
     }
-    set lengths [lmap length [lrange $chain_lengths 0 7] {expr {$length - 1 + $tile_flops}}]
+
+    set lengths {}
+    set unknown {}
+    foreach flops [lrange $chain_flops 0 7] segments [lrange $chain_segments 0 7] {
+        set length $flops
+        foreach tile_chain $segments {
+            if {[dict exists $tile_chain_flops $tile_chain]} {
+                incr length [dict get $tile_chain_flops $tile_chain]
+            } else {
+                lappend unknown $tile_chain
+            }
+        }
+        lappend lengths $length
+    }
     set longest [tcl::mathfunc::max {*}$lengths]
     set shortest [tcl::mathfunc::min {*}$lengths]
-    verdict [expr {$tile_flops > 0 && $longest - $shortest <= 0.05 * $longest}] scan_balance \
-        [format "chains 0 to 7 hold %d to %d flops with %d in each tile, %.1f%% apart (at most 5%%)" \
-            $shortest $longest $tile_flops [expr {$longest > 0 ? 100.0 * ($longest - $shortest) / $longest : 100.0}]]
+    set per_tile_chain [lmap tile_chain [lsort -integer [dict keys $tile_chain_flops]] {dict get $tile_chain_flops $tile_chain}]
+    verdict [expr {[dict size $tile_chain_flops] > 0 && [llength $unknown] == 0 && $longest - $shortest <= 0.05 * $longest}] scan_balance \
+        [format "chains 0 to 7 hold %s flops, %.1f%% apart (at most 5%%), with tile chains of %s flops; not in the tile report: %s" \
+            $lengths [expr {$longest > 0 ? 100.0 * ($longest - $shortest) / $longest : 100.0}] \
+            $per_tile_chain [lsort -unique $unknown]]
 }
 
 # Ports

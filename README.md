@@ -72,7 +72,7 @@ on that run's files (runs/make_signoff.rst, section Release runs).
 | Tile utilization | 58% | 59.1% after placement | target check, 55f8512 |
 | Channels between tiles | at most 10 um | 8 um | target check, 55f8512 |
 | Inter-tile pin facing | within one track | 290 of 290 pairs | target check, 55f8512 |
-| Scan chains | 4 per tile, 9 at the top | all 13 shift through, 1,205 or 1,206 flops a tile chain; top chains 0 to 7 at 5,866 to 5,867 flops with the tiles they pass through, chain 8 at 673 (47,580 of 47,580 scan flops) | `scripts/scan_shift.sh` and target check, 55f8512 |
+| Scan chains | 4 per tile, 9 at the top | all 13 shift through, 1,205 or 1,206 flops a tile chain; top chains 0 to 7 at 5,863 to 5,864 flops with the tiles they pass through, chain 8 at 673 (47,580 of 47,580 scan flops) | `scripts/scan_shift.sh`, 55f8512; target check as mended in runs/scan_chain_lengths.rst, rerun on the 55f8512 database (the check of that run counted three flops too many) |
 | SLVT share | at most 32% | tile 0.94%, top 0.13% | `scripts/slvt_share.tcl`, 55f8512 |
 | Clock skew | 100 ps over both levels | 94.8 ps at SS, 83.0 ps at FF | `scripts/clock_report.tcl`, 55f8512 |
 | Insertion delay | at most 595 ps | 577.8 ps at SS | `scripts/clock_report.tcl`, 55f8512 |
