@@ -75,7 +75,8 @@
       "+test=reset_compute",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=contention"
     ]
   },
   "spec": "doc/spec.rst",

@@ -207,7 +207,8 @@ Offset Name           Type Reset   Fields
 0x090  CNT_RESULTS    RO   0       results sent
 0x094  CNT_ACCEPTS    RO   0       results with ``accept``
 0x098  WAIT0          RO   0       cycles that requests waited at server 0 (stays
-                                   0 while no APB weight access is made)
+                                   0, because the requests of one server come at
+                                   least 13 cycles apart)
 0x09C  WAIT1          RO   0       the same at server 1
 ====== ============== ==== ======= =================================================
 
@@ -243,8 +244,11 @@ Case                              Outcome
 ================================= ===============================================
 feeder write and window read on   the write goes first, the read waits one cycle
 one window SRAM in one cycle
-APB weight access and a burst     the access waits until the burst ends, then
-                                  goes before the next grant
+APB weight access and a burst     the access waits until the burst ends and is
+                                  taken in the next cycle without a burst, with
+                                  a grant in the same cycle if one is made. A
+                                  request pending at the burst's last word is
+                                  granted one cycle later
 two weight requests at a server   granted round-robin, the other waits 12 cycles
                                   per burst ahead of it and its waiting cycles
                                   are counted

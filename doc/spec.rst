@@ -212,8 +212,10 @@ never in the cycle of a first read, so the earlier window meets at most 4
 writes in the 19 cycles before the later window's first read. After that the
 two SRAMs are written in turn, a pair of writes each per row, so their counts
 differ by at most 2. The later window thus catches up by at most 6 cycles, and
-its request comes at least 13 cycles after the earlier one. With no APB weight
-access, ``WAIT0`` and ``WAIT1`` therefore stay 0. The same count allows 18
+its request comes at least 13 cycles after the earlier one. ``WAIT0`` and
+``WAIT1`` therefore stay 0, with APB weight accesses too, because an access
+holds back only a grant at a burst's last word and no request can be pending
+then. The same count allows 18
 cycles but no fewer. A directed sweep over every ordered pair of tiles of both
 servers and the end of the stream found no more than 6 either. The figures are
 in the run record Throughput of the workload run, section Spacing from the

@@ -62,7 +62,7 @@ Verdicts up to commit e81d1a3
      - all
      - bit 207 of the status copy (``WAIT0`` bit 13) falls to 0 between
        copies
-     - miss, observable but not reached
+     - not reachable, ``WAIT0`` cannot leave 0
    * - top
      - 20
      - all
@@ -82,7 +82,7 @@ Verdicts up to commit e81d1a3
      - 107
      - control
      - weight server 0 never marks the APB access as taken
-     - miss, observable but not reached
+     - not observable, no request can be pending at the end of a burst
 
 Tile 4. The extra loads happen only while ``step`` is 0 and step 0 has not
 issued, that is between a seed's start and its first issue. Each load puts
@@ -122,9 +122,15 @@ new test is described below.
 Top 19. Between two copies from the ``clk`` side, bit 13 of ``WAIT0`` reads 0.
 The bit is set only after 8,192 waiting cycles at server 0, and no run has a
 single one (``WAIT0`` and ``WAIT1`` read 0 wherever the bench prints them).
-The dispatcher spaces the starts of one server so that weight requests do not
-meet, and reaching the bit would take thousands of cycles of requests that
-do. This survivor stays, and it is a miss.
+The ``contention`` run was added to make weight requests wait by APB weight
+accesses during a stream, and it counts none either. Two requests of one
+server are at least 13 cycles apart (specification, section Capacity), one
+more than a burst, so a request never finds a burst running, and an access
+cannot make it wait (section Weight accesses during a stream below). So
+``WAIT0`` cannot leave 0, and the mutant changes no read that any input can
+bring about. It survives every run, the new one included. We count it as not
+reachable. This rests on the spacing bound and on simulation, and was not
+proved.
 
 Top 20. Every burst is exactly 12 words and answers the tile's own request,
 which follows the start that clears the count. The tile takes its next seed
@@ -159,9 +165,13 @@ of a burst. The repeats carry the same address and data, and ``acc_done``
 comes as before. A tile request that is pending at the end of a burst while
 the access still waits for server 1 is granted one cycle later and counted as
 one more waiting cycle. The tile's weight buffer absorbs the cycle, so only
-``WAIT0`` shows it, and only under weight-request contention during an APB
-weight access. The bench has no contention at all (see top 19), so this is a
-miss.
+``WAIT0`` shows it. A request is pending at the last word of a burst only if
+it came at most 12 cycles after the request that started the burst, and the
+spacing rule of top 19 keeps requests 13 cycles apart. In the ``contention``
+run the mutated server made 1,257 SRAM accesses for the APB instead of 304,
+yet no request was ever pending at the end of a burst, and ``WAIT0`` read 0.
+The mutant survives every run and is not observable at the ports, by the
+same reasoning as top 19 and with the same caveat.
 
 Window-start ties
 -----------------
@@ -544,4 +554,120 @@ Every survivor is one of those read above. Mutants 5 (``read_hold``), 20
 (``own_ready`` of tile 3) and 106 (``check_count``) cannot change what the
 ports show, for the reasons given in the sections above. Mutant 19, bit 13
 of ``WAIT0``, is observable but stays a miss, because no run makes weight
-requests wait at all.
+requests wait at all. The section Weight accesses during a stream below
+explains why they cannot wait.
+
+Weight accesses during a stream
+-------------------------------
+
+Tops 19 and 107 survived because no run made a weight request wait, so the
+top testbench got a run that tries, ``contention``. It streams 32 events back
+to back with 1,792 seeds at the showers of the event pool, about 7 per tile,
+in eta bins 0 and 1 (weight bins 0 to 7). While the stream runs, the script
+goes round the words of those bins, word 0 of every bin first. For each word
+it loads ``WMEM_ADDR`` and ``WMEM_WDATA`` with the word's own value, writes and
+reads it four times each with ``WMEM_CMD``, checks what the last read returns,
+and reads ``WAIT0`` and ``WAIT1``. Once the last result is in, every result
+has been checked against the model, and the counters and ``WAIT0`` and
+``WAIT1`` are read once more. A write goes to both weight SRAMs, so a word of
+SRAM 1 spoiled by a write would show in the discriminants of tiles 4 to 7,
+while a read checks SRAM 0 directly::
+
+    weight traffic: 208 accesses to 26 words in 21575 cycles
+    weight traffic: WMEM_CMD wait states (count:accesses) 3:10 4:92 5:98 6:8
+    WAIT0 = 0, WAIT1 = 0
+    CNT_RESULTS = 1792
+    BENCH PASS
+
+The run lasts 38,829 ``clk`` cycles (34.6 us) and took 0.54 s in the
+sign-off bench check (``--only design,bench``, both PASS with the ten runs).
+The wait states of the ``WMEM_CMD`` writes show at the ports that accesses
+meet bursts, since one that waits for the end of a burst can take a ``pclk``
+cycle more.
+
+The expected count
+~~~~~~~~~~~~~~~~~~
+
+The testbench cannot see the weight requests. They run between the tiles and
+the servers inside the design, and a bench of the sign-off check may not reach
+inside the design. The expected count therefore comes from the specification.
+Two requests of one server are at least 13 cycles apart (section Capacity) and
+a burst takes 12, so every request is registered in a cycle without a burst
+and granted at once. An access waits only for a burst and goes into the SRAM
+ahead of the next burst, so it can delay only a grant that was already waiting
+for that burst to end (interface, section Meeting requests). Both counters
+must read 0, and the run checks that after each of the 26 words and at the
+end.
+
+To test this reasoning, a copy of the bench outside the repository watched
+the requests at the servers' ports and ran a model of the arbitration written
+from the specification: registered requests, round-robin grants, 12-word
+bursts, and an access between bursts ahead of the next grant. On the
+``contention`` run:
+
+====== ======== ============== ============== ============= ===== ========
+Server Requests Shortest gap   Accesses that  Requests      Model ``WAIT``
+                (cycles)       met a burst    pending in a
+                                              burst
+====== ======== ============== ============== ============= ===== ========
+0      916      13 (3 times)   89 of 208      0             0     0
+1      876      15 (15 times)  86 of 208      0             0     0
+====== ======== ============== ============== ============= ===== ========
+
+We then tried to bring requests closer in 48 more runs of that copy, with
+random plans: every seed of an event on the tiles of one server, 6 to 12 seeds
+on every tile, seeds at random phi, streams with random gaps in ``cs_valid``,
+and seeds sent from 0 to 260 beats into their event. Over 32,086 requests the
+shortest gap was 13 cycles at both servers, and no request was ever pending
+during a burst.
+
+The waiting-cycle rate is therefore 0, per simulated cycle and per second, and
+bit 13 of ``WAIT0`` is reached at no length. The run's length is set by the
+testbench's scoreboard of 2,048 results and kept short, because the sign-off
+check repeats every run for each mutant and netlist. A longer run would add
+accesses but no wait.
+
+To see that the check would catch waits, we built a copy of the RTL in which
+a pending access holds back every grant, which the interface's rule for an
+access that meets a burst does not allow. The same run then fails::
+
+    ERROR at 16899.300 ns (cycle 18945): APB read of 098 gave 00000001, expected 00000000 (mask ffffffff)
+    WAIT0 = 13, WAIT1 = 8
+    BENCH FAIL
+
+At 13 waits in a run of about 38,800 cycles, bit 13 would need some 24 million
+cycles there, about 6 minutes of this simulation. The RTL grants in the cycle
+in which it takes the access, so this does not arise.
+
+The two mutants
+~~~~~~~~~~~~~~~
+
+The mutants were written from the check's own list. Top 19 is
+``pclk_status[207] stuck at 0 in 'pclk_status <= snapshot;'`` at the hold
+input of the copy's multiplexer, as drawn in the release run at 55f8512. Top
+107 is ``access_taken inverted in 'access_taken <= 1'b1;'``, as drawn in the
+earlier runs, so the access is marked as not taken. Each was made in a copy of
+the RTL, and every run was repeated as in the hand runs above, with
+``+verilator+seed+1 +verilator+rand+reset+1`` and assertions off:
+
+======================================= ============== ====================
+RTL copy                                ``contention`` The other nine runs
+======================================= ============== ====================
+unchanged                               pass           pass
+top 19                                  pass           pass
+top 107 in weight server 0, as drawn    pass           pass
+top 107 in both weight servers          pass           pass
+======================================= ============== ====================
+
+Neither mutant is caught, for the reasons given under top 19 and top 107 in
+the verdicts above. Both stay survivors in every draw that picks them.
+
+Not checked in this run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every word is rewritten with its own value, so a write that lands on the
+wrong word, or in one SRAM only, goes unseen when the data there is the same.
+The expected count of 0 rests on the spacing bound, which was swept and
+simulated but not proved, and the requests themselves were watched only in
+the copy of the bench. The round-robin among tile requests and the
+waiting-cycle counters are still not exercised at the top.

@@ -16,6 +16,7 @@ module eid_top_tb;
   localparam int RESET_CYCLES = 96;
   localparam int SETTLE_CYCLES = 8;
   localparam int APB_TIMEOUT = 2000;
+  localparam int CMD_WAIT_BINS = 16;
   localparam int WAIT_TIMEOUT = 40000;
   localparam real PCLK_PERIOD = 10.0;
   localparam real WATCHDOG_NS = 400000.0;
@@ -57,6 +58,7 @@ module eid_top_tb;
   localparam logic [7:0] OP_ORDER_CHECK = 8'h20;
   localparam logic [7:0] OP_TILE_INTERVAL = 8'h21;
   localparam logic [7:0] OP_OWN_FIRST = 8'h22;
+  localparam logic [7:0] OP_WEIGHT_TRAFFIC = 8'h23;
 
   // Actions in the first pclk cycle after a compute reset
   localparam int FIRST_CTRL_WRITE = 1;
@@ -493,6 +495,8 @@ module eid_top_tb;
 
   // APB
 
+  int apb_waited = 0;
+
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               input bit start_now, output logic [31:0] read_data, output bit slave_error);
     int waited;
@@ -518,6 +522,7 @@ module eid_top_tb;
     end
     read_data = apb_prdata;
     slave_error = apb_pslverr;
+    apb_waited = waited;
     @(posedge pclk);
     #1;
     apb_psel = 1'b0;
@@ -588,6 +593,72 @@ module eid_top_tb;
       $display("%t: weight word %h holds its image %0d value", $realtime, address,
                word === images[image * IMAGE_WORDS + address] ? image : other_image);
     end
+  endtask
+
+  // Weight accesses during a stream
+  // Words of the bins in bin_mask are written with their own values and read back until
+  // every result of the stream item is in. Weight requests of one server are at least 13
+  // cycles apart, one more than a burst, so none can wait and WAIT0 and WAIT1 must stay 0.
+  task automatic weight_traffic(input int group, input int image, input logic [15:0] bin_mask,
+                                input int repeats);
+    logic [127:0] word;
+    logic [127:0] expected;
+    logic [31:0] data;
+    int address;
+    int words;
+    int accesses;
+    int first_cycle;
+    int command_waits [CMD_WAIT_BINS];
+    string spread;
+    for (int i = 0; i < CMD_WAIT_BINS; i++) begin
+      command_waits[i] = 0;
+    end
+    words = 0;
+    accesses = 0;
+    first_cycle = cycle;
+    while (missing_results(group) > 0) begin
+      for (int index = 0; index < 12; index++) begin
+        for (int weight_bin = 0; weight_bin < 16; weight_bin++) begin
+          if (!bin_mask[weight_bin] || missing_results(group) == 0) begin
+            continue;
+          end
+          address = 16 * weight_bin + index;
+          expected = images[image * IMAGE_WORDS + address];
+          apb_write(WMEM_ADDR, address);
+          for (int i = 0; i < 4; i++) begin
+            apb_write(WMEM_WDATA0 + 12'(4 * i), expected[32*i +: 32]);
+          end
+          repeat (repeats) begin
+            for (int write = 1; write >= 0; write--) begin
+              apb_write(WMEM_CMD, write);
+              command_waits[apb_waited < CMD_WAIT_BINS ? apb_waited : CMD_WAIT_BINS - 1]++;
+              accesses++;
+            end
+          end
+          for (int i = 0; i < 4; i++) begin
+            apb_read(WMEM_RDATA0 + 12'(4 * i), data);
+            word[32*i +: 32] = data;
+          end
+          if (word !== expected) begin
+            error($sformatf("weight traffic: word %h reads %h, expected %h", address, word,
+                            expected));
+          end
+          apb_check(WAIT0, 0);
+          apb_check(WAIT1, 0);
+          words++;
+        end
+      end
+    end
+
+    spread = "";
+    for (int i = 0; i < CMD_WAIT_BINS; i++) begin
+      if (command_waits[i] > 0) begin
+        spread = {spread, $sformatf(" %0d:%0d", i, command_waits[i])};
+      end
+    end
+    $display("weight traffic: %0d accesses to %0d words in %0d cycles", accesses, words,
+             cycle - first_cycle);
+    $display("weight traffic: WMEM_CMD wait states (count:accesses)%s", spread);
   endtask
 
   // Waits
@@ -1279,6 +1350,7 @@ module eid_top_tb;
         OP_ORDER_CHECK: order_check(int'(a), int'(b));
         OP_TILE_INTERVAL: tile_interval(int'(a));
         OP_OWN_FIRST: own_first(int'(a));
+        OP_WEIGHT_TRAFFIC: weight_traffic(int'(a), int'(b), c[15:0], int'(d));
         OP_READY_LOW: ready_low(int'(a));
         OP_WAIT_READY: wait_ready();
         default: fail($sformatf("unknown script operation %h at line %0d", op, pc));

@@ -50,6 +50,7 @@ OP_TIE_CHECK = 0x1C
 OP_ORDER_CHECK = 0x20
 OP_TILE_INTERVAL = 0x21
 OP_OWN_FIRST = 0x22
+OP_WEIGHT_TRAFFIC = 0x23
 
 NONE = 0xFFFFFF
 TILE_FIELD = 0x7 << 10
@@ -1055,6 +1056,56 @@ def run_reset_sweep(pool, images):
     script.finish()
 
 
+# Weight accesses during a sustained stream. Words of the bins in use are rewritten with
+# their own values and read back, going round the bins, until the stream's last result is in,
+# so that accesses keep meeting the tiles' bursts at both servers. No result may change.
+CONTENTION_EVENTS = 32
+CONTENTION_REPEATS = 4
+
+
+def run_contention(pool, images):
+    rng = random.Random(20)
+    script = Script("contention", pool, images)
+    bins = tuple(range(8))
+    eta_bins = (0, 1)
+    plan = [(index % EDGE_POOL, pool[index % EDGE_POOL][1]) for index in range(CONTENTION_EVENTS)]
+    bounds = positions_bounds(pool, plan)
+
+    script.program(bins)
+    script.configure(bounds)
+
+    # Tags repeat after 16 events, and bin 5 saturates, so a draw whose whole result is
+    # already expected is skipped.
+    for number, (pool_index, positions) in enumerate(plan):
+        event = (5 + number) % 16
+        cells = pool[pool_index][0]
+        item = script.stream(pool_index, event)
+        records = []
+        chosen = set()
+        for eta, phi in positions:
+            while True:
+                record = script.record(eta, phi, rng.choice(eta_bins), event)
+                key = model.seed_result(cells, record, bounds, images[0]) & ~TILE_FIELD
+                if key not in script.expected_keys and key not in chosen:
+                    chosen.add(key)
+                    records.append(record)
+                    break
+        records[-1] |= 1 << 23
+        script.send(records, item, gate=item)
+        script.expect(records, item, pool_index, bounds)
+        script.tally(records)
+        script.counts["events"] += 1
+
+    script.note("weight accesses until the last result")
+    mask = sum(1 << weight_bin for weight_bin in bins)
+    script.op(OP_WEIGHT_TRAFFIC, item, 0, mask, CONTENTION_REPEATS)
+    script.op(OP_WAIT_RESULTS, NONE)
+    script.op(OP_WAIT_IDLE)
+    script.op(OP_SERVER_WAITS, 1)
+    script.counters()
+    script.finish()
+
+
 # Dispatcher cases. They start from a compute reset, so that the halves, the round-robin
 # pointers and WAIT0/WAIT1 start from their reset state whatever ran before.
 
@@ -1267,6 +1318,7 @@ def main():
     run_reset_apb(pool, images)
     run_reset_both(pool, images)
     run_reset_sweep(pool, images)
+    run_contention(pool, images)
 
 
 if __name__ == "__main__":
