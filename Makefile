@@ -12,6 +12,12 @@ THREADS ?= 8
 NPROC := $(shell nproc)
 CPUS ?= $(shell n=$(NPROC); if [ $$n -gt 8 ]; then echo $$((n - 8))-$$((n - 1)); else echo 0-$$((n - 1)); fi)
 
+# OpenMP sizes its default team by the CPU list, and some of OpenROAD's
+# parallel loops take that default rather than -threads. The tile's clock
+# tree stage mirrored two cells the other way at CPUS=0-13 than at 0-11, and
+# every later stage differed, so the team is pinned to THREADS.
+export OMP_NUM_THREADS := $(THREADS)
+
 # RTL files, as the sign-off configurations list them
 json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 TILE_RTL := $(call json_files,designs/eid_tile.json)
