@@ -12,10 +12,8 @@ THREADS ?= 8
 NPROC := $(shell nproc)
 CPUS ?= $(shell n=$(NPROC); if [ $$n -gt 8 ]; then echo $$((n - 8))-$$((n - 1)); else echo 0-$$((n - 1)); fi)
 
-# OpenMP sizes its default team by the CPU list, and some of OpenROAD's
-# parallel loops take that default rather than -threads. The tile's clock
-# tree stage mirrored two cells the other way at CPUS=0-13 than at 0-11, and
-# every later stage differed, so the team is pinned to THREADS.
+# OpenMP sizes its default team by the CPU list, so the team is pinned to
+# THREADS, and a run takes no thread count from the CPUs it is given.
 export OMP_NUM_THREADS := $(THREADS)
 
 # RTL files, as the sign-off configurations list them
@@ -63,6 +61,11 @@ stage = mkdir -p $(BUILD)/$(1)/logs && \
 	REPORT_FILE=$(BUILD)/$(1)/reports/place.txt \
 	taskset -c $(CPUS) openroad -threads $(THREADS) -no_init -exit flow/$(2) \
 	2>&1 | tee $(BUILD)/$(1)/logs/$(3).log
+
+# Mirroring of a stage's cells, alone and on one thread: $(call mirror,LEVEL,OUT,IN)
+mirror = BUILD_DIR=$(BUILD)/$(1) STAGE_OUT=$(2) STAGE_IN=$(3) \
+	taskset -c $(CPUS) openroad -threads 1 -no_init -exit flow/mirror.tcl \
+	2>&1 | tee $(BUILD)/$(1)/logs/$(2)_mirror.log
 
 .PHONY: all ci synth-tile floorplan-tile place-tile report-tile views-tile lanes-tile \
 	synth-top floorplan-top place-top report-top clean-tile clean-top

@@ -17,8 +17,9 @@ $(T)/3_5_scan_chains.odb: $(T)/3_4_detail_place.odb $(call src,flow/scan_stitch.
 	mkdir -p $(T)/reports
 	$(call stage,eid_tile,scan_stitch.tcl,3_5_scan_chains,3_4_detail_place)
 
-$(T)/4_1_cts.odb: $(T)/3_5_scan_chains.odb $(call src,flow/tile/cts.tcl) $(TILE_BACKEND)
-	$(call stage,eid_tile,tile/cts.tcl,4_1_cts,3_5_scan_chains)
+$(T)/4_1_cts.odb: $(T)/3_5_scan_chains.odb $(call src,flow/tile/cts.tcl flow/mirror.tcl) $(TILE_BACKEND)
+	$(call stage,eid_tile,tile/cts.tcl,4_1_cts_tree,3_5_scan_chains)
+	$(call mirror,eid_tile,4_1_cts,4_1_cts_tree)
 
 $(T)/5_1_grt.odb: $(T)/4_1_cts.odb $(call src,flow/tile/global_route.tcl) $(TILE_BACKEND)
 	$(call stage,eid_tile,tile/global_route.tcl,5_1_grt,4_1_cts)

@@ -116,7 +116,6 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 mend_hold
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -14,9 +14,10 @@ final-top: $(P)/6_final.odb
 gds-top: $(P)/6_final.gds
 views-top: $(P)/views/eid_top.lef
 
-$(P)/4_1_cts.odb: $(P)/3_4_detail_place.odb $(call src,flow/top/cts.tcl) $(TOP_BACKEND)
+$(P)/4_1_cts.odb: $(P)/3_4_detail_place.odb $(call src,flow/top/cts.tcl flow/mirror.tcl) $(TOP_BACKEND)
 	mkdir -p $(P)/reports
-	$(call stage,eid_top,top/cts.tcl,4_1_cts,3_4_detail_place)
+	$(call stage,eid_top,top/cts.tcl,4_1_cts_tree,3_4_detail_place)
+	$(call mirror,eid_top,4_1_cts,4_1_cts_tree)
 
 $(P)/5_1_grt.odb: $(P)/4_1_cts.odb $(call src,flow/top/global_route.tcl) $(TOP_BACKEND)
 	$(call stage,eid_top,top/global_route.tcl,5_1_grt,4_1_cts)

@@ -741,7 +741,6 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -skip_gate_cloning
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 
