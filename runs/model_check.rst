@@ -208,3 +208,301 @@ The views that the flow writes are unchanged, so the release keeps the
 stock views and this check stays open in ``signoff/pending``. Taking the
 trial into the views stage would change the top's inputs and needs a new
 build of the top.
+
+The views stage with measured port arcs
+---------------------------------------
+
+The views stage now puts measured port arcs into every view. For each
+corner, ``flow/tile/views.tcl`` writes the model of ``write_timing_model``
+as ``eid_tile_<corner>_model.lib`` (and the abstract at SS), then
+``flow/view_arcs.tcl`` measures the port arcs on the same database, SPEF and
+SDC, and ``flow/view_arcs.py`` puts them into the model as
+``eid_tile_<corner>.lib``. The two scripts are sessions of their own and hold
+one corner each, and the three corners run side by side. The arc script
+takes the level, its database and its SDC from the environment that the
+Makefile's stage macro sets, so the top can use it as well.
+
+============== ================================ ==============================
+Arc            Index                            Delays
+============== ================================ ==============================
+setup, hold    data pin transition 1 to 300 ps, with the SDC's derates
+               clock pin transition 1 to 40 ps
+late launch    clock pin transition, load       nominal
+early launch   clock pin transition, load       nominal, ``when : "clk"``
+============== ================================ ==============================
+
+The checks are measured as in the trial. Each launch table is indexed by the
+load set at the port (0.72 to 92.16 fF) plus the capacitance of the tile's
+own port net, which the view gives as the output pin's capacitance. The
+top derates the launch arcs as cell arcs, and never derates a check arc.
+
+We ran the stage on the tile of the 55f8512 clean build (its
+``6_final.odb`` and ``6_final.spef``) into a scratch folder, with the stage
+macro's command lines, one thread a session, on four cores shared with other
+work. The models took 25 to 27 s a corner, the arcs 36 min 32 s (SS),
+35 min 56 s (FF) and 36 min 15 s (TT), and the join about 1 s. The models
+and the abstract are the same files as the clean build's stock views and
+LEF.
+
+Cause of the SS hold lines
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the trial's method on this build, the view sessions showed the
+trial's SS hold misses again (table below), worst on the path from tile 5's ``wgt_bin[3]`` into weight
+server 1's ``pending_bin[1][3]``. Flat timing shows the tile's inverter
+``backend/_0676_`` (``INVx1``) driving the port net and the top's net
+together, 6.09 fF::
+
+    2    6.09   57.77   31.34  614.69 v g_tile[5].tile_instance/backend/_0676_/Y (INVx1_ASAP7_75t_L)
+                58.22    2.75  617.44 v g_weights[1].weight_server/_2784_/A2 (AO21x1_ASAP7_75t_L)
+                                78.46   slack (MET)
+
+Through the trial's view the path has 91.03 ps. The top loads the tile
+output with 6.29 fF, because it adds the view's pin capacitance (5.02 fF,
+the port net) to its own net, and looks the early launch up there::
+
+    1    6.29   54.65  340.73  630.36 v g_tile[5].tile_instance/wgt_bin[3] (eid_tile)
+                54.65    0.16  630.52 v g_weights[1].weight_server/_2784_/A2 (AO21x1_ASAP7_75t_L)
+                                91.03   slack (MET)
+    Pi model C2=5.222 Rpi=0.122 C1=1.070, Ceff=6.290
+
+That suits the model's own tables, which ``write_timing_model`` indexes by
+the driver's whole load (the stock view reads 103.36 ps here, for the
+causes given above). The trial's tables were indexed by the load set at the
+port, outside the port net, so the top counted the port net twice.
+
+The trial's launch tables had a second fault. They were measured by
+changing ``set_load`` on the outputs after the SPEF had been read and
+timed once. OpenROAD then keeps the port net's old reduction for loads up
+to at least 5.76 fF, so the arrival stays at its value for the SDC's 4 fF,
+and from 11.52 fF on it leaves the port net's wire out. Arrival at ``wgt_bin[3]`` (rising) in a
+tile session at SS, nominal, with 20 ps at the clock pin, in ps:
+
+=========== ====================== ===========================
+Load (fF)   ``set_load`` only      ``set_load``, SPEF read again
+=========== ====================== ===========================
+0.72        368.69                 351.01
+2.88        368.69                 362.69
+4 (SDC)     368.69                 368.69
+11.52       381.26 (no pi model)   408.79
+46.08       556.24 (no pi model)   592.68
+=========== ====================== ===========================
+
+``flow/view_arcs.tcl`` therefore reads the SPEF again after each load, and
+``flow/view_arcs.py`` adds the port net's capacitance to the table's load
+index. Through the stage's view the same path reads::
+
+    1    6.29   59.50  329.26  618.88 v g_tile[5].tile_instance/wgt_bin[3] (eid_tile)
+                59.50    0.16  619.04 v g_weights[1].weight_server/_2784_/A2 (AO21x1_ASAP7_75t_L)
+                                80.24   slack (MET)
+
+The pin of the weight server is reached 1.6 ps after the flat 617.44 ps.
+
+Results
+~~~~~~~
+
+We ran the check on the stage's SS and FF views with the netlists and SPEF
+of the 55f8512 clean build (``TILE_VIEW_SLOW`` and ``TILE_VIEW_FAST`` set to
+them). It took 14 min 43 s at 7.5 GB and ended with ``model check: FAIL (1)``.
+Every line passes but one, scan hold at SS in tile 5::
+
+    PASS  south/slow/func/hold: view 80.2, flat 78.5, difference 1.7 at g_tile[5].tile_instance
+    PASS  bus/slow/shift/hold: view 206.5, flat 205.1, difference 1.4 at g_tile[1].tile_instance
+    FAIL  scan/slow/shift/hold: view 188.1, flat 181.8, difference 6.3 at g_tile[5].tile_instance
+
+The flat sessions gave the same slacks as in the clean build's own check.
+The table gives the largest gain of the view over flat timing in each
+group, in ps, for the stock views of the clean build's check, for the
+trial's method and for the stage. The trial's method was run as view
+sessions against the same flat results, with the stage's check tables and
+the trial's launch tables (``set_load`` alone, indexed by the load at the
+port). Modes ``func`` and ``shift`` gave the same figures.
+
+========== ==================== ==================== ==================== ====================
+Group      Setup, SS            Hold, SS             Setup, FF            Hold, FF
+========== ==================== ==================== ==================== ====================
+bus        23.0 / 0.3 / 0.3     39.3 / 5.9 / 1.4     12.0 / -2.4 / -0.1   22.4 / 2.8 / 0.8
+result     18.4 / -5.0 / 0.2    34.5 / 7.4 / 1.1     11.3 / -3.2 / 0.4    19.7 / 3.6 / 0.5
+south      139.2 / 1.6 / 1.6    26.3 / 12.5 / 1.7    99.1 / 0.1 / 0.1     13.9 / 6.7 / 1.8
+scan       21.9 / 0.6 / 0.6     39.6 / 10.4 / 6.3    12.5 / -0.6 / -0.6   22.5 / 3.2 / 1.0
+========== ==================== ==================== ==================== ====================
+
+A view that is pessimistic costs the top margin, so the next table gives the
+smallest gain over the eight tiles for the stage, where a negative figure is
+pessimism. The views are pessimistic by at most 1.5 ps (south setup at SS,
+tile 0) and elsewhere by 0.8 ps or less.
+
+========== ============ ============ ============ ============
+Group      Setup, SS    Hold, SS     Setup, FF    Hold, FF
+========== ============ ============ ============ ============
+bus        0.1          0.6          -0.1         0.0
+result     0.1          0.6          0.3          -0.1
+south      -1.5         0.4          -0.7         0.7
+scan       0.4          1.5          -0.8         0.9
+========== ============ ============ ============ ============
+
+The failing scan line is not a view error. In flat timing, tile 5's worst
+scan hold path ends at the top port ``scan_out[5]``, whose output delay the
+top's SDC counts from the register nearest the mean clock arrival. The flat
+session picks a tile register for it and the view session a top register,
+11 ps earlier. The data reach the port within 2 ps in both sessions::
+
+    flat:  705.45   data arrival time   (from g_tile[5].tile_instance/ring_accum/energy[11]$_DFF_P_)
+           515.70 ^ g_tile[5].tile_instance/backend/seed_sums[33]$_DFF_P_/CLK
+           181.75   slack (MET)
+    view:  707.38   data arrival time   (from g_tile[5].tile_instance, clk to scan_out[3])
+           504.94 ^ seed_fifo/store[281]$_DFFE_PP_/CLK
+           194.45   slack (MET)
+
+Through the view this path has 194.45 ps, so the view's worst path of the
+group is the chain's loop out of ``scan_out[1]`` and back into
+``scan_in[2]`` (188.1 ps), which reads 185.6 to 186.5 ps flat in the other
+seven tiles. The check compares the two worst slacks and so counts the
+reference's 10.8 ps, while the other seven tiles show 1.5 to 1.7 ps. The
+stock check had noted the same reference for tiles 3 and 5.
+
+Typical corner
+~~~~~~~~~~~~~~
+
+Sign-off extracts both levels once, and its ``TT.spef`` files are the same
+files as ``SS.spef`` and ``FF.spef``, so a typical flat reference can be
+timed. The check's flat session reads SS and FF only, so we ran the check
+once on copies of ``scripts/model_check.tcl`` and ``scripts/flat_design.tcl``
+whose corner lists read the TT cells, the TT SPEF and the stage's typical
+view. It took 7 min 53 s and ended with ``model check: PASS``. Largest and
+smallest gain of the view over flat timing at TT, in ps, the same in both
+modes:
+
+========== ============== ==============
+Group      Setup, TT      Hold, TT
+========== ============== ==============
+bus        0.0 / -0.3     1.0 / 0.2
+result     0.2 / 0.1      0.8 / 0.1
+south      0.4 / -0.9     1.9 / 0.1
+scan       -0.1 / -0.3    1.3 / 1.2
+========== ============== ==============
+
+At TT, tile 5's worst scan hold path is the chain's loop in both sessions,
+so the top port's reference does not enter the comparison, and no line
+comes near the 5 ps limit.
+
+Reading the views
+~~~~~~~~~~~~~~~~~
+
+``sta`` reads each view without a warning and keeps every arc of the file:
+623 setup, 623 hold and 600 clock-to-output arcs (the late and the early
+one of each of 300 outputs). OpenROAD read the three views through the
+top's ``flow/common.tcl`` (``LEVEL=eid_top``, all three corners) with the
+top's final database, SPEF and SDC, with no warning about them.
+``report_dcalc`` there shows the two-way check tables and takes the early
+arc for hold::
+
+    ------- constrained_pin_transition = 14.08
+    |       related_pin_transition = 19.88
+    Check = 21.48
+    clk ^ -> wgt_bin[3] ^
+    ------- input_net_transition = 19.97
+    |       total_output_net_capacitance = 6.29
+    Delay = 353.98
+
+Timed the same way, with the SDC as the flow reads it (no ``MODE``), the
+top's worst setup slack at SS is 8.07 ps with the stage's views and
+12.96 ps with the stock ones. The worst hold slack is the same at SS
+(7.29 ps) and FF (4.52 ps), and 6.50 ps against 7.32 ps at TT.
+
+Not checked
+~~~~~~~~~~~
+
+- The top was not built again with the stage's views, and the release
+  keeps the stock ones. The clock tree arcs that set the top's branch
+  delays are the model's and did not change.
+- The failing scan line above stays until the check compares top-port
+  paths against one reference in both sessions.
+- The typical comparison is not part of the check, whose flat script holds
+  SS and FF only.
+- The arc scripts take their clock as ``clk``. The top's views would also
+  need arcs of ``pclk`` and the top's own way of leaving out the port
+  drivers.
+- The stage ran on the 55f8512 tile only. ``make views-tile`` itself was run
+  with a stand-in for ``openroad`` that writes the stage's files, once
+  through and once with one corner failing (the rule failed and removed the
+  LEF). The sessions above were run by hand with the stage macro's command
+  lines.
+- The first arc sessions crashed OpenROAD in the first path search after
+  the checks, because the script deleted its virtual clock there. Their
+  check tables, completed by a shorter session, went into the views of the
+  trial's method above, and agree with those of the final sessions to
+  0.00003 ps.
+
+Port references taken out
+-------------------------
+
+The port budgets of the top's SDC count from the register nearest the mean
+clock arrival, and that register is not the same in the two sessions. The
+flat session picks a tile register, and the view session a top register,
+because the tile's registers are hidden in the view. The check now takes the
+reference's own clock arrival out of the slack of every path that starts or
+ends at a top port. Each session reads the register that ``at_mean_arrival``
+chose for ``clk`` and ``pclk`` and its early and late arrival at each corner.
+OpenSTA takes the late arrival for setup and the early one for hold, for
+input and output delays alike (read from ``report_checks`` on
+``seed_valid`` and ``scan_out[5]`` in the view session). The arrival is
+therefore added at an input and subtracted at an output for setup, and the
+other way round for hold. Paths between a tile and top registers are not
+changed.
+
+A group whose pins reach a top port is searched once for each kind of start
+(register or port) and end, and the smallest corrected slack is compared.
+The raw worst of those searches must equal the group's worst path, or the
+session fails. A report line whose worst path was corrected ends in
+``port path``, and its lines in the check's report give the correction.
+
+================= ========================================== ============ ============
+Reference         Register                                   SS (ps)      FF (ps)
+================= ========================================== ============ ============
+``clk``, flat     ``g_tile[5]`` ``backend/seed_sums[33]``    515.70       313.95
+``clk``, view     ``seed_fifo/store[281]``                   504.94       299.76
+``pclk``, both    ``apb_regs/u_status_crossing/pclk_status``  253.55       138.58
+================= ========================================== ============ ============
+
+The table gives the early arrivals. The late ones are 589.08 and 356.61 ps
+(flat), 573.98 and 338.91 ps (view) and 288.82 and 157.30 ps (``pclk``).
+Tile 5's hold path to ``scan_out[5]`` at SS now reads 697.45 ps flat
+(181.75 + 515.70) and 699.39 ps through the view (194.45 + 504.94), which
+is the 1.9 ps of the data arrival.
+
+We ran the check as in the section above, with the stage's views and the
+netlists and SPEF of the 55f8512 clean build. It took 15 min 32 s at 7.5 GB
+and ended with ``model check: PASS``. No group's worst path in either
+session is a port path after the correction, so no line is marked. The flat
+and view results of mode ``func`` are the same as before, line for line.
+Tile 5's scan hold at SS is now the chain's loop in both sessions::
+
+    PASS  scan/slow/shift/hold: view 187.3, flat 185.6, difference 1.7 at g_tile[7].tile_instance
+    model check: PASS
+
+Largest and smallest gain of the view over flat timing, in ps, the same in
+both modes:
+
+========== ============== ============== ============== ==============
+Group      Setup, SS      Hold, SS       Setup, FF      Hold, FF
+========== ============== ============== ============== ==============
+bus        0.3 / 0.1      1.4 / 0.6      -0.1 / -0.1    0.8 / 0.0
+result     0.2 / 0.1      1.1 / 0.6      0.4 / 0.3      0.5 / -0.1
+south      1.6 / -1.5     1.7 / 0.4      0.1 / -0.7     1.8 / 0.7
+scan       0.6 / 0.4      1.7 / 1.5      -0.6 / -0.8    1.0 / 0.9
+========== ============== ============== ============== ==============
+
+Tile 5's scan hold gain at SS is 1.6 ps (view 188.1, flat 186.5).
+
+With the slow view read as the fast one (``TILE_VIEW_FAST`` set to
+``eid_tile_slow.lib``, mode ``func`` only) the check failed in 7 min 26 s::
+
+    FAIL  bus/fast/func/hold: view 209.1, flat 101.9, difference 107.2 at g_tile[1].tile_instance
+    FAIL  result/fast/func/hold: view 107.8, flat 8.6, difference 99.2 at g_tile[0].tile_instance
+    model check: FAIL (2)
+
+The corrected figures of the two sessions were compared on the output hold
+kind above only. The other three kinds were checked against
+``report_checks`` in the view session (``seed_valid`` and ``scan_out[5]``
+at SS), and no flat path of those kinds was compared.

@@ -53,12 +53,22 @@ $(T)/6_final.gds: $(T)/6_final.odb
 	! grep -q ERROR $(T)/logs/6_gds.log
 
 # Views for the top, from the routed tile with its parasitics
-$(T)/views/eid_tile.lef: $(T)/6_final.odb $(call src,flow/tile/views.tcl) $(TILE_STAGES)
+# Each corner writes its model, measures its port arcs and joins them into
+# its view. The corners run side by side, because the arcs take about half
+# an hour a corner, and each one's output goes to its logs only.
+VIEW_ARCS := $(call src,flow/view_arcs.tcl flow/view_arcs.py)
+
+$(T)/views/eid_tile.lef: $(T)/6_final.odb $(call src,flow/tile/views.tcl) $(VIEW_ARCS) $(TILE_STAGES)
 	mkdir -p $(T)/views
-	for corner in slow fast typical; do \
+	jobs=; for corner in slow fast typical; do \
 		export CORNERS=$$corner; \
-		$(call stage,eid_tile,tile/views.tcl,views_$$corner,6_final) || exit 1; \
-	done
+		{ $(call stage,eid_tile,tile/views.tcl,views_$$corner,6_final) && \
+		$(call stage,eid_tile,view_arcs.tcl,view_arcs_$$corner,6_final) && \
+		python3 flow/view_arcs.py $(T)/views/eid_tile_$${corner}_model.lib $(T)/views/eid_tile_$$corner.arcs \
+			$(T)/views/eid_tile_$$corner.lib; } > /dev/null & \
+		jobs="$$jobs $$!"; \
+	done; \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; exit $$status
 
 $(T)/views/eid_tile_%.lib: $(T)/views/eid_tile.lef ;
 

@@ -15,10 +15,12 @@ read_sdc $::env(SDC_FILE)
 prepare_design
 
 # With several corners loaded, every view would get the slow clock-to-output
-# and hide hold misses at the top, so each session holds one corner.
+# and hide hold misses at the top, so each session holds one corner. The
+# model's port arcs are replaced by the measured ones of flow/view_arcs.tcl,
+# which also runs one corner per session.
 set corner [lindex $corners 0]
 write_timing_model -scene $corner -library_name eid_tile_$corner -cell_name eid_tile \
-    $build/views/eid_tile_$corner.lib
+    $build/views/eid_tile_${corner}_model.lib
 
 # Abstract
 # Every layer that the tile routes on (M1 to M6) is obstructed over the
