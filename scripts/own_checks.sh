@@ -67,6 +67,7 @@ run slvt_share "SLVT share" openroad -no_init -exit scripts/slvt_share.tcl
 run flat_timing_func "flat timing, mode func" env MODE=func sta -no_init -no_splash -exit scripts/flat_timing.tcl
 run flat_timing_shift "flat timing, mode shift" env MODE=shift sta -no_init -no_splash -exit scripts/flat_timing.tcl
 run model_check "model check" sta -no_init -no_splash -exit scripts/model_check.tcl
+run top_view_check "top view check" sta -no_init -no_splash -exit scripts/top_view_check.tcl
 run clock_report "clock report" sta -no_init -no_splash -exit scripts/clock_report.tcl
 run scan_shift "scan shift" bash scripts/scan_shift.sh
 
