@@ -144,7 +144,6 @@ proc net_pins {} {
 # Cells and nets as routed
 # The cells are locked, so that detailed placement moves only what the
 # repair adds or resizes.
-global_route -start_incremental
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -390,12 +389,13 @@ foreach net [$block getNets] {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental
 
-# The routes in memory now cover only the nets that were routed again, and a
-# repair on them stops where they end (RSZ-0074, a route to 1 of 7 pins in
-# one trial). Every net is therefore routed again, with the settings of the
-# global routing stage, for the repair below. The clock nets keep their wires.
+# Every net without a wire is routed again, with the settings of the global
+# routing stage. The session never uses the router's incremental mode, which
+# stays on once started: a full route after it then asks for the route of
+# each net that keeps a wire, gets that of the router's first net instead,
+# and stopped with vector::_M_range_check where that first net was a new
+# clock net with both pins in one gcell (runs/eco_route_crash.rst).
 global_route -congestion_report_file $build/reports/congestion_$::env(STAGE_OUT).rpt -resistance_aware
 
 # Slew and load on the new global routes
@@ -423,7 +423,6 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             lappend placed $inst
         }
     }
-    global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 10
     set late {}
     foreach inst [$block getInsts] {
@@ -449,7 +448,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             }
         }
     }
-    global_route -end_incremental
+    global_route -congestion_report_file $build/reports/congestion_$::env(STAGE_OUT).rpt -resistance_aware
     puts "ECO global routes, pass $pass: [llength $late] cells added or resized"
 }
 check_placement -verbose

@@ -21,6 +21,23 @@ The design is **signed off** by the clean `make signoff` of commit 55f8512
 (runs/make_signoff.rst): `SIGNOFF PASS eid_tile` (27 passed) and
 `SIGNOFF PASS eid_top` (29 passed).
 
+Release 1.0 did not rebuild. A clean clone of 9747cc1 (the design files of
+55f8512), built on another machine of the same kind with
+`make -j2 THREADS=10 CPUS=0-13 signoff`, gave a different tile that still
+passed (setup +25.5 ps, hold +2.7 ps at FF) and stopped in the top's first
+ECO round:
+
+    Taps moved: 10
+    [INFO RSZ-0032] Inserted 104 hold buffers.
+    ECO: 176 cells added, moved or resized
+    Error: eco.tcl, 399 vector::_M_range_check: __n (which is 0) >= this->size() (which is 0)
+
+The tile differed because the cell mirroring of its clock tree stage breaks
+ties by memory order, which changes from run to run on any machine. The
+router stopped because the ECO stage ran a full route after an incremental
+one in the same session. Both are fixed in the flow (runs/clean_rebuild.rst),
+and release 1.1 is to be rebuilt from a clean clone with these fixes.
+
 - The tile meets every check, the die area goal included (9,158.4 um2), with
   setup +25.0 ps and hold +3.9 ps at FF.
 - The top meets every check with setup +13.0 ps at SS and hold +5.1 ps,
