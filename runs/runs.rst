@@ -489,6 +489,46 @@ estimated wires, so their figures are estimates.
      - 0
      - 6,525.6
      - make_signoff.rst
+   * - tile
+     - 9747cc1
+     - final, clean clone at ``CPUS=0-13``; SIGNOFF PASS, the other mirroring outcome
+     - +25.5
+     - 0
+     - +2.7 FF
+     - 0
+     - 0
+     - 5,582.9
+     - clean_rebuild.rst
+   * - top
+     - 9747cc1
+     - first ECO round, stopped in the global router (same clone)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clean_rebuild.rst
+   * - top
+     - 3df92d5 (ECO stage)
+     - first ECO round on that clone's routed database, without the incremental mode
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - clean_rebuild.rst
+   * - tile
+     - 083b9c2
+     - final, two clones at ``CPUS=0-11`` and ``2-13``, identical databases
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - clean_rebuild.rst
 
 Hold is not repaired before the clock tree, so the hold figures of placement
 runs only show what the tree stage has to mend. DRC is counted after detailed
