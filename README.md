@@ -50,14 +50,22 @@ and release 1.1 is to be rebuilt from a clean clone with these fixes.
   577.8 ps at SS, skew 83.0 ps at FF, adjacent tile clock pins 6.8 ps
   apart), the scan shift simulation through all 13 chains and the
   four-state simulation (46 of 46) pass.
-- Open: the model check, the only row of `signoff/pending`. The tile's
-  timing views read up to 139.2 ps of setup and 39.6 ps of hold slack above
-  flat timing (runs/model_check.rst), because `write_timing_model` leaves
-  the derates out of its check arcs, times the early launch from the late
-  arrival and writes scalar checks for ideal edges. Every flat slack is
-  positive, so no failing path is hidden at this top. Views with derated,
-  slew-indexed check arcs and a measured early launch arc, written as a
-  trial outside the flow, left 7 hold lines at SS, the worst 12.6 ps.
+- Open in that run: the model check. The stock tile views read up to
+  139.2 ps of setup and 39.6 ps of hold slack above flat timing, because
+  `write_timing_model` leaves the derates out of its check arcs, times the
+  early launch from the late arrival and writes scalar checks for ideal
+  edges. Every flat slack is positive, so no failing path is hidden at this
+  top.
+
+Since that run, the tile's views stage measures its own port arcs (derated
+check arcs indexed by the data and clock pin transitions, late and early
+launch arcs), and on the 55f8512 layout its views read at most 1.8 ps above
+flat timing on every line, so the model check passes there
+(runs/model_check.rst). The top's views are now checked the same way by
+`scripts/top_view_check.tcl`. Its stock views fail 58 lines, the corrected
+views stage 14, on the `pclk` side (7 to 9 ps) and the test pins
+(runs/top_view_check.rst). Both rows stay in `signoff/pending` until a clean
+`make signoff` builds the top on the new views.
 
 ## Release 1.0
 
@@ -69,6 +77,8 @@ on that run's files (runs/make_signoff.rst, section Release runs).
 - `eid_top`: `SIGNOFF PASS eid_top: 30 passed` with `--release`.
 - Signed off: both levels, by `make signoff` and by `signoff run --release`, every check of the sign-off command.
 - Open: the model check of the tile timing views, with the figures above.
+- A clean clone of 9747cc1 did not rebuild it on another machine (see the
+  status above and runs/clean_rebuild.rst).
 - The hand-off views are built by `make handoff` (part of `make signoff`)
   into `build/handoff/eid_tile` and `build/handoff/eid_top`.
 
@@ -122,8 +132,11 @@ target. The own checks are
 the floorplan and scan targets on the placed tile and both routed levels,
 SLVT share, flat timing across the hierarchy in both modes, clock skew and
 insertion delay over both levels with the spread between adjacent tiles'
-clock pins, the tile's timing views against flat timing, and the scan
-shift simulation through every chain.
+clock pins, the tile's and the top's timing views against flat timing, and
+the scan shift simulation through every chain. The clock tree stages mirror
+cells in a single-threaded session of their own, so that a level rebuilds to
+the same databases (runs/clean_rebuild.rst). The tile's views stage measures
+its port arcs for about 36 minutes a corner, the three corners side by side.
 `scripts/four_state.sh` runs last. The run from a clean clone of commit
 c0c2e12 took 3 h 53 min to the top's verdict and 4 h 38 min in all, at ten
 threads with `make -j2` on twelve cores (runs/make_signoff.rst).
@@ -137,7 +150,7 @@ threads with `make -j2` on twelve cores (runs/make_signoff.rst).
 | `make route-tile`, `make route-top` | each level through detailed routing |
 | `make eco-tile`, `make eco-top` | the ECO stage on the routed database: repair on the extracted wires, then routing again. The tile routes every net again along its guides. The top runs two rounds. Each sets the tiles' clock lags from the extracted wires, moves a slow clock pin to a nearer leaf or behind a buffer of its own, keeps the other clock wires, routes every net globally again, repairs slew on those routes and routes the signals again |
 | `make gds-tile`, `make gds-top` | final databases, netlists, SPEF and GDS |
-| `make views-tile` | the tile's LEF and Liberty at SS, TT and FF |
+| `make views-tile` | the tile's LEF and Liberty at SS, TT and FF, with the port arcs measured on the routed tile |
 | `make views-top` | the top's LEF and Liberty at SS, TT and FF, for chip integration |
 | `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF, SDC of both modes and pin order in `build/handoff/` |
 | `make targets-tile`, `make targets-top` | floorplan and scan targets |
