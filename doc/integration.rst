@@ -131,6 +131,21 @@ an open item in ``signoff/pending``. The top's views were written with the
 tiles timed through these views, and no check of this run compared the
 top's views with flat timing.
 
+The views stage has changed since this run, and the next clean run will
+carry the new views. The tile's stage measures its port arcs on the routed
+tile with the constraints' derates (setup and hold indexed by the data and
+clock pin transitions, late and early launch indexed by load), and on this
+run's layout those views read at most 1.8 ps above flat timing on every line
+(run record Tile timing views against flat timing). The top's stage writes
+its clock tree arcs from the earliest and latest register of both levels and
+measures its check and early launch arcs the same way. The new top view
+check (``scripts/top_view_check.tcl``) found the stock top views of this run
+up to 291 ps optimistic on the test pins and 46 ps at the inputs, and the
+corrected stage 7 to 9 ps on the ``pclk`` side, where the chip sees the
+``pclk`` pin as one lumped 20.8 fF load (run record Top timing views against
+the top's timing). Until that run, chip timing should take the figures of
+this section as the stock views' and prefer flat timing where they differ.
+
 Flat timing of both levels (``scripts/flat_timing.tcl``) passed in both
 modes in the same run. In mode ``func`` the worst setup slack was +7.2 ps
 at SS, on the path from window reader 7 into tile 7. The worst hold slack
@@ -290,7 +305,10 @@ tile's own tree from the tile's Liberty view, but it writes only the
 arrival at that pin. The top's latest register clock is that figure plus
 the tile's own maximum clock tree path (165.4 ps in the tile's fast view),
 at FF 191.0 + 165.4 = 356.4 ps, against 358.4 ps measured. Chip timing should therefore take the ``clk``
-insertion delay from the measured figures above.
+insertion delay from the measured figures above. The views stage now writes
+the clock tree arcs from the registers of both levels, which on this run's
+layout gave 273.0 and 356.9 ps at FF and 478.3 and 572.9 ps at SS.
+
 
 The clock report of this run passed at both corners. At SS the skew over
 both levels was 94.8 ps against 100 ps, from the clock pin of weight SRAM 1
