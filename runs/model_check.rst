@@ -506,3 +506,15 @@ The corrected figures of the two sessions were compared on the output hold
 kind above only. The other three kinds were checked against
 ``report_checks`` in the view session (``seed_valid`` and ``scan_out[5]``
 at SS), and no flat path of those kinds was compared.
+
+The views rule in the flow
+--------------------------
+
+``make THREADS=10 CPUS=0-13 build/eid_tile/views/eid_tile.lef`` then ran in
+a clone of commit 674bccc, on the tile that the same clone had built from
+commit 083b9c2 (runs/clean_rebuild.rst). It ended with exit status 0 after
+21 minutes, the three corners side by side, and wrote the three views with
+300 early launch arcs each. The logs of its six sessions hold no error and
+one warning each, the usual ``ORD-2056`` on the Liberty cells without a LEF
+master. These views were not put through the model check, because no top
+was built on them.
