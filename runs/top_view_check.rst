@@ -284,3 +284,15 @@ Not checked
 - The corrected views were written only in this check's scratch area, from
   the clean build's database. No build has yet run the new views stage
   through ``make views-top``.
+
+The pclk pin's load
+-------------------
+
+A query of the 55f8512 top's final database, made after the runs above,
+places the ``clk`` port buffer (``clock_port_buffer``) 0.5 um across and
+1.2 um up from its pin at x = 300.0 um, and the ``pclk`` port buffer
+(``clock_apb_port_buffer``, BUFx12) at (228.7, 40.9) um, 68.6 um across and
+40.9 um up from its pin at x = 297.3 um. That wire is the 20.8 fF that the
+chip sees on the ``pclk`` pin against 1.4 fF on ``clk``, and the cause of
+the 7 to 9 ps left on the ``pclk`` side. Placing that buffer beside its pin,
+as the ``clk`` buffer is placed, is the remedy to try. It has not been made.
