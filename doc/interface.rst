@@ -55,7 +55,9 @@ A beat is taken in every cycle in which ``cs_valid`` and ``cs_ready`` are both
 high. ``cs_ready`` is low while the compute domain is in reset, until the
 configuration reload after reset has landed, while ``CTRL.ENABLE`` is 0, in the
 cycle after every taken beat of an event (the two words are written in two
-cycles), and while the half that the next event would use is not free. The
+cycles), and while the half that the next event would use is not free. In every
+other cycle it is high. It rises one cycle after the reload or the enable has
+reached the ``clk`` shadow and one cycle after the half is released. The
 source may hold ``cs_valid`` high or drop it at any time.
 
 Seed records
@@ -158,13 +160,14 @@ right after the current one ends. A new window may start only while
 ``tile_ready`` is high at the tile output and only after the last word of the
 current window, which its first word may directly follow. ``tile_ready`` can
 rise before the current window has ended, at the earliest two cycles after its
-word 61 (counted from 0) was at the tile input. It falls within two cycles of
-the first word of a window. In reset ``tile_ready`` is low.
+word 61 (counted from 0) was at the tile input. Once high, it stays high until
+the first word of a window and falls within two cycles of it. In reset
+``tile_ready`` is low.
 
 After each window the tile pulses ``wgt_req`` for one cycle with ``wgt_bin``.
 The answer is a burst of 12 cycles with ``wgt_valid`` high, weight words 0 to
-11 of the bin in order, with gaps allowed. No second request is made before the
-burst has ended.
+11 of the bin in order, with gaps allowed. The first word may come in the cycle
+after ``wgt_req``. No second request is made before the burst has ended.
 
 Registers
 ---------
@@ -172,7 +175,7 @@ Registers
 The APB registers are 32 bits wide at the byte offsets below. An access has no
 wait state except a write of ``WMEM_CMD``. An access to an unlisted offset
 returns 0 with ``apb_pslverr``. Writes to read-only registers are ignored without
-an error. Status and counter registers show a copy taken in the ``clk`` domain
+an error. Bits outside the listed fields read as 0 and ignore writes. Status and counter registers show a copy taken in the ``clk`` domain
 and renewed every few ``pclk`` cycles.
 
 ====== ============== ==== ======= =================================================
@@ -206,35 +209,56 @@ Offset Name           Type Reset   Fields
                                    or half already closed)
 0x090  CNT_RESULTS    RO   0       results sent
 0x094  CNT_ACCEPTS    RO   0       results with ``accept``
-0x098  WAIT0          RO   0       cycles that requests waited at server 0 (stays
-                                   0, because the requests of one server come at
-                                   least 13 cycles apart)
+0x098  WAIT0          RO   0       cycles that requests waited at server 0, one
+                                   per request and cycle
 0x09C  WAIT1          RO   0       the same at server 1
 ====== ============== ==== ======= =================================================
 
 The counters count in the ``clk`` domain, wrap at 2^32 and clear on ``rst_n``.
-A write of ``CTRL`` or ``ET_BOUND*`` is sent to the ``clk`` shadows. Writes that
-come while a transfer is in flight are sent together in the next one, so the
-shadows end equal to the registers. The bounds shadow loads only when the block
-is disabled before or by the transfer, so the bounds never change while the
-block is enabled, and bounds written while it is enabled take effect at the
-next disable.
+The requests of one server come at least 12 cycles apart, the length of a burst,
+so a request waits only while a weight access waits for the bursts of both
+servers to end. ``WAIT0`` and ``WAIT1`` therefore stay 0 without weight
+accesses.
+
+A write of ``CTRL`` or ``ET_BOUND*`` is sent to the ``clk`` shadows. It reaches
+them 1.3 to 1.4 ``pclk`` cycles after the end of the write, and up to 3 cycles
+later while an earlier transfer is in flight, so always within 5 ``pclk``
+cycles. Writes that come while a transfer is in flight are sent together in the
+next one, so the shadows end equal to the registers. The bounds shadow loads
+only when the block is disabled before or by the transfer, so the bounds never
+change while the block is enabled, and bounds written while it is enabled take
+effect at the next disable. Bounds written after ``ENABLE`` is set load with it
+only if they join the transfer that carries the enable, so software writes the
+bounds first. A disable followed by an enable before the disable was sent is
+still sent on its own first, so bounds written between them load.
 
 A write of ``WMEM_CMD`` holds ``apb_pready`` low until the access has been
-done, about 4 ``pclk`` cycles plus the wait for the end of any burst. It ends
-with ``apb_pslverr`` if the compute domain is in reset when it starts or enters
-reset before it ends. A write that the compute side had already done by then
-stays done, but an access that ended with an error is never carried out later.
-An access that the compute side has taken when ``presetn`` asserts finishes
-once, and none is started or repeated after it.
+done, about 4 ``pclk`` cycles plus the wait for the bursts of both servers to
+end. The access is done at both weight SRAMs in the same cycle, in the first
+cycle in which neither server is in a burst, and neither server starts a burst
+while it waits. So a compute reset leaves both SRAMs with the old word or both
+with the new one. The access ends with ``apb_pslverr`` if the compute domain
+is in reset when it starts or enters reset before it ends. A write that the
+compute side had already done by then stays done, but an access that ended with
+an error is never carried out later. An access that the compute side has done
+before ``rst_n`` asserts can still end without an error. A read that ends with
+an error leaves ``WMEM_RDATA`` as it was. An access that the compute side has
+taken when ``presetn`` asserts finishes once, and none is started or repeated
+after it.
 
 The APB side sees the end of a compute reset about 3 ``pclk`` cycles late, so a
 ``WMEM_CMD`` right after ``rst_n`` can still end with an error. Software waits
-for ``STATUS.COMPUTE_RESET`` to read 0 first. After ``presetn`` the first
-access may wait up to 4 cycles while the reset synchronizer releases, and the
-status and counter registers read 0 until the first copy from the compute side
-has landed, about 3 cycles later. They also read 0 while the compute domain is
-in reset.
+for ``STATUS.COMPUTE_RESET`` to read 0 first. While the compute domain is in
+reset, ``STATUS`` reads 0x1 and the counters read 0. ``LOADED`` and ``IDLE``
+can show their last values for up to 2 ``pclk`` cycles after ``COMPUTE_RESET``
+sets. ``COMPUTE_RESET`` also reads 1 during ``presetn`` and for the first 2
+``pclk`` cycles after it, until the synchronizer shows the state of the compute
+domain, and a ``WMEM_CMD`` started then ends with ``apb_pslverr``. After
+``presetn`` the first access may wait up to 4 cycles while the reset
+synchronizer releases. ``LOADED``, ``IDLE`` and the counters read 0 until the
+first copy from the compute side has landed, about 3 cycles after
+``COMPUTE_RESET`` reads 0, and that first copy can be one taken before
+``presetn`` asserted.
 
 Meeting requests
 ----------------
@@ -244,19 +268,20 @@ Case                              Outcome
 ================================= ===============================================
 feeder write and window read on   the write goes first, the read waits one cycle
 one window SRAM in one cycle
-APB weight access and a burst     the access waits until the burst ends and is
-                                  taken in the next cycle without a burst, with
-                                  a grant in the same cycle if one is made. A
-                                  request pending at the burst's last word is
-                                  granted one cycle later
+APB weight access and a burst     the access waits until neither server is in a
+                                  burst and is done at both in that cycle. No
+                                  burst is granted while it waits, so requests
+                                  wait and are counted
 two weight requests at a server   granted round-robin, the other waits 12 cycles
                                   per burst ahead of it and its waiting cycles
                                   are counted
 two tiles of one server ready for the window starts go round-robin over the
 the next window start in one      server's four tiles, from its lowest tile after
-cycle                             ``rst_n``; the other tile waits for the next
-                                  start, whose first read comes at least 19
-                                  cycles after that of the start before
+cycle                             ``rst_n``; the other tile is granted in the next
+                                  cycle
+two windows of one server at      the last reads go round-robin, each at least 12
+their last word                   cycles after the one before, and the other
+                                  reader holds its last read
 two neighbouring tiles ready for  either tile may compute it (see Results)
 one seed that either can compute
 tiles 3 and 4 ready in one cycle  tile 4 leaves the seed to tile 3 whenever tile

@@ -76,9 +76,11 @@ to 270. The feeder handles the other cases as follows.
   event starts in the same half.
 * Beats without ``cs_sof`` while no event is being written (after a completed
   event, or after reset) are dropped. Each unbroken run of such beats counts
-  once in ``CNT_DISCARDED``. So an event of more than 270 beats keeps its first
-  270 beats and is counted as complete, and its extra beats count as one
-  discarded event.
+  once in ``CNT_DISCARDED``. A run ends only at a beat with ``cs_sof`` or at
+  ``rst_n``, so idle cycles do not end it. Stray beats do not lower
+  ``cs_ready``. So an event of more than 270 beats keeps its first 270 beats
+  and is counted as complete, and its extra beats count as one discarded
+  event.
 * A discarded event is not held, so its seeds are dropped.
 
 Seeds
@@ -88,7 +90,7 @@ A seed record (``seed_data[24:0]``) names its eta row (3 to 8) and phi column
 (3 to 68), its eta bin, a 6-bit seed identifier and its event number. Records
 arrive in event order (modulo 16). The last record of an event has ``last`` set,
 and an event without seeds sends one record with both ``empty`` and ``last``
-set.
+set. An event never carries the number of the complete event before it.
 
 A seed's home tile is ``k = (phi - 4) / 8`` (integer division), limited to 0
 to 7, at local column ``c = phi - 8k``, which lies between 3 and 12. Its window
@@ -130,10 +132,21 @@ own queue and the queue it shares with tile 5 only. Tiles of one server are
 never granted in the same cycle, so no entry is taken twice, and every grant
 finds an entry.
 
-The dispatcher looks at the record at the head of the seed FIFO. Let ``L`` be
-the number of the event that most recently started (its first beat was
-accepted), and let ``e`` be the record's event. The record is handled by the
-first rule that applies:
+The dispatcher looks at the record at the head of the seed FIFO. Event numbers
+come round every 16 events, and cut events can take the stream any number of
+events ahead of the records, so the dispatcher follows the distance between
+them. The anchor ``A`` is the event of the last record that left the FIFO, or
+after a compute reset the first event started. The distance ``D`` adds up, in
+event numbers, how far the stream has gone since the anchor started: each
+event start adds its number less the number of the start before it, modulo 16.
+A record of event ``e`` lies ``k = (e - A) mod 16`` numbers after the anchor.
+It is of an event that has started when ``k <= D``, and of the half whose event
+started at distance ``k``, if that half is still held. For example, with the
+records at event 3 and events 4 to 12 cut short before event 13 completes,
+``D`` is 10, a record of event 4 has ``k = 1`` and finds no half at distance 1,
+and event 13's records, once those of events 4 to 12 have left, find event
+13's half. When ``D`` reaches 240 the next event started becomes the anchor, as
+after a reset. The record is handled by the first rule that applies:
 
 1. ``e`` is held in a half that is complete: the record leaves the FIFO. A seed
    in range goes to its home tile's queue, or a pair seed to its pair's queue,
@@ -142,26 +155,24 @@ first rule that applies:
    A seed that arrives after its half was closed breaks the stream rules, and
    it is dropped and counted, because the half may be released at any time.
 2. ``e`` is held in a half that is being written: the record waits.
-3. No event has started since reset, or ``(e - L) mod 16`` lies between 1 and
-   7: the event has not arrived yet and the record waits.
-4. Otherwise the event was discarded or is older than those held. The record
-   leaves the FIFO and a seed is dropped and counted (empty records are not
-   counted).
+3. No event has started since reset, or ``k - D`` lies between 1 and 7: the
+   event has not arrived yet and the record waits.
+4. Otherwise the event was discarded, never streamed or is older than those
+   held. The record leaves the FIFO and a seed is dropped and counted (empty
+   records are not counted).
 
 A half is closed when a record of its event that has ``last`` set leaves the
 FIFO, whatever happened to the record. It is also closed when a record of a
 later event reaches the FIFO head while the half is complete, because records
-arrive in event order. A later event is the one held in the other half when
-this half is the older, or one that has not arrived yet (rule 3). The second
-rule keeps a lost ``last`` from holding the half for good.
+arrive in event order. A later event is one at a greater distance than the
+half's, or one that has not arrived yet (rule 3). The second rule keeps a lost
+``last`` from holding the half for good.
 
 Neither the take order nor the closing rules compare the held events' numbers
 with each other, because eight discarded events in a row bring them round. For
 example, with event 3 complete in one half and events 4 to 11 cut short in the
 other, event 12 completes there and ``(3 - 12) mod 16`` is 7, yet event 3 is
-the older. Rules 3 and 4 compare ``e`` with ``L`` modulo 16 only. So a record
-whose event started nine or more events before ``L``, which needs as many
-discarded events in a row, is taken for one that has not arrived and waits.
+the older.
 
 Capacity
 ~~~~~~~~
@@ -172,15 +183,15 @@ While an event streams in, each SRAM is written in 2 of every 9 cycles, so a
 window read during the stream takes about 90 cycles.
 
 The dispatcher starts the windows of the four tiles of one weight server in
-round-robin order, and any ready tile can take the server's next start. The
-starts are spaced by their first reads. A server grants no new start until the
-window it granted last has made its first read, and two first reads of one
-server are at least 19 cycles apart. The spacing is counted from the first
-read and not from the grant because a start can wait in a busy reader.
+round-robin order, and any ready tile can take the server's next start, in any
+cycle. A start shows in the dispatcher's copy of that tile's ``tile_ready`` 4
+cycles after its grant, so a granted tile is not granted again in the 3 cycles
+before.
 
 The loop from one window of a tile to its next runs as below when no feeder
-write falls on the last words. Each feeder write to the tile's SRAM in these
-cycles delays the later steps by one cycle.
+write falls on the last words and the end grant (see below) has come. Each
+feeder write to the tile's SRAM in these cycles delays the later steps by one
+cycle.
 
 ====== ==================================================================
 Cycle  Step
@@ -195,46 +206,44 @@ r+8    last read of the current window (word 69)
 r+9    first read of the next window
 ====== ==================================================================
 
-An idle reader makes its first read 2 cycles after the grant. The reader
-registers each first read and the dispatcher registers it again, so a server
-sees a first read 2 cycles late and grants again 17 cycles after it at the
-earliest.
+An idle reader makes its first read 2 cycles after the grant.
 
-The spacing follows from the weight requests. A tile sends its request 7
-cycles after the last read of its window, so two requests of one server are as
-far apart as the two windows' last reads, and the later one waits unless they
-are at least 12 cycles apart, the length of a burst. Last reads can come closer
-than first reads, because each feeder write to a window SRAM holds that
-window's read for a cycle. When the stream stops while two windows of one
-server are read, the earlier window meets writes that the later one misses. A
-window SRAM is written in at most two consecutive cycles of every nine, and
-never in the cycle of a first read, so the earlier window meets at most 4
-writes in the 19 cycles before the later window's first read. After that the
-two SRAMs are written in turn, a pair of writes each per row, so their counts
-differ by at most 2. The later window thus catches up by at most 6 cycles, and
-its request comes at least 13 cycles after the earlier one. ``WAIT0`` and
-``WAIT1`` therefore stay 0, with APB weight accesses too, because an access
-holds back only a grant at a burst's last word and no request can be pending
-then. The same count allows 18
-cycles but no fewer. A directed sweep over every ordered pair of tiles of both
-servers and the end of the stream found no more than 6 either. The figures are
-in the run record Throughput of the workload run, section Spacing from the
-first read.
+The weight requests set the spacing at the other end of a window. A tile sends
+its request 7 cycles after the last read of its window, so two requests of one
+server are as far apart as the two windows' last reads, and the later one
+waits unless they are at least 12 cycles apart, the length of a burst. The
+last read of a window therefore waits for an end grant from the dispatcher. A
+reader asks for it from word 60 on, and a server's grant goes to one reader at
+a time, round-robin, 12 cycles after the last read of the window granted
+before. A reader sees its last read counted 2 cycles late and the next grant
+arrives 2 cycles after it is made, so the dispatcher counts 7 cycles in
+between. A grant that is free when asked for arrives before word 69 is due and
+costs no cycle. Otherwise the reader holds its last read until the grant comes,
+which shifts that tile's later windows, so the four tiles of a server settle
+at ends at least 12 cycles apart. Last reads of one server are thus at least
+12 cycles apart whatever the feeder writes, also with cut events, and weight
+requests wait only behind an APB weight access (see Top).
 
 With all four tiles of a server busy and no stream, each tile starts a window
-every 76 cycles (4 times 19), which the top testbench prints as
-``busy_tile_interval_cycles``. A tile by itself takes a window every 70 cycles
-(``seed_interval_cycles`` of the tile testbench), the rate that the requirement
-sets for a tile. The top spends the 6 extra cycles on weight requests that
-never wait, and they cost time only once an event's stream has ended, because
-a window read during the stream takes about 90 cycles.
+every 70 cycles, which the top testbench prints as
+``busy_tile_interval_cycles``. That is also the tile's own rate
+(``seed_interval_cycles`` of the tile testbench), the rate that the
+requirement sets for a tile.
 
-The 56 seeds per event assume that seeds spread over the tiles at 7 per tile on
-average and at most 9 per tile in one event. A tile can run on into the next
-event's time, because its half is needed again only for event N+2. A tile with
-more seeds holds the stream, and later events slip. The top testbench draws its
-workload from this spread and reports the seeds per event it reaches, and a
-second run with seeds at random phi reports its own figure.
+A tile's window SRAM port limits how seeds may spread. A tile with ``s`` seeds
+in an event needs ``70s`` reads, and its half is needed again only for event
+N+2, so the reads of event N can run on while event N+1 is written, which
+takes another 120 port cycles. Nine seeds need 630 reads, and 804 cycles less
+those 120 writes leave 684, so one event of 9 fits. Two events of 9 in a row
+need 2 x (630 + 120) = 1,500 port cycles, more than the 1,344 of two events
+plus the one event of slack, so the stream slips. The 56 seeds per event
+therefore assume that seeds spread over the tiles at most 9 per tile in one
+event and at most 14 per tile in any two consecutive events, which is 7 per
+tile on average over every two events. They also assume that each event's
+records arrive by its last beat. A tile with more seeds holds the stream, and
+later events slip. The top testbench measures the seeds per event over spreads
+at these bounds and reports the lowest, and a second run with seeds at random
+phi reports its own figure.
 
 Arithmetic
 ----------

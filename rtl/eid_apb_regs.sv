@@ -82,12 +82,11 @@ module eid_apb_regs (
     .q     (presetn_clk)
   );
 
-  // Reset value 1 takes the compute domain as running for the two cycles
-  // after presetn, so that a first STATUS read after an APB reset alone is
-  // right. A weight access started then still ends with an error once the
-  // synchronizer shows a compute reset.
+  // Reset value 0 takes the compute domain as in reset until the
+  // synchronizer shows its state, so COMPUTE_RESET never reads 0 while
+  // rst_n is asserted. After presetn alone it reads 1 for two cycles.
   eid_sync #(
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b0)
   ) u_rst_n_sync (
     .clk   (pclk),
     .rst_n (presetn_sync),

@@ -3,9 +3,9 @@
 // event closes halves as records pass. A seed whose window both tiles of a
 // neighbouring pair hold waits in that pair's queue until one of the two tiles
 // is granted a start and takes it. Each server's four tiles start windows
-// round-robin, and a start may wait in a busy reader. A server grants its next
-// start only once the last one has made its first read, and first reads of one
-// server come at least 19 cycles apart.
+// round-robin, and a start may wait in a busy reader. The last reads of one
+// server's windows are granted one at a time and at least 12 cycles apart,
+// because each sets the time of a weight request.
 
 module eid_dispatch (
   input  logic         clk,
@@ -16,8 +16,9 @@ module eid_dispatch (
   input  logic [1:0]   half_held,
   input  logic [1:0]   half_complete,
   input  logic [7:0]   half_event,
-  input  logic [3:0]   last_event,
-  input  logic         any_started,
+  input  logic         event_start,
+  input  logic         event_half,
+  input  logic [3:0]   event_number,
   output logic [1:0]   half_close,
   output logic [1:0]   half_in_use,
   input  logic [7:0]   tile_ready,
@@ -25,7 +26,9 @@ module eid_dispatch (
   output logic [191:0] start_info,
   input  logic [7:0]   reader_busy,
   input  logic [7:0]   reader_half,
-  input  logic [7:0]   reader_first,
+  input  logic [7:0]   end_want,
+  input  logic [7:0]   end_done,
+  output logic [7:0]   end_grant,
   output logic         idle,
   output logic [31:0]  cnt_seeds,
   output logic [31:0]  cnt_dropped
@@ -39,12 +42,13 @@ module eid_dispatch (
   localparam int ENTRY_BITS = 26;
   localparam int HALF_BIT = 20;
 
-  // A 12-cycle weight burst, and up to 7 cycles by which a window's weight
-  // request can catch up with that of the window read first before it
-  localparam int START_GAP = 19;
-
-  // A grant's first read shows here 4 cycles after the grant at the earliest
-  localparam int FIRST_READ_SEEN = 4;
+  // A tile's weight request follows the last read of its window by a fixed
+  // delay, so last reads 12 cycles apart, the length of a burst, give
+  // requests that never wait. A last read shows here 2 cycles after it, and
+  // the next reader can read 2 cycles after its grant, hence 12 - 4 - 1
+  // cycles counted down in between.
+  localparam int END_SPACING = 12;
+  localparam logic [3:0] END_COUNT = 4'(END_SPACING - 5);
 
   logic [3:0]  seed_eta;
   logic [6:0]  seed_phi;
@@ -62,11 +66,19 @@ module eid_dispatch (
   logic        event_closed;
   logic        event_writing;
   logic        event_coming;
-  logic        event_new;
   logic        event_waiting;
   logic        event_gone;
   logic        ready_half;
-  logic [3:0]  ahead;
+  logic        anchored;
+  logic [3:0]  anchor;
+  logic [7:0]  distance;
+  logic [7:0]  distance_after;
+  logic [3:0]  step;
+  logic [3:0]  beyond;
+  logic        started;
+  logic        advance;
+  logic [7:0]  half_position [2];
+  logic [1:0]  half_old;
   logic        in_range;
   logic [2:0]  tile;
   logic [3:0]  boundary;
@@ -93,10 +105,15 @@ module eid_dispatch (
   logic [7:0]  use_low;
   logic [7:0]  use_high;
   logic [20:0] chosen [8];
-  logic [1:0]  server_open;
-  logic [1:0]  server_waiting;
-  logic [7:0]  first_seen;
-  logic [4:0]  gap_count [2];
+  logic [7:0]  granted_recently;
+  logic [7:0]  granted_second;
+  logic [7:0]  granted_third;
+  logic [7:0]  want_seen;
+  logic [7:0]  done_seen;
+  logic [7:0]  end_pick;
+  logic [1:0]  end_open;
+  logic [1:0]  end_busy;
+  logic [3:0]  end_count [2];
   logic [7:0]  start_open;
   logic [7:0]  start_half;
   logic [1:0]  use_next;
@@ -110,27 +127,95 @@ module eid_dispatch (
   assign seed_last = head_data[23];
   assign seed_empty = head_data[24];
 
+  // Event positions
+  // Event numbers repeat every 16 events, and cut events can run the stream
+  // any number of events ahead of the records. So we add up, in event
+  // numbers, how far the stream has gone since the anchor, the event of the
+  // last record that left the FIFO, and keep each half's start as a distance
+  // from the anchor. A record step numbers after the anchor belongs to an
+  // event that has started when step is at most that distance, and to the half
+  // at exactly that distance. Records come in event order, so no record is
+  // older than the anchor. The first event started after reset is the first
+  // anchor, and once the distance reaches 240 the next start becomes the
+  // anchor again.
+  localparam logic [7:0] FAR = 8'd240;
+
+  logic [3:0] front;
+  logic [3:0] start_step;
+  logic       reanchor;
+
+  assign step = seed_event - anchor;
+  assign beyond = step - distance[3:0];
+  assign started = anchored & (8'(step) <= distance);
+  assign event_coming = !anchored | (!started & (beyond <= 4'd7));
+  assign advance = pop & started;
+  assign distance_after = advance ? distance - 8'(step) : distance;
+  assign start_step = event_number - front;
+  assign reanchor = !anchored | (distance_after >= FAR);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      anchored <= 1'b0;
+      anchor <= '0;
+      distance <= '0;
+      front <= '0;
+      half_old <= 2'b11;
+    end else begin
+      if (event_start) begin
+        front <= event_number;
+      end
+
+      if (event_start && reanchor) begin
+        anchored <= 1'b1;
+        anchor <= event_number;
+        distance <= '0;
+      end else begin
+        if (advance) begin
+          anchor <= seed_event;
+        end
+        distance <= distance_after + (event_start ? 8'(start_step) : 8'd0);
+      end
+
+      for (int half = 0; half < 2; half++) begin
+        if (event_start && event_half == 1'(half)) begin
+          half_old[half] <= 1'b0;
+        end else if (event_start && reanchor) begin
+          half_old[half] <= 1'b1;
+        end else if (advance && (half_position[half] < 8'(step))) begin
+          half_old[half] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_position
+    always_ff @(posedge clk) begin
+      if (event_start && event_half == 1'(half)) begin
+        half_position[half] <= reanchor ? 8'd0 : distance_after + 8'(start_step);
+      end else if (advance) begin
+        half_position[half] <= half_position[half] - 8'(step);
+      end
+    end
+  end
+
   // Rules at the FIFO head
   for (genvar half = 0; half < 2; half++) begin : g_match
-    logic newer_match;
+    logic newer;
 
-    assign event_match[half] = half_held[half] & (half_event[4*half +: 4] == seed_event);
+    assign event_match[half] = started & half_held[half] & !half_old[half] & (half_position[half] == 8'(step));
     assign complete_match[half] = event_match[half] & half_complete[half];
-    assign newer_match = event_match[1 - half] & (older_half == 1'(half));
-    assign later_event[half] = half_held[half] & half_complete[half] & (newer_match | event_new);
+    assign newer = event_coming | (started & (half_old[half] | (half_position[half] < 8'(step))));
+    assign later_event[half] = half_held[half] & half_complete[half] & newer;
   end
 
   // A record that comes after its own event's last record finds the half
   // closed. It is dropped, because the half may be released in this very
   // cycle and a queued seed would then read the next event's cells.
   assign open_match = complete_match & ~closed_seen;
-  assign ahead = seed_event - last_event;
   assign event_ready = |open_match;
   assign event_closed = !event_ready & (|complete_match);
   assign ready_half = !open_match[0];
   assign event_writing = |(event_match & ~half_complete);
-  assign event_coming = !any_started | ((ahead != 4'd0) & !ahead[3]);
-  assign event_new = event_coming & !(|event_match);
   assign event_waiting = !event_ready & !event_closed & (event_writing | event_coming);
   assign event_gone = !event_ready & !event_waiting;
 
@@ -359,44 +444,98 @@ module eid_dispatch (
   // Window starts
   // A reader's copy of tile_ready is high only while both the tile and the
   // reader can take a start, and it is registered once more here for the
-  // wire from the far readers. The 19-cycle gap covers the cycles before a
-  // start shows in these copies.
+  // wire from the far readers. A start shows in our copy 4 cycles after its
+  // grant, so a granted tile is left out for the 3 cycles before.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_seen <= '0;
-      first_seen <= '0;
+      granted_second <= '0;
+      granted_third <= '0;
     end else begin
       ready_seen <= tile_ready;
-      first_seen <= reader_first;
+      granted_second <= start;
+      granted_third <= granted_second;
     end
   end
 
-  // A server waits from a grant until that window's first read, because a
-  // start held in a busy reader can begin many cycles late and its window
-  // then meets writes that the next one misses. The gap is counted from the
-  // first read.
-  for (genvar server = 0; server < 2; server++) begin : g_server
-    assign server_open[server] = !server_waiting[server] & (gap_count[server] == 5'd0);
+  assign granted_recently = start | granted_second | granted_third;
 
+  for (genvar server = 0; server < 2; server++) begin : g_server
     eid_round_robin arbiter (
       .clk    (clk),
       .rst_n  (rst_n),
-      .enable (server_open[server]),
+      .enable (1'b1),
       .request(candidate[4*server +: 4]),
       .grant  (grant[4*server +: 4])
+    );
+  end
+
+  // Window ends
+  // One reader of a server at a time holds the end grant, from the grant to
+  // its last read, and the next grant follows END_SPACING cycles after that
+  // read. Wants and reads are registered once more here, like tile_ready.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      want_seen <= '0;
+      done_seen <= '0;
+    end else begin
+      want_seen <= end_want;
+      done_seen <= end_done;
+    end
+  end
+
+  for (genvar server = 0; server < 2; server++) begin : g_end
+    assign end_open[server] = !end_busy[server] & (end_count[server] == 4'd0);
+
+    eid_round_robin end_arbiter (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .enable (end_open[server]),
+      .request(want_seen[4*server +: 4]),
+      .grant  (end_pick[4*server +: 4])
     );
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        server_waiting[server] <= 1'b0;
-        gap_count[server] <= '0;
-      end else if (|grant[4*server +: 4]) begin
-        server_waiting[server] <= 1'b1;
-      end else if (server_waiting[server] & (|first_seen[4*server +: 4])) begin
-        server_waiting[server] <= 1'b0;
-        gap_count[server] <= 5'(START_GAP - FIRST_READ_SEEN - 1);
-      end else if (gap_count[server] != 5'd0) begin
-        gap_count[server] <= gap_count[server] - 5'd1;
+        end_busy[server] <= 1'b0;
+        end_count[server] <= '0;
+      end else if (|end_pick[4*server +: 4]) begin
+        end_busy[server] <= 1'b1;
+      end else if (end_busy[server] & (|done_seen[4*server +: 4])) begin
+        end_busy[server] <= 1'b0;
+        end_count[server] <= END_COUNT;
+      end else if (end_count[server] != 4'd0) begin
+        end_count[server] <= end_count[server] - 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_grant <= '0;
+    end else begin
+      end_grant <= end_pick;
+    end
+  end
+
+  // Last reads of one server come one at a time and END_SPACING apart
+  for (genvar server = 0; server < 2; server++) begin : g_end_check
+    logic [4:0] since_done;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        since_done <= 5'd31;
+      end else if (|done_seen[4*server +: 4]) begin
+        since_done <= 5'd1;
+      end else if (since_done != 5'd31) begin
+        since_done <= since_done + 5'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert ($countones(done_seen[4*server +: 4]) <= 1);
+        assert (!(|done_seen[4*server +: 4]) || since_done >= 5'(END_SPACING));
       end
     end
   end
@@ -467,10 +606,10 @@ module eid_dispatch (
     assign pick_high = has_high & !pick_own & !pick_low;
 
     // Tiles 3 and 4 sit on different servers, so both can be granted in one
-    // cycle. Tile 4 leaves pair queue 11 alone while tile 3 requests at an
-    // open server 0. This keeps server 0's grant out of tile 4's choice.
+    // cycle. Tile 4 leaves pair queue 11 alone while tile 3 requests a
+    // start. This keeps server 0's grant out of tile 4's choice.
     if (tile_index == 4) begin : g_server_edge
-      assign low_blocked = candidate[3] & server_open[0];
+      assign low_blocked = candidate[3];
     end else begin : g_server_inside
       assign low_blocked = 1'b0;
     end
@@ -481,7 +620,8 @@ module eid_dispatch (
     assign use_own[tile_index] = low_blocked ? alone_own : pick_own;
     assign use_low[tile_index] = !low_blocked & pick_low;
     assign use_high[tile_index] = low_blocked ? alone_high : pick_high;
-    assign candidate[tile_index] = ready_seen[tile_index] & (has_own | (has_low & !low_blocked) | has_high);
+    assign candidate[tile_index] = ready_seen[tile_index] & !granted_recently[tile_index]
+                                   & (has_own | (has_low & !low_blocked) | has_high);
 
     // Taken from the pair queue below, the seed sits at column 3 or 4
     always_comb begin

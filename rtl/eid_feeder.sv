@@ -19,8 +19,9 @@ module eid_feeder (
   output logic [1:0]   half_held,
   output logic [1:0]   half_complete,
   output logic [7:0]   half_event,
-  output logic [3:0]   last_event,
-  output logic         any_started,
+  output logic         event_start,
+  output logic         event_half,
+  output logic [3:0]   event_number,
   input  logic [1:0]   half_close,
   input  logic [1:0]   half_in_use,
   output logic [31:0]  cnt_events,
@@ -76,6 +77,11 @@ module eid_feeder (
   assign stray_beat = beat_valid & !beat_sof & !event_open;
   assign final_beat = event_beat & (beat_index == FINAL_BEAT);
 
+  // The dispatcher follows each start in step with the half registers
+  assign event_start = start_beat;
+  assign event_half = write_pointer;
+  assign event_number = beat_event;
+
   // The beat register holds only while the first word of an event beat is
   // written and loads in every other cycle, taken or not, because beat_valid
   // qualifies it. This keeps the pins and cs_ready out of its 262 enables.
@@ -104,14 +110,10 @@ module eid_feeder (
       write_pointer <= 1'b0;
       beat_index <= '0;
       stray_run <= 1'b0;
-      last_event <= '0;
-      any_started <= 1'b0;
     end else if (start_beat) begin
       event_open <= 1'b1;
       beat_index <= 9'd1;
       stray_run <= 1'b0;
-      last_event <= beat_event;
-      any_started <= 1'b1;
     end else if (final_beat) begin
       event_open <= 1'b0;
       write_pointer <= !write_pointer;

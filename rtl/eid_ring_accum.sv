@@ -266,6 +266,11 @@ module eid_ring_accum (
   // idle when we open. Nothing but this window can reach it before our last
   // word, so it takes the finished sums in the first cycle they are offered,
   // before the next first word reaches the accumulators.
+  //
+  // Sums that an idle back end is offered do not count as waiting, because
+  // sums_ready falls only on a take. Counting them would drop ready for two
+  // cycles after every window, after the source may already have committed
+  // the next one.
   localparam logic [3:0] OPEN_POSITION = 4'd5;
 
   logic       idle;
@@ -276,7 +281,7 @@ module eid_ring_accum (
   assign position = {row, half};
   assign idle = !active && !win_valid;
   assign closing = active && (layer == 3'd4) && ((position > OPEN_POSITION) || ((position == OPEN_POSITION) && win_valid));
-  assign sums_waiting = sums_valid || (part_valid && part_last);
+  assign sums_waiting = (sums_valid || (part_valid && part_last)) && !sums_ready;
   assign ready = !sums_waiting && (idle || (closing && sums_ready));
 
 endmodule

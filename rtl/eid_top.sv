@@ -48,8 +48,9 @@ module eid_top (
   logic [1:0]   half_held;
   logic [1:0]   half_complete;
   logic [7:0]   half_event;
-  logic [3:0]   last_event;
-  logic         any_started;
+  logic         event_start;
+  logic         event_half;
+  logic [3:0]   event_number;
   logic [1:0]   half_close;
   logic [1:0]   half_in_use;
 
@@ -61,7 +62,9 @@ module eid_top (
   logic [191:0] start_info;
   logic [7:0]   reader_busy;
   logic [7:0]   reader_half;
-  logic [7:0]   reader_first;
+  logic [7:0]   end_want;
+  logic [7:0]   end_done;
+  logic [7:0]   end_grant;
   logic [7:0]   strip_tile_ready;
 
   logic         acc_req;
@@ -69,6 +72,7 @@ module eid_top (
   logic [7:0]   acc_addr;
   logic [127:0] acc_wdata;
   logic [1:0]   server_acc_done;
+  logic [1:0]   server_idle;
   logic [127:0] server_acc_rdata [2];
 
   logic [31:0]  cnt_events;
@@ -177,8 +181,9 @@ module eid_top (
     .half_held    (half_held),
     .half_complete(half_complete),
     .half_event   (half_event),
-    .last_event   (last_event),
-    .any_started  (any_started),
+    .event_start  (event_start),
+    .event_half   (event_half),
+    .event_number (event_number),
     .half_close   (half_close),
     .half_in_use  (half_in_use),
     .cnt_events   (cnt_events),
@@ -206,8 +211,9 @@ module eid_top (
     .half_held    (half_held),
     .half_complete(half_complete),
     .half_event   (half_event),
-    .last_event   (last_event),
-    .any_started  (any_started),
+    .event_start  (event_start),
+    .event_half   (event_half),
+    .event_number (event_number),
     .half_close   (half_close),
     .half_in_use  (half_in_use),
     .tile_ready   (strip_tile_ready),
@@ -215,7 +221,9 @@ module eid_top (
     .start_info   (start_info),
     .reader_busy  (reader_busy),
     .reader_half  (reader_half),
-    .reader_first (reader_first),
+    .end_want     (end_want),
+    .end_done     (end_done),
+    .end_grant    (end_grant),
     .idle         (dispatch_idle),
     .cnt_seeds    (cnt_seeds),
     .cnt_dropped  (cnt_dropped)
@@ -256,7 +264,9 @@ module eid_top (
       .start_info   (start_info[24*tile +: 24]),
       .busy         (reader_busy[tile]),
       .half         (reader_half[tile]),
-      .first_read   (reader_first[tile]),
+      .end_want     (end_want[tile]),
+      .end_done     (end_done[tile]),
+      .end_grant    (end_grant[tile]),
       .wr_valid     (wr_valid[tile]),
       .wr_addr      (wr_addr[8*tile +: 8]),
       .wr_data      (wr_data),
@@ -292,25 +302,27 @@ module eid_top (
     logic [127:0] sram_rdata;
 
     eid_weight_server weight_server (
-      .clk        (clk),
-      .rst_n      (rst_n_sync),
-      .req        (tile_wgt_req[4*server +: 4]),
-      .bin        (tile_wgt_bin[16*server +: 16]),
-      .wgt_valid  (tile_wgt_valid[4*server +: 4]),
-      .wgt_data   (tile_wgt_data[512*server +: 512]),
-      .sram_ce    (sram_ce),
-      .sram_we    (sram_we),
-      .sram_addr  (sram_addr),
-      .sram_wdata (sram_wdata),
-      .sram_rdata (sram_rdata),
-      .acc_req    (acc_req),
-      .acc_write  (acc_write),
-      .acc_addr   (acc_addr),
-      .acc_wdata  (acc_wdata),
-      .acc_done   (server_acc_done[server]),
-      .acc_rdata  (server_acc_rdata[server]),
-      .test_enable(test_enable),
-      .cnt_wait   (cnt_wait[server])
+      .clk          (clk),
+      .rst_n        (rst_n_sync),
+      .req          (tile_wgt_req[4*server +: 4]),
+      .bin          (tile_wgt_bin[16*server +: 16]),
+      .wgt_valid    (tile_wgt_valid[4*server +: 4]),
+      .wgt_data     (tile_wgt_data[512*server +: 512]),
+      .sram_ce      (sram_ce),
+      .sram_we      (sram_we),
+      .sram_addr    (sram_addr),
+      .sram_wdata   (sram_wdata),
+      .sram_rdata   (sram_rdata),
+      .acc_req      (acc_req),
+      .partner_idle (server_idle[1 - server]),
+      .burst_idle   (server_idle[server]),
+      .acc_write    (acc_write),
+      .acc_addr     (acc_addr),
+      .acc_wdata    (acc_wdata),
+      .acc_done     (server_acc_done[server]),
+      .acc_rdata    (server_acc_rdata[server]),
+      .test_enable  (test_enable),
+      .cnt_wait     (cnt_wait[server])
     );
 
     eid_sram_256x128 weight_sram (

@@ -2,7 +2,8 @@
 // and each grant reads the 12 words of the tile's bin on consecutive cycles
 // through the SRAM port register, the SRAM output register and the tile's
 // own output register, so the first word reaches the tile 6 cycles after its
-// request. A weight access from the register file goes between bursts.
+// request. A weight access from the register file goes between bursts, in the
+// same cycle at both servers.
 
 module eid_weight_server (
   input  logic         clk,
@@ -17,6 +18,8 @@ module eid_weight_server (
   output logic [127:0] sram_wdata,
   input  logic [127:0] sram_rdata,
   input  logic         acc_req,
+  input  logic         partner_idle,
+  output logic         burst_idle,
   input  logic         acc_write,
   input  logic [7:0]   acc_addr,
   input  logic [127:0] acc_wdata,
@@ -73,12 +76,15 @@ module eid_weight_server (
   end
 
   // Grant
-  // A pending weight access takes the first free slot after a burst, so no
-  // grant is made while the last word of a burst is read.
+  // A weight access goes to both SRAMs in one cycle, so that a compute reset
+  // can never leave the two images different. While it waits, neither server
+  // grants a burst, and it is taken in the first cycle in which neither is in
+  // one. The partner's burst_idle comes straight from its burst register.
   assign burst_last = burst_active & (burst_word == LAST_WORD);
+  assign burst_idle = !burst_active;
   assign access_pending = acc_req & !access_taken;
-  assign access_go = access_pending & !burst_active;
-  assign grant_enable = (!burst_active | burst_last) & !(access_pending & burst_active);
+  assign access_go = access_pending & !burst_active & partner_idle;
+  assign grant_enable = (!burst_active | burst_last) & !access_pending;
 
   eid_round_robin arbiter (
     .clk    (clk),
@@ -240,6 +246,7 @@ module eid_weight_server (
     if (rst_n) begin
       assert (!(|(req & pending & ~grant)));
       assert (!(access_go && burst_active));
+      assert (!(access_go && !partner_idle));
     end
   end
 

@@ -4,7 +4,9 @@
 // window is read as 70 words in layer, row and word order and sent to the
 // tile from the read-data register, the first word with the seed's
 // parameters. One start can wait behind the current window, so the next
-// window's first read follows this window's last read directly.
+// window's first read follows this window's last read directly. The last read
+// of a window waits for the dispatcher's end grant, which spaces the last
+// reads of one server's windows and with them the tiles' weight requests.
 
 module eid_window_reader (
   input  logic         clk,
@@ -13,7 +15,9 @@ module eid_window_reader (
   input  logic [23:0]  start_info,
   output logic         busy,
   output logic         half,
-  output logic         first_read,
+  output logic         end_want,
+  output logic         end_done,
+  input  logic         end_grant,
   input  logic         wr_valid,
   input  logic [7:0]   wr_addr,
   input  logic [127:0] wr_data,
@@ -31,6 +35,9 @@ module eid_window_reader (
 );
 
   logic       read_now;
+  logic       at_last;
+  logic       near_end;
+  logic       may_end;
   logic       last_read;
   logic       first_pending;
   logic [7:0] read_address;
@@ -48,8 +55,9 @@ module eid_window_reader (
   logic       data_first;
 
   assign first_row = 3'(start_info[22:19] - 4'd3);
-  assign read_now = busy & !wr_valid;
-  assign last_read = read_now & (layer == 3'd4) & (step == 4'd13);
+  assign at_last = (layer == 3'd4) & (step == 4'd13);
+  assign read_now = busy & !wr_valid & (!at_last | may_end);
+  assign last_read = read_now & at_last;
 
   // Window order
   // A start that comes while a window is read waits as pending and begins
@@ -118,6 +126,27 @@ module eid_window_reader (
     end
   end
 
+  // End grant
+  // We ask from word 60 on, so that a grant free at once arrives before the
+  // last read and costs no cycle.
+  assign near_end = busy & (layer == 3'd4) & (step >= 4'd4);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      may_end <= 1'b0;
+      end_want <= 1'b0;
+      end_done <= 1'b0;
+    end else begin
+      if (end_grant) begin
+        may_end <= 1'b1;
+      end else if (last_read) begin
+        may_end <= 1'b0;
+      end
+      end_want <= near_end & !may_end & !end_grant & !last_read;
+      end_done <= last_read;
+    end
+  end
+
   // The tile samples seed_param only with seed_valid, so a pending start
   // may load it while the current window is still on its way.
   always_ff @(posedge clk) begin
@@ -155,22 +184,20 @@ module eid_window_reader (
     end
   end
 
-  // Registered first read of a window, for the dispatcher's start spacing
-  assign first_read = data_first;
-
   // The tile takes win_data only with win_valid, so the register loads
   // every cycle and needs no enable.
   always_ff @(posedge clk) begin
     win_data <= sram_rdata;
   end
 
-  // The dispatcher starts a server's tiles at least 19 cycles apart, which
-  // covers the cycles before a start shows in the strip copy of tile_ready.
+  // The dispatcher grants no tile again until its start shows in the strip
+  // copy of tile_ready, and grants the end only to a reader that asks.
   // The feeder never writes the half of a window being read or waiting.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(start && pending));
       assert (!(start && busy && !chain_ok));
+      assert (!(end_grant && (may_end || !busy)));
       assert (!(wr_valid && busy && (wr_addr[7] == half)));
       assert (!(wr_valid && pending && (wr_addr[7] == pending_half)));
     end
