@@ -30,7 +30,7 @@
       "+test=gaps +seed=1",
       "+test=contention +seed=2",
       "+test=chain +seed=3",
-      "+test=edges",
+      "+test=edges +ready_hold",
       "+test=stress +seed=5",
       "+test=reset +seed=4",
       "+test=reset +seed=6 +cases=edges",

@@ -8,6 +8,7 @@ module eid_tile_tb;
   localparam int FIRST_CASE = 257;
   localparam int VECTOR_WORDS = FIRST_CASE + MAX_CASES * CASE_WORDS;
   localparam int WEIGHT_DELAY = 6;
+  localparam int SLOW_DELAY = 60;
   localparam int START_RESET_CYCLES = 12;
   localparam int DRAIN_CYCLES = 80;
   localparam int PRINT_LIMIT = 20;
@@ -121,6 +122,7 @@ module eid_tile_tb;
   int ready_low_from;
   int ready_open_at;
   int ready_exact_cycle;
+  int first_word_cycle;
   int quiet_cycles;
 
   bit burst_active;
@@ -146,6 +148,12 @@ module eid_tile_tb;
   int max_latency;
   int max_interval;
   int drain_left;
+
+  // Directed windows: idle cycles after each, wait for its result, weight delay
+  int plan_gap[$];
+  bit plan_isolate[$];
+  int plan_delay[$];
+  int bursts_started;
 
   // Random numbers
   function automatic logic [31:0] random32();
@@ -188,6 +196,12 @@ module eid_tile_tb;
     if (errors <= PRINT_LIMIT) begin
       $display("ERROR cycle %0d (test %s seed %0d): %s", cycle, test_name, seed, message);
     end
+  endtask
+
+  task automatic plan_window(int gap, bit isolate, int delay);
+    plan_gap.push_back(gap);
+    plan_isolate.push_back(isolate);
+    plan_delay.push_back(delay);
   endtask
 
   // Settings of each run
@@ -265,6 +279,8 @@ module eid_tile_tb;
         chain_mode = 1;
         reset_total = 12;
       end
+      "ready_hold": begin
+      end
       default: begin
         $display("ERROR unknown test '%s'", test_name);
         errors = errors + 1;
@@ -272,6 +288,25 @@ module eid_tile_tb;
     endcase
 
     if ($value$plusargs("cases=%s", case_set)) vector_file = {"tests/cases/tile_", case_set, ".hex"};
+
+    // Directed windows for tile_ready, alone or ahead of the run's own
+    if (test_name == "ready_hold" || $test$plusargs("ready_hold")) begin
+      // alone with the back end idle, then after gaps of 0 to 6 cycles
+      plan_window(0, 1, WEIGHT_DELAY);
+      for (int gap = 0; gap <= 6; gap++) plan_window(gap, 0, WEIGHT_DELAY);
+      plan_window(0, 1, WEIGHT_DELAY);
+
+      // back end still busy at the end, next window sent once tile_ready rises
+      plan_window(0, 0, SLOW_DELAY);
+      plan_window(0, 0, WEIGHT_DELAY);
+
+      // At 8 lanes these delays make tile_ready rise from two cycles after word 61
+      // of the next window to six cycles after its last word, a cycle apart.
+      for (int delay = 32; delay <= 44; delay++) begin
+        plan_window(0, 0, delay);
+        plan_window(0, 1, WEIGHT_DELAY);
+      end
+    end
   endtask
 
   // Reset control
@@ -358,6 +393,13 @@ module eid_tile_tb;
       fail("tile_ready low with no window in progress and no result outstanding");
     end
 
+    // tile_ready holds until a first word
+    if (win_valid === 1'b1 && seed_valid === 1'b1) first_word_cycle = cycle - 1;
+    if (rst_n && ready_seen && tile_ready !== 1'b1 && cycle - first_word_cycle > 2) begin
+      fail($sformatf("tile_ready fell with no window started, last first word in cycle %0d",
+                     first_word_cycle));
+    end
+
     // result chain
     if (!reset_seen && res_out_valid === 1'b1) begin
       if (res_in_valid) begin
@@ -418,6 +460,8 @@ module eid_tile_tb;
     if (!burst_active && requests_pending.size() > 0) begin
       delay = WEIGHT_DELAY;
       if (chance(delay_percent)) delay = delay + random_range(1, delay_max);
+      if (bursts_started < plan_delay.size()) delay = plan_delay[bursts_started];
+      bursts_started = bursts_started + 1;
       burst_active = 1;
       burst_word = 0;
       burst_bin = bins_pending.pop_front();
@@ -442,8 +486,13 @@ module eid_tile_tb;
     expect_requests.push_back(current);
     windows_done = windows_done + 1;
     win_active = 0;
-    idle_left = random_range(0, idle_max);
-    wait_for_results = chance(isolate_percent);
+    if (windows_started <= plan_gap.size()) begin
+      idle_left = plan_gap[windows_started - 1];
+      wait_for_results = plan_isolate[windows_started - 1];
+    end else begin
+      idle_left = random_range(0, idle_max);
+      wait_for_results = chance(isolate_percent);
+    end
   endtask
 
   task automatic drive_window();
@@ -515,7 +564,7 @@ module eid_tile_tb;
     win_word = win_word + 1;
     if (win_word == 70) begin
       finish_window();
-    end else if (chance(gap_percent)) begin
+    end else if (windows_started > plan_gap.size() && chance(gap_percent)) begin
       win_gap = random_range(1, gap_max);
     end
   endtask
@@ -619,6 +668,8 @@ module eid_tile_tb;
     window_total = case_count;
     if (test_name == "reset") window_total = case_count + 30;
     if (test_name == "interval") window_total = 24;
+    if (test_name == "ready_hold") window_total = 0;
+    window_total = window_total + plan_gap.size();
     max_cycles = window_total * 400 + 4000;
 
     // inputs of the first cycle
@@ -655,6 +706,7 @@ module eid_tile_tb;
     ready_low_from = NEVER;
     ready_open_at = NEVER;
     ready_exact_cycle = -1;
+    first_word_cycle = -3;
     quiet_cycles = 0;
     burst_active = 0;
     burst_word = 0;
@@ -671,6 +723,7 @@ module eid_tile_tb;
     max_latency = 0;
     max_interval = 0;
     drain_left = DRAIN_CYCLES;
+    bursts_started = 0;
     current = '{default: 0};
     if (reset_total > 0) arm_reset();
 
