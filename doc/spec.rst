@@ -180,7 +180,9 @@ Capacity
 A window SRAM has one port. Per event it takes 120 feeder writes and 70 reads
 per window. A feeder write takes the port first, and the read waits a cycle.
 While an event streams in, each SRAM is written in 2 of every 9 cycles, so a
-window read during the stream takes about 90 cycles.
+window read during the stream takes about 90 cycles. Events cut after a few
+beats each restart at row 0, so a run of them can write window SRAM 0 in every
+cycle and hold its reads for as long.
 
 The dispatcher starts the windows of the four tiles of one weight server in
 round-robin order, and any ready tile can take the server's next start, in any
@@ -234,16 +236,17 @@ A tile's window SRAM port limits how seeds may spread. A tile with ``s`` seeds
 in an event needs ``70s`` reads, and its half is needed again only for event
 N+2, so the reads of event N can run on while event N+1 is written, which
 takes another 120 port cycles. Nine seeds need 630 reads, and 804 cycles less
-those 120 writes leave 684, so one event of 9 fits. Two events of 9 in a row
-need 2 x (630 + 120) = 1,500 port cycles, more than the 1,344 of two events
-plus the one event of slack, so the stream slips. The 56 seeds per event
-therefore assume that seeds spread over the tiles at most 9 per tile in one
-event and at most 14 per tile in any two consecutive events, which is 7 per
-tile on average over every two events. They also assume that each event's
-records arrive by its last beat. A tile with more seeds holds the stream, and
-later events slip. The top testbench measures the seeds per event over spreads
-at these bounds and reports the lowest, and a second run with seeds at random
-phi reports its own figure.
+those 120 writes leave 684, so one event of 9 fits. A tile that keeps 9 seeds
+an event for several events in a row needs 750 port cycles each time against
+the 672 of an event, so the stream slips and later events wait.
+
+The 56 seeds per event therefore assume that seeds spread over the tiles at
+most 9 per tile in one event and 7 per tile on average over every two
+consecutive events, that is at most 14 per tile in any two events in a row.
+They also assume that each event's records arrive by its last beat. A tile
+with more seeds holds the stream, and later events slip. The top testbench
+measures the seeds per event over spreads at these bounds and reports the
+lowest, and a second run with seeds at random phi reports its own figure.
 
 Arithmetic
 ----------
@@ -424,12 +427,13 @@ eid_feeder        input register under the stream pins, one stream word a cycle
                   cycle), half state, discard rules
 eid_seed_fifo     16-entry FIFO behind ``seed_valid`` and ``seed_ready``
 eid_dispatch      the rules above, eight tile queues of eight entries, seven
-                  pair queues of four, first window reads of one server at
-                  least 19 cycles apart
+                  pair queues of four, round-robin starts, last window reads
+                  of one server at least 12 cycles apart
 eid_window_reader one per tile: reads the 70 window words of a seed and sends
                   them to its tile, owns its SRAM port, the feeder's writes first
 eid_weight_server one per four tiles: round-robin grants, 12-word bursts, APB
-                  accesses between bursts, waiting-cycle counter
+                  accesses between bursts of both servers, waiting-cycle
+                  counter
 eid_collector     registers the chain from tile 0, drives the results, counts
 eid_apb_regs      APB registers and the crossings to and from ``clk``
 eid_bus_stage     one link bus flop stage (two at the top, one in each tile)
@@ -445,8 +449,11 @@ another tile of the same server adds 12 cycles. The server counts every cycle
 in which a registered request waits for its grant.
 
 Both weight SRAMs hold the same image. An APB weight write goes to both SRAMs
-and an APB read comes from SRAM 0. Each server takes the access only between
-bursts, and the access ends when both servers have taken it.
+and an APB read comes from SRAM 0. Both servers take the access in the same
+cycle, the first in which neither is in a burst, and neither grants a burst
+while it waits, so a compute reset can never leave one SRAM with the new word
+and the other with the old. The access ends when both have done it. The wait
+for the other server's burst is the only way a weight request can wait.
 
 Resets
 ------

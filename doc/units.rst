@@ -76,22 +76,29 @@ eid_feeder         ``accept_enable`` (enabled, loaded and out of reset); ``cs_va
                    ``cs_sof``, ``cs_event[3:0]``, ``cs_data[255:0]``, ``cs_ready``;
                    ``wr_valid[7:0]``, ``wr_addr[63:0]`` (8 bits per tile),
                    ``wr_data[127:0]``; ``half_held[1:0]``, ``half_complete[1:0]``,
-                   ``half_event[7:0]`` (4 bits per half), ``last_event[3:0]``,
-                   ``any_started``; ``half_close[1:0]`` (one-cycle pulses),
+                   ``half_event[7:0]`` (4 bits per half), ``event_start``,
+                   ``event_half``, ``event_number[3:0]`` (an event starts in
+                   that half this cycle); ``half_close[1:0]`` (one-cycle pulses),
                    ``half_in_use[1:0]``; ``cnt_events[31:0]``,
                    ``cnt_discarded[31:0]``.
 eid_seed_fifo      ``accept_enable``; ``seed_valid``, ``seed_data[24:0]``,
                    ``seed_ready``; ``head_valid``, ``head_data[24:0]``, ``pop``.
 eid_dispatch       ``head_valid``, ``head_data[24:0]``, ``pop``; ``half_held``,
-                   ``half_complete``, ``half_event``, ``last_event``,
-                   ``any_started``; ``half_close[1:0]``; ``half_in_use[1:0]``
+                   ``half_complete``, ``half_event``, ``event_start``,
+                   ``event_half``, ``event_number``; ``half_close[1:0]``;
+                   ``half_in_use[1:0]``
                    (queued entries and busy readers); ``tile_ready[7:0]`` (strip
                    copies from the readers); ``start[7:0]``,
                    ``start_info[191:0]`` (24 bits per tile: half 23, eta 22:19,
                    column 18:15, eta_bin 14:13, tag 12:0); ``reader_busy[7:0]``,
-                   ``reader_half[7:0]``; ``idle``; ``cnt_seeds[31:0]``,
+                   ``reader_half[7:0]``; ``end_want[7:0]``, ``end_done[7:0]``,
+                   ``end_grant[7:0]`` (end grants of the readers); ``idle``;
+                   ``cnt_seeds[31:0]``,
                    ``cnt_dropped[31:0]``.
-eid_window_reader  ``start``, ``start_info[23:0]``, ``busy``, ``half``; ``wr_valid``,
+eid_window_reader  ``start``, ``start_info[23:0]``, ``busy``, ``half``;
+                   ``end_want`` (registered, from word 60 until the grant),
+                   ``end_done`` (registered last read), ``end_grant`` (one-cycle
+                   pulse, the last read may follow); ``wr_valid``,
                    ``wr_addr[7:0]``, ``wr_data[127:0]`` (this tile's feeder
                    write); the SRAM port (``sram_ce``, ``sram_we``,
                    ``sram_addr[7:0]``, ``sram_wdata[127:0]``, ``sram_rdata[127:0]``);
@@ -102,7 +109,9 @@ eid_window_reader  ``start``, ``start_info[23:0]``, ``busy``, ``half``; ``wr_val
                    ``seed_param[18:0]`` (strip registers to the tile).
 eid_weight_server  ``req[3:0]``, ``bin[15:0]`` (tile ports, registered inside);
                    ``wgt_valid[3:0]``, ``wgt_data[511:0]`` (per-tile output
-                   registers); the SRAM port; ``acc_req``, ``acc_write``,
+                   registers); the SRAM port; ``acc_req``, ``partner_idle``
+                   and ``burst_idle`` (the other server's and its own burst
+                   register, inverted), ``acc_write``,
                    ``acc_addr[7:0]``, ``acc_wdata[127:0]``, ``acc_done``,
                    ``acc_rdata[127:0]``; ``test_enable``; ``cnt_wait[31:0]``.
 eid_collector      ``chain_valid``, ``chain_data[31:0]`` (tile 0's ``res_out``);
