@@ -55,8 +55,10 @@ A beat is taken in every cycle in which ``cs_valid`` and ``cs_ready`` are both
 high. ``cs_ready`` is low while the compute domain is in reset, until the
 configuration reload after reset has landed, while ``CTRL.ENABLE`` is 0, in the
 cycle after every taken beat of an event (the two words are written in two
-cycles), and while the half that the next event would use is not free. In every
-other cycle it is high. It rises one cycle after the reload or the enable has
+cycles), while the half that the next event would use is not free, and while a
+first beat waits because the dispatcher's list of started events is full (16
+events started after the event of the last record that left the seed FIFO,
+see the specification, Seeds). In every other cycle it is high. It rises one cycle after the reload or the enable has
 reached the ``clk`` shadow and one cycle after the half is released. The
 source may hold ``cs_valid`` high or drop it at any time.
 
@@ -173,7 +175,8 @@ Registers
 ---------
 
 The APB registers are 32 bits wide at the byte offsets below. An access has no
-wait state except a write of ``WMEM_CMD``. An access to an unlisted offset
+wait state except a write of ``WMEM_CMD`` and the first access after
+``presetn``. An access to an unlisted offset
 returns 0 with ``apb_pslverr``. Writes to read-only registers are ignored without
 an error. Bits outside the listed fields read as 0 and ignore writes. Status and counter registers show a copy taken in the ``clk`` domain
 and renewed every few ``pclk`` cycles.
@@ -217,13 +220,14 @@ Offset Name           Type Reset   Fields
 The counters count in the ``clk`` domain, wrap at 2^32 and clear on ``rst_n``.
 The requests of one server come at least 12 cycles apart, the length of a burst,
 so a request waits only while a weight access waits for the bursts of both
-servers to end. ``WAIT0`` and ``WAIT1`` therefore stay 0 without weight
-accesses.
+servers to end, or behind a burst that such an access has delayed. ``WAIT0``
+and ``WAIT1`` therefore stay 0 without weight accesses.
 
 A write of ``CTRL`` or ``ET_BOUND*`` is sent to the ``clk`` shadows. It reaches
 them 1.3 to 1.4 ``pclk`` cycles after the end of the write, and up to 3 cycles
-later while an earlier transfer is in flight, so always within 5 ``pclk``
-cycles. Writes that come while a transfer is in flight are sent together in the
+later while an earlier transfer is in flight, so within 5 ``pclk`` cycles
+while the compute domain is out of reset (bounds written while the block is
+enabled wait for the next disable, as below). Writes that come while a transfer is in flight are sent together in the
 next one, so the shadows end equal to the registers. The bounds shadow loads
 only when the block is disabled before or by the transfer, so the bounds never
 change while the block is enabled, and bounds written while it is enabled take
@@ -238,22 +242,24 @@ end. The access is done at both weight SRAMs in the same cycle, in the first
 cycle in which neither server is in a burst, and neither server starts a burst
 while it waits. So a compute reset leaves both SRAMs with the old word or both
 with the new one. The access ends with ``apb_pslverr`` if the compute domain
-is in reset when it starts or enters reset before it ends. A write that the
-compute side had already done by then stays done, but an access that ended with
-an error is never carried out later. An access that the compute side has done
-before ``rst_n`` asserts can still end without an error. A read that ends with
-an error leaves ``WMEM_RDATA`` as it was. An access that the compute side has
+is in reset when it starts or enters reset before the compute side has done
+it. An access that the compute side has already done when ``rst_n`` asserts
+may end with or without an error, and its write stays done. An access that
+ended with an error is never carried out later. A read that ends with an error
+leaves ``WMEM_RDATA`` as it was. An access that the compute side has
 taken when ``presetn`` asserts finishes once, and none is started or repeated
 after it.
 
-The APB side sees the end of a compute reset about 3 ``pclk`` cycles late, so a
+The APB side sees a compute reset and its end about 3 ``pclk`` cycles late, so a
 ``WMEM_CMD`` right after ``rst_n`` can still end with an error. Software waits
 for ``STATUS.COMPUTE_RESET`` to read 0 first. While the compute domain is in
 reset, ``STATUS`` reads 0x1 and the counters read 0. ``LOADED`` and ``IDLE``
 can show their last values for up to 2 ``pclk`` cycles after ``COMPUTE_RESET``
-sets. ``COMPUTE_RESET`` also reads 1 during ``presetn`` and for the first 2
-``pclk`` cycles after it, until the synchronizer shows the state of the compute
-domain, and a ``WMEM_CMD`` started then ends with ``apb_pslverr``. After
+sets. ``COMPUTE_RESET`` also reads 1 after ``presetn`` until the synchronizer shows
+the state of the compute domain, which is 2 ``pclk`` cycles after the APB
+side's own reset synchronizer releases, about 5 cycles after ``presetn`` is
+released at the pin. A ``WMEM_CMD`` started before then ends with
+``apb_pslverr``. After
 ``presetn`` the first access may wait up to 4 cycles while the reset
 synchronizer releases. ``LOADED``, ``IDLE`` and the counters read 0 until the
 first copy from the compute side has landed, about 3 cycles after
@@ -270,8 +276,9 @@ feeder write and window read on   the write goes first, the read waits one cycle
 one window SRAM in one cycle
 APB weight access and a burst     the access waits until neither server is in a
                                   burst and is done at both in that cycle. No
-                                  burst is granted while it waits, so requests
-                                  wait and are counted
+                                  burst is granted while it waits, also in the
+                                  cycle the access arrives, so requests wait
+                                  and are counted
 two weight requests at a server   granted round-robin, the other waits 12 cycles
                                   per burst ahead of it and its waiting cycles
                                   are counted
@@ -289,8 +296,9 @@ while a seed that either can      3 requests a start and server 0 can grant one
 compute waits                     in that cycle
 a result from the east and the    the one from the east goes first
 tile's own result
-a seed of an event that has not   the seed waits at the FIFO head
-started, or is being written
+a seed of an event that has not   the seed waits at the FIFO head (an event up
+started, or is being written      to 7 numbers after the last one started; a
+                                  seed further ahead is dropped and counted)
 a seed of an event that was       dropped and counted; with ``last`` its half
 discarded or released, or out of  (if held) is closed
 range, or of a closed half

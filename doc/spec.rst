@@ -134,39 +134,52 @@ finds an entry.
 
 The dispatcher looks at the record at the head of the seed FIFO. Event numbers
 come round every 16 events, and cut events can take the stream any number of
-events ahead of the records, so the dispatcher follows the distance between
-them. The anchor ``A`` is the event of the last record that left the FIFO, or
-after a compute reset the first event started. The distance ``D`` adds up, in
-event numbers, how far the stream has gone since the anchor started: each
-event start adds its number less the number of the start before it, modulo 16.
-A record of event ``e`` lies ``k = (e - A) mod 16`` numbers after the anchor.
-It is of an event that has started when ``k <= D``, and of the half whose event
-started at distance ``k``, if that half is still held. For example, with the
-records at event 3 and events 4 to 12 cut short before event 13 completes,
-``D`` is 10, a record of event 4 has ``k = 1`` and finds no half at distance 1,
-and event 13's records, once those of events 4 to 12 have left, find event
-13's half. When ``D`` reaches 240 the next event started becomes the anchor, as
-after a reset. The record is handled by the first rule that applies:
+events ahead of the records, with numbers that need not follow each other. So
+the dispatcher keeps a list of the events started after the anchor, in start
+order, with their numbers. The anchor is the event of the last record that left
+the FIFO. After a compute reset there is no anchor and the list starts empty.
+A record of the anchor's number belongs to the anchor. Any other record
+belongs to the first event of its number in the list, because records arrive
+in event order. Each half knows whether it holds the anchor or which place in
+the list its event has. When a record of a listed event leaves the FIFO, that
+event becomes the anchor and the list drops it and every event before it.
+For example, with the records at event 3 and events 4 to 12 cut short before
+event 13 completes, the list holds events 4 to 13, a record of event 4 finds
+event 4 first in the list and no half holding it, and event 13's records, once
+those of events 4 to 12 have left, find event 13's half.
 
-1. ``e`` is held in a half that is complete: the record leaves the FIFO. A seed
-   in range goes to its home tile's queue, or a pair seed to its pair's queue,
-   and the record waits while that queue is full. A
-   seed out of range is dropped and counted. An empty record does nothing more.
-   A seed that arrives after its half was closed breaks the stream rules, and
-   it is dropped and counted, because the half may be released at any time.
-2. ``e`` is held in a half that is being written: the record waits.
-3. No event has started since reset, or ``k - D`` lies between 1 and 7: the
-   event has not arrived yet and the record waits.
-4. Otherwise the event was discarded, never streamed or is older than those
-   held. The record leaves the FIFO and a seed is dropped and counted (empty
+The list holds 16 events. While it is full, a first beat waits in the
+feeder's input register with ``cs_ready`` low until a record moves the anchor
+on. A record of the event being written is then dropped, because the waiting
+first beat will cut that event.
+
+Let ``L`` be the number of the event that most recently started and ``e`` the
+record's event. The record is handled by the first rule that applies:
+
+1. ``e`` is held in a half that is complete and the record belongs to it: the
+   record leaves the FIFO. A seed in range goes to its home tile's queue, or a
+   pair seed to its pair's queue, and the record waits while that queue is
+   full. A seed out of range is dropped and counted. An empty record does
+   nothing more. A seed that arrives after its half was closed breaks the
+   stream rules, and it is dropped and counted, because the half may be
+   released at any time.
+2. The record belongs to the event being written, and no first beat waits: the
+   record waits.
+3. The record's event is neither the anchor nor listed, the list is not full,
+   and no event has started since reset or ``(e - L) mod 16`` lies between 1
+   and 7: the event has not arrived yet and the record waits. So a source that
+   sends records ahead of the stream must not skip more than 7 event numbers.
+4. Otherwise the event was discarded, never streamed or is older than the
+   anchor. The record leaves the FIFO and a seed is dropped and counted (empty
    records are not counted).
 
 A half is closed when a record of its event that has ``last`` set leaves the
-FIFO, whatever happened to the record. It is also closed when a record of a
-later event reaches the FIFO head while the half is complete, because records
-arrive in event order. A later event is one at a greater distance than the
-half's, or one that has not arrived yet (rule 3). The second rule keeps a lost
-``last`` from holding the half for good.
+FIFO, whatever happened to the record. It is also closed while a record of a
+later event is at the FIFO head and the half is complete, because records
+arrive in event order. A later event is one listed after the half's event, or
+one that has not arrived yet (rule 3). A half whose event is older than the
+anchor is closed by any record of the anchor or of a listed event. The second
+rule keeps a lost ``last`` from holding the half for good.
 
 Neither the take order nor the closing rules compare the held events' numbers
 with each other, because eight discarded events in a row bring them round. For
@@ -186,9 +199,13 @@ cycle and hold its reads for as long.
 
 The dispatcher starts the windows of the four tiles of one weight server in
 round-robin order, and any ready tile can take the server's next start, in any
-cycle. A start shows in the dispatcher's copy of that tile's ``tile_ready`` 4
-cycles after its grant, so a granted tile is not granted again in the 3 cycles
-before.
+cycle. It sees each tile through the strip copy of ``tile_ready`` that the
+window reader registers, which is high only while the tile's own
+``tile_ready`` is high and the reader can take a start: idle, or with 16 reads
+of its window made and no start held. A start reaches the reader 1 cycle after
+its grant, the strip copy falls 2 cycles later and the dispatcher's registered
+copy 1 cycle after that, so a granted tile is left out of the next 3 cycles'
+grants and is never granted twice for one opening.
 
 The loop from one window of a tile to its next runs as below when no feeder
 write falls on the last words and the end grant (see below) has come. Each
@@ -216,15 +233,20 @@ server are as far apart as the two windows' last reads, and the later one
 waits unless they are at least 12 cycles apart, the length of a burst. The
 last read of a window therefore waits for an end grant from the dispatcher. A
 reader asks for it from word 60 on, and a server's grant goes to one reader at
-a time, round-robin, 12 cycles after the last read of the window granted
-before. A reader sees its last read counted 2 cycles late and the next grant
-arrives 2 cycles after it is made, so the dispatcher counts 7 cycles in
-between. A grant that is free when asked for arrives before word 69 is due and
-costs no cycle. Otherwise the reader holds its last read until the grant comes,
-which shifts that tile's later windows, so the four tiles of a server settle
-at ends at least 12 cycles apart. Last reads of one server are thus at least
-12 cycles apart whatever the feeder writes, also with cut events, and weight
-requests wait only behind an APB weight access (see Top).
+a time, round-robin. The dispatcher sees a last read 2 cycles after it (the
+reader and the dispatcher each register it), a grant reaches the reader 1 cycle
+after it is made, and the reader can make its last read in the next cycle. So
+the dispatcher makes the next grant 8 cycles after it has seen the last read,
+which puts the two last reads 12 cycles apart. A grant that is free when asked
+for arrives before word 69 is due and costs no cycle. Otherwise the reader
+holds its last read until the grant comes, which shifts that tile's later
+windows, so the four tiles of a server settle at ends at least 12 cycles
+apart. Last reads of one server are thus at least 12 cycles apart whatever the
+feeder writes, also with cut events, and weight requests wait only behind an
+APB weight access (see Top). A reader that holds the grant while feeder writes
+hold its own reads also holds the last reads of the server's other readers, so
+a long run of cut events that writes one window SRAM in every cycle stalls the
+ends of all four windows of that server.
 
 With all four tiles of a server busy and no stream, each tile starts a window
 every 70 cycles, which the top testbench prints as
@@ -357,9 +379,11 @@ current one, so a window is never stalled once started. With no window in
 progress it is high when no finished sums wait. During a window it rises once
 word 61 has reached the accumulator and the back end is idle. Nothing but the
 current window can then feed the back end, so its sums move on at its end, and
-the next window's first word can follow its last word directly. The early rise
-hides the top's dispatch loop, and it stops 8 words before the end so that
-window starts of one server stay far enough apart for the weight requests.
+the next window's first word can follow its last word directly. Sums that the
+idle back end takes as soon as they are offered do not count as waiting, so
+once high ``tile_ready`` stays high until the next first word. The early rise
+hides the top's dispatch loop. The end grants, not the opening point, keep the
+weight requests of one server apart.
 
 Back end
 ~~~~~~~~
@@ -452,8 +476,12 @@ Both weight SRAMs hold the same image. An APB weight write goes to both SRAMs
 and an APB read comes from SRAM 0. Both servers take the access in the same
 cycle, the first in which neither is in a burst, and neither grants a burst
 while it waits, so a compute reset can never leave one SRAM with the new word
-and the other with the old. The access ends when both have done it. The wait
-for the other server's burst is the only way a weight request can wait.
+and the other with the old. Both servers take the compute reset from the same
+synchronizer stage. A server is in a burst from the cycle after its grant to
+the burst's last word, and in a cycle in which the access is pending no grant
+is made, so an access and a grant never meet. The access ends when both have
+done it. A weight request waits only while an access waits, or behind a burst
+that an access has delayed.
 
 Resets
 ------

@@ -19,6 +19,8 @@ module eid_dispatch (
   input  logic         event_start,
   input  logic         event_half,
   input  logic [3:0]   event_number,
+  input  logic         start_waiting,
+  output logic         history_full,
   output logic [1:0]   half_close,
   output logic [1:0]   half_in_use,
   input  logic [7:0]   tile_ready,
@@ -71,14 +73,8 @@ module eid_dispatch (
   logic        ready_half;
   logic        anchored;
   logic [3:0]  anchor;
-  logic [7:0]  distance;
-  logic [7:0]  distance_after;
-  logic [3:0]  step;
-  logic [3:0]  beyond;
   logic        started;
   logic        advance;
-  logic [7:0]  half_position [2];
-  logic [1:0]  half_old;
   logic        in_range;
   logic [2:0]  tile;
   logic [3:0]  boundary;
@@ -127,85 +123,133 @@ module eid_dispatch (
   assign seed_last = head_data[23];
   assign seed_empty = head_data[24];
 
-  // Event positions
-  // Event numbers repeat every 16 events, and cut events can run the stream
-  // any number of events ahead of the records. So we add up, in event
-  // numbers, how far the stream has gone since the anchor, the event of the
-  // last record that left the FIFO, and keep each half's start as a distance
-  // from the anchor. A record step numbers after the anchor belongs to an
-  // event that has started when step is at most that distance, and to the half
-  // at exactly that distance. Records come in event order, so no record is
-  // older than the anchor. The first event started after reset is the first
-  // anchor, and once the distance reaches 240 the next start becomes the
-  // anchor again.
-  localparam logic [7:0] FAR = 8'd240;
+  // Event list
+  // Event numbers repeat every 16 events, and cut events can take the stream
+  // any number of events ahead of the records, with numbers that need not
+  // follow each other. So we keep the numbers of the events started after the
+  // anchor, the event of the last record that left the FIFO, in start order.
+  // A record of the anchor's number belongs to the anchor. Any other record
+  // belongs to the first event of its number in the list, because records
+  // come in event order, and each half knows its place in the list. The list
+  // holds 16 events, and the feeder holds the next start while it is full.
+  // The full flag is registered for the long wire to the feeder.
+  localparam int LIST = 16;
 
-  logic [3:0] front;
-  logic [3:0] start_step;
-  logic       reanchor;
+  logic [3:0]      history [LIST];
+  logic [4:0]      history_count;
+  logic [LIST-1:0] hit;
+  logic            found;
+  logic [3:0]      first;
+  logic [4:0]      shift;
+  logic [4:0]      count_after;
+  logic            anchor_hit;
+  logic            ever_started;
+  logic [3:0]      front;
+  logic [3:0]      ahead;
+  logic [1:0]      half_anchor;
+  logic [1:0]      half_listed;
+  logic [3:0]      half_index [2];
 
-  assign step = seed_event - anchor;
-  assign beyond = step - distance[3:0];
-  assign started = anchored & (8'(step) <= distance);
-  assign event_coming = !anchored | (!started & (beyond <= 4'd7));
-  assign advance = pop & started;
-  assign distance_after = advance ? distance - 8'(step) : distance;
-  assign start_step = event_number - front;
-  assign reanchor = !anchored | (distance_after >= FAR);
+  always_comb begin
+    hit = '0;
+    first = '0;
+    for (int index = LIST - 1; index >= 0; index--) begin
+      hit[index] = (5'(index) < history_count) & (history[index] == seed_event);
+      if (hit[index]) begin
+        first = 4'(index);
+      end
+    end
+  end
+
+  assign found = |hit;
+  assign anchor_hit = anchored & (seed_event == anchor);
+  assign started = anchor_hit | found;
+  assign ahead = seed_event - front;
+  assign event_coming = !started & !history_full & (!ever_started | ((ahead != 4'd0) & !ahead[3]));
+  assign advance = pop & found & !anchor_hit;
+  assign shift = advance ? 5'(first) + 5'd1 : 5'd0;
+  assign count_after = history_count - shift;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       anchored <= 1'b0;
       anchor <= '0;
-      distance <= '0;
+      history_count <= '0;
+      history_full <= 1'b0;
+      ever_started <= 1'b0;
       front <= '0;
-      half_old <= 2'b11;
+      half_anchor <= '0;
+      half_listed <= '0;
     end else begin
-      if (event_start) begin
-        front <= event_number;
-      end
-
-      if (event_start && reanchor) begin
+      if (advance) begin
         anchored <= 1'b1;
-        anchor <= event_number;
-        distance <= '0;
-      end else begin
-        if (advance) begin
-          anchor <= seed_event;
-        end
-        distance <= distance_after + (event_start ? 8'(start_step) : 8'd0);
+        anchor <= seed_event;
+      end
+      history_count <= count_after + 5'(event_start);
+      history_full <= (count_after + 5'(event_start)) == 5'(LIST);
+      if (event_start) begin
+        ever_started <= 1'b1;
+        front <= event_number;
       end
 
       for (int half = 0; half < 2; half++) begin
         if (event_start && event_half == 1'(half)) begin
-          half_old[half] <= 1'b0;
-        end else if (event_start && reanchor) begin
-          half_old[half] <= 1'b1;
-        end else if (advance && (half_position[half] < 8'(step))) begin
-          half_old[half] <= 1'b1;
+          half_anchor[half] <= 1'b0;
+          half_listed[half] <= 1'b1;
+        end else if (advance) begin
+          half_anchor[half] <= half_listed[half] & (half_index[half] == first);
+          half_listed[half] <= half_listed[half] & (half_index[half] > first);
         end
       end
     end
   end
 
-  for (genvar half = 0; half < 2; half++) begin : g_position
+  // The list moves up by the events that the records have passed
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < LIST; index++) begin
+      if (5'(index) + shift < 5'(LIST)) begin
+        history[index] <= history[4'(5'(index) + shift)];
+      end
+    end
+    if (event_start) begin
+      history[4'(count_after)] <= event_number;
+    end
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_index
     always_ff @(posedge clk) begin
       if (event_start && event_half == 1'(half)) begin
-        half_position[half] <= reanchor ? 8'd0 : distance_after + 8'(start_step);
+        half_index[half] <= 4'(count_after);
       end else if (advance) begin
-        half_position[half] <= half_position[half] - 8'(step);
+        half_index[half] <= half_index[half] - 4'(shift);
       end
     end
   end
 
   // Rules at the FIFO head
+  // A half is the record's when it holds the anchor and the record has the
+  // anchor's number, or when no earlier event of the list has the record's
+  // number. A record of the event being written is given up when a start
+  // waits at the feeder, because that start will cut the event.
   for (genvar half = 0; half < 2; half++) begin : g_match
-    logic newer;
+    logic [LIST-1:0] below;
+    logic [LIST-1:0] up_to;
+    logic            first_here;
+    logic            older;
 
-    assign event_match[half] = started & half_held[half] & !half_old[half] & (half_position[half] == 8'(step));
+    always_comb begin
+      for (int index = 0; index < LIST; index++) begin
+        below[index] = (4'(index) < half_index[half]);
+        up_to[index] = (4'(index) <= half_index[half]);
+      end
+    end
+
+    assign first_here = half_listed[half] & (half_event[4*half +: 4] == seed_event) & !(|(hit & below));
+    assign event_match[half] = half_held[half] & (anchor_hit ? half_anchor[half] : first_here);
     assign complete_match[half] = event_match[half] & half_complete[half];
-    assign newer = event_coming | (started & (half_old[half] | (half_position[half] < 8'(step))));
-    assign later_event[half] = half_held[half] & half_complete[half] & newer;
+    assign older = !(half_listed[half] | half_anchor[half])
+                 | (!anchor_hit & (half_anchor[half] | (half_listed[half] & !(|(hit & up_to)))));
+    assign later_event[half] = half_held[half] & half_complete[half] & (event_coming | (started & older));
   end
 
   // A record that comes after its own event's last record finds the half
@@ -215,7 +259,7 @@ module eid_dispatch (
   assign event_ready = |open_match;
   assign event_closed = !event_ready & (|complete_match);
   assign ready_half = !open_match[0];
-  assign event_writing = |(event_match & ~half_complete);
+  assign event_writing = |(event_match & ~half_complete) & !start_waiting;
   assign event_waiting = !event_ready & !event_closed & (event_writing | event_coming);
   assign event_gone = !event_ready & !event_waiting;
 

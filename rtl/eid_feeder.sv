@@ -22,6 +22,8 @@ module eid_feeder (
   output logic         event_start,
   output logic         event_half,
   output logic [3:0]   event_number,
+  input  logic         history_full,
+  output logic         start_waiting,
   input  logic [1:0]   half_close,
   input  logic [1:0]   half_in_use,
   output logic [31:0]  cnt_events,
@@ -66,12 +68,15 @@ module eid_feeder (
     if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= taken;
+      beat_valid <= taken | start_waiting;
     end
   end
 
   // Beat classes, decided in the first cycle of a beat
-  assign start_beat = beat_valid & beat_sof;
+  // A first beat waits in the input register while the dispatcher's list of
+  // started events is full.
+  assign start_waiting = beat_valid & beat_sof & history_full;
+  assign start_beat = beat_valid & beat_sof & !history_full;
   assign restart_beat = start_beat & event_open;
   assign event_beat = beat_valid & !beat_sof & event_open;
   assign stray_beat = beat_valid & !beat_sof & !event_open;
@@ -83,9 +88,10 @@ module eid_feeder (
   assign event_number = beat_event;
 
   // The beat register holds only while the first word of an event beat is
-  // written and loads in every other cycle, taken or not, because beat_valid
-  // qualifies it. This keeps the pins and cs_ready out of its 262 enables.
-  assign hold_beat = start_beat | event_beat;
+  // written or a first beat waits, and loads in every other cycle, taken or
+  // not, because beat_valid qualifies it. This keeps the pins and cs_ready out
+  // of its 262 enables.
+  assign hold_beat = start_beat | event_beat | start_waiting;
 
   always_ff @(posedge clk) begin
     if (!hold_beat) begin
@@ -99,7 +105,7 @@ module eid_feeder (
     if (!rst_n) begin
       second_word <= 1'b0;
     end else begin
-      second_word <= hold_beat;
+      second_word <= start_beat | event_beat;
     end
   end
 
@@ -224,7 +230,7 @@ module eid_feeder (
     if (!rst_n) begin
       cs_ready <= 1'b0;
     end else begin
-      cs_ready <= accept_enable & !(taken & (cs_sof | event_open)) & !next_half_busy;
+      cs_ready <= accept_enable & !(taken & (cs_sof | event_open)) & !next_half_busy & !start_waiting;
     end
   end
 

@@ -51,6 +51,8 @@ module eid_top (
   logic         event_start;
   logic         event_half;
   logic [3:0]   event_number;
+  logic         history_full;
+  logic         start_waiting;
   logic [1:0]   half_close;
   logic [1:0]   half_in_use;
 
@@ -184,6 +186,8 @@ module eid_top (
     .event_start  (event_start),
     .event_half   (event_half),
     .event_number (event_number),
+    .history_full (history_full),
+    .start_waiting(start_waiting),
     .half_close   (half_close),
     .half_in_use  (half_in_use),
     .cnt_events   (cnt_events),
@@ -214,6 +218,8 @@ module eid_top (
     .event_start  (event_start),
     .event_half   (event_half),
     .event_number (event_number),
+    .start_waiting(start_waiting),
+    .history_full (history_full),
     .half_close   (half_close),
     .half_in_use  (half_in_use),
     .tile_ready   (strip_tile_ready),
