@@ -76,7 +76,9 @@
       "+test=reset_apb",
       "+test=reset_both",
       "+test=reset_sweep",
-      "+test=contention"
+      "+test=contention",
+      "+test=paced",
+      "+test=weight_reset"
     ]
   },
   "spec": "doc/spec.rst",

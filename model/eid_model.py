@@ -31,6 +31,12 @@ Events:
     stream_beats(cells) -> 270 beats                word 2b in bits 127:0
     stream_word_to_tiles(n, half=0) -> [(tile, address), ...]
     window_words(cells, eta, phi) -> 70 words
+
+Seed records:
+    RecordOrder()                                   events started since a compute reset
+    RecordOrder.start(event)                        an event's first beat was taken
+    RecordOrder.bind(event) -> index, -1 or None    the started event that a record is of
+    RecordOrder.leave(event)                        a record of that event left the FIFO
 """
 
 LAYERS = 5
@@ -306,3 +312,52 @@ def window_words(cells, eta, phi):
             for layer in range(LAYERS)
             for row in range(eta - 3, eta + 4)
             for word in range(2)]
+
+
+# Seed records
+
+class RecordOrder:
+    """The dispatcher's anchor and distance. The anchor is the event of the last record that
+    left the seed FIFO, or after a compute reset the first event started. The distance adds
+    up, in event numbers, how far the stream has gone since the anchor started."""
+
+    RESTART_DISTANCE = 240
+
+    def __init__(self):
+        self.started = []
+        self.anchor = None
+
+    def start(self, event):
+        event &= 0xF
+        position = 0
+        restart = self.anchor is None
+        if self.started:
+            last_event, last_position = self.started[-1]
+            position = last_position + (event - last_event) % 16
+            restart = restart or self.distance() >= self.RESTART_DISTANCE
+        self.started.append((event, position))
+        if restart:
+            self.anchor = (event, position)
+
+    def distance(self):
+        return self.started[-1][1] - self.anchor[1]
+
+    def bind(self, event):
+        """Index into the started events of the one that a record of this event is of, -1
+        where none started at its distance, or None while it waits for its event."""
+        if self.anchor is None:
+            return None
+        ahead = (event - self.anchor[0]) % 16
+        if ahead > self.distance():
+            if ahead - self.distance() <= 7:
+                return None
+            raise ValueError("a record behind the anchor is not modelled")
+        position = self.anchor[1] + ahead
+        found = [index for index, (_, at) in enumerate(self.started) if at == position]
+        return found[-1] if found else -1
+
+    def leave(self, event):
+        ahead = (event - self.anchor[0]) % 16
+        if ahead > self.distance():
+            raise ValueError("a record behind the anchor is not modelled")
+        self.anchor = (event & 0xF, self.anchor[1] + ahead)

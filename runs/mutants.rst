@@ -62,7 +62,8 @@ Verdicts up to commit e81d1a3
      - all
      - bit 207 of the status copy (``WAIT0`` bit 13) falls to 0 between
        copies
-     - not reachable, ``WAIT0`` cannot leave 0
+     - survives, 8,192 waiting cycles are out of reach (see Weight accesses
+       during a stream)
    * - top
      - 20
      - all
@@ -81,8 +82,8 @@ Verdicts up to commit e81d1a3
    * - top
      - 107
      - control
-     - weight server 0 never marks the APB access as taken
-     - not observable, no request can be pending at the end of a burst
+     - ``access_taken`` of weight server 0 inverted where it holds its value
+     - caught by ``weight_reset`` since commit 542a37f, drawn as 111
 
 Tile 4. The extra loads happen only while ``step`` is 0 and step 0 has not
 issued, that is between a seed's start and its first issue. Each load puts
@@ -120,17 +121,14 @@ tiles of one server ready in the same cycle, so the bench never saw it. The
 new test is described below.
 
 Top 19. Between two copies from the ``clk`` side, bit 13 of ``WAIT0`` reads 0.
-The bit is set only after 8,192 waiting cycles at server 0, and no run has a
-single one (``WAIT0`` and ``WAIT1`` read 0 wherever the bench prints them).
-The ``contention`` run was added to make weight requests wait by APB weight
-accesses during a stream, and it counts none either. Two requests of one
-server are at least 13 cycles apart (specification, section Capacity), one
-more than a burst, so a request never finds a burst running, and an access
-cannot make it wait (section Weight accesses during a stream below). So
-``WAIT0`` cannot leave 0, and the mutant changes no read that any input can
-bring about. It survives every run, the new one included. We count it as not
-reachable. This rests on the spacing bound and on simulation, and was not
-proved.
+The bit is set only after 8,192 waiting cycles at server 0. Up to commit
+e81d1a3 no run had a single one, because two requests of one server came at
+least 13 cycles apart and an access held back only a grant at a burst's last
+word. Since commit 542a37f an access holds back every grant while it waits for
+the bursts of both servers to end, so requests do wait, and the ``contention``
+run counts a few hundred waiting cycles. That is still far from 8,192, so the
+mutant survives. The rate and the length that the bit would need are in the
+section Weight accesses during a stream.
 
 Top 20. Every burst is exactly 12 words and answers the tile's own request,
 which follows the start that clears the count. The tile takes its next seed
@@ -159,19 +157,15 @@ as about 4 ``pclk`` cycles, so no test written from it can tell the two
 apart. The two spare cycles are margin for a synchronizer that resolves late,
 which RTL simulation does not model.
 
-Top 107. Server 0 repeats the same access in every free cycle until the
-crossing drops ``acc_req``, and keeps holding back the grant at the last word
-of a burst. The repeats carry the same address and data, and ``acc_done``
-comes as before. A tile request that is pending at the end of a burst while
-the access still waits for server 1 is granted one cycle later and counted as
-one more waiting cycle. The tile's weight buffer absorbs the cycle, so only
-``WAIT0`` shows it. A request is pending at the last word of a burst only if
-it came at most 12 cycles after the request that started the burst, and the
-spacing rule of top 19 keeps requests 13 cycles apart. In the ``contention``
-run the mutated server made 1,257 SRAM accesses for the APB instead of 304,
-yet no request was ever pending at the end of a burst, and ``WAIT0`` read 0.
-The mutant survives every run and is not observable at the ports, by the
-same reasoning as top 19 and with the same caveat.
+Top 107. The mutation inverts the hold input of ``access_taken`` in server 0,
+so the flag toggles in every cycle of an access in which server 0 does not
+take it. The earlier hand runs read it as a flag that never sets, and that
+version survived. Since commit 542a37f both servers must do an access in the
+same cycle. With the flag toggling, server 0 drops the access in every second
+cycle and grants bursts then, so it can do the access in another cycle than
+server 1, and a compute reset in between leaves the two SRAMs different. The
+``weight_reset`` run catches it (drawn as 111, section Weight accesses during a
+stream).
 
 Window-start ties
 -----------------
@@ -659,8 +653,8 @@ top 107 in weight server 0, as drawn    pass           pass
 top 107 in both weight servers          pass           pass
 ======================================= ============== ====================
 
-Neither mutant is caught, for the reasons given under top 19 and top 107 in
-the verdicts above. Both stay survivors in every draw that picks them.
+Neither mutant was caught on that RTL. The repair of commit 542a37f changed
+both verdicts, as the last part of this section shows.
 
 Not checked in this run
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -671,3 +665,94 @@ The expected count of 0 rests on the spacing bound, which was swept and
 simulated but not proved, and the requests themselves were watched only in
 the copy of the bench. The round-robin among tile requests and the
 waiting-cycle counters are still not exercised at the top.
+
+After the weight-access repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since commit 542a37f a weight access is done at both servers in one cycle,
+the first in which neither is in a burst, and no burst is granted while it
+waits. Requests now wait whenever an access meets them, and the interface
+says that ``WAIT0`` and ``WAIT1`` stay 0 only without weight accesses. The
+``contention`` run's checks for 0 during the weight traffic failed on the
+repaired RTL (``APB read of 098 gave 00000002, expected 00000000``), so they
+now check that neither counter falls. The run also got two passes of waiting
+rounds after the traffic:
+
+- Ten rounds without any weight access. Each round's event has one seed on
+  tile 0 and one on tile 1, and 2 to 20 cycles after its last beat 9 to 12
+  one-beat events, each cut by the next ``cs_sof``, write window SRAM 0 in
+  every cycle. That holds tile 0's window read and brings the two requests of
+  server 0 together. Neither counter may rise.
+- Ten rounds in which every tile reads two windows while one weight word is
+  written and read back to back with its own value, from 0 to 55 cycles after
+  the event's first beat until its results are in.
+
+============================= ====================== ================ ============
+RTL                           Cut-event rounds,      Crowded rounds,  Traffic,
+                              ``WAIT0`` rise          ``WAIT0/WAIT1``  ``WAIT0/WAIT1``
+============================= ====================== ================ ============
+before 542a37f                0, 11, 11, 11, 5, 5,   0 / 0            0 / 0
+                              7, 5, 1, 1
+542a37f                       0 in every round       134 / 188        421 / 366
+============================= ====================== ================ ============
+
+Before the repair the run fails with ``waiting round 1: requests waited
+without a weight access`` and eight more such lines. At 542a37f it passes in
+57,015 cycles (1.5 s, was 0.54 s).
+
+The bench keeps no count of its own. The requests and bursts run between the
+tiles and the servers, and the sign-off check forbids a bench to reach inside
+the design, whose mutant and gate simulations are flattened anyway. We
+therefore watched the tile ports in a copy of the bench outside the
+repository. A request that does not wait gets the first word of its burst 6
+cycles after ``wgt_req`` (specification, section Top), the shortest seen, so
+each further cycle is one waiting cycle of its server. This count equalled
+``WAIT0`` and ``WAIT1`` at all 92 reads of the registers in ``contention``.
+
+The check ran at 542a37f with the bench of this change, twelve runs::
+
+    signoff run signoff/eid_top.toml --only mutants -j 4
+    PASS  mutants      2 of 2 items passed, 609 s
+
+======= ========== ==========================
+Draw    Caught     Survivors
+======= ========== ==========================
+all     26 of 30   5, 11, 19, 20
+control 19 of 20   104
+======= ========== ==========================
+
+Top 19 is drawn as 19 again and survives. Top 107 is drawn as 111 and caught
+by ``weight_reset``, whose compute reset falls between server 1's write and
+server 0's (``weight reset: word 0000003b of image 0 in SRAM 0, of image 0 at
+tile 1 (server 0) and of image 1 at tile 6 (server 1)``). The same mutants
+were made by hand in copies of the RTL and run as above, with the watching
+copy of the bench:
+
+=================================== ================ =========== ================
+RTL copy                            ``weight_reset`` Other runs  Traffic,
+                                                                 ``WAIT0/WAIT1``
+=================================== ================ =========== ================
+unchanged                           pass             pass        421 / 366
+111 in server 0, as drawn           fail, 1 split    pass        90 / 1,307
+flag that never sets, server 0      pass             pass        853 / 366
+flag that never sets, both servers  pass             pass        853 / 718
+19                                  pass             pass        421 / 366
+=================================== ================ =========== ================
+
+The flag that never sets keeps server 0's grants back for about 3 more cycles
+at every access, so ``WAIT0`` doubles, but the count at the tile ports rises
+with it and still equals the register at every read, because those cycles are
+really waited. Only a count of what an access may hold back would see it, and
+that needs the access's timing inside the servers.
+
+Bit 13 of ``WAIT0`` needs 8,192 waiting cycles at server 0 since the last
+``rst_n``. The weight traffic of ``contention`` gives one per 50 cycles (421 in
+21,160), and the crowded rounds 13 a round of about 1,150 cycles. The bit
+would need about 410,000 cycles of that traffic, or some 610 crowded rounds
+(700,000 cycles), 7 to 12 times the whole run, which the check repeats for
+every mutant and netlist. So 19 stays a survivor.
+
+The count at the tile ports and the hand mutants exist only in the copy of the
+bench and were not run by the check. Mutant 11 (the round-robin pointer of
+dispatcher server 1) survived this check, although ``stream_rules`` caught it
+before the repair. We did not look into it here.

@@ -257,12 +257,106 @@ against 18. The last column of the table comes from a case of the
 ``halves_weights`` run in which every tile holds four seeds of one event and
 the stream has ended.
 
+Spreads at the stated bounds
+----------------------------
+
+One draw says little about the spreads that the 56 seeds per event rest on. A
+tile with 9 seeds in one event must make up for them in the next, so the hard
+cases alternate: 9 seeds on each tile of one server and 5 on the other's, the
+other way round in the next event, all at columns that only one tile holds.
+Offered one event every 672 cycles with each event's records sent right after
+its last beat, 96 such events put the stream 1,051 cycles behind its offers,
+and the lag grew by about 11 cycles an event. Offered as fast as the block took
+them, they gave 54.8 seeds per event.
+
+The cause was the start spacing. A server started a window at most every 19
+cycles, so four busy tiles took a window every 76 cycles and a tile with 9
+seeds could not catch up in the next event. The RTL of 542a37f no longer
+spaces starts. It spaces the last reads of one server's windows by at least 12
+cycles, which keeps the weight requests apart, and a busy tile now takes a
+window every 70 cycles.
+
+The workload run now measures several spreads, each from an idle block over
+its middle eight events of twelve, and prints the lowest as
+``seeds_per_event``. The spreads keep within at most 9 seeds per tile in an
+event and 14 in two events running. With 56 seeds in every event that bound
+makes each tile's count alternate with its complement to 14. The run holds the
+9 and 5 pattern by server, the same by alternate tiles, and three random
+counts between 5 and 9 with their complements, at random columns of the home
+tile. The pool draw of the earlier runs is still measured and printed, but it
+draws each event alone and puts up to 18 seeds on one tile in two events, so it
+is left out of the figure. A new ``paced`` run plays the 96 paced events and
+fails when the stream falls an event behind or its lag grows by more than 48
+cycles from the first half of the run to the second.
+
+The unmended RTL (that of da21a24) fails both runs::
+
+    spread 9 and 5 a tile by server, alternating: 448 results of stream items 15 to 22 in 5495 cycles, 54.8 seeds per event
+    FIGURE seeds_per_event 54.8
+    ERROR at 74549.792 ns (cycle 83575): spreads: the lowest gives 54.8 seeds per event, 56 required
+
+    paced stream: at most 1051 cycles late (event 96), 517 and 1051 in the two halves
+    ERROR at 88219.692 ns (cycle 98900): paced stream: fell 1051 cycles behind, limit 672
+    ERROR at 88219.692 ns (cycle 98900): paced stream: the lag grew from 517 to 1051 cycles
+
+On 542a37f both pass::
+
+    spread 9 and 5 a tile by server, alternating: 448 results of stream items 15 to 22 in 5326 cycles, 56.5 seeds per event
+    FIGURE seeds_per_event 56.5
+    paced stream: at most 1 cycles late (event 1), 1 and 0 in the two halves
+    FIGURE paced_stream_lag_cycles 0
+
+===================================== ========= ========
+Run                                   da21a24   542a37f
+===================================== ========= ========
+9 and 5 by server                     54.8      56.5
+9 and 5 by alternate tiles            55.0      56.8
+random counts, three draws            59.9,     60.7,
+                                      57.9,     58.8,
+                                      58.7      59.6
+pool draw (not in the figure)         57.0      58.4
+``seeds_per_event``                   54.8      56.5
+``random_phi`` seeds per event        49.1      50.0
+``busy_tile_interval_cycles``         76.0      70.0
+``paced`` lag after 96 events, cycles 1,051     0
+``WAIT0`` / ``WAIT1``                 0 / 0     0 / 0
+===================================== ========= ========
+
+The margin is small. Over 30 events of the 9 and 5 pattern by server the rate
+stays at 56.5, so the twelve-event spreads show the steady rate.
+
+We also ran spreads outside the bound with directed scripts kept outside the
+repository. A tile with 9 seeds in two events in a row needs
+2 x (630 + 120) = 1,500 window SRAM port cycles. The 9, 9, 9, 9, 5, 5, 5, 5
+pattern moved on by one tile each event gives every tile 9 seeds in four
+events running and falls below 56. Nine seeds on one server's tiles in two
+events running, then five in two, did not. Its backlog stays within the slack
+of the two lighter events, and paced at 672 cycles the stream stayed at most
+79 cycles behind.
+
+=========================================== ========= ========
+Spread outside the bound                    da21a24   542a37f
+=========================================== ========= ========
+9 on one server two events running, rate    55.1      56.5
+the same, paced lag after 96 events         1,390     67
+9, 9, 9, 9, 5, 5, 5, 5 moved by one tile    52.0      53.1
+the same, paced lag after 96 events         5,558     3,976
+9 and 5 by alternate tiles, paced lag       704       0
+=========================================== ========= ========
+
+The rates are over eight events after two from an idle block, as in the
+workload. The moving pattern's paced lag grows by about 41 cycles an event.
+The runs took 2.0 s (``workload``), 2.6 s (``paced``) and 2.3 s
+(``stream_rules``) in the signoff bench build. Coverage, mutants and gate-level
+runs were not repeated for these changes.
+
 Result
 ------
 
-Binding at the take, with window starts spaced from their first reads, brings
-the workload to 57.0 seeds per event with no weight waits, against the
-requirement of 56. The thirteen draws average 57.1, and the lowest gives 54.3.
-Figures of the first three attempts are from Verilator runs of the top
-testbench at commit 1278f85, those of the fifth at 623bbf2, and the last at
-2a69afa.
+Binding at the take, with last reads rather than starts spaced apart, brings
+the lowest of the workload's spreads to 56.5 seeds per event with no weight
+waits, against the requirement of 56. The earlier pool draw gives 58.4. The
+paced run stays in step with an event every 672 cycles. Figures of the first
+three attempts are from Verilator runs of the top testbench at commit 1278f85,
+those of the fifth at 623bbf2, those of the sixth at 2a69afa, and the spreads
+at 542a37f.

@@ -3,14 +3,14 @@
 
 module eid_top_tb;
 
-  localparam int SCRIPT_LINES = 8192;
+  localparam int SCRIPT_LINES = 16384;
   localparam int EVENT_BEATS = 270;
   localparam int EVENT_WORDS = 2 * EVENT_BEATS;
   localparam int POOL_WORDS = 16 * EVENT_WORDS;
   localparam int IMAGE_WORDS = 256;
   localparam int MAX_ITEMS = 256;
-  localparam int MAX_RECORDS = 2048;
-  localparam int MAX_EXPECTED = 2048;
+  localparam int MAX_RECORDS = 8192;
+  localparam int MAX_EXPECTED = 8192;
   localparam int BUS_LATENCY = 10;
   localparam int BUS_HISTORY = 32;
   localparam int RESET_CYCLES = 96;
@@ -59,6 +59,22 @@ module eid_top_tb;
   localparam logic [7:0] OP_TILE_INTERVAL = 8'h21;
   localparam logic [7:0] OP_OWN_FIRST = 8'h22;
   localparam logic [7:0] OP_WEIGHT_TRAFFIC = 8'h23;
+
+  // Lagging records, paced stream and spreads
+  localparam logic [7:0] OP_RECORD_WAIT_MARK = 8'h40;
+  localparam logic [7:0] OP_RECORD_WAIT_CHECK = 8'h41;
+  localparam logic [7:0] OP_PACE = 8'h42;
+  localparam logic [7:0] OP_PACE_CHECK = 8'h43;
+  localparam logic [7:0] OP_SPREAD = 8'h44;
+  localparam logic [7:0] OP_SPREAD_FIGURE = 8'h45;
+  localparam logic [23:0] GATE_AFTER_STREAM = 24'h800000;
+
+  // Weight accesses, resets and STATUS
+  localparam logic [7:0] OP_WMEM_RESET = 8'h50;
+  localparam logic [7:0] OP_STATUS_POWER_ON = 8'h51;
+  localparam logic [7:0] OP_STATUS_RESET = 8'h52;
+  localparam logic [7:0] OP_WAIT_MARK = 8'h53;
+  localparam logic [7:0] OP_WAITING_ROUND = 8'h54;
 
   // Actions in the first pclk cycle after a compute reset
   localparam int FIRST_CTRL_WRITE = 1;
@@ -162,6 +178,7 @@ module eid_top_tb;
   bit item_gaps [MAX_ITEMS];
   int item_taken [MAX_ITEMS];
   int item_first_cycle [MAX_ITEMS];
+  int item_not_before [MAX_ITEMS] = '{default: 0};
   int item_count = 0;
   int item_head = 0;
 
@@ -195,6 +212,7 @@ module eid_top_tb;
   int group_seen [MAX_ITEMS];
   int expected_cycle [MAX_EXPECTED];
   int expected_tile_seen [MAX_EXPECTED];
+  logic [31:0] expected_seen_data [MAX_EXPECTED];
   int results_since_reset = 0;
   int accepts_since_reset = 0;
 
@@ -328,7 +346,7 @@ module eid_top_tb;
   task automatic drive_stream();
     int beat;
     int word;
-    if (item_head >= item_count) begin
+    if (item_head >= item_count || cycle < item_not_before[item_head]) begin
       cs_valid = 1'b0;
       return;
     end
@@ -361,7 +379,7 @@ module eid_top_tb;
     if (record_head >= record_count) begin
       return;
     end
-    if (record_gate[record_head] != NONE && item_taken[int'(record_gate[record_head])] == 0) begin
+    if (record_gate[record_head] != NONE && !gate_open(record_gate[record_head])) begin
       return;
     end
     seed_valid = 1'b1;
@@ -398,6 +416,7 @@ module eid_top_tb;
       expected_state[found] = 2;
       expected_cycle[found] = cycle;
       expected_tile_seen[found] = int'(res_data[12:10]);
+      expected_seen_data[found] = res_data;
       group_seen[expected_group[found]]++;
       group_last_cycle[expected_group[found]] = cycle;
       group_last_ns[expected_group[found]] = $realtime;
@@ -597,13 +616,14 @@ module eid_top_tb;
 
   // Weight accesses during a stream
   // Words of the bins in bin_mask are written with their own values and read back until
-  // every result of the stream item is in. Weight requests of one server are at least 13
-  // cycles apart, one more than a burst, so none can wait and WAIT0 and WAIT1 must stay 0.
+  // every result of the stream item is in. No burst is granted while an access waits, so
+  // requests wait, and WAIT0 and WAIT1 may only rise.
   task automatic weight_traffic(input int group, input int image, input logic [15:0] bin_mask,
                                 input int repeats);
     logic [127:0] word;
     logic [127:0] expected;
     logic [31:0] data;
+    logic [31:0] waits [2];
     int address;
     int words;
     int accesses;
@@ -643,8 +663,7 @@ module eid_top_tb;
             error($sformatf("weight traffic: word %h reads %h, expected %h", address, word,
                             expected));
           end
-          apb_check(WAIT0, 0);
-          apb_check(WAIT1, 0);
+          wait_counts("weight traffic", waits);
           words++;
         end
       end
@@ -1091,6 +1110,407 @@ module eid_top_tb;
     end
   endtask
 
+  // Weight accesses cut by a compute reset
+  // Both weight SRAMs must hold the same word after every trial, the old one or the new. SRAM 0
+  // is read through the registers and both SRAMs through the results of two check seeds, one
+  // on a tile of each server, whose bin holds the word. The expected result of a check seed is
+  // computed with image 0's word and its alternate with image 1's.
+  localparam int ACCESS_NONE = 0;
+  localparam int ACCESS_WRITE = 1;
+  localparam int ACCESS_READ = 2;
+
+  int wmem_known = -1;
+  int wmem_trials = 0;
+  int wmem_splits = 0;
+  int wmem_written = 0;
+  int wmem_changes = 0;
+  int wmem_last_image = -1;
+
+  function automatic int seen_image(input int index);
+    logic [31:0] seen;
+    seen = expected_seen_data[index] & ~TILE_FIELD;
+    if (expected_state[index] != 2) begin
+      return -1;
+    end
+    if (seen === (expected_data[index] & ~TILE_FIELD)) begin
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic wmem_reset(input int check, input int offset_ps, input int access,
+                            input int busy_server, input int address);
+    logic [127:0] word;
+    logic [31:0] status;
+    logic [31:0] data;
+    int image;
+    int tile_image [2];
+    int waited;
+    bit slave_error;
+    string name;
+
+    // software waits for the compute side before an access
+    waited = 0;
+    status = 32'h1;
+    while (status[0] !== 1'b0) begin
+      if (waited == 200) begin
+        fail($sformatf("STATUS stays %h after rst_n", status));
+      end
+      apb_read(STATUS, status);
+      waited++;
+    end
+
+    // SRAM 0 through the registers
+    weight_read(address, word);
+    image = -1;
+    for (int i = 0; i < 2; i++) begin
+      if (word === images[i * IMAGE_WORDS + address]) begin
+        image = i;
+      end
+    end
+    if (image < 0) begin
+      error($sformatf("weight reset: word %h reads %h, neither image's value", address, word));
+      image = 0;
+    end else if (wmem_known >= 0 && image != wmem_known) begin
+      error($sformatf("weight reset: word %h holds its image %0d value %s", address, image,
+                      "after a write that ended without pslverr"));
+    end
+    if (wmem_last_image >= 0 && image != wmem_last_image) begin
+      wmem_changes++;
+    end
+    wmem_last_image = image;
+
+    // both SRAMs through the check seeds
+    waited = 0;
+    while (expected_state[check] != 2 || expected_state[check + 1] != 2) begin
+      if (waited == WAIT_TIMEOUT) begin
+        fail("weight reset: a check seed's result never arrived");
+      end
+      @(negedge clk);
+      waited++;
+    end
+    for (int server = 0; server < 2; server++) begin
+      tile_image[server] = seen_image(check + server);
+    end
+    if (tile_image[0] != image || tile_image[1] != image) begin
+      wmem_splits++;
+      error($sformatf("weight reset: word %h of image %0d in SRAM 0, %s and %s", address, image,
+                      $sformatf("of image %0d at tile %0d (server 0)", tile_image[0],
+                                expected_tile_seen[check]),
+                      $sformatf("of image %0d at tile %0d (server 1)", tile_image[1],
+                                expected_tile_seen[check + 1])));
+
+      // both SRAMs get SRAM 0's word again, so that the next trial starts from one image
+      weight_write(image, address);
+    end
+    if (access == ACCESS_NONE) begin
+      $display("weight reset: %0d trials, %0d changed the word, %0d %s, %0d split", wmem_trials,
+               wmem_changes, wmem_written, "writes ended without pslverr", wmem_splits);
+      return;
+    end
+
+    // the access, cut by rst_n offset_ps after its setup edge
+    wmem_trials++;
+    name = access == ACCESS_WRITE ? "write" : "read";
+    if (access == ACCESS_WRITE) begin
+      word = images[(1 - image) * IMAGE_WORDS + address];
+      for (int i = 0; i < 4; i++) begin
+        apb_write(WMEM_WDATA0 + 12'(4 * i), word[32*i +: 32]);
+      end
+    end
+    apb_write(WMEM_ADDR, address);
+    cut_traffic(expected_group[check], $sformatf("rst_n %0d ps into a weight %s, server %0d busy",
+                                                 offset_ps, name, busy_server));
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = WMEM_CMD;
+    apb_pwdata = access == ACCESS_WRITE ? 32'h1 : 32'h0;
+    @(posedge pclk);
+    fork
+      begin
+        #(offset_ps / 1000.0);
+        rst_n = 1'b0;
+        wait_cycles(RESET_CYCLES);
+        rst_n = 1'b1;
+        results_since_reset = 0;
+        accepts_since_reset = 0;
+      end
+      begin
+        @(negedge pclk);
+        apb_penable = 1'b1;
+        waited = 0;
+        #1;
+        while (apb_pready !== 1'b1) begin
+          if (waited == APB_TIMEOUT) begin
+            fail($sformatf("weight %s cut by rst_n never ended", name));
+          end
+          @(negedge pclk);
+          #1;
+          waited++;
+        end
+        slave_error = apb_pslverr;
+        @(posedge pclk);
+        #1;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
+    join
+
+    // an access that ended without an error was done
+    wmem_known = -1;
+    if (!slave_error && access == ACCESS_WRITE) begin
+      wmem_known = 1 - image;
+      wmem_written++;
+    end
+    if (!slave_error && access == ACCESS_READ) begin
+      for (int i = 0; i < 4; i++) begin
+        apb_read(WMEM_RDATA0 + 12'(4 * i), data);
+        word[32*i +: 32] = data;
+      end
+      if (word !== images[image * IMAGE_WORDS + address]) begin
+        error($sformatf("weight reset: read of word %h gave %h, expected %h", address, word,
+                        images[image * IMAGE_WORDS + address]));
+      end
+    end
+  endtask
+
+  // STATUS around presetn
+  // A read decoded while rst_n is asserted must show COMPUTE_RESET, and so must one decoded in
+  // the first two pclk cycles after the three-flop presetn synchronizer has released. A read
+  // is decoded at the pclk edge before the one that ends it, so back-to-back reads see every
+  // second edge. The reads start in the first cycle after presetn or in the fifth, to cover
+  // both phases.
+  localparam int STATUS_POWER_ON = 0;
+  localparam int STATUS_BOTH = 1;
+  localparam int STATUS_INSIDE = 2;
+  localparam int STATUS_APB_ALONE = 3;
+  localparam int PRESETN_SYNC_EDGES = 3;
+  localparam int STATUS_READS = 100;
+
+  int pclk_edges = 0;
+  int presetn_edges = 0;
+  real rst_n_rise_ns = 0.0;
+
+  always @(posedge pclk) begin
+    pclk_edges++;
+  end
+
+  // One APB access from the current pclk cycle on. It returns the pclk edge, counted from the
+  // release of presetn, that raised apb_pready, which decodes an access without wait states.
+  task automatic timed_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit slave_error,
+                              output int edge_number, output real decode_ns);
+    int waited;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waited = 0;
+    #1;
+    while (apb_pready !== 1'b1) begin
+      if (waited == APB_TIMEOUT) begin
+        fail($sformatf("APB access to %h never ended", address));
+      end
+      @(negedge pclk);
+      #1;
+      waited++;
+    end
+    edge_number = pclk_edges - presetn_edges;
+    decode_ns = $realtime - 1.0 - PCLK_PERIOD / 2.0;
+    read_data = apb_prdata;
+    slave_error = apb_pslverr;
+    @(posedge pclk);
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic status_watch(input int mode, input int first_cycle, input bit command);
+    logic [31:0] status;
+    logic [31:0] ignored;
+    bit slave_error;
+    int edge_number;
+    real decode_ns;
+    int reads;
+    bit in_reset;
+    string where;
+
+    repeat (first_cycle - 1) @(negedge pclk);
+
+    // a weight write started in the first cycle after presetn alone
+    if (mode == STATUS_APB_ALONE && command) begin
+      timed_access(1'b1, WMEM_CMD, 32'h1, ignored, slave_error, edge_number, decode_ns);
+      $display("%t: WMEM_CMD ended %0d pclk edges after presetn: pslverr %b", $realtime,
+               edge_number, slave_error);
+      if (!slave_error) begin
+        error("WMEM_CMD in the first cycle after presetn ended without pslverr");
+      end
+    end
+
+    reads = 0;
+    forever begin
+      timed_access(1'b0, STATUS, 32'h0, status, slave_error, edge_number, decode_ns);
+      reads++;
+      in_reset = !rst_n || rst_n_rise_ns > decode_ns;
+      where = $sformatf("decoded %0d pclk edges after presetn", edge_number);
+      if (in_reset) begin
+        where = {where, " with rst_n asserted"};
+      end
+      if (reads == 1) begin
+        $display("%t: first STATUS read %s: %h", $realtime, where, status);
+      end
+      if (slave_error) begin
+        error($sformatf("STATUS read %s ended with pslverr", where));
+      end else if (in_reset && status !== 32'h1) begin
+        error($sformatf("STATUS reads %h %s, expected 1", status, where));
+      end else if (edge_number <= PRESETN_SYNC_EDGES + 2 && status[0] !== 1'b1) begin
+        error($sformatf("STATUS reads %h %s, expected COMPUTE_RESET", status, where));
+      end
+      if (!in_reset && status[0] === 1'b0) begin
+        $display("%t: COMPUTE_RESET clear after %0d STATUS reads, %s", $realtime, reads, where);
+        return;
+      end
+      if (reads == STATUS_READS) begin
+        fail($sformatf("COMPUTE_RESET still set after %0d STATUS reads", reads));
+      end
+
+      // the weight write of the power-on case, between the first two reads
+      if (reads == 1 && command) begin
+        apb_write(WMEM_ADDR, 32'h5);
+        apb_write(WMEM_WDATA0, 32'h0);
+        apb_write(WMEM_CMD, 32'h1, in_reset);
+        apb_check(CNT_EVENTS, 32'h0);
+      end
+    end
+  endtask
+
+  task automatic status_reset(input int mode, input int rst_cycles, input int lead,
+                              input int apb_cycles, input int first_cycle, input bit command);
+    string name;
+    case (mode)
+      STATUS_POWER_ON: name = "rst_n and presetn from power-on";
+      STATUS_BOTH: name = "rst_n and presetn together";
+      STATUS_INSIDE: name = "presetn inside a long rst_n";
+      default: name = "presetn alone";
+    endcase
+    $display("%t: %s, STATUS from cycle %0d after presetn", $realtime, name, first_cycle);
+    if (mode != STATUS_POWER_ON) begin
+      if (mode != STATUS_APB_ALONE) begin
+        cut_traffic(NONE, name);
+      end
+      @(negedge clk);
+      if (mode != STATUS_APB_ALONE) begin
+        rst_n = 1'b0;
+        rst_n_rise_ns = 1.0e9;
+      end
+    end
+    fork
+      begin
+        if (mode != STATUS_APB_ALONE) begin
+          wait_cycles(rst_cycles);
+          rst_n = 1'b1;
+          rst_n_rise_ns = $realtime;
+          results_since_reset = 0;
+          accepts_since_reset = 0;
+        end
+      end
+      begin
+        if (mode == STATUS_INSIDE) begin
+          wait_cycles(lead);
+        end
+        if (mode != STATUS_POWER_ON) begin
+          @(negedge pclk);
+          presetn = 1'b0;
+        end
+        repeat (apb_cycles) @(negedge pclk);
+        presetn = 1'b1;
+        presetn_edges = pclk_edges;
+        status_watch(mode, first_cycle, command);
+      end
+    join
+  endtask
+
+  // Waiting requests
+  // The counters clear on rst_n and otherwise only rise, since no run waits 2^32 cycles. A
+  // copy reaches the registers a few pclk cycles late, so the checks wait for it first.
+  logic [31:0] wait_last [2] = '{0, 0};
+  logic [31:0] wait_mark [2] = '{0, 0};
+
+  always @(negedge rst_n) begin
+    wait_last = '{0, 0};
+    wait_mark = '{0, 0};
+  end
+
+  task automatic wait_counts(input string step, output logic [31:0] counts [2]);
+    apb_read(WAIT0, counts[0]);
+    apb_read(WAIT1, counts[1]);
+    for (int server = 0; server < 2; server++) begin
+      if (counts[server] < wait_last[server]) begin
+        error($sformatf("%s: WAIT%0d fell from %0d to %0d", step, server, wait_last[server],
+                        counts[server]));
+      end
+      wait_last[server] = counts[server];
+    end
+  endtask
+
+  task automatic wait_marks();
+    repeat (20) @(negedge pclk);
+    wait_counts("mark", wait_mark);
+    $display("WAIT0 = %0d, WAIT1 = %0d", wait_mark[0], wait_mark[1]);
+  endtask
+
+  // One round of wait_rounds in the generator: weight accesses, if any, go on until the
+  // round's results are in, and the counters may rise only with them
+  task automatic waiting_round(input int group, input int round, input bit traffic,
+                               input int address, input int gap, input int cuts);
+    logic [31:0] counts [2];
+    logic [31:0] data;
+    logic [127:0] word;
+    int accesses;
+    bit write;
+    string rise;
+    accesses = 0;
+    write = 1'b1;
+    if (traffic) begin
+      wait_cycles(gap);
+      while (missing_results(group) > 0) begin
+        apb_write(WMEM_CMD, write);
+        accesses++;
+        write = !write;
+      end
+      if (write) begin
+        for (int i = 0; i < 4; i++) begin
+          apb_read(WMEM_RDATA0 + 12'(4 * i), data);
+          word[32*i +: 32] = data;
+        end
+        if (word !== images[address]) begin
+          error($sformatf("waiting round %0d: word %h reads %h, expected %h", round, address,
+                          word, images[address]));
+        end
+      end
+    end
+    wait_results(group);
+    repeat (20) @(negedge pclk);
+    wait_counts($sformatf("waiting round %0d", round), counts);
+    rise = $sformatf("WAIT0 +%0d, WAIT1 +%0d", counts[0] - wait_mark[0], counts[1] - wait_mark[1]);
+    if (traffic) begin
+      $display("waiting round %0d, weight accesses from %0d cycles on, %0d of them: %s", round,
+               gap, accesses, rise);
+    end else begin
+      $display("waiting round %0d, %0d cut events %0d cycles after the event: %s", round, cuts,
+               gap, rise);
+    end
+    if (!traffic && (counts[0] != wait_mark[0] || counts[1] != wait_mark[1])) begin
+      error($sformatf("waiting round %0d: requests waited without a weight access", round));
+    end
+    wait_mark = counts;
+  endtask
+
   // Ties between window starts
   // The sweep moves the first seed of another tile one cycle at a time past the cycle in
   // which tile k's second window becomes ready. Where both are ready together the tile
@@ -1243,8 +1663,8 @@ module eid_top_tb;
     $display("FIGURE busy_tile_interval_cycles %0.1f", total / real'(tiles));
   endtask
 
-  // Seeds per 672 cycles between the last results of two stream items
-  task automatic throughput(input int first, input int last, input int kind);
+  // Seeds per 672 cycles between the last results of two stream items, at random phi
+  task automatic throughput(input int first, input int last);
     int seeds;
     real rate;
     seeds = 0;
@@ -1254,12 +1674,155 @@ module eid_top_tb;
     rate = 672.0 * seeds / real'(group_last_cycle[last] - group_last_cycle[first]);
     $display("%0d results of stream items %0d to %0d in %0d cycles", seeds, first + 1, last,
              group_last_cycle[last] - group_last_cycle[first]);
-    if (kind == 0) begin
-      $display("FIGURE seeds_per_event %0.1f", rate);
-      $display("FIGURE steady_start_ns %0.0f", group_last_ns[first]);
-      $display("FIGURE steady_end_ns %0.0f", group_last_ns[last]);
+    $display("FIGURE random_phi_seeds_per_event %0.1f", rate);
+  endtask
+
+  // Lagging records
+
+  // Longest run of cycles in which a record was offered and seed_ready stayed low
+  int record_wait = 0;
+  int record_wait_worst = 0;
+  int record_wait_worst_cycle = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && seed_valid && !seed_ready) begin
+      record_wait++;
     end else begin
-      $display("FIGURE random_phi_seeds_per_event %0.1f", rate);
+      record_wait = 0;
+    end
+    if (record_wait > record_wait_worst) begin
+      record_wait_worst = record_wait;
+      record_wait_worst_cycle = cycle;
+    end
+  end
+
+  task automatic record_wait_check(input int limit);
+    $display("lagging records: an offered record waited at most %0d cycles for seed_ready%s",
+             record_wait_worst, record_wait_worst > 0
+             ? $sformatf(" (until cycle %0d)", record_wait_worst_cycle) : "");
+    if (record_wait_worst > limit) begin
+      error($sformatf("lagging records: seed_ready stayed low for %0d cycles %s, limit %0d",
+                      record_wait_worst, "with a record offered", limit));
+    end
+    record_wait_worst = 0;
+  endtask
+
+  // Paced stream
+
+  // A gate with bit 23 set opens once the stream item's last beat is taken, else with its first
+  function automatic bit gate_open(input logic [23:0] gate);
+    int item;
+    item = int'(gate[22:0]);
+    if (gate[23]) begin
+      return item_taken[item] == item_beats[item];
+    end
+    return item_taken[item] != 0;
+  endfunction
+
+  task automatic pace(input int first, input int count, input int interval);
+    for (int i = 0; i < count; i++) begin
+      item_not_before[first + i] = cycle + i * interval;
+    end
+  endtask
+
+  // How late each paced item's first beat was taken against its offer. The lag may not grow
+  // from the first half of the items to the second by more than growth cycles.
+  task automatic pace_check(input int first, input int last, input int limit, input int growth);
+    int lag;
+    int worst;
+    int worst_item;
+    int half_worst [2];
+    int half;
+    worst = 0;
+    worst_item = first;
+    half_worst = '{0, 0};
+    for (int i = first; i <= last; i++) begin
+      if (item_taken[i] == 0) begin
+        error($sformatf("paced stream: item %0d never started", i));
+        return;
+      end
+      lag = item_first_cycle[i] - item_not_before[i];
+      if (lag > worst) begin
+        worst = lag;
+        worst_item = i;
+      end
+      half = 2 * (i - first) > last - first ? 1 : 0;
+      if (lag > half_worst[half]) begin
+        half_worst[half] = lag;
+      end
+      if ((i - first + 1) % 16 == 0) begin
+        $display("paced stream: event %0d of %0d started %0d cycles late", i - first + 1,
+                 last - first + 1, lag);
+      end
+    end
+    $display("paced stream: at most %0d cycles late (event %0d), %0d and %0d in the two halves",
+             worst, worst_item - first + 1, half_worst[0], half_worst[1]);
+    $display("FIGURE paced_stream_lag_cycles %0d", lag);
+    if (worst > limit) begin
+      error($sformatf("paced stream: fell %0d cycles behind, limit %0d", worst, limit));
+    end
+    if (half_worst[1] > half_worst[0] + growth) begin
+      error($sformatf("paced stream: the lag grew from %0d to %0d cycles", half_worst[0],
+                      half_worst[1]));
+    end
+  endtask
+
+  // Spreads of the workload
+  // Seeds per 672 cycles between the last results of two stream items, for each spread. The
+  // figure is the lowest over the spreads that keep within the assumed one.
+  bit spread_seen = 1'b0;
+  real spread_lowest = 0.0;
+  real spread_start_ns = 0.0;
+  real spread_end_ns = 0.0;
+
+  function automatic string spread_name(input int kind);
+    string name;
+    case (kind)
+      0: name = "pool draw";
+      1: name = "9 and 5 a tile by server, alternating";
+      2: name = "9 and 5 a tile by alternate tiles, alternating";
+      3: name = "random counts, then their complements to 14";
+      default: name = $sformatf("kind %0d", kind);
+    endcase
+    return name;
+  endfunction
+
+  task automatic spread(input int first, input int last, input int kind, input bit assumed);
+    int seeds;
+    int cycles;
+    real rate;
+    string name;
+    name = spread_name(kind);
+    if (!assumed) begin
+      name = {name, " (outside the assumed spread)"};
+    end
+    seeds = 0;
+    for (int group = first + 1; group <= last; group++) begin
+      seeds += group_seen[group];
+    end
+    cycles = group_last_cycle[last] - group_last_cycle[first];
+    rate = 672.0 * seeds / real'(cycles);
+    $display("spread %s: %0d results of stream items %0d to %0d in %0d cycles, %0.1f %s", name,
+             seeds, first + 1, last, cycles, rate, "seeds per event");
+    if (assumed && (!spread_seen || rate < spread_lowest)) begin
+      spread_seen = 1'b1;
+      spread_lowest = rate;
+      spread_start_ns = group_last_ns[first];
+      spread_end_ns = group_last_ns[last];
+    end
+  endtask
+
+  task automatic spread_figure(input int required);
+    if (!spread_seen) begin
+      error("spreads: none within the assumed spread was measured");
+      return;
+    end
+    $display("FIGURE seeds_per_event %0.1f", spread_lowest);
+    $display("FIGURE steady_start_ns %0.0f", spread_start_ns);
+    $display("FIGURE steady_end_ns %0.0f", spread_end_ns);
+    if (spread_lowest < real'(required)) begin
+      error($sformatf("spreads: the lowest gives %0.1f seeds per event, %0d required",
+                      spread_lowest, required));
     end
   endtask
 
@@ -1341,7 +1904,7 @@ module eid_top_tb;
         OP_SWEEP: sweep(int'(signed'(a)), b, c, d);
         OP_COUNTERS: check_counters(int'(a), int'(b), int'(c), int'(d));
         OP_WAIT_IDLE: wait_idle();
-        OP_FIGURE: throughput(int'(a), int'(b), int'(c));
+        OP_FIGURE: throughput(int'(a), int'(b));
         OP_SERVER_WAITS: server_waits(a[0]);
         OP_LATE_MARK: late_mark();
         OP_LATE_CHECK: late_check(int'(a), int'(b), int'(c), int'(d));
@@ -1353,6 +1916,19 @@ module eid_top_tb;
         OP_WEIGHT_TRAFFIC: weight_traffic(int'(a), int'(b), c[15:0], int'(d));
         OP_READY_LOW: ready_low(int'(a));
         OP_WAIT_READY: wait_ready();
+        OP_WMEM_RESET: wmem_reset(int'(a), int'(b), int'(c[3:0]), int'(c[7:4]), int'(d));
+        OP_STATUS_POWER_ON: ;
+        OP_WAIT_MARK: wait_marks();
+        OP_WAITING_ROUND: waiting_round(int'(a), int'(b[15:0]), b[16], int'(c), int'(d[15:8]),
+                                        int'(d[7:0]));
+        OP_STATUS_RESET: status_reset(int'(a[3:0]), int'(b), int'(c), int'(d[15:8]), int'(d[7:0]),
+                                      a[4]);
+        OP_RECORD_WAIT_MARK: record_wait_worst = 0;
+        OP_RECORD_WAIT_CHECK: record_wait_check(int'(a));
+        OP_PACE: pace(int'(a), int'(b), int'(c));
+        OP_PACE_CHECK: pace_check(int'(a), int'(b), int'(c), int'(d));
+        OP_SPREAD: spread(int'(a), int'(b), int'(c), d[0]);
+        OP_SPREAD_FIGURE: spread_figure(int'(a));
         default: fail($sformatf("unknown script operation %h at line %0d", op, pc));
       endcase
     end
@@ -1399,16 +1975,21 @@ module eid_top_tb;
     $display("run %s", test_name);
 
     // both resets from time zero, released at their own pace
-    fork
-      begin
-        wait_cycles(RESET_CYCLES + 24);
-        rst_n = 1'b1;
-      end
-      begin
-        repeat (6) @(negedge pclk);
-        presetn = 1'b1;
-      end
-    join
+    if (script[0][127:120] == OP_STATUS_POWER_ON) begin
+      status_reset(STATUS_POWER_ON, int'(script[0][95:64]), 0, int'(script[0][15:8]),
+                   int'(script[0][7:0]), script[0][100]);
+    end else begin
+      fork
+        begin
+          wait_cycles(RESET_CYCLES + 24);
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (6) @(negedge pclk);
+          presetn = 1'b1;
+        end
+      join
+    end
 
     run_script();
 

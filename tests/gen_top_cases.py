@@ -52,6 +52,29 @@ OP_TILE_INTERVAL = 0x21
 OP_OWN_FIRST = 0x22
 OP_WEIGHT_TRAFFIC = 0x23
 
+# Lagging records, paced stream and spreads
+OP_RECORD_WAIT_MARK = 0x40
+OP_RECORD_WAIT_CHECK = 0x41
+OP_PACE = 0x42
+OP_PACE_CHECK = 0x43
+OP_SPREAD = 0x44
+OP_SPREAD_FIGURE = 0x45
+
+# Weight accesses, resets and STATUS
+OP_WMEM_RESET = 0x50
+OP_STATUS_POWER_ON = 0x51
+OP_STATUS_RESET = 0x52
+OP_WAIT_MARK = 0x53
+OP_WAITING_ROUND = 0x54
+
+# Accesses of OP_WMEM_RESET
+ACCESS_NONE = 0
+ACCESS_WRITE = 1
+ACCESS_READ = 2
+
+# A seed gate with this bit opens after the stream item's last beat instead of its first
+GATE_AFTER_STREAM = 1 << 23
+
 NONE = 0xFFFFFF
 TILE_FIELD = 0x7 << 10
 TAG_FIELD = 0x3FF
@@ -434,8 +457,134 @@ def run_workload(pool, images):
     for number, (pool_index, positions) in enumerate(plan):
         script.event(rng, pool_index, (3 + number) % 16, positions, bounds)
 
+    # the pool draws each event's counts alone, so two events can put 18 seeds on one tile
     script.op(OP_WAIT_RESULTS, NONE)
-    script.op(OP_FIGURE, 2, 10, 0)
+    script.op(OP_SPREAD, 2, 10, SPREAD_POOL, 0)
+
+    spreads(script, random.Random(22), (3 + len(plan)) % 16, bounds)
+    script.op(OP_SPREAD_FIGURE, SEEDS_PER_EVENT)
+    script.op(OP_WAIT_IDLE)
+    script.op(OP_SERVER_WAITS, 1)
+    script.counters()
+    script.finish()
+
+
+# Spreads of the workload within the assumed one: at most 9 seeds a tile in an event and 14
+# in two events running, so each tile's count alternates with its complement to 14. Every
+# spread starts from an idle block and is measured over its middle eight events, as the pool
+# draw is. The fixed ones put every seed at a column that only one tile holds.
+SPREAD_POOL = 0
+SPREAD_SERVERS = 1
+SPREAD_ALTERNATE_TILES = 2
+SPREAD_RANDOM = 3
+SPREAD_EVENTS = 12
+SPREAD_DRAWS = 3
+SEEDS_PER_EVENT = 56
+
+
+def server_counts(number):
+    return [9 if (tile < 4) == (number % 2 == 0) else 5 for tile in range(model.TILES)]
+
+
+def alternate_tile_counts(number):
+    return [9 if tile % 2 == number % 2 else 5 for tile in range(model.TILES)]
+
+
+def own_columns(tile):
+    return [8 * tile + column for column in range(5, 11)]
+
+
+def counted_positions(rng, counts, columns_of):
+    positions = []
+    for tile, count in enumerate(counts):
+        places = [(eta, phi) for eta in range(3, 9) for phi in columns_of(tile)]
+        positions += rng.sample(places, count)
+    rng.shuffle(positions)
+    return positions
+
+
+def fresh_records(script, rng, pool_index, positions, event, bounds, eta_bins=(0, 1, 2, 3)):
+    """An event's records, last set on the final one. Tags come round, so a draw whose whole
+    result is already expected is skipped."""
+    cells = script.pool[pool_index][0]
+    records = []
+    for eta, phi in positions:
+        while True:
+            record = script.record(eta, phi, rng.choice(eta_bins), event)
+            key = model.seed_result(cells, record, bounds, script.images[0]) & ~TILE_FIELD
+            if key not in script.expected_keys:
+                records.append(record)
+                break
+    records[-1] |= 1 << 23
+    return records
+
+
+def counted_events(script, rng, event, bounds, counts, columns_of, gate_after_stream=False):
+    """One complete event for each list of counts per tile, returning the stream items."""
+    items = []
+    for number, tile_counts in enumerate(counts):
+        pool_index = script.items % EDGE_POOL
+        event_number = (event + number) % 16
+        item = script.stream(pool_index, event_number)
+        positions = counted_positions(rng, tile_counts, columns_of)
+        records = fresh_records(script, rng, pool_index, positions, event_number, bounds)
+        script.send(records, item, gate=item | (GATE_AFTER_STREAM if gate_after_stream else 0))
+        script.expect(records, item, pool_index, bounds)
+        script.tally(records)
+        script.counts["events"] += 1
+        items.append(item)
+    return items
+
+
+def spreads(script, rng, event, bounds):
+    plans = [(SPREAD_SERVERS, [server_counts(n) for n in range(SPREAD_EVENTS)], own_columns),
+             (SPREAD_ALTERNATE_TILES, [alternate_tile_counts(n) for n in range(SPREAD_EVENTS)],
+              own_columns)]
+    for _ in range(SPREAD_DRAWS):
+        counts = spread_counts(rng)
+        complement = [14 - count for count in counts]
+        plans.append((SPREAD_RANDOM, [complement if n % 2 else counts
+                                      for n in range(SPREAD_EVENTS)], tile_phis))
+    for kind, counts, columns_of in plans:
+        script.note("spread %d, first event %s" % (kind, counts[0]))
+        items = counted_events(script, rng, event, bounds, counts, columns_of)
+        script.op(OP_WAIT_BEATS, items[-1], ALL_BEATS)
+        script.op(OP_WAIT_RESULTS, NONE)
+        script.op(OP_SPREAD, items[2], items[10], kind, 1)
+        event = (event + len(counts)) % 16
+
+
+# Events offered one every 672 cycles, each event's records sent right after its last beat,
+# with nine seeds on each tile of one server and five on the other's, the other way round in
+# the next event. The stream must stay less than an event behind its offers, and its lag over
+# the last 48 events no more than one cycle an event above that over the first 48.
+PACED_EVENTS = 96
+PACED_INTERVAL = 672
+PACED_LAG = 672
+PACED_GROWTH = 48
+PACED_WAIT = 32
+
+
+def run_paced(pool, images):
+    rng = random.Random(23)
+    script = Script("paced", pool, images)
+    bounds = positions_bounds(pool, [(index, pool[index][1]) for index in range(12)])
+
+    script.program(range(16))
+    script.configure(bounds)
+
+    first = script.items
+    script.op(OP_PACE, first, PACED_EVENTS, PACED_INTERVAL)
+    items = counted_events(script, rng, 0, bounds,
+                           [server_counts(n) for n in range(PACED_EVENTS)], own_columns,
+                           gate_after_stream=True)
+
+    # waits are cut into parts, each shorter than the testbench's time-out, and follow the
+    # stream, which costs less simulation time than counting the results in every cycle
+    for item in items[PACED_WAIT - 1::PACED_WAIT]:
+        script.op(OP_WAIT_BEATS, item, ALL_BEATS)
+    script.op(OP_WAIT_RESULTS, NONE)
+    script.op(OP_PACE_CHECK, items[0], items[-1], PACED_LAG, PACED_GROWTH)
     script.op(OP_WAIT_IDLE)
     script.op(OP_SERVER_WAITS, 1)
     script.counters()
@@ -458,7 +607,7 @@ def run_random_phi(pool, images):
         script.event(rng, pool_index, (9 + number) % 16, positions, bounds)
 
     script.op(OP_WAIT_RESULTS, NONE)
-    script.op(OP_FIGURE, 1, 4, 1)
+    script.op(OP_FIGURE, 1, 4)
     script.op(OP_WAIT_IDLE)
     script.op(OP_SERVER_WAITS, 0)
     script.counters()
@@ -645,7 +794,105 @@ def run_stream_rules(pool, images):
     tie_sweep(script, random.Random(30), 12, bounds, eta_bins)
     script.op(OP_WAIT_IDLE)
     script.counters()
+
+    lagging_records(script, random.Random(33), bounds, eta_bins)
     script.finish()
+
+
+# Records that lag the stream. In each case a run of events is cut after one to four beats,
+# one more event completes, and only then are the records of all of them sent, those of the
+# cut events with last set. Sixteen complete events follow, so that the lagging event's
+# number comes round once more. The first case starts from a compute reset with the records
+# of the event before the cuts lagging too. The others start once every record before them
+# has left the FIFO.
+LAG_CUTS = (9, 10, 12, 15)
+LAG_FIRST_EVENT = 3
+LAG_SEEDS = 6
+LAG_FOLLOWING = 16
+
+# seed_ready may stay low while the record at the FIFO head waits for its event's 270 beats
+LAG_RECORD_WAIT = 672
+
+
+def lagging_records(script, rng, bounds, eta_bins):
+    pool = script.pool
+    order = model.RecordOrder()
+    started = []
+
+    def start(pool_index, event, beats=270):
+        item = script.stream(pool_index, event, beats=beats)
+        order.start(event)
+        started.append((item, pool_index, beats == 270))
+        script.counts["events" if beats == 270 else "discarded"] += 1
+        return item
+
+    def seeds(pool_index, event, count):
+        positions = some_positions(rng, pool, pool_index, count)
+        return fresh_records(script, rng, pool_index, positions, event, bounds, eta_bins)
+
+    def send(records, gate):
+        # the model binds each record to a started event as the dispatcher does
+        for record in records:
+            fields = seed_fields(record)
+            index = order.bind(fields["event"])
+            if index is None:
+                raise ValueError("run %s sends a record that the dispatcher keeps waiting"
+                                 % script.name)
+            order.leave(fields["event"])
+            item, pool_index, complete = started[index]
+            if index < 0:
+                # no event started at the record's distance
+                complete = False
+            if complete or fields["empty"]:
+                script.op(OP_SEED, gate, record, item)
+                if complete:
+                    script.expect([record], item, pool_index, bounds)
+                    script.tally([record])
+            else:
+                script.op(OP_SEED, gate, record, item, 1)
+                script.tally([record], held=False)
+                script.late_count += 1
+
+    script.note("records that lag the stream after cut events")
+    script.op(OP_RESET_COMPUTE, NONE, 0, 0, 0)
+    script.clear_counts()
+    script.op(OP_RECORD_WAIT_MARK)
+    event = LAG_FIRST_EVENT
+    start(0, event)
+    lagging = seeds(0, event, 4)
+
+    for case, cuts in enumerate(LAG_CUTS):
+        script.note("%d cut events after event %d, records of event %d and before sent late"
+                    % (cuts, event, (event + cuts + 1) % 16))
+        for number in range(1, cuts + 1):
+            cut_event = (event + number) % 16
+            start(rng.randrange(EDGE_POOL), cut_event, beats=rng.randint(1, 4))
+
+            # from the second case on, every other cut event has sent a seed
+            if case > 0 and number % 2:
+                positions = some_positions(rng, pool, 0, 1)
+                lagging += script.late_records(rng, positions, cut_event, 1, eta_bins, last=True)
+            else:
+                lagging.append(script.record(0, 0, 0, cut_event, last=1, empty=1))
+        event = (event + cuts + 1) % 16
+        lagging_pool = 1 + case
+        item = start(lagging_pool, event)
+        lagging += seeds(lagging_pool, event, LAG_SEEDS)
+        send(lagging, item | (GATE_AFTER_STREAM if case % 2 else 0))
+
+        # the event after the sixteenth carries the lagging event's number on other cells
+        for number in range(1, LAG_FOLLOWING + 1):
+            following_event = (event + number) % 16
+            pool_index = 5 + (case + number) % 10
+            item = start(pool_index, following_event)
+            send(seeds(pool_index, following_event, 3), item)
+        event = following_event
+        script.op(OP_WAIT_BEATS, item, ALL_BEATS)
+        script.op(OP_RECORD_WAIT_CHECK, LAG_RECORD_WAIT)
+        script.op(OP_WAIT_RESULTS, NONE)
+        script.op(OP_WAIT_IDLE)
+        script.counters()
+        lagging = []
 
 
 # Ties between window starts. In each step tile k of a pair below starts a window with a
@@ -952,6 +1199,7 @@ def run_reset_both(pool, images):
     picks = {index: some_positions(rng, pool, index, 7) for index in (0, 3, 6, 9, 12, 13, 14)}
     bounds = positions_bounds(pool, list(picks.items()))
 
+    status_power_on(script)
     script.program(bins)
     script.configure(bounds)
 
@@ -1019,6 +1267,8 @@ def run_reset_both(pool, images):
                 script.op(OP_WAIT_IDLE)
     script.clear_counts()
     script.counters()
+
+    status_cases(script, random.Random(34), bounds, eta_bins)
     script.finish()
 
 
@@ -1101,8 +1351,9 @@ def run_contention(pool, images):
     script.op(OP_WEIGHT_TRAFFIC, item, 0, mask, CONTENTION_REPEATS)
     script.op(OP_WAIT_RESULTS, NONE)
     script.op(OP_WAIT_IDLE)
-    script.op(OP_SERVER_WAITS, 1)
     script.counters()
+
+    waiting_rounds(script, rng, (5 + CONTENTION_EVENTS) % 16, bounds, eta_bins)
     script.finish()
 
 
@@ -1281,6 +1532,205 @@ def dispatch_cases(script, bounds, eta_bins):
     script.counters()
 
 
+# Weight requests that wait. In the first pass each round's event has one seed on tile 0
+# and one on tile 1, both of server 0. A few cycles after its last beat a run of one-beat
+# events, each cut by the next cs_sof, writes window SRAM 0 in every cycle and holds tile 0's
+# window read, which brings the two requests of server 0 together. The next round's event
+# ends the run. No weight access is made, so no request may wait. In the second pass each
+# event has two seeds on every tile, and one word is written and read with its own value,
+# back to back, from up to WAIT_PHASES cycles after the event's first beat until its results
+# are in, which moves the accesses against the pclk edges and the windows.
+WAIT_PHASES = 56
+WAIT_GAPS = (2, 4, 6, 8, 10, 12, 14, 16, 18, 20)
+WAIT_CUTS = (9, 10, 11, 12)
+WAIT_CROWDED_ROUNDS = 10
+WAIT_ADDRESS = 16 * 2 + 5
+
+
+def waiting_rounds(script, rng, event, bounds, eta_bins):
+    def round_event(event, tiles):
+        pool_index = rng.randrange(EDGE_POOL)
+        item = script.stream(pool_index, event)
+
+        # tags repeat, so a draw whose whole result is already expected is skipped
+        records = []
+        chosen = set()
+        for tile in tiles:
+            while True:
+                record = script.record(rng.randint(3, 8), own_phi(rng, tile), rng.choice(eta_bins),
+                                       event)
+                key = model.seed_result(script.pool[pool_index][0], record, bounds,
+                                        script.images[0]) & ~TILE_FIELD
+                if key not in script.expected_keys and key not in chosen:
+                    chosen.add(key)
+                    records.append(record)
+                    break
+        records[-1] |= 1 << 23
+        script.send(records, item, gate=item)
+        script.expect(records, item, pool_index, bounds)
+        script.tally(records)
+        script.counts["events"] += 1
+        return item, (event + 1) % 16
+
+    script.note("weight requests brought together by cut events")
+    script.op(OP_WAIT_MARK)
+    item, event = round_event(event, (0, 1))
+    number = 0
+    for gap in WAIT_GAPS:
+        cuts = WAIT_CUTS[number % len(WAIT_CUTS)]
+        script.op(OP_WAIT_BEATS, item, ALL_BEATS)
+        script.op(OP_WAIT_CYCLES, gap)
+        for _ in range(cuts):
+            script.stream(rng.randrange(EDGE_POOL), event, beats=1)
+            script.counts["discarded"] += 1
+            event = (event + 1) % 16
+        following, event = round_event(event, (0, 1))
+        script.op(OP_WAITING_ROUND, item, number, WAIT_ADDRESS, gap << 8 | cuts)
+        item = following
+        number += 1
+    script.op(OP_WAIT_RESULTS, NONE)
+
+    script.note("weight accesses while every tile reads two windows")
+    script.write(WMEM_ADDR, WAIT_ADDRESS)
+    for index, address in enumerate(WMEM_WDATA):
+        script.write(address, (script.images[0][WAIT_ADDRESS] >> (32 * index)) & 0xFFFFFFFF)
+    for _ in range(WAIT_CROWDED_ROUNDS):
+        item, event = round_event(event, tuple(range(8)) * 2)
+        script.op(OP_WAITING_ROUND, item, number | 1 << 16, WAIT_ADDRESS,
+                  rng.randrange(WAIT_PHASES) << 8)
+        number += 1
+    script.op(OP_WAIT_IDLE)
+    script.counters()
+
+
+# STATUS around presetn. Back-to-back reads are decoded at every second pclk edge, so the
+# reads start in the first cycle after presetn or in the fifth, which is the first edge of
+# the other phase after the three-flop synchronizer. The resets of both domains together
+# take one phase at power-on and the other later, and the other cases take both. The long
+# compute reset lasts about 400 ns and presetn its minimum of 4 pclk cycles.
+STATUS_POWER_ON = 0
+STATUS_BOTH = 1
+STATUS_INSIDE = 2
+STATUS_APB_ALONE = 3
+STATUS_WITH_COMMAND = 1 << 4
+STATUS_PHASES = (1, 5)
+STATUS_LONG_RESET = 450
+STATUS_INSIDE_LEAD = 100
+STATUS_PRESETN = 4
+
+
+def status_power_on(script):
+    script.note("rst_n and presetn from power-on, STATUS from the first cycle after presetn")
+    script.op(OP_STATUS_POWER_ON, STATUS_POWER_ON | STATUS_WITH_COMMAND, STATUS_LONG_RESET, 0,
+              STATUS_PRESETN << 8 | STATUS_PHASES[0])
+
+
+def status_cases(script, rng, bounds, eta_bins):
+    script.note("rst_n and presetn together, STATUS from the fifth cycle after presetn")
+    script.op(OP_STATUS_RESET, STATUS_BOTH, STATUS_LONG_RESET, 0,
+              STATUS_PRESETN << 8 | STATUS_PHASES[1])
+    script.note("presetn inside a long rst_n")
+    for first in STATUS_PHASES:
+        command = STATUS_WITH_COMMAND if first == STATUS_PHASES[0] else 0
+        script.op(OP_STATUS_RESET, STATUS_INSIDE | command, STATUS_LONG_RESET + STATUS_INSIDE_LEAD,
+                  STATUS_INSIDE_LEAD, STATUS_PRESETN << 8 | first)
+    script.note("presetn alone, STATUS or WMEM_CMD first")
+    for first in STATUS_PHASES:
+        script.op(OP_STATUS_RESET, STATUS_APB_ALONE, 0, 0, STATUS_PRESETN << 8 | first)
+    script.op(OP_STATUS_RESET, STATUS_APB_ALONE | STATUS_WITH_COMMAND, 0, 0,
+              STATUS_PRESETN << 8 | STATUS_PHASES[0])
+
+    # the block works again once configured
+    script.clear_counts()
+    script.reset_values()
+    script.configure(bounds)
+    script.event(rng, 2, 10, some_positions(rng, script.pool, 2, 7), bounds, eta_bins=eta_bins)
+    script.op(OP_WAIT_RESULTS, NONE)
+    script.op(OP_WAIT_IDLE)
+    script.counters()
+
+
+# Weight accesses cut by a compute reset. The seeds of each trial keep the tiles of one
+# server in bursts while the other server's tiles are idle, and rst_n falls a swept number
+# of ps after the setup edge of a WMEM_CMD access. The next trial's check seeds, one on a
+# tile of each server in the bin that holds the word, then read both SRAMs. With zero
+# bounds every seed is in ET bin 3, so eta bin 0 reads bin 3 and eta bin 1 bin 7. The
+# access reaches the servers about 8 ns after its setup edge and can wait 12 cycles for a
+# burst, so the offsets step by 0.5 ns up to 19.5 ns and by 2 ns beyond, to the access's end.
+WMEM_RESET_ADDRESS = 16 * 3 + 11
+WMEM_CHECK_TILES = (1, 6)
+WMEM_BUSY_SEEDS = 3
+WMEM_RESET_OFFSETS = tuple(range(4000, 20000, 500)) + tuple(range(20000, 46000, 2000))
+WMEM_RESET_TRIALS = ((ACCESS_WRITE, 1), (ACCESS_WRITE, 0), (ACCESS_READ, 1), (ACCESS_READ, 0))
+
+
+def run_weight_reset(pool, images):
+    rng = random.Random(33)
+    script = Script("weight_reset", pool, images)
+    bounds = (0, 0, 0)
+    address = WMEM_RESET_ADDRESS
+    changed = list(images[0])
+    changed[address] = images[1][address]
+    assert changed[address] != images[0][address]
+
+    script.program((3, 7))
+    script.configure(bounds)
+
+    trials = [(access, server, offset) for access, server in WMEM_RESET_TRIALS
+              for offset in WMEM_RESET_OFFSETS]
+    trials.append((ACCESS_NONE, 0, 0))
+    for number, (access, server, offset) in enumerate(trials):
+        pool_index = rng.randrange(EDGE_POOL)
+        cells = pool[pool_index][0]
+        event = number % 16
+        item = script.stream(pool_index, event)
+
+        # check seeds whose results tell the two words apart
+        checks = []
+        for tile in WMEM_CHECK_TILES:
+            while True:
+                record = script.record(rng.randint(3, 8), own_phi(rng, tile), 0, event)
+                old = model.seed_result(cells, record, bounds, images[0])
+                new = model.seed_result(cells, record, bounds, changed)
+                keys = {old & ~TILE_FIELD, new & ~TILE_FIELD}
+                if len(keys) == 2 and not keys & script.expected_keys:
+                    checks.append((record, old, new))
+                    script.expected_keys |= keys
+                    break
+
+        busy = []
+        chosen = set()
+        if access != ACCESS_NONE:
+            for _ in range(WMEM_BUSY_SEEDS):
+                for tile in range(4 * server, 4 * server + 4):
+                    while True:
+                        record = script.record(rng.randint(3, 8), own_phi(rng, tile), 1, event)
+                        key = model.seed_result(cells, record, bounds, images[0]) & ~TILE_FIELD
+                        if key not in script.expected_keys and key not in chosen:
+                            chosen.add(key)
+                            busy.append(record)
+                            break
+        records = [record for record, _, _ in checks] + busy
+        records[-1] |= 1 << 23
+        script.send(records, item, gate=item)
+
+        first = script.expected
+        for record, old, new in checks:
+            tile, _ = model.seed_tile_column(seed_fields(record)["phi"])
+            script.op(OP_EXPECT, item, old, new, 1 << (8 + tile) | 1)
+        script.expect(records[2:], item, pool_index, bounds)
+        script.tally(records)
+        script.counts["events"] += 1
+        script.op(OP_WMEM_RESET, first, offset, access | server << 4, address)
+        if access != ACCESS_NONE:
+            script.clear_counts()
+
+    script.op(OP_WAIT_RESULTS, NONE)
+    script.op(OP_WAIT_IDLE)
+    script.counters()
+    script.finish()
+
+
 # Shared data
 
 def write_pool(pool):
@@ -1319,6 +1769,8 @@ def main():
     run_reset_both(pool, images)
     run_reset_sweep(pool, images)
     run_contention(pool, images)
+    run_weight_reset(pool, images)
+    run_paced(pool, images)
 
 
 if __name__ == "__main__":
