@@ -191,13 +191,15 @@ module eid_window_reader (
   end
 
   // The dispatcher grants no tile again until its start shows in the strip
-  // copy of tile_ready, and grants the end only to a reader that asks.
+  // copy of tile_ready, and grants the end only to a reader that asks. A
+  // first word reaches the tile only while its tile_ready is high.
   // The feeder never writes the half of a window being read or waiting.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(start && pending));
       assert (!(start && busy && !chain_ok));
       assert (!(end_grant && (may_end || !busy)));
+      assert (!(seed_valid && win_valid && !tile_ready_in));
       assert (!(wr_valid && busy && (wr_addr[7] == half)));
       assert (!(wr_valid && pending && (wr_addr[7] == pending_half)));
     end
