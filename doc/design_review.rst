@@ -146,7 +146,7 @@ through the specification.
    * - 19
      - High
      - Even with balancing the workload reached 55.2 seeds per event, because a window's 70 reads and the stream's 120 writes fill 91% of each SRAM port and leave little for the spread of seeds over tiles.
-     - Reading only one word of each row for seeds whose seven columns lie in one word was tried twice and not kept, because windows of two lengths made weight requests wait. A seed of a shared column is now bound to a tile only when one of its two tiles takes it, with window starts 19 cycles apart, which gave 57.2 seeds per event (57.0 after row 21).
+     - Reading only one word of each row for seeds whose seven columns lie in one word was tried twice and not kept, because windows of two lengths made weight requests wait. A seed of a shared column is now bound to a tile only when one of its two tiles takes it, with window starts 19 cycles apart, which gave 57.2 seeds per event (57.0 after row 21). The start spacing was later replaced by end grants (row 29).
      - ``eid_top_tb`` run ``workload`` (``FIGURE seeds_per_event``); run record of the throughput work
 
 Review of the dispatcher change
@@ -174,12 +174,12 @@ change and was given only the requirements and the specification.
    * - 21
      - Medium
      - The 19-cycle spacing was counted from the grants. A start held in a busy reader while the stream ended brought two first reads of one server 14 cycles apart and made weight requests wait up to 24 cycles.
-     - A server's next grant waits for the first read of the previous window and comes at least 19 cycles after it. The specification gives the dispatch loop cycle by cycle and derives the 6-cycle bound on the catch-up by writes.
+     - A server's next grant waited for the first read of the previous window and came at least 19 cycles after it. Since row 29 the starts are not spaced, and the last reads of one server's windows are granted 12 cycles apart, so writes no longer move the requests closer.
      - ``eid_top_tb +test=halves_weights``: starts held in busy readers as the stream ends, ``WAIT0`` and ``WAIT1`` stay 0
    * - 22
      - Medium
      - With four busy tiles a server starts each tile every 76 cycles, against the requirement's 70 cycles per seed.
-     - The 70 cycles are the tile's own rate, which the tile bench measures. The top spends 6 cycles per window to keep weight requests from waiting, and the 56 seeds per event are measured at the top.
+     - The 70 cycles are the tile's own rate, which the tile bench measures. Since row 29 a server's busy tiles also start every 70 cycles, because the end grants settle the four tiles at ends 12 cycles apart instead of spacing the starts.
      - ``eid_tile_tb +test=interval``; ``eid_top_tb +test=halves_weights`` (``FIGURE busy_tile_interval_cycles``)
    * - 23
      - Low
@@ -196,3 +196,87 @@ change and was given only the requirements and the specification.
      - Two records of one event with the same ``seed_id`` could not be matched to their results, since results of different tiles come in any order.
      - The interface says that ``seed_id`` is not checked and that results with equal tags may come in either order.
      - ``eid_top_tb +test=halves_weights``: a repeated ``seed_id``
+
+Repairs after release 1.0
+-------------------------
+
+Five defects were found in the released RTL. Each was mended at its cause,
+with a test that fails on the released RTL and passes on the repaired one.
+The changed specification was then reviewed as the plan was, by a reviewer who
+had no part in the change and was given only the requirements, the
+specification and the interface (rows 31 to 37).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 29
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 26
+     - High
+     - After a window with the back end idle, ``tile_ready`` fell for two cycles (L+3 and L+4 after the last word in L) with no window started, and the top could start the next window in that dip.
+     - Sums that an idle back end takes at once no longer count as waiting, so ``tile_ready`` stays high from its rise to the next first word. The window reader asserts that a first word reaches the tile only while its ``tile_ready`` is high.
+     - ``eid_tile_tb``: a check in every run that ``tile_ready`` falls only just after a first word, and the directed windows of run ``edges +ready_hold``; ``eid_top_tb``: the reader's assertion in every run (it fired in ``workload`` on the released RTL)
+   * - 27
+     - High
+     - ``rst_n`` during an APB weight write, with the other server in a burst, left SRAM 0 with the new word and SRAM 1 with the old one, because each server took the access on its own.
+     - Both servers take the access in the same cycle, the first in which neither is in a burst, and grant no burst while it waits.
+     - ``eid_top_tb +test=weight_reset``: ``rst_n`` swept over 180 weight writes and reads with either server busy, both SRAMs compared through results
+   * - 28
+     - High
+     - After nine or more cut events in a row, records that lag the stream were taken for events not yet started, because the dispatcher compared event numbers modulo 16 with the last start. Event 13's seeds were computed on the event 13 sixteen events later.
+     - The dispatcher keeps a list of the events started after the last record's event, and a record belongs to the first listed event of its number. While the list (16 events) is full the next first beat waits.
+     - ``eid_top_tb +test=stream_rules``: 9, 10, 12 and 15 cut events with lagging records, a stray first beat with an out-of-order number, and runs of cut events that fill the list
+   * - 29
+     - High
+     - With the stated spread (9 seeds on each tile of one server and 5 on the other's, swapped every event) the block reached 55.1 seeds per event and fell 1,059 to 1,349 cycles behind a stream paced at 672 cycles, because a server started a window at most every 19 cycles.
+     - Window starts are no longer spaced. The last read of a window waits for an end grant, one reader of a server at a time and 12 cycles apart, which keeps the weight requests from waiting. The specification states the spread as at most 9 per tile in one event and 7 per tile on average over every two consecutive events, with each event's records arriving by its last beat.
+     - ``eid_top_tb +test=workload`` (``FIGURE seeds_per_event``, the lowest of five spreads at these bounds) and ``+test=paced``
+   * - 30
+     - Medium
+     - ``STATUS.COMPUTE_RESET`` read 0 just after ``presetn`` while ``rst_n`` was still asserted, and a ``WMEM_CMD`` then ended with an error.
+     - The ``pclk`` synchronizer of the compute reset resets to "in reset".
+     - ``eid_top_tb +test=reset_both``: both resets from power-on and ``presetn`` pulsed inside a long ``rst_n``, ``STATUS`` read from the first access
+   * - 31
+     - Critical
+     - In the first form of row 28's fix, records were placed by a distance in event numbers. A stray first beat numbered 5 cut by event 4 left every later half 16 numbers beyond its records, so every later seed was dropped.
+     - The list of started events of row 28, which binds by number to the first listed event.
+     - ``eid_top_tb +test=stream_rules``: the stray first beat with an out-of-order number
+   * - 32
+     - High
+     - The same first form restarted its count after a distance of 240, after which records of an old event could bind to a new event of the same number.
+     - No restart. The list holds 16 events, and the next first beat waits while it is full.
+     - ``eid_top_tb +test=stream_rules``: runs of 16, 17 and 20 cut events with lagging records
+   * - 33
+     - Medium
+     - After a compute reset, a lagging record of the event before the first new one closed the new event's half under the first form.
+     - Under the list a record that is neither the anchor's nor listed closes nothing.
+     - ``eid_top_tb +test=stream_rules``: a record from before a compute reset
+   * - 34
+     - Medium
+     - The specification did not say how a granted tile is kept from a second grant now that starts are not spaced, and read as if the dispatcher's copy of ``tile_ready`` followed the tile alone.
+     - The specification states that the strip copy is low while the reader holds a start or has made fewer than 16 reads, and that a granted tile is left out of the next 3 cycles' grants.
+     - The window reader's assertions (no start while one is held, none before 16 reads) in every ``eid_top_tb`` run
+   * - 35
+     - Medium
+     - Records that lead the stream by more than 7 event numbers are dropped, which the interface did not say.
+     - The specification and the interface state the limit of 7.
+     - ``eid_top_tb +test=stream_rules``: records ahead of the stream by 1 to 7 numbers and by 8
+   * - 36
+     - Low
+     - A reader that holds the end grant while cut events write its SRAM in every cycle also holds the last reads of its server's other readers.
+     - No fix. It needs a long run of cut events, costs time only, and the specification says so.
+     - none
+   * - 37
+     - Low
+     - Several register sentences were unclear or in conflict: the error outcome of an access done before ``rst_n``, the length of ``COMPUTE_RESET`` after ``presetn``, waits behind bursts that an access delayed, the shadow delay during a compute reset, and a leftover sentence on start spacing in the tile's front end.
+     - The interface and specification were reworded.
+     - none (documents)
+   * - 38
+     - Medium
+     - The seed FIFO holds 16 records and an event's records wait while it is written, so most of its 56 records enter only after its last beat, which leaves a tile with 9 seeds little of its margin.
+     - No change. The figure of 56 is measured with each event's records offered right after its stream, which is what the assumption means by arriving.
+     - ``eid_top_tb +test=workload`` and ``+test=paced``
