@@ -148,10 +148,18 @@ event 13 completes, the list holds events 4 to 13, a record of event 4 finds
 event 4 first in the list and no half holding it, and event 13's records, once
 those of events 4 to 12 have left, find event 13's half.
 
+A first beat that cuts an event of the same number takes that event's place
+in the list, so an event that the source resends after cutting it gets its
+records, which the source sends once.
+
 The list holds 16 events. While it is full, a first beat waits in the
 feeder's input register with ``cs_ready`` low until a record moves the anchor
 on. A record of the event being written is then dropped, because the waiting
-first beat will cut that event.
+first beat will cut that event. A record that is neither the anchor's nor
+listed while the list is full shows that the records have passed every listed
+event, for example after cut events that sent no records. The last listed
+event then becomes the anchor, the list is emptied, and the record is judged
+again in the next cycle.
 
 Let ``L`` be the number of the event that most recently started and ``e`` the
 record's event. The record is handled by the first rule that applies:
@@ -165,8 +173,8 @@ record's event. The record is handled by the first rule that applies:
    released at any time.
 2. The record belongs to the event being written, and no first beat waits: the
    record waits.
-3. The record's event is neither the anchor nor listed, the list is not full,
-   and no event has started since reset or ``(e - L) mod 16`` lies between 1
+3. The record's event is neither the anchor nor listed, and the list is full,
+   or no event has started since reset, or ``(e - L) mod 16`` lies between 1
    and 7: the event has not arrived yet and the record waits. So a source that
    sends records ahead of the stream must not skip more than 7 event numbers.
 4. Otherwise the event was discarded, never streamed or is older than the

@@ -132,7 +132,12 @@ module eid_dispatch (
   // belongs to the first event of its number in the list, because records
   // come in event order, and each half knows its place in the list. The list
   // holds 16 events, and the feeder holds the next start while it is full.
-  // The full flag is registered for the long wire to the feeder.
+  // The full flag is registered for the long wire to the feeder. A record
+  // that is not listed while the list is full shows that the records have
+  // passed every listed event, so the last of them becomes the anchor and the
+  // record is judged again. A start that cuts an event of the same number
+  // takes that event's place, because a source that resends an event sends
+  // its records once.
   localparam int LIST = 16;
 
   logic [3:0]      history [LIST];
@@ -141,6 +146,11 @@ module eid_dispatch (
   logic            found;
   logic [3:0]      first;
   logic [4:0]      shift;
+  logic            flush;
+  logic            moving;
+  logic [3:0]      passed;
+  logic            replace;
+  logic            listing;
   logic [4:0]      count_after;
   logic            anchor_hit;
   logic            ever_started;
@@ -165,10 +175,16 @@ module eid_dispatch (
   assign anchor_hit = anchored & (seed_event == anchor);
   assign started = anchor_hit | found;
   assign ahead = seed_event - front;
-  assign event_coming = !started & !history_full & (!ever_started | ((ahead != 4'd0) & !ahead[3]));
+  assign event_coming = !started & (history_full | !ever_started | ((ahead != 4'd0) & !ahead[3]));
   assign advance = pop & found & !anchor_hit;
-  assign shift = advance ? 5'(first) + 5'd1 : 5'd0;
+  assign flush = head_valid & history_full & !started;
+  assign moving = advance | flush;
+  assign passed = flush ? 4'(LIST - 1) : first;
+  assign shift = moving ? 5'(passed) + 5'd1 : 5'd0;
   assign count_after = history_count - shift;
+  assign replace = event_start & half_held[event_half] & !half_complete[event_half]
+                   & (half_event[4*event_half +: 4] == event_number) & (half_listed[event_half] | half_anchor[event_half]);
+  assign listing = event_start & !replace;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -181,24 +197,24 @@ module eid_dispatch (
       half_anchor <= '0;
       half_listed <= '0;
     end else begin
-      if (advance) begin
+      if (moving) begin
         anchored <= 1'b1;
-        anchor <= seed_event;
+        anchor <= flush ? history[LIST-1] : seed_event;
       end
-      history_count <= count_after + 5'(event_start);
-      history_full <= (count_after + 5'(event_start)) == 5'(LIST);
+      history_count <= count_after + 5'(listing);
+      history_full <= (count_after + 5'(listing)) == 5'(LIST);
       if (event_start) begin
         ever_started <= 1'b1;
         front <= event_number;
       end
 
       for (int half = 0; half < 2; half++) begin
-        if (event_start && event_half == 1'(half)) begin
+        if (listing && event_half == 1'(half)) begin
           half_anchor[half] <= 1'b0;
           half_listed[half] <= 1'b1;
-        end else if (advance) begin
-          half_anchor[half] <= half_listed[half] & (half_index[half] == first);
-          half_listed[half] <= half_listed[half] & (half_index[half] > first);
+        end else if (moving) begin
+          half_anchor[half] <= half_listed[half] & (half_index[half] == passed);
+          half_listed[half] <= half_listed[half] & (half_index[half] > passed);
         end
       end
     end
@@ -211,16 +227,16 @@ module eid_dispatch (
         history[index] <= history[4'(5'(index) + shift)];
       end
     end
-    if (event_start) begin
+    if (listing) begin
       history[4'(count_after)] <= event_number;
     end
   end
 
   for (genvar half = 0; half < 2; half++) begin : g_index
     always_ff @(posedge clk) begin
-      if (event_start && event_half == 1'(half)) begin
+      if (listing && event_half == 1'(half)) begin
         half_index[half] <= 4'(count_after);
-      end else if (advance) begin
+      end else if (moving) begin
         half_index[half] <= half_index[half] - 4'(shift);
       end
     end
