@@ -307,11 +307,16 @@ newer half while the older half
 is complete
 a record of an event that has not every complete half is closed, and the
 started                           record waits
+a record that follows 16 started  the list of started events is emptied, every
+events none of whose records      complete half is closed, and the record is
+came                              judged again, so the stream goes on
 the next event's stream and a     ``cs_ready`` stays low until the last window of
 seed of the half it needs still   that half has been read
 queued, taken or being read
 ``cs_sof`` during an event        the event is discarded and counted, the new one
-                                  starts in the same half
+                                  starts in the same half; with the same number
+                                  it takes the cut event's place for the
+                                  records
 beats with no event open          dropped, each run counted once
 two writes of one register        the later value is sent; the shadows end equal
 during a transfer                 to the registers

@@ -149,13 +149,14 @@ event 4 first in the list and no half holding it, and event 13's records, once
 those of events 4 to 12 have left, find event 13's half.
 
 A first beat that cuts an event of the same number takes that event's place
-in the list, so an event that the source resends after cutting it gets its
-records, which the source sends once.
+in the list, or becomes the anchor when the cut event was the anchor, so an
+event that the source resends after cutting it gets its records, which the
+source sends once.
 
 The list holds 16 events. While it is full, a first beat waits in the
 feeder's input register with ``cs_ready`` low until a record moves the anchor
 on. A record of the event being written is then dropped, because the waiting
-first beat will cut that event. A record that is neither the anchor's nor
+first beat will cut that event, also when that first beat resends the event. A record that is neither the anchor's nor
 listed while the list is full shows that the records have passed every listed
 event, for example after cut events that sent no records. The last listed
 event then becomes the anchor, the list is emptied, and the record is judged
@@ -176,7 +177,10 @@ record's event. The record is handled by the first rule that applies:
 3. The record's event is neither the anchor nor listed, and the list is full,
    or no event has started since reset, or ``(e - L) mod 16`` lies between 1
    and 7: the event has not arrived yet and the record waits. So a source that
-   sends records ahead of the stream must not skip more than 7 event numbers.
+   sends records ahead of the stream must not skip more than 7 event numbers,
+   and neither may the stream after a run of events that sent no records,
+   because after the list is emptied the record is judged against the last
+   listed event.
 4. Otherwise the event was discarded, never streamed or is older than the
    anchor. The record leaves the FIFO and a seed is dropped and counted (empty
    records are not counted).
