@@ -33,10 +33,12 @@ Events:
     window_words(cells, eta, phi) -> 70 words
 
 Seed records:
-    RecordOrder()                                   events started since a compute reset
-    RecordOrder.start(event)                        an event's first beat was taken
+    RecordOrder()                                   the event list after a compute reset
+    RecordOrder.full() -> bool                      a first beat must wait
+    RecordOrder.start(event, complete) -> index     an event's first beat was taken
     RecordOrder.bind(event) -> index, -1 or None    the started event that a record is of
-    RecordOrder.leave(event)                        a record of that event left the FIFO
+    RecordOrder.leave(event) -> index               a record of that event left the FIFO
+    RecordOrder.closes(event, index) -> bool        the record closes that event's half
 """
 
 LAYERS = 5
@@ -317,47 +319,90 @@ def window_words(cells, eta, phi):
 # Seed records
 
 class RecordOrder:
-    """The dispatcher's anchor and distance. The anchor is the event of the last record that
-    left the seed FIFO, or after a compute reset the first event started. The distance adds
-    up, in event numbers, how far the stream has gone since the anchor started."""
+    """The dispatcher's list of the events started after the anchor, the event of the last
+    record that left the seed FIFO, in start order. There is no anchor after a compute reset.
+    Events are named by their index in start order since the reset, because numbers repeat."""
 
-    RESTART_DISTANCE = 240
+    LIST = 16
+    AHEAD = 7
 
     def __init__(self):
-        self.started = []
+        self.numbers = []
         self.anchor = None
+        self.listed = []
+        self.open = False
 
-    def start(self, event):
+    def full(self):
+        return len(self.listed) == self.LIST
+
+    def start(self, event, complete=True):
+        """Index of the started event. A first beat waits while the list is full. One that
+        cuts an event of the same number takes that event's place as the anchor or in the
+        list. complete is False for an event that the next first beat will cut."""
+        if self.full():
+            raise ValueError("a first beat waits while the list is full")
         event &= 0xF
-        position = 0
-        restart = self.anchor is None
-        if self.started:
-            last_event, last_position = self.started[-1]
-            position = last_position + (event - last_event) % 16
-            restart = restart or self.distance() >= self.RESTART_DISTANCE
-        self.started.append((event, position))
-        if restart:
-            self.anchor = (event, position)
+        cut = len(self.numbers) - 1
+        index = len(self.numbers)
+        replaces = self.open and self.numbers[cut] == event
+        self.numbers.append(event)
+        self.open = not complete
+        if replaces and cut == self.anchor:
+            self.anchor = index
+        elif replaces and cut in self.listed:
+            self.listed[self.listed.index(cut)] = index
+        else:
+            self.listed.append(index)
+        return index
 
-    def distance(self):
-        return self.started[-1][1] - self.anchor[1]
+    def _owner(self, event):
+        # the anchor for its own number, else the first listed event of the number
+        if self.anchor is not None and self.numbers[self.anchor] == event & 0xF:
+            return self.anchor
+        for index in self.listed:
+            if self.numbers[index] == event & 0xF:
+                return index
+        return None
 
     def bind(self, event):
-        """Index into the started events of the one that a record of this event is of, -1
-        where none started at its distance, or None while it waits for its event."""
-        if self.anchor is None:
-            return None
-        ahead = (event - self.anchor[0]) % 16
-        if ahead > self.distance():
-            if ahead - self.distance() <= 7:
-                return None
-            raise ValueError("a record behind the anchor is not modelled")
-        position = self.anchor[1] + ahead
-        found = [index for index, (_, at) in enumerate(self.started) if at == position]
-        return found[-1] if found else -1
+        """Index of the started event that a record of this number at the FIFO head belongs
+        to, None while it waits for its event to start, or -1 where it is dropped as neither
+        the anchor nor listed. A record that is neither while the list is full makes the last
+        listed event the anchor and empties the list, and is then judged again."""
+        index = self._owner(event)
+        if index is not None:
+            return index
+        if self.full():
+            self.anchor = self.listed[-1]
+            self.listed = []
+            return self.bind(event)
+        return None if self._coming(event) else -1
+
+    def _coming(self, event):
+        # nothing started since the reset, or at most AHEAD numbers after the last start
+        return not self.numbers or 1 <= (event - self.numbers[-1]) % 16 <= self.AHEAD
 
     def leave(self, event):
-        ahead = (event - self.anchor[0]) % 16
-        if ahead > self.distance():
-            raise ValueError("a record behind the anchor is not modelled")
-        self.anchor = (event & 0xF, self.anchor[1] + ahead)
+        """A record of this number left the FIFO, whatever became of it. A listed event
+        becomes the anchor, and it and every event before it leave the list."""
+        index = self.bind(event)
+        if index is None:
+            raise ValueError("a record that waits for its event does not leave the FIFO")
+        if index in self.listed:
+            self.anchor = index
+            del self.listed[:self.listed.index(index) + 1]
+        return index
+
+    def closes(self, event, index):
+        """Whether a record of this number at the FIFO head closes the complete half that
+        holds started event index. The list is left as it is."""
+        bound = self._owner(event)
+        if bound is None:
+            return self.full() or self._coming(event)
+        if index != self.anchor and index not in self.listed:
+            return True
+        if bound == self.anchor:
+            return False
+        if index == self.anchor:
+            return True
+        return self.listed.index(index) < self.listed.index(bound)

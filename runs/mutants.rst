@@ -56,7 +56,8 @@ Verdicts up to commit e81d1a3
      - 11
      - all
      - bit 0 of the round-robin pointer of dispatcher server 1 stuck at 0
-     - caught by ``stream_rules`` (window-start ties)
+     - caught by ``stream_rules`` (window-start ties) until commit 542a37f,
+       by ``halves_weights`` since a493ddb
    * - top
      - 19
      - all
@@ -78,7 +79,8 @@ Verdicts up to commit e81d1a3
      - 101
      - control
      - bit 0 of ``check_count`` in the weight memory crossing stuck at 1
-     - only a shift of ``apb_pready`` that the interface allows
+     - only a shift of ``apb_pready`` that the interface allows, caught by
+       ``reset_compute`` at a493ddb
    * - top
      - 107
      - control
@@ -755,4 +757,192 @@ every mutant and netlist. So 19 stays a survivor.
 The count at the tile ports and the hand mutants exist only in the copy of the
 bench and were not run by the check. Mutant 11 (the round-robin pointer of
 dispatcher server 1) survived this check, although ``stream_rules`` caught it
-before the repair. We did not look into it here.
+before the repair. The section At commit a493ddb explains why.
+
+At commit a493ddb
+-----------------
+
+The check of the RTL of commit 7cfc708 with its own bench gave::
+
+    signoff run signoff/eid_top.toml --only mutants -j 4
+    PASS  mutants      2 of 2 items passed, 634 s
+
+Commit a493ddb then changed the dispatcher's event list. Its mutation points
+are the same, and only the line numbers in the dispatcher moved, so the draw
+keeps its numbers. In the working tree the check stopped before the first
+mutant, because ``stream_rules`` held unfinished cases that fail on the
+netlist without a mutant (``stream holds: the longest lasted 1 cycles,
+expected 2 to 8``). We therefore ran it on a copy of the tree of a493ddb with
+the new ``halves_weights`` vectors below::
+
+    signoff run signoff/eid_top.toml --only mutants -j 4 --out ...
+    PASS  mutants      2 of 2 items passed, 585 s
+    signoff run signoff/eid_top.toml --only bench -j 4 --out ...
+    PASS  bench        16 of 16 items passed, 35 s
+
+Once those cases passed, the working tree at ad77a6c (RTL of a493ddb) gave
+the same verdicts::
+
+    signoff run signoff/eid_top.toml --only mutants -j 4 --out ...
+    PASS  mutants      2 of 2 items passed, 628 s
+
+======= ======= ========================= ========== ======================
+Draw    RTL     Bench                     Caught     Survivors
+======= ======= ========================= ========== ======================
+all     7cfc708 7cfc708                   26 of 30   5, 11, 19, 20
+control 7cfc708 7cfc708                   18 of 20   92, 104
+all     a493ddb a493ddb, new vectors      27 of 30   5, 19, 20
+control a493ddb a493ddb, new vectors      18 of 20   92, 104
+======= ======= ========================= ========== ======================
+
+Mutants 26 (reciprocal) and 101 (output layer) were proved equivalent in
+every run. With the vectors of a493ddb, mutant 11 also survives every run on
+the netlist of a493ddb. The survivors and where each is read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 46
+
+   * - No.
+     - Draw
+     - Change
+     - Verdict
+   * - 5
+     - all
+     - ``read_hold`` loads in every cycle with ``acc_write`` low
+     - not observable (Top 4)
+   * - 11
+     - all
+     - bit 0 of dispatcher server 1's window-start pointer stuck at 0
+     - caught by ``halves_weights`` (Round-robin order of window starts)
+   * - 19
+     - all
+     - ``WAIT0`` bit 13 falls to 0 between copies
+     - observable but out of reach (After the weight-access repair)
+   * - 20
+     - all
+     - tile 0's weight word count saturates at 14 instead of 12
+     - not observable (Top 20)
+   * - 92
+     - control
+     - weight server 0 loads ``acc_rdata`` on a write access too
+     - not observable, proved (Mutant 92)
+   * - 104
+     - control
+     - tile 3's ``own_ready`` stuck at 1
+     - not observable at the top, caught by the tile bench (Top 100)
+
+Round-robin order of window starts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sweep of ``stream_rules`` (section Window-start ties) still changes order
+at offset 69, but since commit 542a37f it gives the same orders with mutant
+11. Tile k's second window waits in its reader, and a start held there begins
+in the cycle after the current window's last read, whether it was granted at
+the tie or a cycle later. An idle reader reads 2 cycles after its grant. When
+the other tile wins the tie, as it must, it reads a cycle ahead of tile k.
+When it loses, both read from the same cycle and ask for the end grant
+together, and the end arbiter, whose last grant went to tile k's first
+window, puts the other tile first anyway.
+
+So the results show the order of two starts only where the end arbiter
+favours the tile that must lose the tie. The dispatcher cases of
+``halves_weights`` now end with a sweep that sets this up. On each server four
+tiles take the roles lead, late, k and other, all seeds at local column 7:
+
+- The lead tile and the late tile start one after the other, and the late
+  tile has a second seed queued. Its first window ends 12 cycles behind the
+  lead tile's, so its second window, held in the reader, reads after tile k's
+  first.
+- Tile k gets two seeds 77 cycles later. It starts last and ends before the
+  late tile's second window, so the end arbiter then puts tile k ahead of the
+  other tile.
+- The other tile's only seed follows tile k's seeds by 64 to 76 cycles.
+
+At one offset tile k's second window and the other tile's first become ready
+in the same cycle. The other tile wins, reads a cycle ahead and comes out
+first. One offset later it is granted a cycle after tile k, reads together
+with tile k's second window and comes out second. The roles rotate over the
+four tiles, both servers run in every step (server 1 a cycle behind server 0),
+and the sweep streams 52 events. The bench checks, as in ``stream_rules``,
+that every tile changes order once and all at the same offset::
+
+    ties: tile 0 ooooooTTTTTTT over offsets 64 to 76 (o: the other tile first, T: tile 0)
+    ...
+    ties: tile 7 ooooooTTTTTTT over offsets 64 to 76 (o: the other tile first, T: tile 7)
+
+With bit 0 of a pointer stuck at 0, the pointer stays on tile 4 or 6 (0 or 2
+in server 0) after that tile starts. Where tile k is one of these, it wins
+the tie and changes order an offset early. The mutant, as the check ran it::
+
+    ties: tile 4 oooooTTTTTTTT over offsets 64 to 76 (o: the other tile first, T: tile 4)
+    ties: tile 6 oooooTTTTTTTT over offsets 64 to 76 (o: the other tile first, T: tile 6)
+    ERROR at 97840.804 ns (cycle 109686): ties: tiles 0 to 7 go first from offsets 70 70 70 70 69 70 69 70
+
+The same change in server 0 was made in a copy of the RTL of a493ddb and run
+as in the hand runs above:
+
+================================= =========================== ==================
+Design                            Tiles 0 to 7 go first from  ``halves_weights``
+================================= =========================== ==================
+netlist, no mutant                70 for every tile           pass
+netlist, mutant 11                70 70 70 70 69 70 69 70     fail
+RTL copy, server 1's bit stuck    70 70 70 70 69 70 69 70     fail
+RTL copy, server 0's bit stuck    69 70 69 70 70 70 70 70     fail
+================================= =========================== ==================
+
+The run grows from 67,464 to 110,468 cycles, and from 1.6 to 2.7 s in the
+check. ``WAIT0`` and ``WAIT1`` still read 0 at its end. A pair seed would make
+two tiles ready in one cycle without any sweep, but the interface leaves free
+which of the two computes it (section Results), so the bench may not check
+that.
+
+Mutant 92
+~~~~~~~~~
+
+Weight server 0 also loads ``acc_rdata`` in the data cycle of a write, with
+the old word that the SRAM returns then. This is the change read as 94 at
+d2e9c66, and the reason still holds with the access at both servers. Only the
+crossing's ``read_hold`` reads ``acc_rdata``, on the answer of a read, and
+``WMEM_RDATA`` takes ``read_hold`` only when a read finishes without an error.
+A read loads ``acc_rdata`` with its own word at the edge at which its
+``acc_done`` rises, the answer needs ``acc_done``, and ``access_taken`` allows
+no second access until ``acc_req`` falls. ``acc_write`` holds from the take to
+the answer. A word left by a write is therefore overwritten before any later
+answer, whether a read that ends with an error, a compute reset or
+``presetn`` comes between. A compute reset clears ``acc_req`` and the read
+pipeline, and ``presetn`` holds off the answer through ``presetn_clk``, so
+neither lets an answer through without a new read.
+
+The check's own proof did not finish (``proof92`` and ``spread92`` ran out of
+time). We proved it on the crossing and server 0
+alone (runs/mutant_92_proof, ``run.sh``, outside CI), the RTL against the mutant, with shared free inputs for the ``pclk``
+commands, both resets, the tile requests, the SRAM output and the partner
+server's ``acc_done`` and ``burst_idle``, any order of ``pclk`` and ``clk``
+edges, registers starting at 0 and the RTL's assertions removed. SymbiYosys with ABC ``pdr`` proves
+``WMEM_RDATA``, the finish and the error equal in 26 s. The same miter with a
+server that also loads ``acc_rdata`` during bursts fails after 33 steps.
+
+Entries that no longer apply
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``stream_rules`` catches top 11 only before commit 542a37f (Verdicts up to
+  commit e81d1a3, Window-start ties and Re-run).
+- Top 101 (``check_count``) is drawn as 105 and caught by ``reset_compute``,
+  where a weight word reads wrong after a reset (``weight word 00000027 reads
+  5011e2d5..., expected a91d490c...``). We did not trace why.
+- ``gap_count`` left the dispatcher with commit 542a37f, so mutants 27 and 28
+  of the earlier draws no longer exist.
+- Since commit 542a37f weight requests wait behind accesses, so the servers'
+  round-robin and ``WAIT0`` and ``WAIT1`` are exercised at the top (section
+  Not checked).
+
+Not checked at a493ddb
+~~~~~~~~~~~~~~~~~~~~~~
+
+The new sweep needs all eight tiles to change order at the same offset, so a
+change that moves every tile alike goes unseen. It checks the pointer only
+right after tile k starts and against the tile after k, never with three or
+more tiles ready, and not the first start after ``rst_n``. The tie falls six
+offsets from either end, so a timing change of more than six cycles makes the
+run fail. The proof of 92 covers only runs from the all-zero state.

@@ -8,7 +8,7 @@ module eid_top_tb;
   localparam int EVENT_WORDS = 2 * EVENT_BEATS;
   localparam int POOL_WORDS = 16 * EVENT_WORDS;
   localparam int IMAGE_WORDS = 256;
-  localparam int MAX_ITEMS = 256;
+  localparam int MAX_ITEMS = 512;
   localparam int MAX_RECORDS = 8192;
   localparam int MAX_EXPECTED = 8192;
   localparam int BUS_LATENCY = 10;
@@ -75,6 +75,10 @@ module eid_top_tb;
   localparam logic [7:0] OP_STATUS_RESET = 8'h52;
   localparam logic [7:0] OP_WAIT_MARK = 8'h53;
   localparam logic [7:0] OP_WAITING_ROUND = 8'h54;
+
+  // Event list
+  localparam logic [7:0] OP_HOLD_MARK = 8'h60;
+  localparam logic [7:0] OP_HOLD_CHECK = 8'h61;
 
   // Actions in the first pclk cycle after a compute reset
   localparam int FIRST_CTRL_WRITE = 1;
@@ -1826,6 +1830,80 @@ module eid_top_tb;
     end
   endtask
 
+  // Stream holds
+  // A hold is a run of cycles in which a beat was offered and cs_ready stayed low. Each one
+  // of more than the usual cycle after a taken beat is kept with the cycle of the beat that
+  // ended it.
+  localparam int MAX_HOLDS = 4096;
+
+  int hold_begin [MAX_HOLDS];
+  int hold_end [MAX_HOLDS];
+  int hold_count = 0;
+  int hold_first = -1;
+  int hold_longest = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && cs_valid && !cs_ready) begin
+      if (hold_first < 0) begin
+        hold_first = cycle;
+      end
+    end else begin
+      if (hold_first >= 0 && rst_n && cs_valid && cs_ready) begin
+        if (cycle - hold_first > hold_longest) begin
+          hold_longest = cycle - hold_first;
+        end
+        if (cycle - hold_first > 1) begin
+          if (hold_count == MAX_HOLDS) begin
+            fail("stream holds: too many to keep");
+          end
+          hold_begin[hold_count] = hold_first;
+          hold_end[hold_count] = cycle;
+          hold_count++;
+        end
+      end
+      hold_first = -1;
+    end
+  end
+
+  // With a record given, the stream must be held when the record is taken and go on low to
+  // high cycles later. Without one, the longest hold since the mark must lie in that range.
+  task automatic hold_check(input logic [23:0] record, input int low, input int high);
+    int taken;
+    int found;
+    if (record == NONE) begin
+      $display("stream holds: the longest since the mark lasted %0d cycles", hold_longest);
+      if (hold_longest < low || hold_longest > high) begin
+        error($sformatf("stream holds: the longest lasted %0d cycles, expected %0d to %0d",
+                        hold_longest, low, high));
+      end
+      return;
+    end
+    taken = record_cycle[record];
+    if (taken < 0) begin
+      error($sformatf("stream holds: record %0d (%h) was never taken", record,
+                      record_data[record]));
+      return;
+    end
+    found = -1;
+    for (int i = 0; i < hold_count; i++) begin
+      if (hold_begin[i] <= taken && hold_end[i] >= taken) begin
+        found = i;
+      end
+    end
+    if (found < 0) begin
+      error($sformatf("stream holds: the stream was not held when record %0d (%h) was taken in cycle %0d",
+                      record, record_data[record], taken));
+      return;
+    end
+    $display("stream holds: held %0d cycles from cycle %0d, going on %0d cycles after record %0d (%h)",
+             hold_end[found] - hold_begin[found], hold_begin[found], hold_end[found] - taken,
+             record, record_data[record]);
+    if (hold_end[found] - taken < low || hold_end[found] - taken > high) begin
+      error($sformatf("stream holds: the stream went on %0d cycles after record %0d, expected %0d to %0d",
+                      hold_end[found] - taken, record, low, high));
+    end
+  endtask
+
   // Script
 
   task automatic run_script();
@@ -1929,6 +2007,8 @@ module eid_top_tb;
         OP_PACE_CHECK: pace_check(int'(a), int'(b), int'(c), int'(d));
         OP_SPREAD: spread(int'(a), int'(b), int'(c), d[0]);
         OP_SPREAD_FIGURE: spread_figure(int'(a));
+        OP_HOLD_MARK: hold_longest = 0;
+        OP_HOLD_CHECK: hold_check(a, int'(b), int'(c));
         default: fail($sformatf("unknown script operation %h at line %0d", op, pc));
       endcase
     end

@@ -67,6 +67,10 @@ OP_STATUS_RESET = 0x52
 OP_WAIT_MARK = 0x53
 OP_WAITING_ROUND = 0x54
 
+# Event list
+OP_HOLD_MARK = 0x60
+OP_HOLD_CHECK = 0x61
+
 # Accesses of OP_WMEM_RESET
 ACCESS_NONE = 0
 ACCESS_WRITE = 1
@@ -796,6 +800,7 @@ def run_stream_rules(pool, images):
     script.counters()
 
     lagging_records(script, random.Random(33), bounds, eta_bins)
+    event_list_cases(script, random.Random(35), bounds, eta_bins)
     script.finish()
 
 
@@ -821,7 +826,7 @@ def lagging_records(script, rng, bounds, eta_bins):
 
     def start(pool_index, event, beats=270):
         item = script.stream(pool_index, event, beats=beats)
-        order.start(event)
+        order.start(event, beats == 270)
         started.append((item, pool_index, beats == 270))
         script.counts["events" if beats == 270 else "discarded"] += 1
         return item
@@ -893,6 +898,418 @@ def lagging_records(script, rng, bounds, eta_bins):
         script.op(OP_WAIT_IDLE)
         script.counters()
         lagging = []
+
+
+# The dispatcher's event list. Each case streams its events and sends its records through
+# the reference model, which binds a record to a started event or drops it, and holds a
+# first beat while the list is full. The cases run from a compute reset, so the list starts
+# empty and without an anchor. Records that lag are sent LIST_LAG cycles after the stream
+# has stopped on a full list, those that free one start at a time LIST_SPACING cycles apart.
+LIST_SEEDS = 4
+LIST_FOLLOWING = 17
+LIST_CUTS = (16, 17, 20)
+LIST_SPACED = 20
+LIST_LAG = 200
+LIST_SPACING = 60
+LIST_AHEAD_WAIT = 60
+LIST_WRITING_BEATS = 100
+LIST_RESENDS = (1, 2)
+LIST_PASSED = (16, 20)
+
+# The stream must go on 1 to 12 cycles after the record that frees a start is taken, and
+# a first beat that waits for the record of the event it cuts waits 2 to 8 cycles.
+LIST_RESUME = (1, 12)
+LIST_CUT_WAIT = (2, 8)
+
+# seed_ready may stay low while the record at the FIFO head waits for its event's 270 beats
+LIST_RECORD_WAIT = 672
+
+
+def records_sent(script):
+    return sum(1 for line in script.lines if line.startswith("%02x_" % OP_SEED))
+
+
+class EventList:
+    def __init__(self, script, rng, bounds, eta_bins):
+        self.script = script
+        self.rng = rng
+        self.bounds = bounds
+        self.eta_bins = eta_bins
+        self.reset()
+
+    def reset(self):
+        self.order = model.RecordOrder()
+        self.events = []
+        self.waiting = []
+        self.ahead_records = []
+
+    def stream(self, pool_index, event, beats=270):
+        item = self.script.stream(pool_index, event, beats=beats)
+        if beats >= 270:
+            self.script.counts["events"] += 1
+        if beats != 270:
+            self.script.counts["discarded"] += 1
+        self.waiting.append((event, item, pool_index, beats >= 270))
+        self.start_waiting()
+        return item
+
+    def start_beats(self):
+        # first beats start in stream order once the list has room
+        while self.waiting and not self.order.full():
+            event, item, pool_index, complete = self.waiting.pop(0)
+            self.order.start(event, complete)
+            self.events.append((item, pool_index, complete))
+
+    def start_waiting(self):
+        self.start_beats()
+        while self.ahead_records:
+            record, group = self.ahead_records[0]
+            if self.judge(record) is None:
+                break
+            self.ahead_records.pop(0)
+            if self.decide(record, group):
+                raise ValueError("run %s drops a record that it sent ahead as waiting"
+                                 % self.script.name)
+
+    def seeds(self, pool_index, event, count):
+        positions = some_positions(self.rng, self.script.pool, pool_index, count)
+        return fresh_records(self.script, self.rng, pool_index, positions, event, self.bounds,
+                             self.eta_bins)
+
+    def dropped(self, pool_index, event, count=1):
+        # in-range seeds, the last with last set
+        positions = some_positions(self.rng, self.script.pool, pool_index, count)
+        records = self.script.late_records(self.rng, positions, event, count, self.eta_bins)
+        records[-1] |= 1 << 23
+        return records
+
+    def empty(self, event):
+        return [self.script.record(0, 0, 0, event, last=1, empty=1)]
+
+    def judge(self, record):
+        # A record that empties a full list is judged again in the cycle in which the first
+        # beat held behind it starts. It is dropped by the state before that start, but the
+        # event that it waits for or belongs to is found after it.
+        index = self.order.bind(seed_fields(record)["event"])
+        if index is None or index >= 0:
+            self.start_beats()
+            index = self.order.bind(seed_fields(record)["event"])
+        return index
+
+    def send(self, records, gate=None):
+        """Sends records in order and returns the bench's index of the first. A record that
+        the model drops must carry a tag that no result uses."""
+        first = records_sent(self.script)
+        group = self.script.items - 1 if gate is None else gate & ~GATE_AFTER_STREAM
+        for record in records:
+            if self.ahead_records or self.judge(record) is None:
+                self.script.op(OP_SEED, NONE if gate is None else gate, record, group)
+                self.ahead_records.append((record, group))
+                self.start_waiting()
+                continue
+            late = self.decide(record, group)
+            self.script.op(OP_SEED, NONE if gate is None else gate, record, group, int(late))
+        return first
+
+    def ahead(self, records):
+        """Sends records before their event's first beat, where they wait at the FIFO head."""
+        for record in records:
+            if self.ahead_records or self.judge(record) is None:
+                self.script.op(OP_SEED, NONE, record, self.script.items)
+                self.ahead_records.append((record, self.script.items))
+            else:
+                self.script.op(OP_SEED, NONE, record, self.script.items,
+                               int(self.decide(record, self.script.items)))
+
+    def decide(self, record, group):
+        # True where the record is dropped, which the bench counts as a late record
+        script = self.script
+        fields = seed_fields(record)
+        index = self.order.leave(fields["event"])
+        self.start_waiting()
+        if index >= 0 and self.events[index][2]:
+            item, pool_index, _ = self.events[index]
+            script.expect([record], item, pool_index, self.bounds)
+            script.tally([record])
+            return False
+        if fields["empty"]:
+            return False
+        if (record >> 13) & TAG_FIELD not in script.late_tags:
+            raise ValueError("run %s drops a record whose tag a result may use" % script.name)
+        script.tally([record], held=False)
+        script.late_count += 1
+        return True
+
+    def finish_case(self):
+        self.script.op(OP_WAIT_RESULTS, NONE)
+        self.script.op(OP_WAIT_IDLE)
+        self.script.counters()
+
+
+def list_out_of_order(play):
+    """Event 4's records find event 4 behind a first beat numbered 5 that it cut."""
+    script = play.script
+    script.note("event list: a first beat numbered 5 cut after one beat by event 4")
+    item = play.stream(0, 3)
+    play.send(play.seeds(0, 3, LIST_SEEDS), item)
+    play.stream(1, 5, beats=1)
+    item = play.stream(2, 4)
+    play.send(play.seeds(2, 4, LIST_SEEDS), item)
+    for number in range(LIST_FOLLOWING):
+        event = (5 + number) % 16
+        pool_index = (3 + number) % EDGE_POOL
+        item = play.stream(pool_index, event)
+        play.send(play.seeds(pool_index, event, LIST_SEEDS), item)
+    play.finish_case()
+    return event
+
+
+def list_skips(play, event):
+    """Numbers 3, 10 and 11 with records after the stream, then records ahead of it."""
+    script = play.script
+    assert event not in (3, 10, 11)
+    script.note("event list: events 3, 10 and 11, records sent after the stream")
+    play.stream(4, 3)
+    ten = play.stream(5, 10)
+    records = play.seeds(4, 3, LIST_SEEDS) + play.seeds(5, 10, LIST_SEEDS)
+    play.send(records, ten | GATE_AFTER_STREAM)
+    eleven = play.stream(6, 11)
+    play.send(play.seeds(6, 11, LIST_SEEDS), eleven | GATE_AFTER_STREAM)
+    play.finish_case()
+
+    # every record of the event before has left, so its number is the last started
+    event = 11
+    for ahead in range(1, model.RecordOrder.AHEAD + 2):
+        event = (event + ahead) % 16
+        pool_index = 7 + ahead % 7
+        script.note("event list: records %d numbers ahead of the stream" % ahead)
+        if ahead <= model.RecordOrder.AHEAD:
+            play.ahead(play.seeds(pool_index, event, LIST_SEEDS))
+        else:
+            play.ahead(play.dropped(pool_index, event))
+        script.op(OP_WAIT_SEEDS)
+        script.op(OP_WAIT_CYCLES, LIST_AHEAD_WAIT)
+        item = play.stream(pool_index, event)
+        if ahead > model.RecordOrder.AHEAD:
+            play.send(play.seeds(pool_index, event, LIST_SEEDS), item)
+        assert not play.ahead_records
+        script.op(OP_WAIT_RESULTS, NONE)
+    play.finish_case()
+    return event
+
+
+def list_numbers(rng, before, count, avoid=()):
+    # random numbers without two equal in a row
+    numbers = []
+    for _ in range(count):
+        number = rng.choice([n for n in range(16) if n != before and n not in avoid])
+        numbers.append(number)
+        before = number
+    return numbers
+
+
+def list_full(play, event):
+    """Cut events whose records lag fill the list, and the stream waits for the records."""
+    script = play.script
+    rng = play.rng
+    script.op(OP_RECORD_WAIT_MARK)
+    for cuts in LIST_CUTS:
+        spaced = cuts == LIST_SPACED
+        script.note("event list: %d cut events, then a complete one, with the records lagging%s"
+                    % (cuts, ", numbered at random" if spaced else ""))
+        if spaced:
+            numbers = list_numbers(rng, event, cuts)
+        else:
+            numbers = [(event + number) % 16 for number in range(1, cuts + 1)]
+        complete = rng.choice([n for n in range(16) if n not in (event, numbers[-1])])
+
+        lagging = []
+        items = []
+        for number, cut_event in enumerate(numbers):
+            items.append(play.stream(rng.randrange(EDGE_POOL), cut_event, beats=rng.randint(1, 4)))
+            if number % 3 == 1:
+                lagging += play.dropped(rng.randrange(EDGE_POOL), cut_event)
+            else:
+                lagging += play.empty(cut_event)
+        pool_index = rng.randrange(EDGE_POOL)
+        item = play.stream(pool_index, complete)
+        lagging += play.seeds(pool_index, complete, LIST_SEEDS)
+        assert play.waiting
+        script.op(OP_WAIT_BEATS, items[model.RecordOrder.LIST - 1], ALL_BEATS)
+        script.op(OP_WAIT_CYCLES, LIST_LAG)
+
+        # A record that lets a first beat start must find the stream held. Sent together,
+        # the records after the first come before the stream can fill the list again.
+        freeing = []
+        for record in lagging:
+            waiting = len(play.waiting)
+            first = play.send([record])
+            if len(play.waiting) < waiting and (spaced or not freeing):
+                freeing.append(first)
+                if spaced:
+                    script.op(OP_WAIT_SEEDS)
+                    script.op(OP_WAIT_CYCLES, LIST_SPACING)
+        assert not play.waiting
+        script.op(OP_WAIT_BEATS, item, ALL_BEATS)
+        for first in freeing:
+            script.op(OP_HOLD_CHECK, first, LIST_RESUME[0], LIST_RESUME[1])
+        script.op(OP_WAIT_RESULTS, NONE)
+        event = complete
+
+    # Sixteen cut events fill the list, numbered in turn with the repeated number and another
+    # one, because a cut by the same number would only take the cut event's place. Every
+    # record carries the repeated number. The first moves the anchor to the first cut event,
+    # and the others belong to it, so the list is full again once the next event starts. The
+    # first beat after that event waits, so the record of the event that it cuts is dropped,
+    # although that event is still being written. The second record then belongs to that
+    # event as the anchor, and it is dropped once the waiting first beat has cut it.
+    script.note("event list: 16 cut events of two numbers in turn, and the record of the event"
+                " being written when the list is full")
+    script.op(OP_HOLD_MARK)
+    repeated, other = rng.sample([n for n in range(16) if n != event], 2)
+    writing_event = rng.choice([n for n in range(16)
+                                if n not in (event, repeated, other) and (n + 1) % 16 != event])
+    items = [play.stream(rng.randrange(EDGE_POOL), (repeated, other)[number % 2],
+                         beats=rng.randint(1, 4))
+             for number in range(model.RecordOrder.LIST)]
+    item = play.stream(rng.randrange(EDGE_POOL), writing_event, beats=LIST_WRITING_BEATS)
+    assert play.waiting
+    records = []
+    for number in range(model.RecordOrder.LIST):
+        if number % 5 == 2:
+            records += play.dropped(rng.randrange(EDGE_POOL), repeated)
+        else:
+            records += play.empty(repeated)
+    play.send(records, items[0])
+    assert play.order.full() and not play.waiting
+    play.send(play.dropped(rng.randrange(EDGE_POOL), writing_event, 2), item)
+    for number in range(3):
+        event = (writing_event + 1 + number) % 16
+        pool_index = rng.randrange(EDGE_POOL)
+        item = play.stream(pool_index, event)
+        play.send(play.seeds(pool_index, event, LIST_SEEDS), item)
+        if number == 0:
+            script.op(OP_WAIT_BEATS, item, ALL_BEATS)
+            script.op(OP_HOLD_CHECK, NONE, LIST_CUT_WAIT[0], LIST_CUT_WAIT[1])
+    script.op(OP_WAIT_BEATS, item, ALL_BEATS)
+    script.op(OP_RECORD_WAIT_CHECK, LIST_RECORD_WAIT)
+    play.finish_case()
+    return event
+
+
+def list_after_reset(play, event):
+    """A record from before a compute reset, numbered one below the first event after it."""
+    script = play.script
+    script.note("event list: compute reset while an event streams")
+    for number in range(2):
+        event = (event + 1) % 16
+        pool_index = 9 + number
+        item = play.stream(pool_index, event)
+        play.send(play.seeds(pool_index, event, LIST_SEEDS), item)
+    script.op(OP_WAIT_RESULTS, NONE)
+    stale = (event + 1) % 16
+    cut = play.stream(11, stale)
+    play.send(play.seeds(11, stale, LIST_SEEDS), cut)
+    script.op(OP_WAIT_BEATS, cut, LIST_WRITING_BEATS)
+    script.op(OP_RESET_COMPUTE, cut, 0, 0, 0)
+    script.clear_counts()
+    play.reset()
+
+    # The rest of the cut event arrives as one discarded run. Its records in the FIFO are
+    # lost with the reset, and one more comes after the next event.
+    script.counts["discarded"] += 1
+    event = (stale + 1) % 16
+    item = play.stream(12, event)
+    record = play.dropped(12, stale)
+    assert not play.order.closes(stale, len(play.events) - 1)
+    play.send(record, item | GATE_AFTER_STREAM)
+    play.send(play.seeds(12, event, LIST_SEEDS), item | GATE_AFTER_STREAM)
+    event = (event + 1) % 16
+    item = play.stream(13, event)
+    play.send(play.seeds(13, event, LIST_SEEDS), item)
+    play.finish_case()
+    return event
+
+
+def list_following(play, event, count=2):
+    # complete events with their records after a case
+    for _ in range(count):
+        event = (event + 1) % 16
+        pool_index = play.rng.randrange(EDGE_POOL)
+        item = play.stream(pool_index, event)
+        play.send(play.seeds(pool_index, event, LIST_SEEDS), item)
+    return event
+
+
+def list_resent(play, event):
+    """An event cut and resent complete under its own number, with its records sent once."""
+    script = play.script
+    rng = play.rng
+    for cuts in LIST_RESENDS:
+        resent = (event + 1) % 16
+        pool_index = rng.randrange(EDGE_POOL)
+        script.note("event list: event %d cut %s, then resent complete"
+                    % (resent, ("once", "twice")[cuts - 1]))
+        tries = [play.stream(rng.choice([n for n in range(EDGE_POOL) if n != pool_index]), resent,
+                             beats=rng.randint(1, LIST_WRITING_BEATS))
+                 for _ in range(cuts)]
+        item = play.stream(pool_index, resent)
+
+        # after two cuts the records come with the first try and wait at the FIFO head
+        play.send(play.seeds(pool_index, resent, LIST_SEEDS), tries[0] if cuts > 1 else item)
+        event = list_following(play, resent)
+    play.finish_case()
+    return event
+
+
+def list_passed(play, event):
+    """Cut events without records fill the list, and the next event's first record empties it."""
+    script = play.script
+    rng = play.rng
+    for cuts in LIST_PASSED:
+        # Once the list is emptied, the first record is judged against the 16th cut event
+        # and then against every later one, so these lie 1 to 7 numbers below the complete
+        # event. Beyond 16 cut events the stream stops on the 17th first beat, and the
+        # records are sent only then.
+        complete = rng.choice([n for n in range(16) if n != event])
+        numbers = list_numbers(rng, event, model.RecordOrder.LIST - 1, (complete,))
+        far = [n for n in range(16)
+               if not 1 <= (complete - n) % 16 <= model.RecordOrder.AHEAD]
+        numbers += list_numbers(rng, numbers[-1], cuts - len(numbers), far)
+        script.note("event list: %d cut events without records, then event %d complete"
+                    % (cuts, complete))
+        items = [play.stream(rng.randrange(EDGE_POOL), number, beats=rng.randint(1, 4))
+                 for number in numbers]
+        pool_index = rng.randrange(EDGE_POOL)
+        item = play.stream(pool_index, complete)
+        assert play.waiting
+        records = play.seeds(pool_index, complete, LIST_SEEDS)
+        if cuts > model.RecordOrder.LIST:
+            script.op(OP_WAIT_BEATS, items[model.RecordOrder.LIST - 1], ALL_BEATS)
+            script.op(OP_WAIT_CYCLES, LIST_LAG)
+            first = play.send(records)
+        else:
+            first = play.send(records, item)
+        assert not play.waiting and not play.ahead_records
+        script.op(OP_WAIT_BEATS, item, ALL_BEATS)
+        script.op(OP_HOLD_CHECK, first, LIST_RESUME[0], LIST_RESUME[1])
+        event = list_following(play, complete)
+        script.op(OP_WAIT_RESULTS, NONE)
+    play.finish_case()
+    return event
+
+
+def event_list_cases(script, rng, bounds, eta_bins):
+    script.note("event list cases from a compute reset")
+    script.op(OP_RESET_COMPUTE, NONE, 0, 0, 0)
+    script.clear_counts()
+    play = EventList(script, rng, bounds, eta_bins)
+    event = list_out_of_order(play)
+    event = list_skips(play, event)
+    event = list_full(play, event)
+    event = list_after_reset(play, event)
+    event = list_resent(play, event)
+    list_passed(play, event)
 
 
 # Ties between window starts. In each step tile k of a pair below starts a window with a
@@ -1514,6 +1931,64 @@ def own_before_pair(script, rng, event, bounds, eta_bins):
     return (event + 1) % 16
 
 
+# Round-robin order of window starts. The results show the order of two starts only where
+# the end grants favour the tile that must lose the tie, so each step sets them up first. On
+# each server the lead tile and the late tile start one after the other, and the late tile's
+# second window waits in its reader behind the lead tile's end grant. Tile k starts next,
+# ends before the late tile's second window and has a second seed queued. The other tile's
+# only seed follows tile k's seeds by one offset of the sweep, and at one offset both tiles
+# become ready in the same cycle. Both servers run the plan in every step, each on one
+# rotation of its four tiles, server 1 a cycle behind server 0.
+ORDER_OFFSETS = range(64, 77)
+ORDER_TILE_DELAY = 77
+
+
+def start_order(script, rng, event, bounds, eta_bins):
+    script.note("round-robin order of window starts")
+    pool = script.pool
+    for index, offset in enumerate(ORDER_OFFSETS):
+        for rotation in range(4):
+            pool_index = rng.randrange(POOL_EVENTS - 1)
+            item = script.stream(pool_index, event)
+            chosen = set()
+
+            def seed(tile, last=0):
+                # tags repeat over the sweep, so a draw whose whole result is already
+                # expected is skipped
+                while True:
+                    record = script.record(rng.randint(3, 8), 8 * tile + 7, rng.choice(eta_bins),
+                                           event, last)
+                    key = model.seed_result(pool[pool_index][0], record, bounds,
+                                            script.images[0]) & ~TILE_FIELD
+                    if key not in script.expected_keys and key not in chosen:
+                        chosen.add(key)
+                        return record
+
+            tile, other, late, lead = [[4 * server + (rotation + step) % 4 for server in (0, 1)]
+                                       for step in range(4)]
+            first = [seed(lead[0]), seed(lead[1]), seed(late[0]), seed(late[1]), seed(late[0]),
+                     seed(late[1])]
+            second = [seed(tile[0]), seed(tile[1]), seed(tile[0]), seed(tile[1])]
+            last = [seed(other[0]), seed(other[1], last=1)]
+
+            base = script.expected
+            script.expect(first + second + last, item, pool_index, bounds)
+            script.tally(first + second + last)
+            script.counts["events"] += 1
+            script.op(OP_WAIT_BEATS, item, ALL_BEATS)
+            script.send(first, item)
+            script.op(OP_WAIT_CYCLES, ORDER_TILE_DELAY)
+            script.send(second, item)
+            script.op(OP_WAIT_CYCLES, offset)
+            script.send(last, item)
+            script.op(OP_WAIT_RESULTS, item)
+            for server in (0, 1):
+                script.op(OP_TIE_RECORD, tile[server], index, base + 8 + server,
+                          base + 10 + server)
+            event = (event + 1) % 16
+    script.op(OP_TIE_CHECK, len(ORDER_OFFSETS), ORDER_OFFSETS[0])
+
+
 def dispatch_cases(script, bounds, eta_bins):
     rng = random.Random(31)
     script.note("dispatcher cases from a compute reset")
@@ -1526,7 +2001,8 @@ def dispatch_cases(script, bounds, eta_bins):
 
     # eight discarded events bring the numbers round, and the older event's last record is lost
     event = older_half(script, rng, 3, 8, True, bounds, eta_bins)
-    own_before_pair(script, random.Random(32), event, bounds, eta_bins)
+    event = own_before_pair(script, random.Random(32), event, bounds, eta_bins)
+    start_order(script, random.Random(34), event, bounds, eta_bins)
     script.op(OP_WAIT_IDLE)
     script.op(OP_SERVER_WAITS, 1)
     script.counters()
