@@ -2,12 +2,12 @@ RTL repairs after release 1.0
 =============================
 
 Five defects of the released RTL (commit 55f8512) were mended at their cause
-in commits 542a37f to 7cfc708. Each has a test that fails on the released RTL
+in commits 542a37f to a493ddb. Each has a test that fails on the released RTL
 and passes on the repaired one. The failing lines below come from the tests
 run against a copy of the released ``rtl/`` with the repaired testbenches, and
 the passing lines from ``signoff run signoff/eid_top.toml --only design,bench``
-and the same for ``eid_tile`` on commit 7cfc708 (design 14 of 14, bench 16 of
-16 at the top, 15 of 15 at the tile).
+on commit d9d01fb (design 14 of 14, bench 16 of 16) and from the tile's
+sign-off in the clean ``make signoff`` (bench 15 of 15).
 
 tile_ready dip
 --------------
@@ -63,6 +63,15 @@ restart of the count at 240 could bind an old record to a new event. Commit
 started after the last record's event. A record belongs to the first listed
 event of its number, and while the list is full the feeder holds the next
 first beat.
+
+The cases written for the list found two more outcomes, which commit a493ddb
+mended. Sixteen cut events that sent no records filled the list, and the next
+event's records were dropped without moving the anchor, so the stream stayed
+held until a compute reset (``stream item 310 stalled at beat 1 of 270``). An
+event cut and resent under the same number lost its seeds to the cut one
+(``result 03ace412 of stream item 295 never arrived``). A record that is not
+listed while the list is full now empties the list, and a first beat that cuts
+an event of the same number keeps that event's entry.
 
 ::
 
