@@ -1,18 +1,18 @@
 name,figure,value
 eid_tile,bench_seed_interval_cycles,70
 eid_tile,bench_tile_latency_cycles,46
-eid_tile,cell_area_um2,5583.45
-eid_tile,core_area_um2,8808.83
-eid_tile,die_area_um2,9158.4
+eid_tile,cell_area_um2,5588.31
+eid_tile,core_area_um2,8825.64
+eid_tile,die_area_um2,9175.68
 eid_tile,excepted_endpoints,0
 eid_tile,exceptions,2
-eid_tile,hold_slack_ns,0.003897
+eid_tile,hold_slack_ns,0.007067
 eid_tile,period_ns,0.891
-eid_tile,power_mw,7.52847
-eid_tile,setup_slack_ns,0.025021
-eid_tile,synth_cells,37793
+eid_tile,power_mw,7.50253
+eid_tile,setup_slack_ns,0.022808
+eid_tile,synth_cells,37849
 eid_tile,timed_endpoints,19872
-eid_tile,wire_length_um,180502
+eid_tile,wire_length_um,180710
 eid_top,bench_bus_latency_cycles,10
 eid_top,bench_busy_tile_interval_cycles,76
 eid_top,bench_random_phi_seeds_per_event,49.1

@@ -17,55 +17,40 @@ red, and the top's own cells coloured by unit. It is drawn by
 clean `make signoff` of commit 55f8512 (runs/make_signoff.rst), with the
 routing left out.
 
-The design is **signed off** by the clean `make signoff` of commit 55f8512
-(runs/make_signoff.rst): `SIGNOFF PASS eid_tile` (27 passed) and
-`SIGNOFF PASS eid_top` (29 passed).
+The current design is **not yet signed off at the top**. Release 1.0
+(commit 55f8512) is signed off at both levels, but its RTL had five defects,
+which are mended in this tree (runs/rtl_repairs.rst):
 
-Release 1.0 did not rebuild. A clean clone of 9747cc1 (the design files of
-55f8512), built on another machine of the same kind with
-`make -j2 THREADS=10 CPUS=0-13 signoff`, gave a different tile that still
-passed (setup +25.5 ps, hold +2.7 ps at FF) and stopped in the top's first
-ECO round:
+- `tile_ready` fell for two cycles after a window, and the top could start
+  the next window in that dip.
+- A compute reset during an APB weight write could leave the two weight
+  SRAMs with different words.
+- After nine or more cut events, records that lagged the stream were bound to
+  the event of their number sixteen events later.
+- A server started a window at most every 19 cycles, so 9 seeds on each of
+  its four tiles gave 55.1 seeds per event. The last reads of a server's
+  windows are now granted 12 cycles apart instead, and busy tiles start every
+  70 cycles.
+- `STATUS.COMPUTE_RESET` read 0 just after `presetn` while `rst_n` was still
+  asserted.
 
-    Taps moved: 10
-    [INFO RSZ-0032] Inserted 104 hold buffers.
-    ECO: 176 cells added, moved or resized
-    Error: eco.tcl, 399 vector::_M_range_check: __n (which is 0) >= this->size() (which is 0)
+Each has a test that fails on the released RTL, and the specification and
+interface describe what the design now does. A clean `make -j2 THREADS=10
+signoff` of the repaired design files (commit a493ddb; later commits change
+only tests and documents) gave `SIGNOFF PASS eid_tile` (27 passed): setup
++22.8 ps, hold +7.1 ps at FF, die area 9,175.7 um2, latency 46 and interval
+70. The top of that run was still being built when this tree was committed,
+so its sign-off, the own checks and the hand-off views of the repaired design
+are open (runs/make_signoff.rst, section Repaired RTL). The rows of the table
+below name the run behind each figure.
 
-The tile differed because the cell mirroring of its clock tree stage breaks
-ties by memory order, which changes from run to run on any machine. The
-router stopped because the ECO stage ran a full route after an incremental
-one in the same session. Both are fixed in the flow (runs/clean_rebuild.rst),
-and release 1.1 is to be rebuilt from a clean clone with these fixes.
-
-- The tile meets every check, the die area goal included (9,158.4 um2), with
-  setup +25.0 ps and hold +3.9 ps at FF.
-- The top meets every check with setup +13.0 ps at SS and hold +5.1 ps,
-  57.0 seeds per event and the bus latency of 10 cycles. The hold ECO
-  stage's driver sizing found no driver near the slew limit in this build
-  (worst slew slack 11.8% of the limit).
-- Own checks of the same `make`: targets (scan balance 0.0%), SLVT share
-  (tile 0.94%, top 0.13%), flat timing in both modes (setup +7.2 ps at SS,
-  hold +5.2 ps at FF), the clock report (skew 94.8 ps and insertion
-  577.8 ps at SS, skew 83.0 ps at FF, adjacent tile clock pins 6.8 ps
-  apart), the scan shift simulation through all 13 chains and the
-  four-state simulation (46 of 46) pass.
-- Open in that run: the model check. The stock tile views read up to
-  139.2 ps of setup and 39.6 ps of hold slack above flat timing, because
-  `write_timing_model` leaves the derates out of its check arcs, times the
-  early launch from the late arrival and writes scalar checks for ideal
-  edges. Every flat slack is positive, so no failing path is hidden at this
-  top.
-
-Since that run, the tile's views stage measures its own port arcs (derated
-check arcs indexed by the data and clock pin transitions, late and early
-launch arcs), and on the 55f8512 layout its views read at most 1.8 ps above
-flat timing on every line, so the model check passes there
-(runs/model_check.rst). The top's views are now checked the same way by
-`scripts/top_view_check.tcl`. Its stock views fail 58 lines, the corrected
-views stage 14, on the `pclk` side (7 to 9 ps) and the test pins
-(runs/top_view_check.rst). Both rows stay in `signoff/pending` until a clean
-`make signoff` builds the top on the new views.
+The flow fixes of the work after release 1.0 are in that build: the ECO stage
+routes in full on each pass instead of incrementally, which had stopped a
+clean rebuild of 55f8512 on another machine, and the clock tree stages
+mirror cells in a single-threaded session of their own, so that a level
+rebuilds to the same databases (runs/clean_rebuild.rst). The tile's views
+stage measures its own port arcs (runs/model_check.rst), and the top's views
+are checked by `scripts/top_view_check.tcl` (runs/top_view_check.rst).
 
 ## Release 1.0
 
@@ -75,10 +60,12 @@ on that run's files (runs/make_signoff.rst, section Release runs).
 
 - `eid_tile`: `SIGNOFF PASS eid_tile: 28 passed` with `--release`.
 - `eid_top`: `SIGNOFF PASS eid_top: 30 passed` with `--release`.
-- Signed off: both levels, by `make signoff` and by `signoff run --release`, every check of the sign-off command.
-- Open: the model check of the tile timing views, with the figures above.
-- A clean clone of 9747cc1 did not rebuild it on another machine (see the
-  status above and runs/clean_rebuild.rst).
+- Open in that release: the model check of the tile timing views (the stock
+  views read up to 139.2 ps more setup slack than flat timing) and the five
+  RTL defects above.
+- A clean clone of 9747cc1 (the design files of 55f8512) did not rebuild it on
+  another machine. The tile came out different but passed, and the top's
+  first ECO round stopped in the router (runs/clean_rebuild.rst).
 - The hand-off views are built by `make handoff` (part of `make signoff`)
   into `build/handoff/eid_tile` and `build/handoff/eid_top`.
 
@@ -86,31 +73,35 @@ on that run's files (runs/make_signoff.rst, section Release runs).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Compute clock, setup at SS | 0.891 ns | tile +25.0 ps; top +13.0 ps | sign-off, 55f8512 |
-| Hold at SS and FF | met | tile +21.9 ps at SS, +3.9 ps at FF; top +7.5 ps at SS, +5.1 ps at FF | sign-off, 55f8512 |
-| Slew | at most 320 ps | tile 243.4 ps at SS; top 282.3 ps at SS | sign-off, 55f8512 |
-| Routing and LVS | no opens | tile and top clean | sign-off, 55f8512 |
-| Tile latency | at most 51 cycles | 46 cycles, RTL and final netlist | `eid_tile_tb +test=latency`, bench and gate-level runs of the tile's sign-off, 55f8512 |
+| Compute clock, setup at SS | 0.891 ns | tile +22.8 ps; top +13.0 ps | tile: sign-off of the repaired RTL (a493ddb); top: sign-off, 55f8512 |
+| Hold at SS and FF | met | tile +21.9 ps at SS, +7.1 ps at FF; top +7.5 ps at SS, +5.1 ps at FF | as above |
+| Slew | at most 320 ps | tile 250.8 ps at SS; top 282.3 ps at SS | as above |
+| Routing and LVS | no opens | tile and top clean | as above |
+| Tile latency | at most 51 cycles | 46 cycles, RTL and final netlist | `eid_tile_tb +test=latency`, bench and gate-level runs of the tile's sign-off, a493ddb |
 | Seed interval | at most 70 cycles | 70 cycles, RTL and final netlist | `eid_tile_tb +test=interval`, same runs |
-| Seeds per event | at least 56 | 57.0 (random phi: 49.1) | `eid_top_tb +test=workload`, sign-off bench check, 55f8512 |
-| Link bus latency | exactly 10 cycles | 10 in every run, RTL and final netlist | `eid_top_tb`, bench and gate-level runs of the top's sign-off, 55f8512 |
-| Tile cells | estimate 27,000, `cells` 54,000 | 37,793 synthesized, 40,676 routed | tile sign-off, 55f8512 |
-| Top own cells | estimate 16,000, `cells` 32,000 | 34,222 without buffers and ties (sign-off's size check passes it against 48,000), 38,640 synthesized, 43,822 routed with the tree, repair and ECO buffers | top sign-off, 55f8512 |
-| Tile utilization | 58% | 59.1% after placement | target check, 55f8512 |
+| Seeds per event | at least 56 | 56.5, the lowest of five spreads at the stated bounds (random phi: 50.0), RTL | `eid_top_tb +test=workload`, bench check of d9d01fb; the netlist run is open |
+| Busy tile start interval | 70 cycles a tile | 70.0 cycles with a server's four tiles busy, RTL | `eid_top_tb +test=halves_weights`, d9d01fb |
+| Link bus latency | exactly 10 cycles | 10 in every run, RTL; final netlist at release 1.0 | `eid_top_tb`, bench of d9d01fb; gate-level runs of the top's sign-off, 55f8512 |
+| Tile cells | estimate 27,000, `cells` 54,000 | 37,849 synthesized, 40,760 routed | tile sign-off, a493ddb |
+| Top own cells | estimate 16,000, `cells` 32,000 | 40,299 synthesized (repaired RTL, a493ddb); at release 1.0 34,222 without buffers and ties (sign-off's size check passes it against 48,000), 38,640 synthesized, 43,822 routed | top synthesis, a493ddb; top sign-off, 55f8512 |
+| Tile utilization | 58% | 59.1% after placement | target check, CI of d9d01fb |
 | Channels between tiles | at most 10 um | 8 um | target check, 55f8512 |
-| Inter-tile pin facing | within one track | 290 of 290 pairs | target check, 55f8512 |
-| Scan chains | 4 per tile, 9 at the top | all 13 shift through, 1,205 or 1,206 flops a tile chain; top chains 0 to 7 at 5,863 to 5,864 flops with the tiles they pass through, chain 8 at 673 (47,580 of 47,580 scan flops) | `scripts/scan_shift.sh`, 55f8512; target check as mended in runs/scan_chain_lengths.rst, rerun on the 55f8512 database (the check of that run counted three flops too many) |
+| Inter-tile pin facing | within one track | 290 of 290 pairs | target check, CI of d9d01fb |
+| Scan chains | 4 per tile, 9 at the top | tile chains of 1,205 and 1,206 flops (CI of d9d01fb); at release 1.0 all 13 shift through, top chains 0 to 7 at 5,863 to 5,864 flops with the tiles they pass through, chain 8 at 673 (47,580 of 47,580 scan flops) | target check; `scripts/scan_shift.sh`, 55f8512 (runs/scan_chain_lengths.rst) |
 | SLVT share | at most 32% | tile 0.94%, top 0.13% | `scripts/slvt_share.tcl`, 55f8512 |
 | Clock skew | 100 ps over both levels | 94.8 ps at SS, 83.0 ps at FF | `scripts/clock_report.tcl`, 55f8512 |
 | Insertion delay | at most 595 ps | 577.8 ps at SS | `scripts/clock_report.tcl`, 55f8512 |
 | Adjacent tile clock pins | 20 ps aimed at | 6.8 ps at SS, 5.0 ps at FF | `scripts/clock_report.tcl`, 55f8512 |
 | Flat timing across the hierarchy | met | setup +7.2 ps at SS, hold +5.2 ps at FF, both modes | `scripts/flat_timing.tcl`, 55f8512 |
-| Port-register skew | at most 44.6 ps | tile 36.9 ps, top 40.3 ps | sign-off, 55f8512 |
-| Static IR drop | 1% tile, 2% top | tile 0.62%; top 1.17% (SRAMs at 4 mW, an estimate) | sign-off, 55f8512 |
+| Port-register skew | at most 44.6 ps | tile 33.9 ps; top 40.3 ps | tile: a493ddb; top: 55f8512 |
+| Static IR drop | 1% tile, 2% top | tile 0.41%; top 1.17% (SRAMs at 4 mW, an estimate) | tile: a493ddb; top: 55f8512 |
 
-The rows named 55f8512 come from the clean `make signoff` of that commit
-and the own checks in the same `make` (runs/make_signoff.rst). The
-run records are in `runs/`, with one table of all runs in runs/runs.rst.
+The rows named 55f8512 come from the clean `make signoff` of release 1.0 and
+the own checks in the same `make` (runs/make_signoff.rst). They are figures
+of the released RTL, not of the repaired one. The rows named a493ddb come from
+the clean `make signoff` of the repaired design files, whose top was not
+finished when this tree was committed. The run records are in `runs/`, with
+one table of all runs in runs/runs.rst.
 
 ## Building and testing
 
@@ -121,9 +112,8 @@ gate that stops on unconstrained endpoints, unmatched constraints, illegal
 macros and open supplies, synthesizes the top, runs `signoff --early` on the
 placed tile and the top's netlist, holds the placed tile to the floorplan and
 scan targets, and runs the four-state reset simulation. A clean clone with an
-empty HOME passed it in 20.4 minutes at eight threads (commit e942336), in
-29.3 minutes on four cores (commit b523bc7), and in 25.8 minutes on three
-cores (commit 7e0b974).
+empty HOME passed it in 20.4 minutes at eight threads (commit e942336), and
+in 28.2 minutes at four threads beside a running layout (commit d9d01fb).
 
 `make signoff` builds every level to GDS, runs `signoff` at each, gathers the
 hand-off views and then runs the project's own checks (`scripts/own_checks.sh`).
