@@ -719,3 +719,52 @@ clone's results:
 - clock report: skew 139.6 ps at SS and 105.2 ps at FF, insertion
   617.4 ps at SS, tiles 3 and 4's clock pins 24.0 ps apart at SS, the
   misses that signoff/pending lists for the fifth run
+
+Repaired RTL, commit a493ddb
+----------------------------
+
+The build folder was empty on a new machine. The tile's stages ran from 16:48
+with ``make -j2 THREADS=10 CPUS=5-14 build/eid_tile/views/eid_tile.lef``, on
+tile files equal to those of every commit from 542a37f on, and its views were
+done at 18:30. ``make -j2 THREADS=10 CPUS=1-14 signoff`` then started at
+commit ad77a6c, whose design files equal a493ddb's, and reused the tile's
+stages by their content. The tile's sign-off ended at 18:50::
+
+    SIGNOFF PASS eid_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup +22.8 ps at SS, hold +21.9 ps at SS and +7.1 ps at FF, worst slew
+250.8 ps, IR drop 0.41%, port skew 33.9 ps, die area 9,175.7 um2, 37,849
+cells synthesized and 40,760 placed, latency 46 and interval 70. Mutants 28
+of 30 (all) and 19 of 20 (control).
+
+The top's stages ended at 18:42 (detailed placement, repair to +10.8 ps on
+estimated wires) and 18:48 (clock tree, setup -5.6 ps and hold +2.8 ps at SS
+before routing). Global routing then stopped in its repair, at the first
+timing repair inside an incremental routing block (flow/top/global_route.tcl,
+line 75)::
+
+    [INFO GRT-0303] Global routing runtime = 00:39:47
+       0* |  ... | -307.496 |   -10491.4 |   -10860.7 |    567 | g_strip\[6\].window_reader/step\[0\]$_SDFFE_PP0P_/D
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (255, 60) usage=65535 limit=3300
+    Error: global_route.tcl, 75 GRT-0228
+
+``make`` went on to ``signoff-top`` and ``handoff``, which ran the stage again
+and stopped at the same line with the same numbers, so the fault repeats.
+The third attempt was stopped by hand at 21:10, and the top's sign-off, the
+hand-off and the own checks of the repaired design did not run.
+
+Reading. A usage of 65535 is an edge count that went below zero in the
+router's 16-bit field, so the incremental router took out a route that it
+had not counted. This is the mode that stopped the ECO stage before
+(runs/clean_rebuild.rst): a full ``-resistance_aware`` route followed by
+``-start_incremental``. The routed figures written just before the repair
+(reports/grt_routed.txt) read setup -18.2 ps at SS, on the known feeder to
+window SRAM 7 write data, so the -307.5 ps to the reset fan-out of window
+reader 6, which a check of the clock tree database with placement
+parasitics puts at +200 ps, is most likely an estimate made on a wrong route
+in the same mode. The first full route also needed extra iterations to clear
+its overflow and took 39 min 47 s, where the stage took 18 min at release 1.0.
+Neither was read further in this run. The next step is the stage's repair
+without the incremental mode, routing the repaired nets in full afterwards
+while keeping the evened clock wires, as the ECO stage now does.
+

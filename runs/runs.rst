@@ -529,6 +529,26 @@ estimated wires, so their figures are estimates.
      - 0
      - n/a
      - clean_rebuild.rst
+   * - tile
+     - a493ddb
+     - final, clean build of the repaired RTL; SIGNOFF PASS
+     - +22.8
+     - 0
+     - +7.1 FF, +21.9 SS
+     - 0
+     - 0
+     - 5,588.3
+     - make_signoff.rst
+   * - top
+     - a493ddb
+     - global route, stopped twice at the same repair line by GRT-0228
+     - -18.2 (routed estimate before repair)
+     - -35.3
+     - -10.8 FF, -22.8 SS
+     - 0
+     - n/a
+     - 6,663.3
+     - make_signoff.rst
 
 Hold is not repaired before the clock tree, so the hold figures of placement
 runs only show what the tree stage has to mend. DRC is counted after detailed

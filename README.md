@@ -39,10 +39,12 @@ interface describe what the design now does. A clean `make -j2 THREADS=10
 signoff` of the repaired design files (commit a493ddb; later commits change
 only tests and documents) gave `SIGNOFF PASS eid_tile` (27 passed): setup
 +22.8 ps, hold +7.1 ps at FF, die area 9,175.7 um2, latency 46 and interval
-70. The top of that run was still being built when this tree was committed,
-so its sign-off, the own checks and the hand-off views of the repaired design
-are open (runs/make_signoff.rst, section Repaired RTL). The rows of the table
-below name the run behind each figure.
+70. The top of that run stopped in global routing: the router failed twice
+at the same line of its repair with `GRT-0228` (an edge count of 65535, in
+the incremental mode that had also stopped the ECO stage), so the top's
+sign-off, the own checks and the hand-off views of the repaired design are
+open (runs/make_signoff.rst, section Repaired RTL, commit a493ddb). The rows
+of the table below name the run behind each figure.
 
 The flow fixes of the work after release 1.0 are in that build: the ECO stage
 routes in full on each pass instead of incrementally, which had stopped a
@@ -99,8 +101,8 @@ on that run's files (runs/make_signoff.rst, section Release runs).
 The rows named 55f8512 come from the clean `make signoff` of release 1.0 and
 the own checks in the same `make` (runs/make_signoff.rst). They are figures
 of the released RTL, not of the repaired one. The rows named a493ddb come from
-the clean `make signoff` of the repaired design files, whose top was not
-finished when this tree was committed. The run records are in `runs/`, with
+the clean `make signoff` of the repaired design files, whose top stopped in
+global routing. The run records are in `runs/`, with
 one table of all runs in runs/runs.rst.
 
 ## Building and testing
