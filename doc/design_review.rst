@@ -99,7 +99,7 @@ Second review
    * - 13
      - High
      - Fixed 18-cycle slots gave each tile one start per 72 cycles and missed slots while the stream slowed reads, about 40 seeds per event.
-     - Any ready tile takes the next start of its server, at least 18 cycles after the last (19 cycles after the last first read since row 21)
+     - Any ready tile takes the next start of its server. The starts were spaced 18 cycles apart (19 after the last first read since row 21); since row 29 they are not spaced, and end grants keep the weight requests apart.
      - ``eid_top_tb`` runs ``workload`` and ``random_phi``
    * - 14
      - High
