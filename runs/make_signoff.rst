@@ -768,3 +768,11 @@ Neither was read further in this run. The next step is the stage's repair
 without the incremental mode, routing the repaired nets in full afterwards
 while keeping the evened clock wires, as the ECO stage now does.
 
+A trial of the stage in a scratch folder, with placement estimates for its
+timing repair and otherwise unchanged, passed the failing line and wrote its
+database in 63 min (22:22). Its repair on placement estimates ended at
+-0.3 ps setup and +10.0 ps hold, but the routed estimate written after it
+still reads setup -307.5 ps and hold -10.7 ps at SS and -9.6 ps at FF
+(reports/grt.txt of that trial). Whether the -307.5 ps is real or an estimate
+on a wrong route was not read, and the trial was not taken further.
+
