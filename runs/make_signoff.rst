@@ -776,3 +776,85 @@ still reads setup -307.5 ps and hold -10.7 ps at SS and -9.6 ps at FF
 (reports/grt.txt of that trial). Whether the -307.5 ps is real or an estimate
 on a wrong route was not read, and the trial was not taken further.
 
+
+Repaired RTL, global routing repaired (commit 5fa3449)
+------------------------------------------------------
+
+The global routing stage now makes its timing repair on placement estimates
+(flow/top/global_route.tcl). With the router's estimate, ``repair_timing``
+reroutes the nets it changes through the router's incremental updates, and
+one of those updates drove an edge count below zero (``GRT-0228``) in both
+attempts above. With placement estimates the resizer asks the router for
+nothing, and the changed nets are routed once at the end of the block.
+
+The trial of this script had already run on the same clock tree database
+(``cmp`` equal) at 10 threads, so its database was placed in the build folder
+as the stage's output instead of running the 63 minutes again. The committed
+stage differs from the trial's script only in comments and in the path of the
+flow folder. ``make -j2 THREADS=10 CPUS=1-14 signoff`` then started at 01:14
+from detailed routing, with every other stage's inputs unchanged by content,
+and the tile's sign-off passed again::
+
+    SIGNOFF PASS eid_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Reading of the -307.5 ps. The record above took it for an estimate on a
+wrong route. The extracted wires after detailed routing say otherwise: the
+first ECO round read setup -301.8 ps and TNS -13,645 ps at SS, 400 slew and
+one load misses, with the same reset path at -136.8 ps. The paths run
+through long detours::
+
+    net              pins  pin box (um)   routed (um)
+    reader_busy[1]      2  77.5 x 0.0     184.4 (72.5 on M3)
+    net6809            34  89.7 x 13.2    356.8
+    net6738             7  132.0 x 14.3   268.3
+
+Over the whole top, signal nets are routed 1.214 times their half-perimeter,
+and 381 two-pin nets run more than 50 um over it. All of those lie between
+y = 0 and 100 um, over the row of SRAMs. The comments added to the stage in
+5fa3449 repeat the wrong reading. They stay until this run's ``make`` has
+ended, because any change to the script makes the stage run again.
+
+Cause. A global route of the clock tree database with no overflow
+iterations (``-congestion_iterations 0 -allow_congestion``, in a scratch
+folder) shows where the router has to make room::
+
+    M2   4,275 overflow
+    M4  16,824 overflow
+    M6     682 overflow
+    total 21,829 on 8,910 gcell edges, 5,857 of them with a capacity of 6
+
+Every such edge lies between y = 40 and 100 um, along the whole row, and 90%
+of the overflow between y = 50 and 90 um. The SRAMs stand upright in that band
+and block M1 to M4, so a wire that crosses one from east to west has only M6
+(M5 and M7 run north to south), which also carries the clock trunks. Besides the top's own nets (the feeder's write
+data and buffered nets), window reader, weight SRAM and dispatcher nets are
+the ones named most often on the overflowing edges. The router clears the overflow in 41 extra
+iterations by long detours, which cost 40 min and, once extracted, the
+timing above. The same floorplan routed without extra iterations at release
+1.0, with 1,659 fewer synthesized cells at the top.
+
+Routing and ECO rounds. Detailed routing ended with no violations after
+41 min 43 s (01:59). The ECO rounds then repaired on the extracted wires,
+and each of their global routes was a full route that again took nets
+around the SRAM row::
+
+    round  start: setup SS  TNS         hold SS / FF      slew misses  after repair  route passes (misses)  ended
+    1      -301.8 ps        -13,645 ps  -20.7 / -9.9 ps   400          -8.2 ps       101, 83, 51            04:30
+    2      -74.2 ps         -463.7 ps   -11.0 / -11.8 ps  60           +11.5 ps      38, 17, 28             06:22
+
+Both detailed routes ended with no violations. On the second round's
+extracted wires the hold stage read setup +5.7 ps at SS, hold +12.0 ps at SS
+and +3.2 ps at FF, 12 slew misses (the worst 34.8% over its limit) and one
+corner under its 5 ps hold margin. It added 5 cells and routed the 292
+local nets near them again.
+
+Each full global route took about 20 min, so a round took about 2 h 30 min
+against 39 min at release 1.0. The worst path at the start of the second
+round runs from the seed FIFO's head through the dispatcher's list compare
+back into the FIFO, and 130.6 ps of it is one load-splitting buffer that
+``repair_timing`` made of a hold cell (``seed_fifo/split13525``,
+HB1xp67, 256.1 ps of slew on 13.8 fF). The flow frees the hold cells for
+every repair, not only for hold.
+
+The hold stage, the final stage, the top's sign-off, the hand-off and the
+own checks of this run had not ended when this record was written.

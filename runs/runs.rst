@@ -549,6 +549,36 @@ estimated wires, so their figures are estimates.
      - n/a
      - 6,663.3
      - make_signoff.rst
+   * - top
+     - 5fa3449
+     - detailed route, on the global routing stage with its timing repair on placement estimates
+     - -301.8 (extracted)
+     - -13,645
+     - -9.9 FF, -20.7 SS
+     - 0
+     - 0
+     - n/a
+     - make_signoff.rst
+   * - top
+     - 5fa3449
+     - first ECO round
+     - -74.2 (extracted)
+     - -463.7
+     - -11.8 FF, -11.0 SS
+     - 0
+     - 0
+     - n/a
+     - make_signoff.rst
+   * - top
+     - 5fa3449
+     - second ECO round
+     - +5.7 (extracted)
+     - 0
+     - +3.2 FF, +12.0 SS
+     - 0
+     - 0
+     - n/a
+     - make_signoff.rst
 
 Hold is not repaired before the clock tree, so the hold figures of placement
 runs only show what the tree stage has to mend. DRC is counted after detailed

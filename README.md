@@ -41,10 +41,15 @@ only tests and documents) gave `SIGNOFF PASS eid_tile` (27 passed): setup
 +22.8 ps, hold +7.1 ps at FF, die area 9,175.7 um2, latency 46 and interval
 70. The top of that run stopped in global routing: the router failed twice
 at the same line of its repair with `GRT-0228` (an edge count of 65535, in
-the incremental mode that had also stopped the ECO stage), so the top's
-sign-off, the own checks and the hand-off views of the repaired design are
-open (runs/make_signoff.rst, section Repaired RTL, commit a493ddb). The rows
-of the table below name the run behind each figure.
+the incremental mode that had also stopped the ECO stage). The stage now
+repairs timing on placement estimates (commit 5fa3449), and the top then
+routed clean. Its wires detour around the row of SRAMs, where only M6
+crosses a macro from east to west, so the two ECO rounds started at
+-301.8 ps and -74.2 ps of setup on the extracted wires and ended at +5.7 ps
+(runs/make_signoff.rst, section Repaired RTL, global routing repaired). The
+top's sign-off, the own checks and the hand-off views of the repaired design
+had not ended when this was written. The rows of the table below name the
+run behind each figure.
 
 The flow fixes of the work after release 1.0 are in that build: the ECO stage
 routes in full on each pass instead of incrementally, which had stopped a
