@@ -203,13 +203,48 @@ global_route -congestion_report_file $build/reports/congestion_$::env(STAGE_OUT)
 # guides, so that the router can move them where a new cell's pins need the
 # room: without guides, a net passing over a hold buffer's pin on M1 stayed
 # shorted to it, and the violations grew again after the 10th iteration.
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]} {
-        $net clearGuides
-        $net setNonDefaultRule NULL
+#
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that kept its wires, as dispatch/g_queue[4].slot[104] SI did three times in
+# one build. The signal nets of that pin's cell then lose their wires too,
+# are routed globally again, and detailed routing starts over, three times
+# at most. The clock keeps its wires.
+set route_log $build/logs/$::env(STAGE_OUT)_route_attempt.log
+for {set attempt 1} {1} {incr attempt} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]} {
+            $net clearGuides
+            $net setNonDefaultRule NULL
+        }
     }
+    utl::redirectFileBegin $route_log
+    set failed [catch {detailed_route -output_drc $build/reports/$::env(STAGE_OUT)_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
+    utl::redirectFileEnd
+    set channel [open $route_log]
+    set output [read $channel]
+    close $channel
+    puts -nonewline $output
+    if {!$failed} break
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {$attempt == 3 || ![llength $pins]} {
+        error "detailed routing stopped: $message"
+    }
+    foreach {line pin} $pins {
+        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "detailed routing stopped at $pin, whose cell is not found"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                puts "Hold ECO: [$net getName] at $pin routed again"
+            }
+        }
+    }
+    global_route -congestion_report_file $build/reports/congestion_$::env(STAGE_OUT).rpt -resistance_aware
 }
-detailed_route -output_drc $build/reports/$::env(STAGE_OUT)_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $build/reports/$::env(STAGE_OUT)_antennas.txt
 
 set open [unrouted_nets]
