@@ -856,5 +856,17 @@ back into the FIFO, and 130.6 ps of it is one load-splitting buffer that
 HB1xp67, 256.1 ps of slew on 13.8 fF). The flow frees the hold cells for
 every repair, not only for hold.
 
-The hold stage, the final stage, the top's sign-off, the hand-off and the
-own checks of this run had not ended when this record was written.
+The hold stage then stopped in its detailed route, 3 min 34 s in, on a pin
+that it had not touched::
+
+    [ERROR DRT-1231] Pin dispatch/g_queue\[4\].slot\[104\]$_DFFE_PP_/SI does not have access point
+    Error: eco_hold.tcl, 212 DRT-1231
+
+``make`` ran the stage three times with the same outcome, and the four-state
+simulation at its end passed 46 of 46. The stage now takes the wires off the
+signal nets of such a pin's cell, routes them globally again and starts the
+detailed route over, three times at most (commit 30cf9fc). From 06:56 the
+rest of ``make signoff`` ran on that commit (``signoff-top``, ``handoff``,
+the own checks and the four-state simulation, in that order), reusing every
+earlier stage by its content. It had not ended when this record was
+written.

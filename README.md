@@ -46,9 +46,11 @@ repairs timing on placement estimates (commit 5fa3449), and the top then
 routed clean. Its wires detour around the row of SRAMs, where only M6
 crosses a macro from east to west, so the two ECO rounds started at
 -301.8 ps and -74.2 ps of setup on the extracted wires and ended at +5.7 ps
-(runs/make_signoff.rst, section Repaired RTL, global routing repaired). The
-top's sign-off, the own checks and the hand-off views of the repaired design
-had not ended when this was written. The rows of the table below name the
+(runs/make_signoff.rst, section Repaired RTL, global routing repaired). The hold
+stage then stopped on a pin without an access point (`DRT-1231`) and now
+routes that cell's nets again (commit 30cf9fc). The top's sign-off, the own
+checks and the hand-off views of the repaired design had not ended when this
+was written. The rows of the table below name the
 run behind each figure.
 
 The flow fixes of the work after release 1.0 are in that build: the ECO stage
