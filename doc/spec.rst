@@ -105,20 +105,39 @@ of neighbouring tiles. A pair entry keeps the lower tile's column, 11 or 12;
 bit 3 of that column is always 1 and is set when the entry is read rather than
 stored. A pair seed waits in its pair's queue and is bound to a
 tile only when one of the two is granted a window start and takes it under the
-order below. Every other seed waits in its home tile's queue. Which of the two
-tiles computes a pair seed is free, and the result names the tile that
-computed it.
+rules below. Every other seed waits in its home tile's queue. The result names
+the tile that computed the seed.
+
+The dispatcher counts, for each tile and half, the windows bound to the tile:
+the queued seeds whose home it is, plus the pair seeds it has taken from a
+neighbour, less those that its neighbours have taken from it. A pair seed's
+home tile may always take it. The other tile of the pair may take it only once
+the half is closed, when every seed of the event has been counted, and only
+while its count for that half is lower than the home tile's. Such a move never
+raises the larger of the two counts, so no tile computes more windows of an
+event than the largest number of seeds that one tile is home to in that event.
+For example, with 9 seeds homed on each of tiles 2 and 3 and 5 on tile 1,
+tile 1 may take pair seeds homed on tile 2 once the event's last record is
+queued, and neither tile 2 nor tile 3 computes 10 windows of that event.
 
 A tile that is granted a start takes one entry from the heads of three queues:
-its own and the queues of its pairs with tile k-1 and tile k+1. It takes the
-entry of the older half first. Within one event it takes its own entry before
-a pair entry, and of two pair entries the one queued first. The dispatcher
+its own and the queues of its pairs with tile k-1 and tile k+1, leaving out a
+pair head that the rules above do not let it take. It takes the
+entry of the older half first. Within one event it takes a pair entry homed on
+it first, then its own entry, and a pair entry homed on its neighbour last. A
+pair entry homed on it waits behind its own entries while the neighbour has
+fewer windows of that half and the pair queue has room, so that the neighbour
+can take it once the half is closed. Of two pair entries of one rank it takes
+the one queued first. The dispatcher
 keeps one bit that names the older half, set whenever only one half is held,
 so the order needs no event numbers. For example, if tile 2 has a seed of event
-6 at the head of its own queue and a seed of event 5 at the head of the queue
-it shares with tile 3, it takes the seed of event 5 and reads it at column 11
-or 12. Had both seeds been of event 5, tile 2 would have taken its own, and
-tile 3, granted next, the pair seed. Taking the older event first matters
+6 at the head of its own queue and a seed of event 5 homed on tile 2 at the
+head of the queue it shares with tile 3, it takes the seed of event 5 and
+reads it at column 11 or 12. Had both seeds been of event 5, tile 2 would also
+have taken the pair seed first, unless tile 3 had fewer windows of event 5 and
+the pair queue had room. Taking the pair seeds first keeps the pair queues
+short, so that they hold up neither the seed FIFO nor the entries queued
+behind them. Taking the older event first matters
 because event N+2 can only be written once every window of event N has been
 read. Queue order between pair entries comes from a 5-bit stamp compared
 modulo 32, so two pair seeds queued 16 or more pair seeds apart may be taken in
@@ -277,7 +296,9 @@ the 672 of an event, so the stream slips and later events wait.
 The 56 seeds per event therefore assume that seeds spread over the tiles at
 most 9 per tile in one event and 7 per tile on average over every two
 consecutive events, that is at most 14 per tile in any two events in a row.
-They also assume that each event's records arrive by its last beat. A tile
+They also assume that each event's records arrive by its last beat. The bound
+counts seeds at their home tile, at any of their columns, and the pair rules
+in Seeds keep the windows that a tile computes within it. A tile
 with more seeds holds the stream, and later events slip. The top testbench
 measures the seeds per event over spreads at these bounds and reports the
 lowest, and a second run with seeds at random phi reports its own figure.

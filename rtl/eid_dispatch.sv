@@ -2,7 +2,9 @@
 // the two halves and either moves to a queue, waits, or is dropped, and its
 // event closes halves as records pass. A seed whose window both tiles of a
 // neighbouring pair hold waits in that pair's queue until one of the two tiles
-// is granted a start and takes it. Each server's four tiles start windows
+// is granted a start and takes it. The seed's home tile may take it at any
+// time, and the other tile only after the event's last record, while fewer
+// windows of that event are bound to it. Each server's four tiles start windows
 // round-robin, and a start may wait in a busy reader. The last reads of one
 // server's windows are granted one at a time and at least 12 cycles apart,
 // because each sets the time of a weight request.
@@ -93,6 +95,7 @@ module eid_dispatch (
   logic [QUEUES-1:0] queue_pop;
   logic [20:0] queue_head [QUEUES];
   logic [5:0]  queue_key [QUEUES];
+  logic [QUEUES-1:0] queue_home_upper;
   logic [1:0]  queued_half [QUEUES];
   logic [7:0]  ready_seen;
   logic [7:0]  candidate;
@@ -113,6 +116,13 @@ module eid_dispatch (
   logic [7:0]  start_open;
   logic [7:0]  start_half;
   logic [1:0]  use_next;
+  logic [6:0]  bound [8][2];
+  logic [1:0]  closed_settled;
+  logic [7:0]  below_fewer [2];
+  logic [7:0]  above_fewer [2];
+  logic [7:0]  steal_low;
+  logic [7:0]  steal_high;
+  logic        taken_half [8];
 
   // Record fields
   assign seed_eta = head_data[3:0];
@@ -478,6 +488,27 @@ module eid_dispatch (
       end
     end
 
+    // Home of a pair head: column 12 (bit 14 set) is homed on the upper tile
+    if (queue < 8) begin : g_no_home
+      assign queue_home_upper[queue] = 1'b0;
+    end else begin : g_home
+      logic home_now;
+      logic home_after;
+      logic head_home;
+
+      assign home_now = (slot_load & (write_index == read_index)) ? entry[14] : read_slot[14];
+      assign home_after = (slot_load & (write_index == next_index)) ? entry[14] : next_slot[14];
+      assign queue_home_upper[queue] = head_home;
+
+      always_ff @(posedge clk) begin
+        if (queue_pop[queue]) begin
+          head_home <= home_after;
+        end else begin
+          head_home <= home_now;
+        end
+      end
+    end
+
     // Halves of the entries waiting in this queue
     always_comb begin
       queued_half[queue] = '0;
@@ -600,6 +631,80 @@ module eid_dispatch (
     end
   end
 
+  // Windows bound to each tile
+  // For every tile and half we count the queued seeds homed on the tile, plus
+  // the pair seeds it took from a neighbour, less those its neighbours took.
+  // The counts saturate at 0 and 127, which costs only balance.
+  for (genvar tile_index = 0; tile_index < 8; tile_index++) begin : g_bound
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic       homed;
+      logic       taken;
+      logic       lost_low;
+      logic       lost_high;
+      logic [8:0] next;
+
+      assign homed = push & (ready_half == 1'(half)) & (tile == 3'(tile_index));
+      assign taken = grant[tile_index] & (steal_low[tile_index] | steal_high[tile_index]) & (taken_half[tile_index] == 1'(half));
+
+      if (tile_index > 0) begin : g_lower
+        assign lost_low = grant[tile_index - 1] & steal_high[tile_index - 1] & (taken_half[tile_index - 1] == 1'(half));
+      end else begin : g_no_lower
+        assign lost_low = 1'b0;
+      end
+
+      if (tile_index < 7) begin : g_upper
+        assign lost_high = grant[tile_index + 1] & steal_low[tile_index + 1] & (taken_half[tile_index + 1] == 1'(half));
+      end else begin : g_no_upper
+        assign lost_high = 1'b0;
+      end
+
+      assign next = 9'(bound[tile_index][half]) + 9'(homed) + 9'(taken) - 9'(lost_low) - 9'(lost_high);
+
+      always_ff @(posedge clk) begin
+        if (!rst_n || !half_held[half] || (event_start && event_half == 1'(half))) begin
+          bound[tile_index][half] <= '0;
+        end else if (next[8]) begin
+          bound[tile_index][half] <= '0;
+        end else if (next[7]) begin
+          bound[tile_index][half] <= 7'd127;
+        end else begin
+          bound[tile_index][half] <= next[6:0];
+        end
+      end
+    end
+  end
+
+  // A neighbour may take a pair seed only once every seed of its event is
+  // counted. The compares are registered, and so is the closed flag behind
+  // them, so that they always read counts from after the close. A tile is
+  // left out of grants for 3 cycles after its own, so its count cannot rise
+  // between a compare and its use, and no count ever exceeds the largest
+  // count at the close.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      closed_settled <= '0;
+    end else begin
+      closed_settled <= closed_seen;
+    end
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_fewer
+    assign below_fewer[half][0] = 1'b0;
+    assign above_fewer[half][7] = 1'b0;
+
+    for (genvar tile_index = 1; tile_index < 8; tile_index++) begin : g_below
+      always_ff @(posedge clk) begin
+        below_fewer[half][tile_index] <= bound[tile_index][half] < bound[tile_index - 1][half];
+      end
+    end
+
+    for (genvar tile_index = 0; tile_index < 7; tile_index++) begin : g_above
+      always_ff @(posedge clk) begin
+        above_fewer[half][tile_index] <= bound[tile_index][half] < bound[tile_index + 1][half];
+      end
+    end
+  end
+
   // Choice of each tile
   // A tile takes from its own queue (queue k), the pair queue below (7+k)
   // and the pair queue above (8+k). The entry of the older event goes first,
@@ -616,8 +721,11 @@ module eid_dispatch (
     logic [20:0] own_head;
     logic [20:0] low_head;
     logic [20:0] high_head;
-    logic        low_older;
-    logic        high_older;
+    logic        low_keep;
+    logic        high_keep;
+    logic [2:0]  own_rank;
+    logic [2:0]  low_rank;
+    logic [2:0]  high_rank;
     logic [4:0]  stamp_difference;
     logic        low_first;
     logic        pick_own;
@@ -626,44 +734,68 @@ module eid_dispatch (
     logic        alone_own;
     logic        alone_high;
     logic        low_blocked;
+    logic        low_home;
+    logic        high_home;
+    logic        low_allowed;
+    logic        high_allowed;
 
     assign has_own = queue_nonempty[tile_index];
     assign own_key = queue_key[tile_index];
     assign own_head = queue_head[tile_index];
 
+    // A pair head homed on the neighbour counts only while we may take it
     if (tile_index > 0) begin : g_low
-      assign has_low = queue_nonempty[7 + tile_index];
       assign low_key = queue_key[7 + tile_index];
+      assign low_home = queue_home_upper[7 + tile_index];
+      assign low_allowed = low_home | (closed_settled[low_key[0]] & below_fewer[low_key[0]][tile_index]);
+      assign has_low = queue_nonempty[7 + tile_index] & low_allowed;
       assign low_head = queue_head[7 + tile_index];
+      assign low_keep = above_fewer[low_key[0]][tile_index - 1] & !queue_full[7 + tile_index];
     end else begin : g_no_low
+      assign low_keep = 1'b0;
       assign has_low = 1'b0;
       assign low_key = '0;
+      assign low_home = 1'b1;
+      assign low_allowed = 1'b0;
       assign low_head = '0;
     end
 
     if (tile_index < 7) begin : g_high
-      assign has_high = queue_nonempty[8 + tile_index];
       assign high_key = queue_key[8 + tile_index];
+      assign high_home = !queue_home_upper[8 + tile_index];
+      assign high_allowed = high_home | (closed_settled[high_key[0]] & above_fewer[high_key[0]][tile_index]);
+      assign has_high = queue_nonempty[8 + tile_index] & high_allowed;
       assign high_head = queue_head[8 + tile_index];
+      assign high_keep = below_fewer[high_key[0]][tile_index + 1] & !queue_full[8 + tile_index];
     end else begin : g_no_high
+      assign high_keep = 1'b0;
       assign has_high = 1'b0;
       assign high_key = '0;
+      assign high_home = 1'b1;
+      assign high_allowed = 1'b0;
       assign high_head = '0;
     end
 
     // Order of the heads
     // A key holds the half in bit 0 and, in a pair queue, the stamp above it.
-    // Two entries of one half belong to one event. The stamp compare is
-    // modulo 32, so two pair entries pushed 16 or more pair pushes apart can
-    // go in the wrong order, which costs only time.
-    assign low_older = has_low & (low_key[0] != own_key[0]) & (low_key[0] == older_half);
-    assign high_older = has_high & (high_key[0] != own_key[0]) & (high_key[0] == older_half);
+    // Two entries of one half belong to one event. The older half goes first.
+    // Within one event a pair head homed on this tile goes before the own
+    // head, so that pair queues drain and hold up neither each other nor the
+    // seed FIFO. It is kept until after the own head while the neighbour has
+    // fewer windows of the event and the queue has room, so that the
+    // neighbour can take it once the event's last record is in. A head homed
+    // on the neighbour goes last. The stamp compare is modulo 32,
+    // so two pair entries pushed 16 or more pair pushes apart can go in the
+    // wrong order, which costs only time.
+    assign own_rank = {own_key[0] != older_half, 2'd1};
+    assign low_rank = {low_key[0] != older_half, !low_home ? 2'd3 : low_keep ? 2'd2 : 2'd0};
+    assign high_rank = {high_key[0] != older_half, !high_home ? 2'd3 : high_keep ? 2'd2 : 2'd0};
     assign stamp_difference = low_key[5:1] - high_key[5:1];
-    assign low_first = (low_key[0] != high_key[0]) ? (low_key[0] == older_half) : stamp_difference[4];
+    assign low_first = (low_rank != high_rank) ? (low_rank < high_rank) : stamp_difference[4];
 
-    assign pick_own = has_own & !low_older & !high_older;
-    assign pick_low = has_low & !pick_own & (!has_high | low_first);
-    assign pick_high = has_high & !pick_own & !pick_low;
+    assign pick_low = has_low & (!has_high | low_first) & (!has_own | (low_rank < own_rank));
+    assign pick_high = has_high & (!has_low | !low_first) & (!has_own | (high_rank < own_rank));
+    assign pick_own = has_own & !pick_low & !pick_high;
 
     // Tiles 3 and 4 sit on different servers, so both can be granted in one
     // cycle. Tile 4 leaves pair queue 11 alone while tile 3 requests a
@@ -674,14 +806,19 @@ module eid_dispatch (
       assign low_blocked = 1'b0;
     end
 
-    assign alone_own = has_own & !high_older;
-    assign alone_high = has_high & !alone_own;
+    assign alone_high = has_high & (!has_own | (high_rank < own_rank));
+    assign alone_own = has_own & !alone_high;
 
     assign use_own[tile_index] = low_blocked ? alone_own : pick_own;
     assign use_low[tile_index] = !low_blocked & pick_low;
     assign use_high[tile_index] = low_blocked ? alone_high : pick_high;
     assign candidate[tile_index] = ready_seen[tile_index] & !granted_recently[tile_index]
                                    & (has_own | (has_low & !low_blocked) | has_high);
+
+    // Pair seeds taken from a neighbour
+    assign steal_low[tile_index] = use_low[tile_index] & !low_home;
+    assign steal_high[tile_index] = use_high[tile_index] & !high_home;
+    assign taken_half[tile_index] = use_low[tile_index] ? low_key[0] : high_key[0];
 
     // Taken from the pair queue below, the seed sits at column 3 or 4
     always_comb begin

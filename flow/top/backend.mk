@@ -36,9 +36,21 @@ $(P)/5_3_eco.odb: $(P)/5_2_route.odb $(P)/objects/5_2_route.spef $(call src,flow
 $(P)/5_4_eco.odb: $(P)/5_3_eco.odb $(P)/objects/5_3_eco.spef $(call src,flow/top/eco.tcl) $(TOP_BACKEND)
 	$(call stage,eid_top,top/eco.tcl,5_4_eco,5_3_eco)
 
-# Hold on the second round's extracted wires, with every other wire kept
-$(P)/5_5_hold.odb: $(P)/5_4_eco.odb $(P)/objects/5_4_eco.spef $(call src,flow/top/eco_hold.tcl) $(TOP_BACKEND)
-	$(call stage,eid_top,top/eco_hold.tcl,5_5_hold,5_4_eco)
+# Hold on the second round's extracted wires, with every other wire kept.
+# Detailed routing takes up to three sessions: one that stops on a pin
+# without an access point lists the pin, and the next routes that cell's
+# nets again (hold_route.tcl).
+HOLD_PINS := $(P)/5_5_hold_stopped_pins.txt
+
+$(P)/5_5_hold.odb: $(P)/5_4_eco.odb $(P)/objects/5_4_eco.spef $(call src,flow/top/eco_hold.tcl flow/top/hold_route.tcl) $(TOP_BACKEND)
+	$(call stage,eid_top,top/eco_hold.tcl,5_5_hold_groute,5_4_eco)
+	rm -f $(HOLD_PINS)
+	for attempt in 1 2 3; do \
+		listed=$$(cat $(HOLD_PINS) 2>/dev/null | wc -l); \
+		if $(call stage,eid_top,top/hold_route.tcl,5_5_hold,5_5_hold_groute); then exit 0; fi; \
+		cp $(P)/logs/5_5_hold.log $(P)/logs/5_5_hold_attempt$$attempt.log; \
+		[ $$(cat $(HOLD_PINS) 2>/dev/null | wc -l) -gt $$listed ] || exit 1; \
+	done; exit 1
 
 # The final stage also writes 6_final.def, 6_final.v and 6_final.spef
 $(P)/6_final.odb: $(P)/5_5_hold.odb $(call src,flow/top/finish.tcl) $(TOP_BACKEND)

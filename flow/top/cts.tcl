@@ -739,7 +739,7 @@ repair_design
 # Gate cloning once copied a delay line's last buffer and left the copy's
 # input open, with 65 registers behind it, so it is turned off here.
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -skip_gate_cloning
+repair_hold -hold_margin $hold_margin -max_buffer_percent 40 -skip_gate_cloning
 detailed_placement
 check_placement -verbose
 global_connect

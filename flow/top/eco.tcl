@@ -326,7 +326,7 @@ puts "Taps moved: [move_taps $taps]"
 # as placement estimates.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin -setup_margin 5 -skip_gate_cloning
+repair_hold -hold_margin $hold_margin -setup_margin 5 -skip_gate_cloning
 
 # Hold buffers are weak, and one run's left slews of up to 490 ps on the
 # long feeder address wires that they drove. Nets that the repairs made have

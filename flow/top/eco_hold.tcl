@@ -20,17 +20,6 @@ top_clock_figures $::env(STAGE_OUT)_start
 # In one build the ECO's last slew pass resized a flop, took the wires off
 # its clock net to route it again, and the global router left that net
 # without guides, so detailed routing never saw it (sign-off read it open).
-proc unrouted_nets {} {
-    set nets {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-        if {[$net getWire] eq "NULL"} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
 set open [unrouted_nets]
 puts "Nets without a route: [llength $open] [lmap net $open {$net getName}]"
 
@@ -124,7 +113,7 @@ if {$slew_tight} {
         $inst setPlacementStatus PLACED
     }
 }
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 5 -skip_gate_cloning
+repair_hold -hold_margin $eco_hold_margin -setup_margin 5 -skip_gate_cloning
 
 # New and resized cells and the nets they touch
 # A resized cell may grow, so it is free to move in placement.
@@ -203,58 +192,6 @@ global_route -congestion_report_file $build/reports/congestion_$::env(STAGE_OUT)
 # guides, so that the router can move them where a new cell's pins need the
 # room: without guides, a net passing over a hold buffer's pin on M1 stayed
 # shorted to it, and the violations grew again after the 10th iteration.
-#
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that kept its wires, as dispatch/g_queue[4].slot[104] SI did three times in
-# one build. The signal nets of that pin's cell then lose their wires too,
-# are routed globally again, and detailed routing starts over, three times
-# at most. The clock keeps its wires.
-set route_log $build/logs/$::env(STAGE_OUT)_route_attempt.log
-for {set attempt 1} {1} {incr attempt} {
-    foreach net [$block getNets] {
-        if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]} {
-            $net clearGuides
-            $net setNonDefaultRule NULL
-        }
-    }
-    utl::redirectFileBegin $route_log
-    set failed [catch {detailed_route -output_drc $build/reports/$::env(STAGE_OUT)_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
-    utl::redirectFileEnd
-    set channel [open $route_log]
-    set output [read $channel]
-    close $channel
-    puts -nonewline $output
-    if {!$failed} break
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    if {$attempt == 3 || ![llength $pins]} {
-        error "detailed routing stopped: $message"
-    }
-    foreach {line pin} $pins {
-        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            error "detailed routing stopped at $pin, whose cell is not found"
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                puts "Hold ECO: [$net getName] at $pin routed again"
-            }
-        }
-    }
-    global_route -congestion_report_file $build/reports/congestion_$::env(STAGE_OUT).rpt -resistance_aware
-}
-check_antennas -report_file $build/reports/$::env(STAGE_OUT)_antennas.txt
-
-set open [unrouted_nets]
-if {[llength $open]} {
-    error "nets still without a route: [lmap net $open {$net getName}]"
-}
-set report [open $build/reports/$::env(STAGE_OUT)_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-if {$violations} {
-    error "detailed routing left $violations violations"
-}
+# Detailed routing follows in a session of its own (hold_route.tcl).
+keep_clock_wires
 write_db $build/$::env(STAGE_OUT).odb

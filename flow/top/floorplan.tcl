@@ -37,11 +37,15 @@ set side_margin [snap 16.0 0.048]
 set die_width [expr {$row_width + 2 * $side_margin}]
 
 # Strip
-# The SRAMs stand on the core's lower edge. The gap above them leaves room
-# for the strip registers under the tiles' south pins.
+# The SRAMs stand on the core's lower edge. The gap above them holds the
+# strip registers under the tiles' south pins and carries the east-west
+# wires, because the SRAMs block M1 to M4 and leave only M6 across them.
+# With a 6 um gap the global route before overflow repair had 21,829 gcell
+# overflows over the SRAM row, and the detours cost 300 ps of setup once
+# routed. A 16 um gap left 3,637.
 set core_margin 1.08
 set sram_y [snap [expr {$core_margin + 1.08}] 0.192]
-set strip_gap 6.0
+set strip_gap 16.0
 set tile_y [snap [expr {$sram_y + $sram_height + $strip_gap}] 0.192]
 set die_height [snap [expr {$tile_y + $tile_height + 2.0}] 0.27]
 

@@ -71,27 +71,22 @@ global_route -end_incremental
 # The timing repair works on placement estimates. On the router's estimate,
 # after the incremental block above, repair_timing stopped twice at its
 # first step with GRT-0228 (an edge usage of 65535, a count that went below
-# zero in the router's incremental updates), and its first path was an
-# estimate on a wrong route: a 6-pin net inside a 10 by 12 um box gave its
-# NAND2x2 driver 492 ps, against 77.5 ps on placement estimates
-# (runs/make_signoff.rst, section Repaired RTL). With placement estimates
-# the resizer asks the router for nothing, and the changed nets are routed
-# once at the end of the block. The ECO stages repair again on extracted
-# wires.
+# zero in the router's incremental updates). With placement estimates the
+# resizer asks the router for nothing, and the changed nets are routed once
+# at the end of the block. Those estimates miss the detours of crowded
+# routes, so the ECO stages repair again on extracted wires.
 estimate_parasitics -placement
 # Gate cloning once copied a delay line's last buffer and left the copy's
 # input open, with 65 registers behind it, so it is turned off here.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -skip_gate_cloning
+repair_hold -hold_margin $hold_margin -max_buffer_percent 40 -skip_gate_cloning
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
 global_connect
 
-# These figures read the router's estimate after the incremental blocks,
-# which can give a rerouted net another net's route (the -307.5 ps path in
-# the section named above), so they are a guide only.
+# Figures on the router's estimate of the repaired routes
 estimate_parasitics -global_routing
 top_clock_figures grt
 

@@ -40,10 +40,41 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
 # Repair
 # The hold buffers (HB*) fall under the platform's ban on *xp* cells, but
 # they mend a hold miss in about half as many cells as plain buffers, so
-# they are freed for repair.
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+# they are freed for hold repair only. Freed for every repair, one became a
+# load-splitting buffer on the worst setup path (130.6 ps at 256 ps slew).
 set setup_margin 10
 set hold_margin 10
+
+proc repair_hold {args} {
+    set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+    unset_dont_use $hold_cells
+    repair_timing -hold {*}$args
+    set_dont_use $hold_cells
+}
+
+# Routing after an ECO
+proc unrouted_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Clock nets that keep their wires lose their guides and clock rules, so
+# that detailed routing leaves those wires as they are
+proc keep_clock_wires {} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+            $net clearGuides
+            $net setNonDefaultRule NULL
+        }
+    }
+}
 
 # Fill
 # Each gap takes the threshold flavour of its neighbours, so both flavours
