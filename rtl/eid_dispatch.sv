@@ -83,6 +83,8 @@ module eid_dispatch (
   logic [2:0]  upper_tile;
   logic        shared;
   logic        from_below;
+  logic        pair_full;
+  logic        to_pair;
   logic [3:0]  target;
   logic        target_full;
   logic        push;
@@ -119,6 +121,7 @@ module eid_dispatch (
   logic [6:0]  bound [8][2];
   logic [1:0]  closed_settled;
   logic [7:0]  below_fewer [2];
+  logic [7:0]  take_room [2];
   logic [7:0]  above_fewer [2];
   logic [7:0]  steal_low;
   logic [7:0]  steal_high;
@@ -310,7 +313,11 @@ module eid_dispatch (
   assign upper_tile = boundary[2:0];
   assign from_below = (seed_phi[2:0] == 3'd3);
   assign shared = ((seed_phi[2:0] == 3'd3) | (seed_phi[2:0] == 3'd4)) & (boundary >= 4'd1) & (boundary <= 4'd7);
-  assign target = shared ? 4'd7 + 4'(upper_tile) : 4'(tile);
+  // A pair seed whose pair queue is full goes to its home tile's queue, so
+  // that a run of one tile's pair seeds does not hold up the seed FIFO
+  assign pair_full = queue_full[4'd7 + 4'(upper_tile)];
+  assign to_pair = shared & !pair_full;
+  assign target = to_pair ? 4'd7 + 4'(upper_tile) : 4'(tile);
   assign target_full = queue_full[target];
 
   // Decision
@@ -354,7 +361,7 @@ module eid_dispatch (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stamp <= '0;
-    end else if (push & shared) begin
+    end else if (push & to_pair) begin
       stamp <= stamp + 5'd1;
     end
   end
@@ -398,10 +405,10 @@ module eid_dispatch (
 
     // A pair entry keeps the lower tile's column, 11 or 12
     if (queue < 8) begin : g_tile
-      assign member = !shared & (tile == 3'(queue));
+      assign member = !to_pair & (tile == 3'(queue));
       assign queue_column = 4'(seed_phi - 7'(8 * queue));
     end else begin : g_pair
-      assign member = shared & (upper_tile == 3'(queue - 7));
+      assign member = to_pair & (upper_tile == 3'(queue - 7));
       assign queue_column = from_below ? 4'd11 : 4'd12;
     end
 
@@ -688,6 +695,21 @@ module eid_dispatch (
     end
   end
 
+  // A tile also takes a neighbour's seed only while fewer than TAKE_LIMIT
+  // windows of the event are bound to it. It then computes at most the larger
+  // of its home count and TAKE_LIMIT in an event, so two events in a row
+  // within the stated spread give it at most 9 + 6 windows, 1,290 port cycles
+  // against the 1,344 of two events.
+  localparam logic [6:0] TAKE_LIMIT = 7'd6;
+
+  for (genvar half = 0; half < 2; half++) begin : g_room
+    for (genvar tile_index = 0; tile_index < 8; tile_index++) begin : g_tile
+      always_ff @(posedge clk) begin
+        take_room[half][tile_index] <= bound[tile_index][half] < TAKE_LIMIT;
+      end
+    end
+  end
+
   for (genvar half = 0; half < 2; half++) begin : g_fewer
     assign below_fewer[half][0] = 1'b0;
     assign above_fewer[half][7] = 1'b0;
@@ -747,10 +769,10 @@ module eid_dispatch (
     if (tile_index > 0) begin : g_low
       assign low_key = queue_key[7 + tile_index];
       assign low_home = queue_home_upper[7 + tile_index];
-      assign low_allowed = low_home | (closed_settled[low_key[0]] & below_fewer[low_key[0]][tile_index]);
+      assign low_allowed = low_home | (closed_settled[low_key[0]] & take_room[low_key[0]][tile_index] & below_fewer[low_key[0]][tile_index]);
       assign has_low = queue_nonempty[7 + tile_index] & low_allowed;
       assign low_head = queue_head[7 + tile_index];
-      assign low_keep = above_fewer[low_key[0]][tile_index - 1] & !queue_full[7 + tile_index];
+      assign low_keep = above_fewer[low_key[0]][tile_index - 1] & take_room[low_key[0]][tile_index - 1] & !queue_full[7 + tile_index];
     end else begin : g_no_low
       assign low_keep = 1'b0;
       assign has_low = 1'b0;
@@ -763,10 +785,10 @@ module eid_dispatch (
     if (tile_index < 7) begin : g_high
       assign high_key = queue_key[8 + tile_index];
       assign high_home = !queue_home_upper[8 + tile_index];
-      assign high_allowed = high_home | (closed_settled[high_key[0]] & above_fewer[high_key[0]][tile_index]);
+      assign high_allowed = high_home | (closed_settled[high_key[0]] & take_room[high_key[0]][tile_index] & above_fewer[high_key[0]][tile_index]);
       assign has_high = queue_nonempty[8 + tile_index] & high_allowed;
       assign high_head = queue_head[8 + tile_index];
-      assign high_keep = below_fewer[high_key[0]][tile_index + 1] & !queue_full[8 + tile_index];
+      assign high_keep = below_fewer[high_key[0]][tile_index + 1] & take_room[high_key[0]][tile_index + 1] & !queue_full[8 + tile_index];
     end else begin : g_no_high
       assign high_keep = 1'b0;
       assign has_high = 1'b0;
@@ -780,11 +802,11 @@ module eid_dispatch (
     // A key holds the half in bit 0 and, in a pair queue, the stamp above it.
     // Two entries of one half belong to one event. The older half goes first.
     // Within one event a pair head homed on this tile goes before the own
-    // head, so that pair queues drain and hold up neither each other nor the
-    // seed FIFO. It is kept until after the own head while the neighbour has
-    // fewer windows of the event and the queue has room, so that the
-    // neighbour can take it once the event's last record is in. A head homed
-    // on the neighbour goes last. The stamp compare is modulo 32,
+    // head, so that pair queues drain. It is kept until after the own head
+    // while the neighbour could take it (fewer windows of the event and below
+    // TAKE_LIMIT) and the queue has room, so that the neighbour can take it
+    // once the event's last record is in. A head homed on the neighbour goes
+    // last. The stamp compare is modulo 32,
     // so two pair entries pushed 16 or more pair pushes apart can go in the
     // wrong order, which costs only time.
     assign own_rank = {own_key[0] != older_half, 2'd1};
