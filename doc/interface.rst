@@ -85,10 +85,13 @@ Results
 ~~~~~~~
 
 ``res_valid`` is high for one cycle per result, with no flow control. Results
-of different tiles come in any order. A seed at local column 11 or 12 of its
-home tile, or 3 or 4, can be computed by the neighbouring tile that also holds
-its window. Which of the two computes it is free, and its ``tile`` field names
-that tile. A result is therefore found by its event and ``seed_id``. The block
+of different tiles come in any order. A seed at local column 11 of its home
+tile (tiles 0 to 6), or at column 4 (tiles 1 to 7), can also be computed by the
+neighbouring tile that holds its window, and its ``tile`` field names the tile
+that computed it. A tile computes no more seeds of one event than the largest
+number of that event's seeds homed on one tile, and no more than the larger of
+6 and the number homed on it. Within these rules the choice between the two
+tiles is free. A result is therefore found by its event and ``seed_id``. The block
 does not check ``seed_id``, so a source that gives two records of one event the
 same ``seed_id`` gets two results with the same tag, in either order.
 
@@ -289,11 +292,11 @@ cycle                             ``rst_n``; the other tile is granted in the ne
 two windows of one server at      the last reads go round-robin, each at least 12
 their last word                   cycles after the one before, and the other
                                   reader holds its last read
-two neighbouring tiles ready for  either tile may compute it (see Results)
-one seed that either can compute
-tiles 3 and 4 ready in one cycle  tile 4 leaves the seed to tile 3 whenever tile
-while a seed that either can      3 requests a start and server 0 can grant one
-compute waits                     in that cycle
+two neighbouring tiles ready for  either tile may compute it, within the rule
+one seed that either can compute  given under Results
+tiles 3 and 4 ready in one cycle  tile 4 does not take that seed in a cycle in
+while a seed that either can      which tile 3 requests a start and server 0 can
+compute waits                     grant one
 a result from the east and the    the one from the east goes first
 tile's own result
 a seed of an event that has not   the seed waits at the FIFO head (an event up

@@ -98,46 +98,52 @@ is both words of rows ``eta-3`` to ``eta+3`` in each of the five layers, read in
 layer, row and word order: 70 words.
 
 Columns 11 and 12 of tile k are columns 3 and 4 of tile k+1, so a seed there
-fits either tile with the same cells. We call it a pair seed (``c`` of 11 or 12
-with ``k < 7``, or ``c`` of 3 or 4 with ``k > 0``). The dispatcher keeps eight
+fits either tile with the same cells. We call it a pair seed. By the home tile
+rule it sits at column 11 of tiles 0 to 6 or at column 4 of tiles 1 to 7. The
+dispatcher keeps eight
 tile queues of eight entries and seven pair queues of four, one for each pair
 of neighbouring tiles. A pair entry keeps the lower tile's column, 11 or 12;
 bit 3 of that column is always 1 and is set when the entry is read rather than
 stored. A pair seed waits in its pair's queue and is bound to a
 tile only when one of the two is granted a window start and takes it under the
-rules below. Every other seed waits in its home tile's queue. The result names
-the tile that computed the seed.
+rules below. A pair seed that finds its pair queue full goes to its home
+tile's queue instead, like every other seed. The result names the tile that
+computed the seed.
 
 The dispatcher counts, for each tile and half, the windows bound to the tile:
 the queued seeds whose home it is, plus the pair seeds it has taken from a
-neighbour, less those that its neighbours have taken from it. A pair seed's
+neighbour, less those that its neighbours have taken from it. A half's counts
+clear when the half is released and when an event starts in it. A pair seed's
 home tile may always take it. The other tile of the pair may take it only once
 the half is closed, when every seed of the event has been counted, and only
-while its count for that half is lower than the home tile's. Such a move never
-raises the larger of the two counts, so no tile computes more windows of an
-event than the largest number of seeds that one tile is home to in that event.
+while its count for that half is lower than the home tile's and lower than 6.
+Such a move never raises the larger of the two counts and leaves the taker at
+6 or fewer. So a tile computes no more windows of an event than the largest
+number of seeds that one tile is home to in that event, and no more than the
+larger of 6 and the number homed on it. Within the stated spread (see
+Capacity) a tile therefore computes at most 9 windows in one event and at most
+15 in two events in a row, 1,290 port cycles against the 1,344 of two events.
 For example, with 9 seeds homed on each of tiles 2 and 3 and 5 on tile 1,
-tile 1 may take pair seeds homed on tile 2 once the event's last record is
-queued, and neither tile 2 nor tile 3 computes 10 windows of that event.
+tile 1 may take one pair seed homed on tile 2 once the half is closed, and
+neither tile 2 nor tile 3 computes 10 windows of that event.
 
 A tile that is granted a start takes one entry from the heads of three queues:
 its own and the queues of its pairs with tile k-1 and tile k+1, leaving out a
 pair head that the rules above do not let it take. It takes the
 entry of the older half first. Within one event it takes a pair entry homed on
 it first, then its own entry, and a pair entry homed on its neighbour last. A
-pair entry homed on it waits behind its own entries while the neighbour has
-fewer windows of that half and the pair queue has room, so that the neighbour
-can take it once the half is closed. Of two pair entries of one rank it takes
+pair entry homed on it waits behind its own entries while the neighbour could
+take it (a count lower than the home's and lower than 6) and the pair queue
+has room, so that the neighbour can take it once the half is closed. Of two pair entries of one rank it takes
 the one queued first. The dispatcher
 keeps one bit that names the older half, set whenever only one half is held,
 so the order needs no event numbers. For example, if tile 2 has a seed of event
 6 at the head of its own queue and a seed of event 5 homed on tile 2 at the
 head of the queue it shares with tile 3, it takes the seed of event 5 and
-reads it at column 11 or 12. Had both seeds been of event 5, tile 2 would also
-have taken the pair seed first, unless tile 3 had fewer windows of event 5 and
-the pair queue had room. Taking the pair seeds first keeps the pair queues
-short, so that they hold up neither the seed FIFO nor the entries queued
-behind them. Taking the older event first matters
+reads it at column 11. Had both seeds been of event 5, tile 2 would also
+have taken the pair seed first, unless tile 3 could take it and the pair
+queue had room. Taking the pair seeds first keeps the pair queues short, so
+that entries queued behind them are not held up. Taking the older event first matters
 because event N+2 can only be written once every window of event N has been
 read. Queue order between pair entries comes from a 5-bit stamp compared
 modulo 32, so two pair seeds queued 16 or more pair seeds apart may be taken in
@@ -298,7 +304,8 @@ most 9 per tile in one event and 7 per tile on average over every two
 consecutive events, that is at most 14 per tile in any two events in a row.
 They also assume that each event's records arrive by its last beat. The bound
 counts seeds at their home tile, at any of their columns, and the pair rules
-in Seeds keep the windows that a tile computes within it. A tile
+in Seeds keep the windows that a tile computes within 9 in one event and 15 in
+two events in a row. A tile
 with more seeds holds the stream, and later events slip. The top testbench
 measures the seeds per event over spreads at these bounds and reports the
 lowest, and a second run with seeds at random phi reports its own figure.
