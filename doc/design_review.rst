@@ -280,3 +280,54 @@ specification and the interface (rows 31 to 37).
      - The seed FIFO holds 16 records and an event's records wait while it is written, so most of its 56 records enter only after its last beat, which leaves a tile with 9 seeds little of its margin.
      - No change. The figure of 56 is measured with each event's records offered right after its stream, which is what the assumption means by arriving.
      - ``eid_top_tb +test=workload`` and ``+test=paced``
+
+Pair seeds at the spread bound
+------------------------------
+
+With seeds at any column of their home tile, a pair seed went to whichever of
+its two tiles took it first, and at the stated spread one tile of a loaded pair
+could compute 10 windows of an event, so the block fell short of 56 seeds per
+event. The dispatcher now counts the windows bound to each tile in each half,
+lets a neighbour take a pair seed only once the half is closed, and orders the
+heads so that pair queues drain. That change was reviewed in the same way
+(rows 39 to 44).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 29
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 39
+     - High
+     - A neighbour with fewer windows could take pair seeds up to one below the home tile's count. In a spread within the bound tile 2 took three in the even events (8 windows) and had 9 homed in the odd ones, 17 windows in two events, or 1,430 port cycles against 1,344.
+     - A neighbour takes a pair seed only while fewer than 6 windows of the event are bound to it, so a tile computes at most 9 + 6 windows in two events in a row within the stated spread.
+     - The home count check at the end of every ``eid_top_tb`` run (at most the larger of 6 and the tile's home count), with its check of two events in a row, and the workload's spread with seeds at every column of their home tile
+   * - 40
+     - High
+     - Nine seeds of tile 3 at phi 35 with their records first fill the four-entry pair queue, and the fifth record waits at the FIFO head while tile 3 frees one slot a window. The 47 records behind it, for seven other tiles, wait about 300 cycles.
+     - A pair seed that finds its pair queue full goes to its home tile's queue.
+     - ``eid_top_tb +test=workload``: the spread with one tile's pair seeds first in the records
+   * - 41
+     - Medium
+     - The interface still said that the choice between the two tiles of a pair seed is free, so a bench written from it would accept a tile with 10 windows.
+     - The interface states the bound that the result's tile field shows.
+     - The home count check in every ``eid_top_tb`` run
+   * - 42
+     - Low
+     - The specification did not say when a half's counts clear. Counts carried over from event N would let a tile take seeds of event N+2 beyond the bound.
+     - A half's counts clear when it is released and when an event starts in it.
+     - The home count check over the workload's spreads, whose events reuse each half
+   * - 43
+     - Low
+     - The definition of a pair seed named columns 12 and 3, which the home tile rule never gives, and one example read a pair seed homed on tile 2 at column 11 or 12.
+     - The specification names column 11 of tiles 0 to 6 and column 4 of tiles 1 to 7.
+     - none (documents)
+   * - 44
+     - Low
+     - The interface said that tile 4 leaves a shared seed to tile 3, which tile 3 may not take before the half is closed.
+     - The interface says only that tile 4 does not take it in that cycle.
+     - none (documents)

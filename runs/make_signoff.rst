@@ -870,3 +870,37 @@ rest of ``make signoff`` ran on that commit (``signoff-top``, ``handoff``,
 the own checks and the four-state simulation, in that order), reusing every
 earlier stage by its content. It had not ended when this record was
 written.
+
+The rest of that ``make`` (from 06:56) stopped at the same stage. The
+retry in the same session took the wires off the four signal nets of the
+flop (``dispatch/_00036_``, ``dispatch/_05059_``, ``net1896``,
+``dispatch/_00023_``) and routed them globally again, but the second
+``detailed_route`` found every worker done in no time and kept the first
+attempt's 297 violations through all its iterations::
+
+    Error: eco_hold.tcl, 259 detailed routing left 297 violations
+
+``signoff-top`` and ``handoff`` each ran the stage again and stopped the
+same way, so the top's sign-off did not run. The own checks failed on the
+missing final files, and the four-state simulation passed 46 of 46.
+
+Hold stage in sessions of its own
+---------------------------------
+
+The hold ECO (flow/top/eco_hold.tcl) now ends after its global route and
+writes ``5_5_hold_groute.odb``. Detailed routing runs in a session of its own
+(flow/top/hold_route.tcl). When it stops on a pin without an access point it
+lists the pin and fails, and the next session, from the same database, takes
+the wires off that cell's signal nets, routes them globally and starts
+detailed routing again, three sessions at most (flow/top/backend.mk). The
+stage was run this way on a copy of the 5_4_eco database and parasitics of
+the run above, in a scratch folder at 6 threads beside other runs::
+
+    attempt 1  [ERROR DRT-1231] Pin dispatch/g_queue\[4\].slot\[104\]$_DFFE_PP_/SI does not have access point
+    attempt 2  Hold route: dispatch/_00036_ at dispatch/g_queue\[4\].slot\[104\]$_DFFE_PP_/SI routed again
+               (and the three other nets)
+               violations after iterations 0, 1 and 2: 762, 36, 24; 0 at the end
+               HOLD OK attempt 2
+
+The second attempt's detailed route took 36 min 55 s. The database is not
+used further, because the RTL and floorplan changed before the next build.

@@ -3,14 +3,14 @@
 
 module eid_top_tb;
 
-  localparam int SCRIPT_LINES = 16384;
+  localparam int SCRIPT_LINES = 65536;
   localparam int EVENT_BEATS = 270;
   localparam int EVENT_WORDS = 2 * EVENT_BEATS;
   localparam int POOL_WORDS = 16 * EVENT_WORDS;
   localparam int IMAGE_WORDS = 256;
   localparam int MAX_ITEMS = 512;
-  localparam int MAX_RECORDS = 8192;
-  localparam int MAX_EXPECTED = 8192;
+  localparam int MAX_RECORDS = 32768;
+  localparam int MAX_EXPECTED = 32768;
   localparam int BUS_LATENCY = 10;
   localparam int BUS_HISTORY = 32;
   localparam int RESET_CYCLES = 96;
@@ -67,6 +67,7 @@ module eid_top_tb;
   localparam logic [7:0] OP_PACE_CHECK = 8'h43;
   localparam logic [7:0] OP_SPREAD = 8'h44;
   localparam logic [7:0] OP_SPREAD_FIGURE = 8'h45;
+  localparam logic [7:0] OP_SPREAD_RUN = 8'h46;
   localparam logic [23:0] GATE_AFTER_STREAM = 24'h800000;
 
   // Weight accesses, resets and STATUS
@@ -209,6 +210,7 @@ module eid_top_tb;
   int expected_group [MAX_EXPECTED];
   int expected_state [MAX_EXPECTED];
   int expected_count = 0;
+  int expected_first = 0;
   int group_last_cycle [MAX_ITEMS];
   real group_last_ns [MAX_ITEMS];
   int alternates_used = 0;
@@ -407,8 +409,8 @@ module eid_top_tb;
       return;
     end
     found = -1;
-    for (int i = 0; i < expected_count; i++) begin
-      if (found < 0 && result_matches(i, res_data)) begin
+    for (int i = expected_first; i < expected_count && found < 0; i++) begin
+      if (result_matches(i, res_data)) begin
         found = i;
       end
     end
@@ -421,6 +423,9 @@ module eid_top_tb;
       expected_cycle[found] = cycle;
       expected_tile_seen[found] = int'(res_data[12:10]);
       expected_seen_data[found] = res_data;
+      while (expected_first < expected_count && expected_state[expected_first] == 2) begin
+        expected_first++;
+      end
       group_seen[expected_group[found]]++;
       group_last_cycle[expected_group[found]] = cycle;
       group_last_ns[expected_group[found]] = $realtime;
@@ -718,7 +723,7 @@ module eid_top_tb;
   function automatic int missing_results(input int group);
     int missing;
     missing = 0;
-    for (int i = 0; i < expected_count; i++) begin
+    for (int i = expected_first; i < expected_count; i++) begin
       if (expected_state[i] == 0 && expected_group[i] <= group) begin
         missing++;
       end
@@ -1586,42 +1591,57 @@ module eid_top_tb;
     end
   endtask
 
-  // A tile takes its own entries of an event before its pair entries. The script queues
-  // every own seed of the stream item ahead of the pair seeds, so no tile may compute an
-  // own seed after a pair seed.
+  // Within one event a tile takes its own entries before any pair entry homed on its
+  // neighbour, and a pair entry homed on the tile itself may go before or after them. So no
+  // tile may compute a neighbour's pair seed of the stream item ahead of one of its own seeds.
   task automatic own_first(input int group);
     int last_own [8];
-    int first_pair [8];
+    int first_taken [8];
+    int taken_from [8];
     int own_count [8];
-    int pair_count [8];
+    int home_count [8];
+    int taken_count [8];
+    int taken_total;
     int tile;
+    int home;
+    taken_total = 0;
     for (int i = 0; i < 8; i++) begin
       own_count[i] = 0;
-      pair_count[i] = 0;
+      home_count[i] = 0;
+      taken_count[i] = 0;
     end
     for (int i = 0; i < expected_count; i++) begin
       if (expected_group[i] != group || expected_state[i] != 2) begin
         continue;
       end
       tile = expected_tile_seen[i];
+      home = int'(expected_data[i][12:10]);
       if ($countones(expected_tiles[i]) == 1) begin
         if (own_count[tile] == 0 || expected_cycle[i] > last_own[tile]) begin
           last_own[tile] = expected_cycle[i];
         end
         own_count[tile]++;
+      end else if (tile == home) begin
+        home_count[tile]++;
       end else begin
-        if (pair_count[tile] == 0 || expected_cycle[i] < first_pair[tile]) begin
-          first_pair[tile] = expected_cycle[i];
+        if (taken_count[tile] == 0 || expected_cycle[i] < first_taken[tile]) begin
+          first_taken[tile] = expected_cycle[i];
+          taken_from[tile] = home;
         end
-        pair_count[tile]++;
+        taken_count[tile]++;
+        taken_total++;
       end
     end
     for (int i = 0; i < 8; i++) begin
-      $display("own first: tile %0d computed %0d own and %0d pair seeds", i, own_count[i],
-               pair_count[i]);
-      if (own_count[i] > 0 && pair_count[i] > 0 && first_pair[i] < last_own[i]) begin
-        error($sformatf("own first: tile %0d computed a pair seed before its own seeds", i));
+      $display("own first: tile %0d computed %0d own, %0d home pair and %0d neighbour pair seeds",
+               i, own_count[i], home_count[i], taken_count[i]);
+      if (own_count[i] > 0 && taken_count[i] > 0 && first_taken[i] < last_own[i]) begin
+        error($sformatf("own first: tile %0d computed a pair seed homed on tile %0d %s", i,
+                        taken_from[i], "before its own seeds"));
       end
+    end
+    if (taken_total == 0) begin
+      error("own first: no tile computed a pair seed homed on its neighbour");
     end
   endtask
 
@@ -1665,6 +1685,108 @@ module eid_top_tb;
       return;
     end
     $display("FIGURE busy_tile_interval_cycles %0.1f", total / real'(tiles));
+  endtask
+
+  // Home counts
+  // No tile may compute more seeds of a stream item than the most that the item homes on
+  // one tile, nor more than the larger of TAKE_LIMIT and the number homed on it. The
+  // expected result carries the home tile, and only expected seeds count. The stream items
+  // of a spread are complete events sent back to back, and there no tile may compute more
+  // than ROW_LIMIT seeds of two items in a row.
+  localparam int TAKE_LIMIT = 6;
+  localparam int ROW_LIMIT = 15;
+  localparam int MAX_RUNS = 16;
+
+  int item_homed [MAX_ITEMS][8];
+  int item_computed [MAX_ITEMS][8];
+  int run_first [MAX_RUNS];
+  int run_last [MAX_RUNS];
+  int run_count = 0;
+
+  task automatic spread_run(input int first, input int last);
+    if (run_count == MAX_RUNS) begin
+      fail("too many spreads");
+    end
+    run_first[run_count] = first;
+    run_last[run_count] = last;
+    run_count++;
+  endtask
+
+  task automatic home_check();
+    int group;
+    int most;
+    int own_limit;
+    int items;
+    int over;
+    int pairs;
+    int row;
+    for (int item = 0; item < MAX_ITEMS; item++) begin
+      for (int tile = 0; tile < 8; tile++) begin
+        item_homed[item][tile] = 0;
+        item_computed[item][tile] = 0;
+      end
+    end
+    for (int i = 0; i < expected_count; i++) begin
+      group = expected_group[i];
+      item_homed[group][expected_data[i][12:10]]++;
+      if (expected_tile_seen[i] >= 0) begin
+        item_computed[group][expected_tile_seen[i]]++;
+      end
+    end
+
+    items = 0;
+    over = 0;
+    for (int item = 0; item < MAX_ITEMS; item++) begin
+      most = 0;
+      for (int tile = 0; tile < 8; tile++) begin
+        if (item_homed[item][tile] > most) begin
+          most = item_homed[item][tile];
+        end
+      end
+      if (most == 0) begin
+        continue;
+      end
+      items++;
+      for (int tile = 0; tile < 8; tile++) begin
+        own_limit = item_homed[item][tile] > TAKE_LIMIT ? item_homed[item][tile] : TAKE_LIMIT;
+        if (item_computed[item][tile] > most) begin
+          over++;
+          error($sformatf("home counts: tile %0d computed %0d seeds of stream item %0d %s", tile,
+                          item_computed[item][tile], item,
+                          $sformatf("(event %0d), which homes at most %0d on one tile",
+                                    item_event[item], most)));
+        end else if (item_computed[item][tile] > own_limit) begin
+          over++;
+          error($sformatf("home counts: tile %0d computed %0d seeds of stream item %0d %s", tile,
+                          item_computed[item][tile], item,
+                          $sformatf("(event %0d), more than both %0d and the %0d homed on it",
+                                    item_event[item], TAKE_LIMIT, item_homed[item][tile])));
+        end
+      end
+    end
+    $display("home counts: %0d stream items with seeds, %0d tiles over a limit", items, over);
+
+    // two events in a row
+    pairs = 0;
+    over = 0;
+    for (int run = 0; run < run_count; run++) begin
+      for (int item = run_first[run]; item < run_last[run]; item++) begin
+        pairs++;
+        for (int tile = 0; tile < 8; tile++) begin
+          row = item_computed[item][tile] + item_computed[item + 1][tile];
+          if (row > ROW_LIMIT) begin
+            over++;
+            error($sformatf("home counts: tile %0d computed %0d seeds of stream items %0d %s",
+                            tile, row, item,
+                            $sformatf("and %0d (events %0d and %0d), more than %0d in two %s",
+                                      item + 1, item_event[item], item_event[item + 1],
+                                      ROW_LIMIT, "events in a row")));
+          end
+        end
+      end
+    end
+    $display("home counts: %0d pairs of events in a row, %0d tiles over %0d", pairs, over,
+             ROW_LIMIT);
   endtask
 
   // Seeds per 672 cycles between the last results of two stream items, at random phi
@@ -1786,6 +1908,8 @@ module eid_top_tb;
       1: name = "9 and 5 a tile by server, alternating";
       2: name = "9 and 5 a tile by alternate tiles, alternating";
       3: name = "random counts, then their complements to 14";
+      4: name = "9 and 5 a tile by server, alternating, shared columns included";
+      5: name = "9 pair seeds of tile 3 or 4 first, 5 on the other and 7 elsewhere, alternating";
       default: name = $sformatf("kind %0d", kind);
     endcase
     return name;
@@ -1806,7 +1930,7 @@ module eid_top_tb;
     end
     cycles = group_last_cycle[last] - group_last_cycle[first];
     rate = 672.0 * seeds / real'(cycles);
-    $display("spread %s: %0d results of stream items %0d to %0d in %0d cycles, %0.1f %s", name,
+    $display("spread %s: %0d results of stream items %0d to %0d in %0d cycles, %0.2f %s", name,
              seeds, first + 1, last, cycles, rate, "seeds per event");
     if (assumed && (!spread_seen || rate < spread_lowest)) begin
       spread_seen = 1'b1;
@@ -1821,11 +1945,11 @@ module eid_top_tb;
       error("spreads: none within the assumed spread was measured");
       return;
     end
-    $display("FIGURE seeds_per_event %0.1f", spread_lowest);
+    $display("FIGURE seeds_per_event %0.2f", spread_lowest);
     $display("FIGURE steady_start_ns %0.0f", spread_start_ns);
     $display("FIGURE steady_end_ns %0.0f", spread_end_ns);
     if (spread_lowest < real'(required)) begin
-      error($sformatf("spreads: the lowest gives %0.1f seeds per event, %0d required",
+      error($sformatf("spreads: the lowest gives %0.2f seeds per event, %0d required",
                       spread_lowest, required));
     end
   endtask
@@ -1969,6 +2093,7 @@ module eid_top_tb;
           expected_has_alternate[expected_count] = d[0];
           expected_tiles[expected_count] = d[15:8];
           expected_state[expected_count] = 0;
+          expected_tile_seen[expected_count] = -1;
           expected_count++;
         end
         OP_WAIT_BEATS: wait_beats(int'(a), b == 32'hFFFFFFFF ? -1 : int'(b));
@@ -2007,6 +2132,7 @@ module eid_top_tb;
         OP_PACE_CHECK: pace_check(int'(a), int'(b), int'(c), int'(d));
         OP_SPREAD: spread(int'(a), int'(b), int'(c), d[0]);
         OP_SPREAD_FIGURE: spread_figure(int'(a));
+        OP_SPREAD_RUN: spread_run(int'(a), int'(b));
         OP_HOLD_MARK: hold_longest = 0;
         OP_HOLD_CHECK: hold_check(a, int'(b), int'(c));
         default: fail($sformatf("unknown script operation %h at line %0d", op, pc));
@@ -2086,6 +2212,7 @@ module eid_top_tb;
       $display("%0d results were computed with the reset bounds", alternates_used);
     end
     $display("%0d results came from the neighbour of the home tile", neighbour_results);
+    home_check();
     if (loaded_probes > 0) begin
       $display("presetn held the reload after rst_n in %0d of %0d tries", held_reloads,
                loaded_probes);

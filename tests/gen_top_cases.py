@@ -59,6 +59,7 @@ OP_PACE = 0x42
 OP_PACE_CHECK = 0x43
 OP_SPREAD = 0x44
 OP_SPREAD_FIGURE = 0x45
+OP_SPREAD_RUN = 0x46
 
 # Weight accesses, resets and STATUS
 OP_WMEM_RESET = 0x50
@@ -476,13 +477,22 @@ def run_workload(pool, images):
 # Spreads of the workload within the assumed one: at most 9 seeds a tile in an event and 14
 # in two events running, so each tile's count alternates with its complement to 14. Every
 # spread starts from an idle block and is measured over its middle eight events, as the pool
-# draw is. The fixed ones put every seed at a column that only one tile holds.
+# draw is. The fixed ones put every seed at a column that only one tile holds, except two.
+# One uses columns 4 to 11 of the home tile, so about a quarter of its seeds are pair seeds,
+# and runs SPREAD_SHARED_EVENTS events, measured over all but its first three and its last.
+# In the other, tile 3 or 4 sends its 9 seeds first, all at the column the two share, which
+# fills their pair queue and sends the rest to the home tile's queue.
 SPREAD_POOL = 0
 SPREAD_SERVERS = 1
 SPREAD_ALTERNATE_TILES = 2
 SPREAD_RANDOM = 3
+SPREAD_SERVERS_SHARED = 4
+SPREAD_PAIR_RUN = 5
 SPREAD_EVENTS = 12
+SPREAD_SHARED_EVENTS = 40
+PAIR_RUN_TILES = ((3, 35), (4, 36))
 SPREAD_DRAWS = 3
+SPREAD_WAIT = 32
 SEEDS_PER_EVENT = 56
 
 
@@ -498,6 +508,23 @@ def own_columns(tile):
     return [8 * tile + column for column in range(5, 11)]
 
 
+def home_columns(tile):
+    return [8 * tile + column for column in range(4, 12)]
+
+
+def pair_run_counts(number):
+    lead = PAIR_RUN_TILES[number % 2][0]
+    other = PAIR_RUN_TILES[1 - number % 2][0]
+    return [0 if tile == lead else 5 if tile == other else 7 for tile in range(model.TILES)]
+
+
+def pair_run_lead(rng, number):
+    # one phi has only six rows, so three of the nine repeat a row
+    phi = PAIR_RUN_TILES[number % 2][1]
+    rows = rng.sample(range(3, 9), 6) + rng.sample(range(3, 9), 3)
+    return [(eta, phi) for eta in rows]
+
+
 def counted_positions(rng, counts, columns_of):
     positions = []
     for tile, count in enumerate(counts):
@@ -509,28 +536,34 @@ def counted_positions(rng, counts, columns_of):
 
 def fresh_records(script, rng, pool_index, positions, event, bounds, eta_bins=(0, 1, 2, 3)):
     """An event's records, last set on the final one. Tags come round, so a draw whose whole
-    result is already expected is skipped."""
+    result is already expected, or already drawn for this event, is skipped."""
     cells = script.pool[pool_index][0]
     records = []
+    chosen = set()
     for eta, phi in positions:
         while True:
             record = script.record(eta, phi, rng.choice(eta_bins), event)
             key = model.seed_result(cells, record, bounds, script.images[0]) & ~TILE_FIELD
-            if key not in script.expected_keys:
+            if key not in script.expected_keys and key not in chosen:
+                chosen.add(key)
                 records.append(record)
                 break
     records[-1] |= 1 << 23
     return records
 
 
-def counted_events(script, rng, event, bounds, counts, columns_of, gate_after_stream=False):
-    """One complete event for each list of counts per tile, returning the stream items."""
+def counted_events(script, rng, event, bounds, counts, columns_of, gate_after_stream=False,
+                   lead=None):
+    """One complete event for each list of counts per tile, returning the stream items. The
+    positions that lead gives for an event go ahead of the others."""
     items = []
     for number, tile_counts in enumerate(counts):
         pool_index = script.items % EDGE_POOL
         event_number = (event + number) % 16
         item = script.stream(pool_index, event_number)
         positions = counted_positions(rng, tile_counts, columns_of)
+        if lead is not None:
+            positions = lead(rng, number) + positions
         records = fresh_records(script, rng, pool_index, positions, event_number, bounds)
         script.send(records, item, gate=item | (GATE_AFTER_STREAM if gate_after_stream else 0))
         script.expect(records, item, pool_index, bounds)
@@ -541,20 +574,30 @@ def counted_events(script, rng, event, bounds, counts, columns_of, gate_after_st
 
 
 def spreads(script, rng, event, bounds):
-    plans = [(SPREAD_SERVERS, [server_counts(n) for n in range(SPREAD_EVENTS)], own_columns),
+    plans = [(SPREAD_SERVERS, [server_counts(n) for n in range(SPREAD_EVENTS)], own_columns,
+              None),
              (SPREAD_ALTERNATE_TILES, [alternate_tile_counts(n) for n in range(SPREAD_EVENTS)],
-              own_columns)]
+              own_columns, None)]
     for _ in range(SPREAD_DRAWS):
         counts = spread_counts(rng)
         complement = [14 - count for count in counts]
         plans.append((SPREAD_RANDOM, [complement if n % 2 else counts
-                                      for n in range(SPREAD_EVENTS)], tile_phis))
-    for kind, counts, columns_of in plans:
+                                      for n in range(SPREAD_EVENTS)], tile_phis, None))
+    plans.append((SPREAD_SERVERS_SHARED, [server_counts(n) for n in range(SPREAD_SHARED_EVENTS)],
+                  home_columns, None))
+    plans.append((SPREAD_PAIR_RUN, [pair_run_counts(n) for n in range(SPREAD_EVENTS)],
+                  own_columns, pair_run_lead))
+    for kind, counts, columns_of, lead in plans:
         script.note("spread %d, first event %s" % (kind, counts[0]))
-        items = counted_events(script, rng, event, bounds, counts, columns_of)
+        items = counted_events(script, rng, event, bounds, counts, columns_of, lead=lead)
+
+        # each wait stays within the testbench's time-out
+        for item in items[SPREAD_WAIT - 1:-1:SPREAD_WAIT]:
+            script.op(OP_WAIT_BEATS, item, ALL_BEATS)
         script.op(OP_WAIT_BEATS, items[-1], ALL_BEATS)
         script.op(OP_WAIT_RESULTS, NONE)
-        script.op(OP_SPREAD, items[2], items[10], kind, 1)
+        script.op(OP_SPREAD, items[2], items[-2], kind, 1)
+        script.op(OP_SPREAD_RUN, items[0], items[-1])
         event = (event + len(counts)) % 16
 
 
@@ -1854,8 +1897,9 @@ def busy_tiles(script, rng, event, bounds, eta_bins):
     script.op(OP_WAIT_RESULTS, NONE)
     script.op(OP_TILE_INTERVAL, item)
 
-    # Tile 2 takes its own seed first, so tile 3 takes the pair seed at phi 27. The seed of
-    # tile 6 repeats the pair seed's seed_id and is computed first.
+    # Tile 2 keeps the pair seed at phi 27 behind its own seed while tile 3 has fewer windows
+    # of the event, so tile 3 takes it once the last record is in. The seed of tile 6 repeats
+    # the pair seed's seed_id and is computed first.
     script.note("a pair seed taken by the tile granted second, and a repeated seed_id")
     event = (event + 1) % 16
     item = script.stream(11, event)
@@ -1914,9 +1958,10 @@ def older_half(script, rng, event, discards, lose_last, bounds, eta_bins):
 
 
 def own_before_pair(script, rng, event, bounds, eta_bins):
-    """Every tile has three own seeds queued ahead of a pair seed on each side, all of one
-    event, so each tile must compute its own seeds before any pair seed it takes."""
-    script.note("own seeds before pair seeds of the same event")
+    """Every tile has three own seeds queued ahead of the pair seeds, one at each pair of
+    tiles, all of one event. A tile may compute a pair seed homed on it at any time, but one
+    homed on its neighbour only after its own seeds."""
+    script.note("own seeds before the neighbour's pair seeds of the same event")
     item = script.stream(9, event)
     script.op(OP_WAIT_BEATS, item, ALL_BEATS)
     own = [(rng.randint(3, 8), own_phi(rng, tile)) for _ in range(3) for tile in range(8)]
