@@ -745,7 +745,16 @@ the plan. Scan flops add 351 um2, and the placed tile has 5,157 um2 of cells,
 which fill 59.1% of its core together with the taps. The tile stays 64 um wide,
 so that the tiles sit at a 72 um pitch with 8 um channels. Its height of
 142.8 um was set from an estimate of 5,170 um2 at 58% utilization. The row of
-tiles is 568 um long and the die is 600 by 237 um.
+tiles is 568 um long and the die is 600 by 248 um.
+
+A 16 um gap separates the SRAMs' north edges from the tiles. It holds the
+strip registers under the tiles' south pins, and it carries most of the
+strip's east-west wires, because the SRAMs block M1 to M4 and leave only M6
+across them. With a 6 um gap a global route of the placed top before its
+overflow iterations had 21,829 gcell overflows over the SRAM row, and the
+router's detours cost about 300 ps of setup once routed. The 16 um gap
+leaves 3,637 overflows at that point, which the router clears in 4
+iterations.
 
 The south strip holds the ten SRAMs upright (16.72 by 84 um) with their M4 pins
 on one long edge. They are not rotated, because their pins are reachable only

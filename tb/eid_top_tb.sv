@@ -59,6 +59,7 @@ module eid_top_tb;
   localparam logic [7:0] OP_TILE_INTERVAL = 8'h21;
   localparam logic [7:0] OP_OWN_FIRST = 8'h22;
   localparam logic [7:0] OP_WEIGHT_TRAFFIC = 8'h23;
+  localparam logic [7:0] OP_PAIR_MOVES = 8'h24;
 
   // Lagging records, paced stream and spreads
   localparam logic [7:0] OP_RECORD_WAIT_MARK = 8'h40;
@@ -1789,6 +1790,119 @@ module eid_top_tb;
              ROW_LIMIT);
   endtask
 
+  // Moves within a pair
+  // A pair seed moves only to a neighbour whose count is below the home's and below
+  // TAKE_LIMIT, and each move brings the two counts one closer. Where no third tile can take
+  // a seed of tiles k and k+1, the tile homed fewer therefore takes first. The other can take
+  // back only once (difference + 1) / 2 moves have crossed the counts, which needs an odd
+  // difference, and from then on the two take in turn. A tile that took ends at TAKE_LIMIT or
+  // below and at most one above the other, and equal home counts allow no move.
+  localparam int MAX_PAIR_CHECKS = 64;
+
+  int pair_item [MAX_PAIR_CHECKS];
+  int pair_lower [MAX_PAIR_CHECKS];
+  int pair_checks = 0;
+
+  task automatic pair_moves(input int item, input int lower);
+    if (pair_checks == MAX_PAIR_CHECKS) begin
+      fail("too many pair checks");
+    end
+    pair_item[pair_checks] = item;
+    pair_lower[pair_checks] = lower;
+    pair_checks++;
+  endtask
+
+  task automatic pair_check();
+    int lower;
+    int item;
+    int homed [2];
+    int shared [2];
+    int computed [2];
+    int taken [2];
+    int side;
+    int seen;
+    int fewer;
+    int more;
+    int difference;
+    int allowed;
+    int moved;
+    int moves;
+    allowed = 0;
+    moved = 0;
+    moves = 0;
+    for (int check = 0; check < pair_checks; check++) begin
+      item = pair_item[check];
+      lower = pair_lower[check];
+      for (int i = 0; i < 2; i++) begin
+        homed[i] = 0;
+        shared[i] = 0;
+        computed[i] = 0;
+        taken[i] = 0;
+      end
+
+      // counts of the two tiles
+      for (int i = 0; i < expected_count; i++) begin
+        if (expected_group[i] != item || (expected_tiles[i] & (8'b11 << lower)) == 8'h00) begin
+          continue;
+        end
+        if ((expected_tiles[i] & ~(8'b11 << lower)) != 8'h00) begin
+          error($sformatf("pair moves: seed %h of stream item %0d can go to tiles %s",
+                          expected_data[i], item, tile_list(expected_tiles[i])));
+          continue;
+        end
+        side = int'(expected_data[i][12:10]) - lower;
+        homed[side]++;
+        shared[side] += int'($countones(expected_tiles[i]) == 2);
+        seen = expected_tile_seen[i] - lower;
+        if (seen == 0 || seen == 1) begin
+          computed[seen]++;
+          taken[seen] += int'(seen != side);
+        end
+      end
+
+      fewer = homed[1] < homed[0] ? 1 : 0;
+      more = 1 - fewer;
+      difference = homed[more] - homed[fewer];
+      $display("pair moves: stream item %0d, tiles %0d and %0d homed %0d and %0d, %s", item,
+               lower, lower + 1, homed[0], homed[1],
+               $sformatf("computed %0d and %0d, took %0d and %0d", computed[0], computed[1],
+                         taken[0], taken[1]));
+      if (taken[fewer] > 0 && (difference == 0 || homed[fewer] >= TAKE_LIMIT)) begin
+        error($sformatf("pair moves: tile %0d took %0d of tile %0d's pair seeds in %s",
+                        lower + fewer, taken[fewer], lower + more,
+                        $sformatf("stream item %0d, with %0d homed against %0d", item,
+                                  homed[fewer], homed[more])));
+      end
+      if (taken[more] > 0 && (difference % 2 == 0
+                              || taken[fewer] < taken[more] + (difference - 1) / 2)) begin
+        error($sformatf("pair moves: tile %0d took %0d of tile %0d's pair seeds in %s",
+                        lower + more, taken[more], lower + fewer,
+                        $sformatf("stream item %0d, with %0d homed against %0d and %0d %s",
+                                  item, homed[more], homed[fewer], taken[fewer],
+                                  "moved the other way")));
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (taken[i] > 0 && (computed[i] > TAKE_LIMIT || computed[i] > computed[1 - i] + 1)) begin
+          error($sformatf("pair moves: tile %0d took pair seeds and computed %0d of %s",
+                          lower + i, computed[i],
+                          $sformatf("stream item %0d, against %0d on tile %0d", item,
+                                    computed[1 - i], lower + 1 - i)));
+        end
+      end
+
+      if (difference > 0 && homed[fewer] < TAKE_LIMIT && shared[more] > 0) begin
+        allowed++;
+        moved += int'(taken[0] + taken[1] > 0);
+      end
+      moves += taken[0] + taken[1];
+    end
+    $display("pair moves: %0d pairs checked, %0d allow a move, %0d of those moved, %0d moves",
+             pair_checks, allowed, moved, moves);
+    if (allowed > 0 && moved == 0) begin
+      error("pair moves: no seed moved in any pair that allows a move");
+    end
+  endtask
+
   // Seeds per 672 cycles between the last results of two stream items, at random phi
   task automatic throughput(input int first, input int last);
     int seeds;
@@ -2117,6 +2231,7 @@ module eid_top_tb;
         OP_TILE_INTERVAL: tile_interval(int'(a));
         OP_OWN_FIRST: own_first(int'(a));
         OP_WEIGHT_TRAFFIC: weight_traffic(int'(a), int'(b), c[15:0], int'(d));
+        OP_PAIR_MOVES: pair_moves(int'(a), int'(b));
         OP_READY_LOW: ready_low(int'(a));
         OP_WAIT_READY: wait_ready();
         OP_WMEM_RESET: wmem_reset(int'(a), int'(b), int'(c[3:0]), int'(c[7:4]), int'(d));
@@ -2213,6 +2328,7 @@ module eid_top_tb;
     end
     $display("%0d results came from the neighbour of the home tile", neighbour_results);
     home_check();
+    pair_check();
     if (loaded_probes > 0) begin
       $display("presetn held the reload after rst_n in %0d of %0d tries", held_reloads,
                loaded_probes);

@@ -51,6 +51,7 @@ OP_ORDER_CHECK = 0x20
 OP_TILE_INTERVAL = 0x21
 OP_OWN_FIRST = 0x22
 OP_WEIGHT_TRAFFIC = 0x23
+OP_PAIR_MOVES = 0x24
 
 # Lagging records, paced stream and spreads
 OP_RECORD_WAIT_MARK = 0x40
@@ -1976,6 +1977,53 @@ def own_before_pair(script, rng, event, bounds, eta_bins):
     return (event + 1) % 16
 
 
+# Moves within a pair. Seeds sit on tiles 6 and 7, 4 and 5, and 1 and 2, at columns 5 to 10
+# and at the two columns that each pair shares, so no third tile can take them. Each tile has
+# its own seeds and the pair seeds homed on it. A load event gives the home tiles of a test's
+# pair seeds eight seeds of their own just ahead of it, so that their neighbours run out of
+# work while those pair seeds still wait. Every case starts from an idle block, and the lone
+# event moves the second round into the other halves.
+PAIR_LOWER = {6: 6, 7: 6, 4: 4, 5: 4, 1: 1, 2: 1}
+PAIR_LOAD = {6: (8, 0), 5: (8, 0), 2: (8, 0)}
+PAIR_TESTS = ({6: (2, 2), 7: (2, 2), 4: (5, 0), 5: (3, 1), 1: (2, 0), 2: (2, 4)},
+              {6: (2, 4), 7: (2, 0), 4: (1, 0), 5: (0, 1), 1: (1, 0), 2: (0, 1)})
+PAIR_ALONE = {6: (2, 0), 7: (2, 4), 4: (2, 2), 5: (2, 2), 1: (3, 1), 2: (5, 0)}
+PAIR_ROUNDS = 2
+
+
+def pair_positions(rng, seeds):
+    positions = []
+    for tile, (own, shared) in sorted(seeds.items()):
+        positions += [(rng.randint(3, 8), own_phi(rng, tile)) for _ in range(own)]
+        phi = 8 * tile + (11 if tile == PAIR_LOWER[tile] else 4)
+        positions += [(rng.randint(3, 8), phi) for _ in range(shared)]
+    rng.shuffle(positions)
+    return positions
+
+
+def pair_moves(script, rng, event, bounds, eta_bins):
+    script.note("moves within a pair, from tiles homed more to tiles homed fewer")
+    plan = []
+    for _ in range(PAIR_ROUNDS):
+        plan += [[PAIR_LOAD, test] for test in PAIR_TESTS] + [[PAIR_ALONE]]
+    for events in plan:
+        for seeds in events:
+            pool_index = script.items % EDGE_POOL
+            item = script.stream(pool_index, event)
+            records = fresh_records(script, rng, pool_index, pair_positions(rng, seeds), event,
+                                    bounds, eta_bins)
+            script.send(records, item, gate=item)
+            script.expect(records, item, pool_index, bounds)
+            script.tally(records)
+            script.counts["events"] += 1
+            for lower in sorted(set(PAIR_LOWER[tile] for tile in seeds)):
+                script.op(OP_PAIR_MOVES, item, lower)
+            event = (event + 1) % 16
+        script.op(OP_WAIT_RESULTS, NONE)
+        script.op(OP_WAIT_IDLE)
+    return event
+
+
 # Round-robin order of window starts. The results show the order of two starts only where
 # the end grants favour the tile that must lose the tie, so each step sets them up first. On
 # each server the lead tile and the late tile start one after the other, and the late tile's
@@ -2050,6 +2098,12 @@ def dispatch_cases(script, bounds, eta_bins):
     start_order(script, random.Random(34), event, bounds, eta_bins)
     script.op(OP_WAIT_IDLE)
     script.op(OP_SERVER_WAITS, 1)
+    script.counters()
+
+    # the pair cases count on the first event after a reset going to half 0
+    script.op(OP_RESET_COMPUTE, NONE, 0, 0, 0)
+    script.clear_counts()
+    pair_moves(script, random.Random(35), 0, bounds, eta_bins)
     script.counters()
 
 
