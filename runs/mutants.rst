@@ -946,3 +946,37 @@ right after tile k starts and against the tile after k, never with three or
 more tiles ready, and not the first start after ``rst_n``. The tie falls six
 offsets from either end, so a timing change of more than six cycles makes the
 run fail. The proof of 92 covers only runs from the all-zero state.
+
+At commit 3e4f551
+-----------------
+
+The pair seed rules of the dispatcher (runs/pair_seeds.rst) gave the draw two
+new places. With the bench of commit 5b2c90f, whose checks see only each
+event's final counts, the CI run's mutant check failed::
+
+    FAIL  mutants      1 of 2 items passed, 702 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+          note: survivor 28 (all): rtl/eid_dispatch.sv:654: 'steal_low[tile_index] | steal_high[tile_index]' inverted, in the logic of dispatch.g_bound[6].g_half[0].taken
+          note: survivor 29 (all): rtl/eid_dispatch.sv:725: bit 1 of 'bound[tile_index + 1]' inverted in 'bound[tile_index][half] < bound[tile_index + 1][half]', in the logic of dispatch.above_fewer
+
+Both only change which tile of a pair computes a pair seed, within the
+bounds that the home count check reads. The ``halves_weights`` run now ends
+with 15 events of isolated pairs: tiles (6,7), (4,5) and (1,2) hold every seed,
+at their own columns and the pair's two shared columns only, so no third tile
+can take one. A move then goes only to the tile homed fewer, while it is below
+6, and never at equal home counts, and the check also fails when no move
+happens in a pair that allows one. On hand-made copies of the RTL::
+
+    m28: pair moves: tile 7 took 1 of tile 6's pair seeds in stream item 91, with 4 homed against 4 and 0 moved the other way
+    m29: pair moves: tile 4 took 1 of tile 5's pair seeds in stream item 88, with 1 homed against 1
+    RTL: pair moves: 30 pairs checked, 6 allow a move, 6 of those moved, 12 moves
+
+``signoff run signoff/eid_top.toml --only lock,design,bench,coverage,mutants``
+then caught 27 of 30 in the draw of all mutants (28 and 29 by
+``halves_weights``) and 18 of 20 in the control draw. The survivors are 5,
+19 and 20, as before, and 91 and 102 of the control draw.
+
+Not checked: the cases rely on timing (a window of about 70 cycles, queue
+depths of 8 and 4) and on the first event after a reset going to half 0,
+which the bench cannot see. The guard that some move happened counts over the
+run, not per case. No move back to the tile homed more happens on the RTL.
