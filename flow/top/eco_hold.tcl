@@ -23,6 +23,28 @@ top_clock_figures $::env(STAGE_OUT)_start
 set open [unrouted_nets]
 puts "Nets without a route: [llength $open] [lmap net $open {$net getName}]"
 
+# Nets that the extraction leaves open
+# In one build the first ECO round's detailed route left clock_tile0 with no
+# wire to one tap's input and reported no violation, and sign-off read the
+# net open. Such a net has parasitics to some of its loads only, so every
+# net whose driver the timer finds partially annotated loses its wires here
+# and is routed again with the nets above.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set partial [lindex [regexp -inline {partially unannotated drivers\.\n(.*)} $annotation] 1]
+foreach line [split $partial "\n"] {
+    if {![regexp {^ (\S+)$} $line -> driver]} continue
+    set net [get_nets -of_objects [get_pins $driver]]
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net eq "NULL" || [$db_net getWire] eq "NULL"} {
+        error "partially annotated net of $driver not found with its wires"
+    }
+    odb::dbWire_destroy [$db_net getWire]
+    lappend open $db_net
+    puts "Hold ECO: [$db_net getName] partly open after extraction, routed again"
+}
+
 # Drivers of the pins whose slew on the extracted wires exceeds the share of
 # their limit
 proc slow_drivers {share} {
