@@ -120,9 +120,9 @@ module eid_dispatch (
   logic [1:0]  use_next;
   logic [6:0]  bound [8][2];
   logic [1:0]  closed_settled;
-  logic [7:0]  below_fewer [2];
+  logic [7:1]  below_fewer [2];
   logic [7:0]  take_room [2];
-  logic [7:0]  above_fewer [2];
+  logic [6:0]  above_fewer [2];
   logic [7:0]  steal_low;
   logic [7:0]  steal_high;
   logic        taken_half [8];
@@ -649,7 +649,9 @@ module eid_dispatch (
       logic       lost_low;
       logic       lost_high;
       logic [8:0] next;
+      logic [6:0] count;
 
+      assign bound[tile_index][half] = count;
       assign homed = push & (ready_half == 1'(half)) & (tile == 3'(tile_index));
       assign taken = grant[tile_index] & (steal_low[tile_index] | steal_high[tile_index]) & (taken_half[tile_index] == 1'(half));
 
@@ -665,17 +667,17 @@ module eid_dispatch (
         assign lost_high = 1'b0;
       end
 
-      assign next = 9'(bound[tile_index][half]) + 9'(homed) + 9'(taken) - 9'(lost_low) - 9'(lost_high);
+      assign next = 9'(count) + 9'(homed) + 9'(taken) - 9'(lost_low) - 9'(lost_high);
 
       always_ff @(posedge clk) begin
         if (!rst_n || !half_held[half] || (event_start && event_half == 1'(half))) begin
-          bound[tile_index][half] <= '0;
+          count <= '0;
         end else if (next[8]) begin
-          bound[tile_index][half] <= '0;
+          count <= '0;
         end else if (next[7]) begin
-          bound[tile_index][half] <= 7'd127;
+          count <= 7'd127;
         end else begin
-          bound[tile_index][half] <= next[6:0];
+          count <= next[6:0];
         end
       end
     end
@@ -704,35 +706,45 @@ module eid_dispatch (
 
   for (genvar half = 0; half < 2; half++) begin : g_room
     for (genvar tile_index = 0; tile_index < 8; tile_index++) begin : g_tile
+      logic room;
+
+      assign take_room[half][tile_index] = room;
+
       always_ff @(posedge clk) begin
-        take_room[half][tile_index] <= bound[tile_index][half] < TAKE_LIMIT;
+        room <= bound[tile_index][half] < TAKE_LIMIT;
       end
     end
   end
 
   for (genvar half = 0; half < 2; half++) begin : g_fewer
-    assign below_fewer[half][0] = 1'b0;
-    assign above_fewer[half][7] = 1'b0;
-
+    // Tile 0 has no neighbour below it and tile 7 none above it
     for (genvar tile_index = 1; tile_index < 8; tile_index++) begin : g_below
+      logic fewer;
+
+      assign below_fewer[half][tile_index] = fewer;
+
       always_ff @(posedge clk) begin
-        below_fewer[half][tile_index] <= bound[tile_index][half] < bound[tile_index - 1][half];
+        fewer <= bound[tile_index][half] < bound[tile_index - 1][half];
       end
     end
 
     for (genvar tile_index = 0; tile_index < 7; tile_index++) begin : g_above
+      logic fewer;
+
+      assign above_fewer[half][tile_index] = fewer;
+
       always_ff @(posedge clk) begin
-        above_fewer[half][tile_index] <= bound[tile_index][half] < bound[tile_index + 1][half];
+        fewer <= bound[tile_index][half] < bound[tile_index + 1][half];
       end
     end
   end
 
   // Choice of each tile
   // A tile takes from its own queue (queue k), the pair queue below (7+k)
-  // and the pair queue above (8+k). The entry of the older event goes first,
-  // then the tile's own entry, then the earlier pushed of two pair entries.
-  // The choice reads registered head keys only, so it runs beside the
-  // arbiters.
+  // and the pair queue above (8+k), in the order given under Order of the
+  // heads below. The choice reads registered head keys and registered count
+  // compares only, so it runs beside the arbiters and adds no logic level
+  // ahead of them.
   for (genvar tile_index = 0; tile_index < 8; tile_index++) begin : g_choice
     logic        has_own;
     logic        has_low;
