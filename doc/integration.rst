@@ -9,6 +9,12 @@ chip integration and what the chip must give it in return. Port functions
 and registers are in the interface description, and the floorplan and
 clocking in the specification.
 
+The figures below are those of release 1.0. The current tree has a 16 um
+gap between the SRAMs and the tiles instead of 6 um, so its block is 600.064
+by 247.860 um, the pins at the tiles' heights sit 9.984 um higher, and the
+supply straps run to the new north edge. Its own hand-off views are written by ``make handoff`` into
+``build/handoff/eid_top``.
+
 The views and figures below come from one ``make signoff`` run from a clean
 clone of commit 55f8512 (run record Both levels from a clean clone, section
 One make signoff, commit 55f8512), unless a figure says otherwise. Its

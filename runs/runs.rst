@@ -579,6 +579,76 @@ estimated wires, so their figures are estimates.
      - 0
      - n/a
      - make_signoff.rst
+   * - top
+     - 30cf9fc
+     - hold stage, stopped by a second detailed route in the same session (297 violations kept)
+     - +5.7 (extracted)
+     - 0
+     - +3.2 FF, +12.0 SS
+     - 0
+     - 297
+     - n/a
+     - make_signoff.rst
+   * - top
+     - 56e570c
+     - global route of the clock tree database with no overflow iterations, 16 um strip gap (scratch)
+     - n/a
+     - n/a
+     - n/a
+     - 3,637
+     - n/a
+     - n/a
+     - make_signoff.rst
+   * - top
+     - 05468d3
+     - clock tree
+     - +10.6
+     - 0
+     - +9.7 FF, +10.1 SS
+     - 0
+     - n/a
+     - 6,868.0
+     - make_signoff.rst
+   * - top
+     - 05468d3
+     - detailed route (4 overflow iterations in global routing)
+     - -87.2 (extracted)
+     - -18,199
+     - -15.9 FF, -38.1 SS
+     - 0
+     - 0
+     - n/a
+     - make_signoff.rst
+   * - top
+     - 05468d3
+     - first ECO round
+     - +14.3 (extracted)
+     - 0
+     - +5.9 FF, +16.2 SS
+     - 0
+     - 0
+     - n/a
+     - make_signoff.rst
+   * - top
+     - 05468d3
+     - second ECO round
+     - +0.4 (extracted)
+     - 0
+     - +1.3 FF, +3.7 SS
+     - 0
+     - 0
+     - n/a
+     - make_signoff.rst
+   * - top
+     - 05468d3
+     - final; sign-off stopped on one open clock net and the register comparison
+     - +3.7 (sign-off)
+     - 0
+     - +5.2 FF, +6.3 SS
+     - 0
+     - 1 open
+     - 6,979.2
+     - make_signoff.rst
 
 Hold is not repaired before the clock tree, so the hold figures of placement
 runs only show what the tree stage has to mend. DRC is counted after detailed

@@ -12,14 +12,15 @@ tile (`eid_tile`).
 
 The picture shows the eight tiles with their 8 um channels along the north
 edge, the window and weight SRAMs along the south edge with their pin edges in
-red, and the top's own cells coloured by unit. It is drawn by
-`scripts/layout_picture.py` from the DEF of the top's routed database of the
-clean `make signoff` of commit 55f8512 (runs/make_signoff.rst), with the
-routing left out.
+red, the 16 um gap between them that carries the strip's east-west wires,
+and the top's own cells coloured by unit. It is drawn by
+`scripts/layout_picture.py` from the DEF of the top's final database of the
+`make signoff` of commit 05468d3 (runs/make_signoff.rst, section Strip gap
+and pair seeds), with the routing left out.
 
 The current design is **not yet signed off at the top**. Release 1.0
-(commit 55f8512) is signed off at both levels, but its RTL had five defects,
-which are mended in this tree (runs/rtl_repairs.rst):
+(commit 55f8512) is signed off at both levels, but its RTL had six defects,
+which are mended in this tree (runs/rtl_repairs.rst, runs/pair_seeds.rst):
 
 - `tile_ready` fell for two cycles after a window, and the top could start
   the next window in that dip.
@@ -33,25 +34,39 @@ which are mended in this tree (runs/rtl_repairs.rst):
   70 cycles.
 - `STATUS.COMPUTE_RESET` read 0 just after `presetn` while `rst_n` was still
   asserted.
+- A pair seed (one at a column that two tiles hold) went to whichever tile
+  took it first, so at the stated spread one tile could compute 10 windows
+  of an event and the block fell to 55.9 seeds per event. The dispatcher now
+  counts the windows bound to each tile, and a neighbour takes a pair seed
+  only after the event's last record, while it has fewer windows than the
+  home tile and fewer than 6.
 
 Each has a test that fails on the released RTL, and the specification and
-interface describe what the design now does. A clean `make -j2 THREADS=10
-signoff` of the repaired design files (commit a493ddb; later commits change
-only tests and documents) gave `SIGNOFF PASS eid_tile` (27 passed): setup
-+22.8 ps, hold +7.1 ps at FF, die area 9,175.7 um2, latency 46 and interval
-70. The top of that run stopped in global routing: the router failed twice
-at the same line of its repair with `GRT-0228` (an edge count of 65535, in
-the incremental mode that had also stopped the ECO stage). The stage now
-repairs timing on placement estimates (commit 5fa3449), and the top then
-routed clean. Its wires detour around the row of SRAMs, where only M6
-crosses a macro from east to west, so the two ECO rounds started at
--301.8 ps and -74.2 ps of setup on the extracted wires and ended at +5.7 ps
-(runs/make_signoff.rst, section Repaired RTL, global routing repaired). The hold
-stage then stopped on a pin without an access point (`DRT-1231`) and now
-routes that cell's nets again (commit 30cf9fc). The top's sign-off, the own
-checks and the hand-off views of the repaired design had not ended when this
-was written. The rows of the table below name the
-run behind each figure.
+interface describe what the design now does. The limit of 6 keeps a tile
+within 15 windows in two events at the stated spread, and it costs balancing
+when seeds fall at random phi, outside that spread (45.5 seeds per event,
+against 50.0 before).
+
+The last layout is the `make -j2 THREADS=10 CPUS=1-14 signoff` of commit
+05468d3, in the build folder of the earlier runs, so the tile's stages were
+reused by content and the top was built from synthesis (runs/make_signoff.rst,
+section Strip gap and pair seeds). `SIGNOFF PASS eid_tile` came again with 27
+checks passed. The strip gap above the SRAMs is now 16 um instead of 6,
+because the SRAMs leave only M6 for east-west wires and the top's wires had
+detoured around them: the global route cleared its overflow in 4 extra
+iterations (41 before), and the final top read setup +3.7 ps, hold +6.3 ps at
+SS and +5.2 ps at FF. The top's sign-off of that layout failed on one open
+clock net (`clock_tile0`, left without a wire to one tap by the first ECO
+round's detailed route) and on the register comparison of the dispatcher's
+new count arrays, whose form Icarus also rejected. The hold stage now routes
+again every net that the extraction finds partly open (commit a27e645), and
+the arrays are driven from registers of their own (commit 9d000cc, the logic
+unchanged). Whether that clears both is for the next layout to show: a
+`make -j2 THREADS=10 CPUS=4-14 signoff` of commit 9d000cc had not ended when
+this was written. So the top of the current design is not signed off, and
+the hand-off views and own checks have not run on it.
+
+The rows of the table below name the run behind each figure.
 
 The flow fixes of the work after release 1.0 are in that build: the ECO stage
 routes in full on each pass instead of incrementally, which had stopped a
@@ -88,11 +103,11 @@ on that run's files (runs/make_signoff.rst, section Release runs).
 | Routing and LVS | no opens | tile and top clean | as above |
 | Tile latency | at most 51 cycles | 46 cycles, RTL and final netlist | `eid_tile_tb +test=latency`, bench and gate-level runs of the tile's sign-off, a493ddb |
 | Seed interval | at most 70 cycles | 70 cycles, RTL and final netlist | `eid_tile_tb +test=interval`, same runs |
-| Seeds per event | at least 56 | 56.5, the lowest of five spreads at the stated bounds (random phi: 50.0), RTL | `eid_top_tb +test=workload`, bench check of d9d01fb; the netlist run is open |
+| Seeds per event | at least 56 | 56.47, the lowest of seven spreads at the stated bounds, one with seeds at every column of their home tile (random phi: 45.5), RTL; the gate-level runs of 05468d3's layout passed | `eid_top_tb +test=workload`, bench check of the CI run of 9ef48df; gatesim of the top's sign-off of 05468d3 |
 | Busy tile start interval | 70 cycles a tile | 70.0 cycles with a server's four tiles busy, RTL | `eid_top_tb +test=halves_weights`, d9d01fb |
 | Link bus latency | exactly 10 cycles | 10 in every run, RTL; final netlist at release 1.0 | `eid_top_tb`, bench of d9d01fb; gate-level runs of the top's sign-off, 55f8512 |
 | Tile cells | estimate 27,000, `cells` 54,000 | 37,849 synthesized, 40,760 routed | tile sign-off, a493ddb |
-| Top own cells | estimate 16,000, `cells` 32,000 | 40,299 synthesized (repaired RTL, a493ddb); at release 1.0 34,222 without buffers and ties (sign-off's size check passes it against 48,000), 38,640 synthesized, 43,822 routed | top synthesis, a493ddb; top sign-off, 55f8512 |
+| Top own cells | estimate 16,000, `cells` 32,000 | 42,054 synthesized and 47,516 in the final layout, and sign-off's size check passed (05468d3); at release 1.0 34,222 without buffers and ties (sign-off's size check passes it against 48,000), 38,640 synthesized, 43,822 routed | top synthesis and sign-off, 05468d3; top sign-off, 55f8512 |
 | Tile utilization | 58% | 59.1% after placement | target check, CI of d9d01fb |
 | Channels between tiles | at most 10 um | 8 um | target check, 55f8512 |
 | Inter-tile pin facing | within one track | 290 of 290 pairs | target check, CI of d9d01fb |
@@ -109,7 +124,8 @@ The rows named 55f8512 come from the clean `make signoff` of release 1.0 and
 the own checks in the same `make` (runs/make_signoff.rst). They are figures
 of the released RTL, not of the repaired one. The rows named a493ddb come from
 the clean `make signoff` of the repaired design files, whose top stopped in
-global routing. The run records are in `runs/`, with
+global routing. The rows named 05468d3 come from the `make signoff` of that
+commit, whose top sign-off failed as said above. The run records are in `runs/`, with
 one table of all runs in runs/runs.rst.
 
 ## Building and testing
@@ -122,7 +138,7 @@ macros and open supplies, synthesizes the top, runs `signoff --early` on the
 placed tile and the top's netlist, holds the placed tile to the floorplan and
 scan targets, and runs the four-state reset simulation. A clean clone with an
 empty HOME passed it in 20.4 minutes at eight threads (commit e942336), and
-in 28.2 minutes at four threads beside a running layout (commit d9d01fb).
+in 26.4 minutes at four threads beside a running layout (commit 9ef48df).
 
 `make signoff` builds every level to GDS, runs `signoff` at each, gathers the
 hand-off views and then runs the project's own checks (`scripts/own_checks.sh`).
