@@ -107,3 +107,9 @@ pair seed that went to its home tile's queue because its pair queue was full
 cannot be told apart from an own seed at the ports, so ``own first`` does not
 check it. The gate-level and mutant runs of the new bench come with the next
 sign-off.
+
+Commit 9d000cc moved the counts and their registered compares into
+registers of their own generate blocks, with the same logic, because Icarus
+rejected the first form and sign-off's register comparison of the 05468d3
+layout did not pair those flops (runs/make_signoff.rst). Every bench run and
+the four-state check gave the same results on it.
