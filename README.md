@@ -138,7 +138,7 @@ macros and open supplies, synthesizes the top, runs `signoff --early` on the
 placed tile and the top's netlist, holds the placed tile to the floorplan and
 scan targets, and runs the four-state reset simulation. A clean clone with an
 empty HOME passed it in 20.4 minutes at eight threads (commit e942336), and
-in 26.4 minutes at four threads beside a running layout (commit 9ef48df).
+in 24.3 minutes at four threads beside a running layout (commit 9d000cc).
 
 `make signoff` builds every level to GDS, runs `signoff` at each, gathers the
 hand-off views and then runs the project's own checks (`scripts/own_checks.sh`).
