@@ -312,7 +312,8 @@ a record of an event that has not every complete half is closed, and the
 started                           record waits
 a record that follows 16 started  the list of started events is emptied, every
 events none of whose records      complete half is closed, and the record is
-came                              judged again, so the stream goes on
+came, from a source that sends    judged again, so the stream goes on
+no record for a cut event
 the next event's stream and a     ``cs_ready`` stays low until the last window of
 seed of the half it needs still   that half has been read
 queued, taken or being read

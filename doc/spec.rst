@@ -90,7 +90,10 @@ A seed record (``seed_data[24:0]``) names its eta row (3 to 8) and phi column
 (3 to 68), its eta bin, a 6-bit seed identifier and its event number. Records
 arrive in event order (modulo 16). The last record of an event has ``last`` set,
 and an event without seeds sends one record with both ``empty`` and ``last``
-set. An event never carries the number of the complete event before it.
+set. Every event sends at least one record, a cut one too, unless the next
+first beat resends it under its number. Otherwise 16 events without records
+stop the stream until a record arrives. An event never carries the number of
+the complete event before it.
 
 A seed's home tile is ``k = (phi - 4) / 8`` (integer division), limited to 0
 to 7, at local column ``c = phi - 8k``, which lies between 3 and 12. Its window
@@ -183,7 +186,8 @@ feeder's input register with ``cs_ready`` low until a record moves the anchor
 on. A record of the event being written is then dropped, because the waiting
 first beat will cut that event, also when that first beat resends the event. A record that is neither the anchor's nor
 listed while the list is full shows that the records have passed every listed
-event, for example after cut events that sent no records. The last listed
+event, for example after cut events that sent no records, from a source that
+leaves out the rule above. The last listed
 event then becomes the anchor, the list is emptied, and the record is judged
 again in the next cycle.
 
