@@ -40,8 +40,8 @@ First review
      - ``eid_top_tb`` runs ``reset_compute`` (even and odd writes, during a weight access) and ``reset_apb``, each with an access in the first cycle after reset
    * - 4
      - High
-     - One window SRAM port per tile gives under eight windows per event, so seeds at random phi reach only about 49 per event.
-     - No fix within single-port 256x128 SRAMs. The specification states that the 56 seeds per event assume 7 seeds per tile on average and at most 9 in one event; per-tile queues keep one busy tile from blocking the others
+     - One window SRAM port per tile gives under eight windows per event, so seeds at random phi fall short of 56 per event.
+     - No fix within single-port 256x128 SRAMs. The specification states that the 56 seeds per event assume 7 seeds per tile on average and at most 9 in one event; per-tile queues keep one busy tile from blocking the others, and a neighbour relieves a tile with more than 9 windows of an event. The random phi run gives 51.3 seeds per event and fails below 50.0
      - ``eid_top_tb`` runs ``workload`` (``FIGURE seeds_per_event``) and ``random_phi``
    * - 5
      - High

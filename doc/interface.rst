@@ -89,9 +89,10 @@ of different tiles come in any order. A seed at local column 11 of its home
 tile (tiles 0 to 6), or at column 4 (tiles 1 to 7), can also be computed by the
 neighbouring tile that holds its window, and its ``tile`` field names the tile
 that computed it. A tile computes no more seeds of one event than the largest
-number of that event's seeds homed on one tile, and no more than the larger of
-6 and the number homed on it. Within these rules the choice between the two
-tiles is free. A result is therefore found by its event and ``seed_id``. The block
+number of that event's seeds homed on one tile. While no tile is home to more
+than 9 seeds of the event, it also computes no more than the larger of 6 and
+the number homed on it. Within these rules the choice between the two tiles is
+free. A result is therefore found by its event and ``seed_id``. The block
 does not check ``seed_id``, so a source that gives two records of one event the
 same ``seed_id`` gets two results with the same tag, in either order.
 

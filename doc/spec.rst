@@ -119,16 +119,20 @@ neighbour, less those that its neighbours have taken from it. A half's counts
 clear when the half is released and when an event starts in it. A pair seed's
 home tile may always take it. The other tile of the pair may take it only once
 the half is closed, when every seed of the event has been counted, and only
-while its count for that half is lower than the home tile's and lower than 6.
-Such a move never raises the larger of the two counts and leaves the taker at
-6 or fewer. So a tile computes no more windows of an event than the largest
-number of seeds that one tile is home to in that event, and no more than the
-larger of 6 and the number homed on it. Within the stated spread (see
-Capacity) a tile therefore computes at most 9 windows in one event and at most
-15 in two events in a row, 1,290 port cycles against the 1,344 of two events.
-For example, with 9 seeds homed on each of tiles 2 and 3 and 5 on tile 1,
-tile 1 may take one pair seed homed on tile 2 once the half is closed, and
-neither tile 2 nor tile 3 computes 10 windows of that event.
+while its count for that half is lower than the home tile's and either lower
+than 6 or the home tile's count is above 9. Such a move never raises the
+larger of the two counts. So a tile computes no more windows of an event than
+the largest number of seeds that one tile is home to in that event. Within the
+stated spread (see Capacity) no count exceeds 9, so a tile that takes ends at
+6 or fewer and computes no more than the larger of 6 and the number homed on
+it. It therefore computes at most 9 windows in one event and at most 15 in two
+events in a row, 1,290 port cycles against the 1,344 of two events. For
+example, with 9 seeds homed on each of tiles 2 and 3 and 5 on tile 1, tile 1
+may take one pair seed homed on tile 2 once the half is closed, and neither
+tile 2 nor tile 3 computes 10 windows of that event. Beyond the spread a
+neighbour also relieves a tile with 10 or more: with 12 seeds homed on tile 3,
+3 of them at column 4, and 8 on tile 2, tile 2 takes two of those pair seeds
+and each computes 10.
 
 A tile that is granted a start takes one entry from the heads of three queues:
 its own and the queues of its pairs with tile k-1 and tile k+1, leaving out a
@@ -136,7 +140,7 @@ pair head that the rules above do not let it take. It takes the
 entry of the older half first. Within one event it takes a pair entry homed on
 it first, then its own entry, and a pair entry homed on its neighbour last. A
 pair entry homed on it waits behind its own entries while the neighbour could
-take it (a count lower than the home's and lower than 6) and the pair queue
+take it under the rule above and the pair queue
 has room, so that the neighbour can take it once the half is closed. Of two pair entries of one rank it takes
 the one queued first. The dispatcher
 keeps one bit that names the older half, set whenever only one half is held,
@@ -313,6 +317,8 @@ two events in a row. A tile
 with more seeds holds the stream, and later events slip. The top testbench
 measures the seeds per event over spreads at these bounds and reports the
 lowest, and a second run with seeds at random phi reports its own figure.
+Random phi lies outside the stated spread, and there the block must still
+reach 50.0 seeds per event.
 
 Arithmetic
 ----------
@@ -847,4 +853,5 @@ testbench ``eid_top_tb`` prints ``FIGURE seeds_per_event`` from the workload
 run, whose seeds and events are offered faster than the block takes them,
 ``FIGURE bus_latency_cycles`` once in every run that checks the bus (the
 latency of every beat when all agree, else the one farthest from 10), and
-``FIGURE random_phi_seeds_per_event`` from the run at random phi.
+``FIGURE random_phi_seeds_per_event`` from the run at random phi, which fails
+below 50.0.

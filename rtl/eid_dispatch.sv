@@ -4,7 +4,8 @@
 // neighbouring pair hold waits in that pair's queue until one of the two tiles
 // is granted a start and takes it. The seed's home tile may take it at any
 // time, and the other tile only after the event's last record, while fewer
-// windows of that event are bound to it. Each server's four tiles start windows
+// windows of that event are bound to it than to the home tile and a limit holds
+// (see below_may). Each server's four tiles start windows
 // round-robin, and a start may wait in a busy reader. The last reads of one
 // server's windows are granted one at a time and at least 12 cycles apart,
 // because each sets the time of a weight request.
@@ -120,9 +121,8 @@ module eid_dispatch (
   logic [1:0]  use_next;
   logic [6:0]  bound [8][2];
   logic [1:0]  closed_settled;
-  logic [7:1]  below_fewer [2];
-  logic [7:0]  take_room [2];
-  logic [6:0]  above_fewer [2];
+  logic [7:1]  below_may [2];
+  logic [6:0]  above_may [2];
   logic [7:0]  steal_low;
   logic [7:0]  steal_high;
   logic        taken_half [8];
@@ -697,44 +697,39 @@ module eid_dispatch (
     end
   end
 
-  // A tile also takes a neighbour's seed only while fewer than TAKE_LIMIT
-  // windows of the event are bound to it. It then computes at most the larger
-  // of its home count and TAKE_LIMIT in an event, so two events in a row
-  // within the stated spread give it at most 9 + 6 windows, 1,290 port cycles
-  // against the 1,344 of two events.
+  // A tile may take a pair seed homed on its neighbour while fewer windows of
+  // the event are bound to it than to the neighbour, and either fewer than
+  // TAKE_LIMIT or the neighbour more than SPREAD_LIMIT. So a take never raises
+  // the larger of the two counts. Within the stated spread no count exceeds 9,
+  // a tile that takes ends at TAKE_LIMIT or fewer, and two events in a row give
+  // it at most 9 + 6 windows, 1,290 port cycles against the 1,344 of two
+  // events. Beyond the spread a neighbour may also relieve a tile with 10 or
+  // more. below_may[h][k] says that tile k may take from tile k-1 in half h,
+  // above_may[h][k] that it may take from tile k+1.
   localparam logic [6:0] TAKE_LIMIT = 7'd6;
+  localparam logic [6:0] SPREAD_LIMIT = 7'd9;
 
-  for (genvar half = 0; half < 2; half++) begin : g_room
-    for (genvar tile_index = 0; tile_index < 8; tile_index++) begin : g_tile
-      logic room;
-
-      assign take_room[half][tile_index] = room;
-
-      always_ff @(posedge clk) begin
-        room <= bound[tile_index][half] < TAKE_LIMIT;
-      end
-    end
-  end
-
-  for (genvar half = 0; half < 2; half++) begin : g_fewer
+  for (genvar half = 0; half < 2; half++) begin : g_may
     // Tile 0 has no neighbour below it and tile 7 none above it
     for (genvar tile_index = 1; tile_index < 8; tile_index++) begin : g_below
-      logic fewer;
+      logic may;
 
-      assign below_fewer[half][tile_index] = fewer;
+      assign below_may[half][tile_index] = may;
 
       always_ff @(posedge clk) begin
-        fewer <= bound[tile_index][half] < bound[tile_index - 1][half];
+        may <= (bound[tile_index][half] < bound[tile_index - 1][half])
+               & ((bound[tile_index][half] < TAKE_LIMIT) | (bound[tile_index - 1][half] > SPREAD_LIMIT));
       end
     end
 
     for (genvar tile_index = 0; tile_index < 7; tile_index++) begin : g_above
-      logic fewer;
+      logic may;
 
-      assign above_fewer[half][tile_index] = fewer;
+      assign above_may[half][tile_index] = may;
 
       always_ff @(posedge clk) begin
-        fewer <= bound[tile_index][half] < bound[tile_index + 1][half];
+        may <= (bound[tile_index][half] < bound[tile_index + 1][half])
+               & ((bound[tile_index][half] < TAKE_LIMIT) | (bound[tile_index + 1][half] > SPREAD_LIMIT));
       end
     end
   end
@@ -781,10 +776,10 @@ module eid_dispatch (
     if (tile_index > 0) begin : g_low
       assign low_key = queue_key[7 + tile_index];
       assign low_home = queue_home_upper[7 + tile_index];
-      assign low_allowed = low_home | (closed_settled[low_key[0]] & take_room[low_key[0]][tile_index] & below_fewer[low_key[0]][tile_index]);
+      assign low_allowed = low_home | (closed_settled[low_key[0]] & below_may[low_key[0]][tile_index]);
       assign has_low = queue_nonempty[7 + tile_index] & low_allowed;
       assign low_head = queue_head[7 + tile_index];
-      assign low_keep = above_fewer[low_key[0]][tile_index - 1] & take_room[low_key[0]][tile_index - 1] & !queue_full[7 + tile_index];
+      assign low_keep = above_may[low_key[0]][tile_index - 1] & !queue_full[7 + tile_index];
     end else begin : g_no_low
       assign low_keep = 1'b0;
       assign has_low = 1'b0;
@@ -797,10 +792,10 @@ module eid_dispatch (
     if (tile_index < 7) begin : g_high
       assign high_key = queue_key[8 + tile_index];
       assign high_home = !queue_home_upper[8 + tile_index];
-      assign high_allowed = high_home | (closed_settled[high_key[0]] & take_room[high_key[0]][tile_index] & above_fewer[high_key[0]][tile_index]);
+      assign high_allowed = high_home | (closed_settled[high_key[0]] & above_may[high_key[0]][tile_index]);
       assign has_high = queue_nonempty[8 + tile_index] & high_allowed;
       assign high_head = queue_head[8 + tile_index];
-      assign high_keep = below_fewer[high_key[0]][tile_index + 1] & take_room[high_key[0]][tile_index + 1] & !queue_full[8 + tile_index];
+      assign high_keep = below_may[high_key[0]][tile_index + 1] & !queue_full[8 + tile_index];
     end else begin : g_no_high
       assign high_keep = 1'b0;
       assign has_high = 1'b0;
@@ -815,8 +810,8 @@ module eid_dispatch (
     // Two entries of one half belong to one event. The older half goes first.
     // Within one event a pair head homed on this tile goes before the own
     // head, so that pair queues drain. It is kept until after the own head
-    // while the neighbour could take it (fewer windows of the event and below
-    // TAKE_LIMIT) and the queue has room, so that the neighbour can take it
+    // while the neighbour may take it (see below_may and above_may) and the
+    // queue has room, so that the neighbour can take it
     // once the event's last record is in. A head homed on the neighbour goes
     // last. The stamp compare is modulo 32,
     // so two pair entries pushed 16 or more pair pushes apart can go in the

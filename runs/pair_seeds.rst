@@ -113,3 +113,57 @@ registers of their own generate blocks, with the same logic, because Icarus
 rejected the first form and sign-off's register comparison of the 05468d3
 layout did not pair those flops (runs/make_signoff.rst). Every bench run and
 the four-state check gave the same results on it.
+
+Random phi
+----------
+
+The limit of 6 stopped a neighbour from taking any pair seed once it had 6
+windows of the event, also where the home tile had 10 or more. Seeds at random
+phi often put 10 or more on one tile while its neighbours have 6 to 8 of their
+own, so the loaded tile held the stream and the random phi run fell to 45.5
+seeds per event.
+
+The neighbour may now also take while the home tile's count is above 9, still
+only while its own count is lower (doc/spec.rst, section Seeds). Within the
+stated spread no count exceeds 9, so there the rule is the one above, the
+bound of 9 + 6 windows in two events holds, and every spread gives the same
+figures.
+
+The testbench gained three checks. ``home_check`` applies the bound of the
+larger of 6 and the home count only to stream items in which no tile is home
+to more than 9 seeds. ``halves_weights`` ends with one event of three isolated
+pairs beyond the spread (12 seeds homed on tile 3 against 8 on tile 2, 11 on
+tile 6 against 7, 10 on tile 5 against 6, three pair seeds each), and
+``pair_check`` requires the counts that the rule ends at. The random phi run
+fails below 50.0 seeds per event. On the dispatcher of 9d000cc::
+
+    beyond the spread: stream item 95 (event 10, pool 9), tiles 3 and 2 homed 12 and 8, computed 12 and 8
+    ERROR at 107879.300 ns (cycle 120940): beyond the spread: tiles 3 and 2 computed 12 and 8, expected 10 and 10
+    pair moves: 3 pairs beyond the spread must take to the rule's end, 0 did
+    ERROR at 33762.200 ns (cycle 37849): random phi: 45.5 seeds per event, 50.0 required
+
+and on the new one::
+
+    beyond the spread: stream item 95 (event 10, pool 9), tiles 3 and 2 homed 12 and 8, computed 10 and 10
+    beyond the spread: stream item 95 (event 10, pool 9), tiles 6 and 7 homed 11 and 7, computed 9 and 9
+    beyond the spread: stream item 95 (event 10, pool 9), tiles 5 and 4 homed 10 and 6, computed 9 and 7
+    pair moves: 3 pairs beyond the spread must take to the rule's end, 3 did
+    FIGURE seeds_per_event 56.47
+    FIGURE random_phi_seeds_per_event 51.3
+
+Every one of the twelve bench runs passed on the new dispatcher. The project's
+random phi run measures only three events, so twelve longer scripts (16 events
+of 56 seeds at random phi, from seeds 101 to 112 of a scratch copy of the
+generator, measured over 13 events each) were run on both dispatchers. That
+probe is not in the repository.
+
+============================= ============ ========= ===========
+Dispatcher                    Mean         Range     Runs higher
+============================= ============ ========= ===========
+9d000cc (limit of 6)          49.2         45.4-52.6
+Limit lifted above 9 homed    51.2         47.3-53.6 11 of 12
+============================= ============ ========= ===========
+
+Not checked: beyond the spread no bound holds on two events in a row, and a
+tile that relieves a neighbour with 10 or more may then slip in the next event.
+Two of the twelve longer scripts stayed below 50.0 (48.9 and 47.3).

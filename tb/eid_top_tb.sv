@@ -185,6 +185,7 @@ module eid_top_tb;
   int item_taken [MAX_ITEMS];
   int item_first_cycle [MAX_ITEMS];
   int item_not_before [MAX_ITEMS] = '{default: 0};
+  int item_setting [MAX_ITEMS];
   int item_count = 0;
   int item_head = 0;
 
@@ -1690,11 +1691,13 @@ module eid_top_tb;
 
   // Home counts
   // No tile may compute more seeds of a stream item than the most that the item homes on
-  // one tile, nor more than the larger of TAKE_LIMIT and the number homed on it. The
-  // expected result carries the home tile, and only expected seeds count. The stream items
-  // of a spread are complete events sent back to back, and there no tile may compute more
-  // than ROW_LIMIT seeds of two items in a row.
+  // one tile. While no tile is home to more than SPREAD_LIMIT seeds of the item, a tile also
+  // computes no more than the larger of TAKE_LIMIT and the number homed on it. The expected
+  // result carries the home tile, and only expected seeds count. The stream items of a
+  // spread are complete events sent back to back, and there no tile may compute more than
+  // ROW_LIMIT seeds of two items in a row.
   localparam int TAKE_LIMIT = 6;
+  localparam int SPREAD_LIMIT = 9;
   localparam int ROW_LIMIT = 15;
   localparam int MAX_RUNS = 16;
 
@@ -1718,6 +1721,7 @@ module eid_top_tb;
     int most;
     int own_limit;
     int items;
+    int beyond;
     int over;
     int pairs;
     int row;
@@ -1736,6 +1740,7 @@ module eid_top_tb;
     end
 
     items = 0;
+    beyond = 0;
     over = 0;
     for (int item = 0; item < MAX_ITEMS; item++) begin
       most = 0;
@@ -1748,6 +1753,7 @@ module eid_top_tb;
         continue;
       end
       items++;
+      beyond += int'(most > SPREAD_LIMIT);
       for (int tile = 0; tile < 8; tile++) begin
         own_limit = item_homed[item][tile] > TAKE_LIMIT ? item_homed[item][tile] : TAKE_LIMIT;
         if (item_computed[item][tile] > most) begin
@@ -1756,7 +1762,7 @@ module eid_top_tb;
                           item_computed[item][tile], item,
                           $sformatf("(event %0d), which homes at most %0d on one tile",
                                     item_event[item], most)));
-        end else if (item_computed[item][tile] > own_limit) begin
+        end else if (most <= SPREAD_LIMIT && item_computed[item][tile] > own_limit) begin
           over++;
           error($sformatf("home counts: tile %0d computed %0d seeds of stream item %0d %s", tile,
                           item_computed[item][tile], item,
@@ -1766,6 +1772,8 @@ module eid_top_tb;
       end
     end
     $display("home counts: %0d stream items with seeds, %0d tiles over a limit", items, over);
+    $display("home counts: %0d of those items home more than %0d seeds on one tile", beyond,
+             SPREAD_LIMIT);
 
     // two events in a row
     pairs = 0;
@@ -1791,12 +1799,16 @@ module eid_top_tb;
   endtask
 
   // Moves within a pair
-  // A pair seed moves only to a neighbour whose count is below the home's and below
-  // TAKE_LIMIT, and each move brings the two counts one closer. Where no third tile can take
-  // a seed of tiles k and k+1, the tile homed fewer therefore takes first. The other can take
-  // back only once (difference + 1) / 2 moves have crossed the counts, which needs an odd
-  // difference, and from then on the two take in turn. A tile that took ends at TAKE_LIMIT or
-  // below and at most one above the other, and equal home counts allow no move.
+  // A pair seed moves only to a neighbour whose count is below the home's and either below
+  // TAKE_LIMIT or the home's is above SPREAD_LIMIT, and each move brings the two counts one
+  // closer. Where no third tile can take a seed of tiles k and k+1, the tile homed fewer
+  // therefore takes first. The other can take back only once (difference + 1) / 2 moves have
+  // crossed the counts, which needs an odd difference, and from then on the two take in turn.
+  // A tile that took ends at most one above the other, and at TAKE_LIMIT or below while
+  // neither tile is homed more than SPREAD_LIMIT. Equal home counts allow no move.
+  // Beyond SPREAD_LIMIT a neighbour homed TAKE_LIMIT or more must take until the rule stops
+  // it. The home takes its own pair seeds as soon as its other seeds are done, so we expect
+  // that end only where the pair seeds last even if both tiles take one a window from then on.
   localparam int MAX_PAIR_CHECKS = 64;
 
   int pair_item [MAX_PAIR_CHECKS];
@@ -1812,6 +1824,19 @@ module eid_top_tb;
     pair_checks++;
   endtask
 
+  // Moves the rule allows from the tile homed more to the tile homed fewer
+  function automatic int rule_moves(input int fewer_count, input int more_count);
+    int moves;
+    moves = 0;
+    while (fewer_count < more_count
+           && (fewer_count < TAKE_LIMIT || more_count > SPREAD_LIMIT)) begin
+      fewer_count++;
+      more_count--;
+      moves++;
+    end
+    return moves;
+  endfunction
+
   task automatic pair_check();
     int lower;
     int item;
@@ -1824,12 +1849,19 @@ module eid_top_tb;
     int fewer;
     int more;
     int difference;
+    int needed;
+    int home_later;
+    int end_fewer;
     int allowed;
     int moved;
     int moves;
+    int balanced;
+    int balance_checks;
     allowed = 0;
     moved = 0;
     moves = 0;
+    balanced = 0;
+    balance_checks = 0;
     for (int check = 0; check < pair_checks; check++) begin
       item = pair_item[check];
       lower = pair_lower[check];
@@ -1863,11 +1895,12 @@ module eid_top_tb;
       fewer = homed[1] < homed[0] ? 1 : 0;
       more = 1 - fewer;
       difference = homed[more] - homed[fewer];
+      needed = rule_moves(homed[fewer], homed[more]);
       $display("pair moves: stream item %0d, tiles %0d and %0d homed %0d and %0d, %s", item,
                lower, lower + 1, homed[0], homed[1],
                $sformatf("computed %0d and %0d, took %0d and %0d", computed[0], computed[1],
                          taken[0], taken[1]));
-      if (taken[fewer] > 0 && (difference == 0 || homed[fewer] >= TAKE_LIMIT)) begin
+      if (taken[fewer] > 0 && needed == 0) begin
         error($sformatf("pair moves: tile %0d took %0d of tile %0d's pair seeds in %s",
                         lower + fewer, taken[fewer], lower + more,
                         $sformatf("stream item %0d, with %0d homed against %0d", item,
@@ -1882,7 +1915,8 @@ module eid_top_tb;
                                   "moved the other way")));
       end
       for (int i = 0; i < 2; i++) begin
-        if (taken[i] > 0 && (computed[i] > TAKE_LIMIT || computed[i] > computed[1 - i] + 1)) begin
+        if (taken[i] > 0 && (computed[i] > computed[1 - i] + 1
+                             || (homed[more] <= SPREAD_LIMIT && computed[i] > TAKE_LIMIT))) begin
           error($sformatf("pair moves: tile %0d took pair seeds and computed %0d of %s",
                           lower + i, computed[i],
                           $sformatf("stream item %0d, against %0d on tile %0d", item,
@@ -1890,7 +1924,26 @@ module eid_top_tb;
         end
       end
 
-      if (difference > 0 && homed[fewer] < TAKE_LIMIT && shared[more] > 0) begin
+      // the neighbour must relieve a home beyond the spread
+      home_later = homed[fewer] + needed - (homed[more] - shared[more]);
+      if (homed[more] > SPREAD_LIMIT && homed[fewer] >= TAKE_LIMIT
+          && shared[more] >= needed + (home_later > 0 ? home_later : 0)) begin
+        balance_checks++;
+        end_fewer = homed[fewer] + needed;
+        if (computed[fewer] == end_fewer
+            || (computed[fewer] == end_fewer - 1 && end_fewer == homed[more] - needed + 1)) begin
+          balanced++;
+        end else begin
+          error($sformatf("pair moves: tiles %0d and %0d computed %0d and %0d of %s", lower,
+                          lower + 1, computed[0], computed[1],
+                          $sformatf("stream item %0d, where the rule moves %0d of tile %0d's %s",
+                                    item, needed, lower + more,
+                                    $sformatf("%0d pair seeds to tile %0d", shared[more],
+                                              lower + fewer))));
+        end
+      end
+
+      if (needed > 0 && shared[more] > 0) begin
         allowed++;
         moved += int'(taken[0] + taken[1] > 0);
       end
@@ -1898,12 +1951,216 @@ module eid_top_tb;
     end
     $display("pair moves: %0d pairs checked, %0d allow a move, %0d of those moved, %0d moves",
              pair_checks, allowed, moved, moves);
+    $display("pair moves: %0d pairs beyond the spread must take to the rule's end, %0d did",
+             balance_checks, balanced);
     if (allowed > 0 && moved == 0) begin
       error("pair moves: no seed moved in any pair that allows a move");
     end
   endtask
 
+  // Isolated pairs beyond the spread
+  // Each case homes more than SPREAD_LIMIT seeds on one tile, BEYOND_SHARED of them at the
+  // column it shares with its neighbour, and fewer on the neighbour, and no other seed of the
+  // two tiles can move. The last case stops where the home comes down to SPREAD_LIMIT. The
+  // cases share one event, whose seeds take positions of results already seen in this run
+  // under the present weights and bounds, with tags of their own.
+  localparam int BEYOND_CASES = 3;
+  localparam int BEYOND_SHARED = 3;
+
+  int beyond_home [BEYOND_CASES] = '{3, 6, 5};
+  int beyond_other [BEYOND_CASES] = '{2, 7, 4};
+  int beyond_own [BEYOND_CASES] = '{9, 8, 7};
+  int beyond_other_own [BEYOND_CASES] = '{8, 7, 6};
+  int beyond_home_end [BEYOND_CASES] = '{10, 9, 9};
+  int beyond_other_end [BEYOND_CASES] = '{10, 9, 7};
+  int setting_stamp = 0;
+
+  function automatic int home_of(input int phi);
+    int tile;
+    tile = (phi - 4) / 8;
+    return tile > 7 ? 7 : tile;
+  endfunction
+
+  // The expected entry whose result matched this record, or -1
+  function automatic int seen_result(input int record);
+    int group;
+    group = record_group[record];
+    if (record_late[record] || record_cycle[record] < 0 || record_data[record][24]
+        || group >= item_count || item_setting[group] != setting_stamp) begin
+      return -1;
+    end
+    for (int i = 0; i < expected_count; i++) begin
+      if (expected_group[i] == group && expected_data[i][9:0] == record_data[record][22:13]
+          && expected_tile_seen[i] >= 0 && !expected_has_alternate[i]) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The nth record, counted modulo the matches, of a stream pool with phi in range and a
+  // seen result
+  function automatic int template_record(input int pool, input int phi_low, input int phi_high,
+                                         input int nth);
+    int total;
+    int found;
+    int phi;
+    total = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      found = 0;
+      for (int record = 0; record < record_count; record++) begin
+        phi = int'(record_data[record][10:4]);
+        if (record_group[record] >= item_count || item_pool[record_group[record]] != pool
+            || phi < phi_low || phi > phi_high || seen_result(record) < 0) begin
+          continue;
+        end
+        if (pass == 1 && found == nth % total) begin
+          return record;
+        end
+        found++;
+      end
+      total = found;
+      if (total == 0) begin
+        return -1;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int shared_phi(input int home, input int other);
+    return other < home ? 8 * home + 4 : 8 * home + 11;
+  endfunction
+
+  task automatic beyond_spread();
+    int pool;
+    int item;
+    int event_number;
+    int seed_id;
+    int source;
+    int tile;
+    int phi_low [3];
+    int phi_high [3];
+    int counts [3];
+    int computed [2];
+    logic [24:0] record;
+    logic [31:0] result;
+
+    // a pool with a seen result in every column group
+    pool = -1;
+    for (int candidate = 0; candidate < 16 && pool < 0; candidate++) begin
+      pool = candidate;
+      for (int index = 0; index < BEYOND_CASES; index++) begin
+        if (template_record(candidate, 8 * beyond_home[index] + 5, 8 * beyond_home[index] + 10,
+                            0) < 0
+            || template_record(candidate, 8 * beyond_other[index] + 5,
+                               8 * beyond_other[index] + 10, 0) < 0
+            || template_record(candidate, shared_phi(beyond_home[index], beyond_other[index]),
+                               shared_phi(beyond_home[index], beyond_other[index]), 0) < 0) begin
+          pool = -1;
+        end
+      end
+    end
+    if (pool < 0) begin
+      error("beyond the spread: no stream pool has a seen result in every column group");
+      return;
+    end
+
+    if (item_count == MAX_ITEMS) begin
+      fail("too many stream items");
+    end
+    item = item_count;
+    event_number = (int'(item_event[item_count - 1]) + 1) % 16;
+    item_pool[item] = pool;
+    item_event[item] = 4'(event_number);
+    item_beats[item] = EVENT_BEATS;
+    item_sof[item] = 1'b1;
+    item_gaps[item] = 1'b0;
+    item_taken[item] = 0;
+    item_setting[item] = setting_stamp;
+    item_count++;
+
+    // the neighbour's seeds, the home's own seeds, then its pair seeds
+    seed_id = 0;
+    for (int index = 0; index < BEYOND_CASES; index++) begin
+      phi_low[0] = 8 * beyond_other[index] + 5;
+      phi_high[0] = phi_low[0] + 5;
+      counts[0] = beyond_other_own[index];
+      phi_low[1] = 8 * beyond_home[index] + 5;
+      phi_high[1] = phi_low[1] + 5;
+      counts[1] = beyond_own[index];
+      phi_low[2] = shared_phi(beyond_home[index], beyond_other[index]);
+      phi_high[2] = phi_low[2];
+      counts[2] = BEYOND_SHARED;
+      for (int part = 0; part < 3; part++) begin
+        for (int n = 0; n < counts[part]; n++) begin
+          while (seed_id < 64 && late_tag[{4'(event_number), 6'(seed_id)}]) begin
+            seed_id++;
+          end
+          if (seed_id == 64 || record_count == MAX_RECORDS || expected_count == MAX_EXPECTED) begin
+            fail("beyond the spread: out of tags or records");
+          end
+          source = template_record(pool, phi_low[part], phi_high[part], n);
+          record = record_data[source];
+          record[23:13] = {1'b0, 4'(event_number), 6'(seed_id)};
+          tile = home_of(int'(record[10:4]));
+          result = expected_data[seen_result(source)];
+          result[12:0] = {3'(tile), 4'(event_number), 6'(seed_id)};
+
+          record_gate[record_count] = 24'(item);
+          record_data[record_count] = record;
+          record_group[record_count] = item;
+          record_flushed[record_count] = 1'b0;
+          record_late[record_count] = 1'b0;
+          record_cycle[record_count] = -1;
+          record_count++;
+
+          expected_group[expected_count] = item;
+          expected_data[expected_count] = result;
+          expected_alternate[expected_count] = '0;
+          expected_has_alternate[expected_count] = 1'b0;
+          expected_tiles[expected_count] = part == 2
+              ? 8'((1 << beyond_home[index]) | (1 << beyond_other[index])) : 8'(1 << tile);
+          expected_state[expected_count] = 0;
+          expected_tile_seen[expected_count] = -1;
+          expected_count++;
+          seed_id++;
+        end
+      end
+      pair_moves(item, beyond_home[index] < beyond_other[index] ? beyond_home[index]
+                                                                 : beyond_other[index]);
+    end
+    record_data[record_count - 1][23] = 1'b1;
+
+    wait_results(item);
+    wait_idle();
+    for (int index = 0; index < BEYOND_CASES; index++) begin
+      computed[0] = 0;
+      computed[1] = 0;
+      for (int i = 0; i < expected_count; i++) begin
+        if (expected_group[i] == item && expected_tile_seen[i] == beyond_home[index]) begin
+          computed[0]++;
+        end
+        if (expected_group[i] == item && expected_tile_seen[i] == beyond_other[index]) begin
+          computed[1]++;
+        end
+      end
+      $display("beyond the spread: stream item %0d (event %0d, pool %0d), tiles %0d and %0d %s",
+               item, event_number, pool, beyond_home[index], beyond_other[index],
+               $sformatf("homed %0d and %0d, computed %0d and %0d",
+                         beyond_own[index] + BEYOND_SHARED, beyond_other_own[index], computed[0],
+                         computed[1]));
+      if (computed[0] != beyond_home_end[index] || computed[1] != beyond_other_end[index]) begin
+        error($sformatf("beyond the spread: tiles %0d and %0d computed %0d and %0d, expected %s",
+                        beyond_home[index], beyond_other[index], computed[0], computed[1],
+                        $sformatf("%0d and %0d", beyond_home_end[index],
+                                  beyond_other_end[index])));
+      end
+    end
+  endtask
+
   // Seeds per 672 cycles between the last results of two stream items, at random phi
+  localparam real RANDOM_PHI_REQUIRED = 50.0;
+
   task automatic throughput(input int first, input int last);
     int seeds;
     real rate;
@@ -1915,6 +2172,10 @@ module eid_top_tb;
     $display("%0d results of stream items %0d to %0d in %0d cycles", seeds, first + 1, last,
              group_last_cycle[last] - group_last_cycle[first]);
     $display("FIGURE random_phi_seeds_per_event %0.1f", rate);
+    if (rate < RANDOM_PHI_REQUIRED) begin
+      error($sformatf("random phi: %0.1f seeds per event, %0.1f required", rate,
+                      RANDOM_PHI_REQUIRED));
+    end
   endtask
 
   // Lagging records
@@ -2158,6 +2419,16 @@ module eid_top_tb;
       b = line[95:64];
       c = line[63:32];
       d = line[31:0];
+
+      // results seen before a change of weights or bounds are not reused
+      if (op == OP_PROGRAM || op == OP_RESET_APB || op == OP_RESET_BOTH || op == OP_RESET_WMEM
+          || op == OP_RESET_LOADED || op == OP_WMEM_RESET || op == OP_STATUS_RESET
+          || op == OP_WEIGHT_TRAFFIC
+          || (op == OP_APB_WRITE && (a[11:0] == ET_BOUND0 || a[11:0] == ET_BOUND1
+                                     || a[11:0] == ET_BOUND2))) begin
+        setting_stamp++;
+      end
+
       case (op)
         OP_END: return;
         OP_APB_WRITE: apb_write(12'(a), b, c[0]);
@@ -2180,6 +2451,7 @@ module eid_top_tb;
           item_sof[item_count] = d[0];
           item_gaps[item_count] = d[1];
           item_taken[item_count] = 0;
+          item_setting[item_count] = setting_stamp;
           item_count++;
         end
         OP_SEED: begin
@@ -2313,6 +2585,9 @@ module eid_top_tb;
     end
 
     run_script();
+    if (test_name == "halves_weights") begin
+      beyond_spread();
+    end
 
     // late or duplicate results would still show here
     wait_cycles(300);
