@@ -13,7 +13,13 @@ The figures below are those of release 1.0. The current tree has a 16 um
 gap between the SRAMs and the tiles instead of 6 um, so its block is 600.064
 by 247.860 um, the pins at the tiles' heights sit 9.984 um higher, and the
 supply straps run to the new north edge. Its own hand-off views are written by ``make handoff`` into
-``build/handoff/eid_top``.
+``build/handoff/eid_top``. The ``make signoff`` of commit f5141f6 (run record
+Both levels from a clean clone, section Pair seeds beyond the spread) signed
+off both levels of the current tree and wrote those views: 942 pins in the
+top's pin order, setup +3.9 ps and hold +5.7 ps at SS and +5.9 ps at FF,
+static drop 1.04% (VDD, SRAMs at 4 mW, an estimate), clock skew 91.3 ps at SS
+over both levels and insertion 551.5 ps. The tables below have not been
+measured again on that run.
 
 The views and figures below come from one ``make signoff`` run from a clean
 clone of commit 55f8512 (run record Both levels from a clean clone, section

@@ -649,6 +649,26 @@ estimated wires, so their figures are estimates.
      - 1 open
      - 6,979.2
      - make_signoff.rst
+   * - top
+     - 9d000cc
+     - detailed route, stopped at the session's end
+     - -34.4 (global route)
+     - -2740
+     - -6.4 FF, -22.2 SS
+     - 0
+     - n/a
+     - 6,900.4
+     - make_signoff.rst
+   * - top
+     - f5141f6
+     - final; ``SIGNOFF PASS`` at both levels
+     - +3.9 (sign-off)
+     - 0
+     - +5.9 FF, +5.7 SS
+     - 0
+     - 0
+     - 6,957.0
+     - make_signoff.rst
 
 Hold is not repaired before the clock tree, so the hold figures of placement
 runs only show what the tree stage has to mend. DRC is counted after detailed

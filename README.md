@@ -15,11 +15,13 @@ edge, the window and weight SRAMs along the south edge with their pin edges in
 red, the 16 um gap between them that carries the strip's east-west wires,
 and the top's own cells coloured by unit. It is drawn by
 `scripts/layout_picture.py` from the DEF of the top's final database of the
-`make signoff` of commit 05468d3 (runs/make_signoff.rst, section Strip gap
-and pair seeds), with the routing left out.
+`make signoff` of commit f5141f6 (runs/make_signoff.rst, section Pair seeds
+beyond the spread), with the routing left out.
 
-The current design is **not yet signed off at the top**. Release 1.0
-(commit 55f8512) is signed off at both levels, but its RTL had six defects,
+The current design is signed off at both levels by the `make signoff` of
+commit f5141f6 (runs/make_signoff.rst, section Pair seeds beyond the spread):
+`SIGNOFF PASS eid_tile: 27 passed` and `SIGNOFF PASS eid_top: 29 passed`.
+Release 1.0 (commit 55f8512) was signed off too, but its RTL had six defects,
 which are mended in this tree (runs/rtl_repairs.rst, runs/pair_seeds.rst):
 
 - `tile_ready` fell for two cycles after a window, and the top could start
@@ -39,32 +41,21 @@ which are mended in this tree (runs/rtl_repairs.rst, runs/pair_seeds.rst):
   of an event and the block fell to 55.9 seeds per event. The dispatcher now
   counts the windows bound to each tile, and a neighbour takes a pair seed
   only after the event's last record, while it has fewer windows than the
-  home tile and fewer than 6.
+  home tile and either fewer than 6 or the home tile more than 9.
 
 Each has a test that fails on the released RTL, and the specification and
-interface describe what the design now does. The limit of 6 keeps a tile
-within 15 windows in two events at the stated spread, and it costs balancing
-when seeds fall at random phi, outside that spread (45.5 seeds per event,
-against 50.0 before).
+interface describe what the design now does. Within the stated spread the
+limit of 6 keeps a tile within 15 windows in two events. Beyond it, a
+neighbour relieves a tile with 10 or more windows, so seeds at random phi give
+51.3 seeds per event (the run fails below 50.0).
 
-The last layout is the `make -j2 THREADS=10 CPUS=1-14 signoff` of commit
-05468d3, in the build folder of the earlier runs, so the tile's stages were
-reused by content and the top was built from synthesis (runs/make_signoff.rst,
-section Strip gap and pair seeds). `SIGNOFF PASS eid_tile` came again with 27
-checks passed. The strip gap above the SRAMs is now 16 um instead of 6,
-because the SRAMs leave only M6 for east-west wires and the top's wires had
-detoured around them: the global route cleared its overflow in 4 extra
-iterations (41 before), and the final top read setup +3.7 ps, hold +6.3 ps at
-SS and +5.2 ps at FF. The top's sign-off of that layout failed on one open
-clock net (`clock_tile0`, left without a wire to one tap by the first ECO
-round's detailed route) and on the register comparison of the dispatcher's
-new count arrays, whose form Icarus also rejected. The hold stage now routes
-again every net that the extraction finds partly open (commit a27e645), and
-the arrays are driven from registers of their own (commit 9d000cc, the logic
-unchanged). Whether that clears both is for the next layout to show: a
-`make -j2 THREADS=10 CPUS=4-14 signoff` of commit 9d000cc had not ended when
-this was written. So the top of the current design is not signed off, and
-the hand-off views and own checks have not run on it.
+The layout is a new run from synthesis, so no ECO script or patch on the
+release 1.0 databases was written. The own checks of the same `make` passed
+but one: the top's timing views read the pclk insertion delay 7.8 to
+9.3 ps later than its registers see it, against a tolerance of 5 ps
+(`scripts/top_view_check.tcl`, listed in `signoff/pending`). So `make signoff`
+ends with an error on that one own check. The scan shift simulation and the
+four-state reset check passed.
 
 The rows of the table below name the run behind each figure.
 
@@ -97,36 +88,33 @@ on that run's files (runs/make_signoff.rst, section Release runs).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Compute clock, setup at SS | 0.891 ns | tile +22.8 ps; top +13.0 ps | tile: sign-off of the repaired RTL (a493ddb); top: sign-off, 55f8512 |
-| Hold at SS and FF | met | tile +21.9 ps at SS, +7.1 ps at FF; top +7.5 ps at SS, +5.1 ps at FF | as above |
-| Slew | at most 320 ps | tile 250.8 ps at SS; top 282.3 ps at SS | as above |
-| Routing and LVS | no opens | tile and top clean | as above |
-| Tile latency | at most 51 cycles | 46 cycles, RTL and final netlist | `eid_tile_tb +test=latency`, bench and gate-level runs of the tile's sign-off, a493ddb |
+| Compute clock, setup at SS | 0.891 ns | tile +22.8 ps; top +3.9 ps | sign-off of both levels, `make signoff` of f5141f6 |
+| Hold at SS and FF | met | tile +21.9 ps at SS, +7.1 ps at FF; top +5.7 ps at SS, +5.9 ps at FF | as above |
+| Slew | at most 320 ps | tile 250.8 ps at SS; top 291.9 ps at SS | as above |
+| Routing and LVS | no opens | tile and top clean, DRC clean | as above |
+| Tile latency | at most 51 cycles | 46 cycles, RTL and final netlist | `eid_tile_tb +test=latency`, bench and gate-level runs of the tile's sign-off, f5141f6 |
 | Seed interval | at most 70 cycles | 70 cycles, RTL and final netlist | `eid_tile_tb +test=interval`, same runs |
-| Seeds per event | at least 56 | 56.47, the lowest of seven spreads at the stated bounds, one with seeds at every column of their home tile (random phi: 45.5), RTL; the gate-level runs of 05468d3's layout passed | `eid_top_tb +test=workload`, bench check of the CI run of 9ef48df; gatesim of the top's sign-off of 05468d3 |
-| Busy tile start interval | 70 cycles a tile | 70.0 cycles with a server's four tiles busy, RTL | `eid_top_tb +test=halves_weights`, d9d01fb |
-| Link bus latency | exactly 10 cycles | 10 in every run, RTL; final netlist at release 1.0 | `eid_top_tb`, bench of d9d01fb; gate-level runs of the top's sign-off, 55f8512 |
-| Tile cells | estimate 27,000, `cells` 54,000 | 37,849 synthesized, 40,760 routed | tile sign-off, a493ddb |
-| Top own cells | estimate 16,000, `cells` 32,000 | 42,054 synthesized and 47,516 in the final layout, and sign-off's size check passed (05468d3); at release 1.0 34,222 without buffers and ties (sign-off's size check passes it against 48,000), 38,640 synthesized, 43,822 routed | top synthesis and sign-off, 05468d3; top sign-off, 55f8512 |
-| Tile utilization | 58% | 59.1% after placement | target check, CI of d9d01fb |
-| Channels between tiles | at most 10 um | 8 um | target check, 55f8512 |
-| Inter-tile pin facing | within one track | 290 of 290 pairs | target check, CI of d9d01fb |
-| Scan chains | 4 per tile, 9 at the top | tile chains of 1,205 and 1,206 flops (CI of d9d01fb); at release 1.0 all 13 shift through, top chains 0 to 7 at 5,863 to 5,864 flops with the tiles they pass through, chain 8 at 673 (47,580 of 47,580 scan flops) | target check; `scripts/scan_shift.sh`, 55f8512 (runs/scan_chain_lengths.rst) |
-| SLVT share | at most 32% | tile 0.94%, top 0.13% | `scripts/slvt_share.tcl`, 55f8512 |
-| Clock skew | 100 ps over both levels | 94.8 ps at SS, 83.0 ps at FF | `scripts/clock_report.tcl`, 55f8512 |
-| Insertion delay | at most 595 ps | 577.8 ps at SS | `scripts/clock_report.tcl`, 55f8512 |
-| Adjacent tile clock pins | 20 ps aimed at | 6.8 ps at SS, 5.0 ps at FF | `scripts/clock_report.tcl`, 55f8512 |
-| Flat timing across the hierarchy | met | setup +7.2 ps at SS, hold +5.2 ps at FF, both modes | `scripts/flat_timing.tcl`, 55f8512 |
-| Port-register skew | at most 44.6 ps | tile 33.9 ps; top 40.3 ps | tile: a493ddb; top: 55f8512 |
-| Static IR drop | 1% tile, 2% top | tile 0.41%; top 1.17% (SRAMs at 4 mW, an estimate) | tile: a493ddb; top: 55f8512 |
+| Seeds per event | at least 56 | 56.47, the lowest of seven spreads at the stated bounds, one with seeds at every column of their home tile (random phi: 51.3), RTL and final netlist | `eid_top_tb +test=workload` and `+test=random_phi`, bench and gate-level runs of the top's sign-off, f5141f6 |
+| Busy tile start interval | 70 cycles a tile | 70.0 cycles with a server's four tiles busy, RTL | `eid_top_tb +test=halves_weights`, bench of the top's sign-off, f5141f6 |
+| Link bus latency | exactly 10 cycles | 10 in every run, RTL and final netlist | `eid_top_tb`, bench and gate-level runs of the top's sign-off, f5141f6 |
+| Tile cells | estimate 27,000, `cells` 54,000 | 37,849 synthesized, 40,760 routed | tile sign-off, f5141f6 |
+| Top own cells | estimate 16,000, `cells` 32,000 | 42,163 synthesized and 47,284 in the final layout, and sign-off's size check passed | top sign-off, f5141f6 |
+| Tile utilization | 58% | 59.1% after placement | target check, f5141f6 |
+| Channels between tiles | at most 10 um | 8 um | target check, f5141f6 |
+| Inter-tile pin facing | within one track | 290 of 290 pairs | target check, f5141f6 |
+| Scan chains | 4 per tile, 9 at the top | all 13 shift through: tile chains of 1,205 and 1,206 flops, top chains 0 to 7 at 5,900 flops with the tiles they pass through, chain 8 at 673 (47,874 of 47,874 scan flops) | target check; `scripts/scan_shift.sh`, f5141f6 (runs/make_signoff.rst) |
+| SLVT share | at most 32% | tile 0.72%, top 0.75% | `scripts/slvt_share.tcl`, f5141f6 |
+| Clock skew | 100 ps over both levels | 91.3 ps at SS, 77.5 ps at FF | `scripts/clock_report.tcl`, f5141f6 |
+| Insertion delay | at most 595 ps | 551.5 ps at SS | `scripts/clock_report.tcl`, f5141f6 |
+| Adjacent tile clock pins | 20 ps aimed at | 3.3 ps at SS, 2.8 ps at FF | `scripts/clock_report.tcl`, f5141f6 |
+| Flat timing across the hierarchy | met | setup +3.9 ps at SS, hold +5.7 ps at SS and +6.6 ps at FF, both modes | `scripts/flat_timing.tcl`, f5141f6 |
+| Port-register skew | at most 44.6 ps | tile 33.9 ps; top 36.4 ps | sign-off of both levels, f5141f6 |
+| Static IR drop | 1% tile, 2% top | tile 0.49%; top 1.04% (SRAMs at 4 mW, an estimate) | sign-off of both levels, f5141f6 |
 
-The rows named 55f8512 come from the clean `make signoff` of release 1.0 and
-the own checks in the same `make` (runs/make_signoff.rst). They are figures
-of the released RTL, not of the repaired one. The rows named a493ddb come from
-the clean `make signoff` of the repaired design files, whose top stopped in
-global routing. The rows named 05468d3 come from the `make signoff` of that
-commit, whose top sign-off failed as said above. The run records are in `runs/`, with
-one table of all runs in runs/runs.rst.
+The rows named f5141f6 come from the `make signoff` of that commit and the
+own checks in the same `make` (runs/make_signoff.rst). The tile's stages were
+reused by content from earlier builds of the same tile design files. The run records are in `runs/`,
+with one table of all runs in runs/runs.rst.
 
 ## Building and testing
 
@@ -138,7 +126,7 @@ macros and open supplies, synthesizes the top, runs `signoff --early` on the
 placed tile and the top's netlist, holds the placed tile to the floorplan and
 scan targets, and runs the four-state reset simulation. A clean clone with an
 empty HOME passed it in 20.4 minutes at eight threads (commit e942336), and
-in 24.3 minutes at four threads beside a running layout (commit 9d000cc).
+in 29.5 minutes at four threads beside a running layout (commit f5141f6).
 
 `make signoff` builds every level to GDS, runs `signoff` at each, gathers the
 hand-off views and then runs the project's own checks (`scripts/own_checks.sh`).
