@@ -21,6 +21,8 @@ beyond the spread), with the routing left out.
 The current design is signed off at both levels by the `make signoff` of
 commit f5141f6 (runs/make_signoff.rst, section Pair seeds beyond the spread):
 `SIGNOFF PASS eid_tile: 27 passed` and `SIGNOFF PASS eid_top: 29 passed`.
+`signoff run --release` on that run's files then gave `SIGNOFF PASS eid_tile:
+28 passed` and `SIGNOFF PASS eid_top: 30 passed`.
 Release 1.0 (commit 55f8512) was signed off too, but its RTL had six defects,
 which are mended in this tree (runs/rtl_repairs.rst, runs/pair_seeds.rst):
 
